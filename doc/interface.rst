@@ -1,0 +1,379 @@
+==========================
+mahlab-rx interface
+==========================
+
+This note specifies what is seen at the chip pins, at the partition's ports
+and in the registers, fully enough to verify the design from. Arithmetic
+and schedules are in the design specification (doc/plan.rst).
+
+Chip pins
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - side
+     - direction
+     - function
+   * - ``fe_clk``
+     - west
+     - in
+     - front-end clock, 40.96 MHz
+   * - ``fe_strobe``
+     - west
+     - in
+     - high in beat 0 of a frame's first word
+   * - ``fe_data[7:0]``
+     - west
+     - in
+     - front-end beats; scan inputs in test mode
+   * - ``fr_clk``
+     - east
+     - out
+     - framer clock, core clock / 4
+   * - ``fr_valid``
+     - east
+     - out
+     - a byte is on ``fr_data``
+   * - ``fr_pair[1:0]``
+     - east
+     - out
+     - the byte's pair
+   * - ``fr_data[7:0]``
+     - east
+     - out
+     - payload byte; scan outputs in test mode
+   * - ``spi_sclk``
+     - north
+     - in
+     - SPI clock, mode 0, up to 25 MHz
+   * - ``spi_cs_n``
+     - north
+     - in
+     - SPI select, low during a transfer
+   * - ``spi_mosi``
+     - north
+     - in
+     - SPI data in, sampled on rising ``spi_sclk``
+   * - ``spi_miso``
+     - north
+     - out
+     - SPI data out, changed on falling ``spi_sclk``
+   * - ``irq_n``
+     - north
+     - out
+     - interrupt, low while an enabled status bit is set
+   * - ``rst_n``
+     - north
+     - in
+     - chip reset, low active, asynchronous
+   * - ``core_clk``
+     - north
+     - in
+     - core clock, 133.12 MHz
+   * - ``scan_en``
+     - south
+     - in
+     - scan shift enable
+   * - ``test_mode``
+     - south
+     - in
+     - test mode
+   * - ``bist_done``
+     - south
+     - out
+     - BIST finished since its last start
+   * - ``bist_fail``
+     - south
+     - out
+     - BIST found a fault in some macro (valid with ``bist_done``)
+   * - ``spare_in``
+     - south
+     - in
+     - board strap, read in ``STATUS``
+
+In test mode ``fr_data[i]`` carries scan chain i's output, and ``fr_clk``,
+``fr_valid`` and ``fr_pair`` are low.
+
+SPI
+===
+
+The SPI port is mode 0, most significant bit first. A transfer starts with
+``spi_cs_n`` falling at least 10 ns before the first rising ``spi_sclk``
+edge. The first eight bits are the command: bit 7 is 1 for a read and bits
+6..0 the register address.
+
+- Write: 16 data bits follow the command (24 clocks in all). The write
+  takes effect after the 24th rising edge, even when ``spi_cs_n`` rises
+  10 ns after it.
+- Read: eight turnaround clocks follow the command, then 16 data bits on
+  ``spi_miso`` (32 clocks in all). ``spi_miso`` is valid within 15 ns of
+  each falling edge. During the command and turnaround it is low.
+
+``spi_cs_n`` stays high for at least four core cycles between transfers.
+A transfer cut short by ``spi_cs_n`` rising is ignored. Commands are
+executed in the order received. A write is complete in the core domain
+before the next transfer's command can be executed.
+
+Registers
+=========
+
+Addresses 0x00 to 0x0F are chip registers at the top. Addresses 0x20 to
+0x3F reach the partition over ``reg_``. Other addresses read as zero and
+ignore writes. While a soft reset runs, partition registers read as zero
+and writes to them are dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x00
+     - ``CHIP_ID``
+     - R
+     - 0x4D52
+   * - 0x01
+     - ``CONTROL``
+     - R/W
+     - [0] ``SOFT_RESET`` (write 1 starts a 16-cycle soft reset; reads 1
+       while it runs), [1] ``BIST_START`` (write 1 requests BIST, ignored
+       while a pair is enabled; reads 1 while the request is pending),
+       [2] ``IRQ_EN``
+   * - 0x02
+     - ``STATUS``
+     - R, W1C
+     - [0] ``FIFO_OVERFLOW`` (sticky, write 1 clears), [1] ``SLIP``
+       (partition's sticky slip bit), [2] ``BIST_DONE``, [3]
+       ``BIST_FAIL``, [4] ``BIST_BUSY``, [5] ``BIST_REFUSED`` (sticky, write
+       1 clears), [6] ``SPARE_IN`` (synchronized strap), [7] ``INIT_BUSY``
+   * - 0x03
+     - ``BIST_RESULT``
+     - R
+     - [5:0] fail bit of each macro (``u_smp_lo``, ``u_smp_hi``,
+       ``u_coef_lo``, ``u_coef_mid``, ``u_coef_hi``, ``u_tb``), [8] done
+   * - 0x20
+     - ``PAIR_EN``
+     - R/W
+     - [3:0] pair enables (reset 0)
+   * - 0x21
+     - ``ADAPT_EN``
+     - R/W
+     - [3:0] LMS write-back enable per pair (reset 0)
+   * - 0x22
+     - ``LMS_SHIFT``
+     - R/W
+     - [4:0] LMS step shift (reset 16)
+   * - 0x23
+     - ``SNR_SHIFT``
+     - R/W
+     - [3:0] noise power step shift (reset 6)
+   * - 0x24 to 0x27
+     - ``PRED0`` to ``PRED3``
+     - R/W
+     - [7:0] p1, [15:8] p2 of the pair, signed with six fraction bits
+       (reset 0)
+   * - 0x28 to 0x2B
+     - ``SNR_NOISE0`` to ``SNR_NOISE3``
+     - R
+     - noise power ``P[26:11]`` of the pair
+   * - 0x2C
+     - ``SLIP_COUNT``
+     - R
+     - [4p+3:4p] slips of pair p, saturating at 15; cleared by reset
+   * - 0x2D
+     - ``DSP_STATUS``
+     - R, W1C
+     - [0] ``SLIP`` (sticky, write 1 clears), [1] ``INIT_BUSY``,
+       [2] ``WINDOW_BUSY``
+   * - 0x30
+     - ``COEF_SEL``
+     - R/W
+     - [2:0] lane, [5:3] tap, [7:6] pair
+   * - 0x31
+     - ``COEF_LO``
+     - R/W
+     - bits 15..0 of the selected lane's staged coefficient
+   * - 0x32
+     - ``COEF_HI``
+     - R/W
+     - [7:0] bits 23..16 of the selected lane's staged coefficient
+   * - 0x33
+     - ``WINDOW_CMD``
+     - W
+     - [0] fetch the selected coefficient word into staging, [1] commit
+       staging to the selected coefficient word, [2] fetch the selected
+       sample word
+   * - 0x34
+     - ``SMP_SEL``
+     - R/W
+     - [2:0] lane, [6:3] word, [8:7] pair
+   * - 0x35
+     - ``SMP_DATA``
+     - R
+     - the selected lane's sample from the last sample fetch
+
+Coefficient and sample access
+-----------------------------
+
+Coefficients are reached through a staging word of ``LANES`` 24-bit
+values, one for each lane of one tap of one pair. ``COEF_LO`` and
+``COEF_HI`` read and write the lane that ``COEF_SEL`` selects. A fetch
+reads the word of the selected pair and tap into the staging word. A commit
+writes the whole staging word to the selected pair and tap, in every lane.
+Fetch and commit use the SRAM window and complete in order;
+``DSP_STATUS.WINDOW_BUSY`` is high until the last one has completed.
+
+Where a commit meets the LMS on one coefficient word, the commit lands
+after the write-back of the same slot, so the word holds exactly the staged
+values, in every lane. LMS steps of later slots add to them. To load
+coefficients without a race, clear the pair's ``ADAPT_EN`` first. Where a
+fetch meets the LMS, the staging word holds the values after the
+write-backs of the slot in whose window it ran.
+
+After reset every coefficient and delay-line sample is zero.
+
+Partition ports
+===============
+
+All partition ports are registered inside the partition and driven or
+sampled by registers at the top, on the partition's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - function
+   * - ``clk``
+     - in
+     - gated core clock
+   * - ``rst_n``
+     - in
+     - synchronized reset, low during pad reset and soft reset
+   * - ``smp_valid``
+     - in
+     - a FIFO word is on ``smp_first``, ``smp_pair``, ``smp_data``
+   * - ``smp_ready``
+     - out
+     - room for at least four more words
+   * - ``smp_first``
+     - in
+     - the word is the first of a frame
+   * - ``smp_pair[1:0]``
+     - in
+     - the word's pair
+   * - ``smp_data[13:0]``
+     - in
+     - the word's sample
+   * - ``dec_valid``
+     - out
+     - a decoded symbol is on ``dec_bits``
+   * - ``dec_pair[1:0]``
+     - out
+     - its pair
+   * - ``dec_bits[4:0]``
+     - out
+     - its payload bits
+   * - ``dsp_busy``
+     - out
+     - work in flight (slot, decoder, traceback, burst, memory
+       initialization)
+   * - ``reg_req``
+     - in
+     - register request, held until ``reg_ack``
+   * - ``reg_we``
+     - in
+     - write
+   * - ``reg_addr[6:0]``
+     - in
+     - register address
+   * - ``reg_wdata[15:0]``
+     - in
+     - write data
+   * - ``reg_rdata[15:0]``
+     - out
+     - read data, valid with ``reg_ack``
+   * - ``reg_ack``
+     - out
+     - request done, held until ``reg_req`` falls
+   * - ``reg_irq``
+     - out
+     - the partition's sticky ``SLIP`` bit
+   * - ``bist_start``
+     - in
+     - BIST request, held until ``bist_busy`` rises
+   * - ``bist_busy``
+     - out
+     - BIST running
+   * - ``bist_done``
+     - out
+     - BIST finished since its last start
+   * - ``bist_fail[5:0]``
+     - out
+     - per-macro result, valid with ``bist_done``
+   * - ``scan_en``
+     - in
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - test mode
+   * - ``scan_in[7:0]``
+     - in
+     - partition chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - partition chain outputs (low until stitching)
+
+``reg_`` is a four-phase handshake: the top raises ``reg_req`` with
+``reg_we``, ``reg_addr`` and ``reg_wdata`` stable; the partition performs
+the access and raises ``reg_ack`` with ``reg_rdata``; the top lowers
+``reg_req``; the partition lowers ``reg_ack``. The partition raises no
+``reg_ack`` while it is in reset. The top snoops acknowledged writes to
+``PAIR_EN`` to keep its own copy for the clock gate and for ``fe_rx``.
+
+``smp_``: the top sends a word only while its registered copy of
+``smp_ready`` is high, and the partition stores every word that arrives
+with ``smp_valid`` high. ``smp_ready`` is low during reset and memory
+initialization.
+
+``bist_``: the top raises ``bist_start`` and holds it until ``bist_busy``
+rises. ``bist_done`` falls when a new run starts and rises at its end with
+``bist_fail``; ``bist_busy`` falls in the same cycle.
+
+Framer bus
+==========
+
+One byte per framer cycle at most. ``fr_valid``, ``fr_pair`` and
+``fr_data`` change one core cycle after the rising edge of ``fr_clk``. The
+bytes of a pair arrive in stream order, the first received bit in bit 0.
+Bytes of different pairs may interleave.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - SPI commit and LMS write-back on one coefficient word in one slot
+     - the commit lands last; the word holds the staged values
+   * - SPI fetch or commit and BIST
+     - BIST is refused while a pair is enabled; during BIST, window
+       commands wait until it ends
+   * - register access to the partition and BIST
+     - registers can be read and written during BIST
+   * - soft reset and traffic
+     - the partition, FIFO read side and partial bytes clear; queued bytes
+       are still sent; traffic restarts at the next frame start
+   * - soft reset and a register access
+     - partition registers read zero and drop writes while it runs
+   * - ``rst_n`` and an SPI transfer
+     - the transfer is lost; the first full transfer after release is
+       executed
+   * - pair disable and a burst in flight
+     - the burst and any traceback already requested complete; symbols
+       decoded since the last traceback are dropped

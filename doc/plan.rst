@@ -1,0 +1,439 @@
+================================
+mahlab-rx design specification
+================================
+
+mahlab-rx is the receive DSP of a four-pair SHDSL.bis line card in IHP SG13G2.
+Each pair carries TC-PAM64 at 2.56 Mbaud with five payload bits a symbol
+(12.8 Mb/s). Samples arrive from the companion front end on a
+source-synchronous bus, pass a fractionally spaced feed-forward equalizer
+(FFE) and a noise-predictive trellis decoder, and leave as bytes on the
+framer bus. An SPI port reaches the registers. The core clock runs at
+133.12 MHz, 52 cycles a symbol, so each pair gets a 13-cycle slot in a
+52-cycle frame.
+
+This note is the specification. Ports and registers are specified in the
+interface specification (doc/interface.rst). Where this note gives an
+arithmetic rule, the reference model and the RTL follow it bit for bit.
+
+Levels and units
+================
+
+We build two levels. The chip top ``mahlab_rx`` holds the pad ring, the
+clock muxes and gates, the reset synchronizers and every unit that talks to
+the outside world at its own clock. The hardened partition ``rx_dsp`` holds
+the whole core-clock datapath with all six SRAMs. The partition has one
+clock (``clk``) and one reset (``rst_n``), and every partition port is
+registered on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - ``fe_rx``
+     - top
+     - front-end capture, word assembly, frame marking, 16-deep Gray FIFO
+   * - ``spi_slave``
+     - top
+     - SPI mode 0 slave, command holding register, toggle handover
+   * - ``chip_regs``
+     - top
+     - chip registers, soft reset, BIST start, interrupt, ``reg_`` master
+   * - ``fmt_out``
+     - top
+     - symbol-to-byte packing, byte queue, framer bus
+   * - ``test_ctrl``
+     - top
+     - test clock selection, scan-out muxes, BIST pad start and result pads
+   * - ``slot_ctrl``
+     - rx_dsp
+     - input queue, per-pair double buffers, slot schedule, slips
+   * - ``ffe``
+     - rx_dsp
+     - ``LANES`` MAC lanes, adder tree, LMS update
+   * - ``tcm_dec``
+     - rx_dsp
+     - noise-predictive eight-state trellis decoder and traceback
+   * - ``snr_est``
+     - rx_dsp
+     - per-pair noise power estimate
+   * - ``dsp_regs``
+     - rx_dsp
+     - partition registers and the SRAM access window
+   * - ``mbist``
+     - rx_dsp
+     - March C- over the six SRAMs
+
+Wrappers keep kit cells and macros out of the units: ``sram_64x64``,
+``sram_256x48``, ``clk_gate`` (kit integrated clock gate with test enable),
+``clk_mux`` (kit mux cell) and ``sync_2ff`` (two-flop synchronizer).
+
+The parameter ``LANES`` of ``rx_dsp`` sets the number of MAC lanes (4 to 8).
+Its value is fixed in the RTL and never overridden at instantiation.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - use
+   * - ``clk_core``
+     - pad ``core_clk``
+     - 7.512 ns (40 ns in shift)
+     - everything but the front-end write side and the SPI shift logic
+   * - ``clk_fe``
+     - pad ``fe_clk``
+     - 24.414 ns
+     - front-end capture and FIFO write side
+   * - ``clk_spi``
+     - pad ``spi_sclk``
+     - 40 ns
+     - SPI shift register and bit counter, only during transfers
+   * - ``clk_fr``
+     - ``clk_core`` / 4, forwarded on ``fr_clk``
+     - 30.048 ns
+     - framer reference clock
+   * - ``clk_fr_q``
+     - ``clk_core`` / 4, one core cycle after ``clk_fr``
+     - 30.048 ns
+     - launches the framer data
+
+The framer clock is high for two core cycles and low for two. Framer data,
+valid and pair change one core cycle (7.512 ns) after each rising edge of
+``fr_clk`` and are sampled by the framer on the next rising edge.
+
+In test mode (``test_mode`` high) the front-end and SPI domains are clocked
+from ``core_clk`` through ``clk_mux``, and every ``clk_gate`` is open.
+
+Resets
+======
+
+``rst_n`` asserts asynchronously in every domain. Its release reaches the
+core and front-end domains through two-flop synchronizers clocked by their
+own clock (``core_clk`` in test mode). The synchronizers are never bypassed,
+so a release of ``rst_n`` in BIST mode reaches the logic on a clock edge.
+The synchronizer flops are kept out of the scan chains. With ``rst_n`` held
+high their outputs stay high through scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - minimum length
+   * - ``rst_n`` pad
+     - everything, including the SPI command holding register
+     - 100 ns low, with ``core_clk`` running
+   * - soft reset (``CONTROL.SOFT_RESET``)
+     - the partition, the FIFO read side, ``fmt_out``'s partial bytes
+     - self-timed, 16 core cycles
+   * - ``spi_cs_n`` high
+     - the SPI bit counter and shift control only
+     - four core cycles between transfers
+
+In test mode only ``rst_n`` resets anything: the soft reset and the
+``spi_cs_n`` reset are masked by ``test_mode``.
+
+After any reset of the partition it clears the five FFE macros to zero in
+64 cycles (the memory initialization). ``smp_ready`` is low and SRAM window
+commands wait until it ends. Registers of the partition can be accessed
+during it.
+
+The soft reset never loads a FIFO pointer. While it is active and after it
+ends, the FIFO read side discards words up to the next word that carries
+the frame-start mark, then sends from that word on. ``fmt_out`` clears the
+partial byte and bit count of every pair, so the first symbol after a soft
+reset starts a new byte. Complete bytes already queued are still sent.
+
+Front-end bus and FIFO
+======================
+
+``fe_data[7:0]`` and ``fe_strobe`` are sampled on the rising edge of
+``fe_clk``. A word is two beats: beat 0 carries ``{pair[1:0],
+sample[13:8]}`` and beat 1 carries ``sample[7:0]``. The sample is two's
+complement. ``fe_strobe`` is high during beat 0 of the first word of each
+symbol frame. A frame is eight words (16 beats) in the order pair 0 even,
+pair 0 odd, pair 1 even, pair 1 odd, ..., pair 3 odd.
+
+``fe_rx`` counts beats from the strobe. A strobe at any other beat
+restarts the count and drops the partial word. Before the first strobe
+after reset nothing is written. A word is written to the FIFO as
+``{first, pair, sample}`` (17 bits), where ``first`` marks the strobed
+word. When every pair is disabled, ``fe_rx`` drops words. When the FIFO is
+full, the word is dropped and the sticky status bit ``FIFO_OVERFLOW`` is
+set, with the interrupt.
+
+The read side sends one word a cycle on ``smp_`` while the FIFO holds a
+word and its registered copy of ``smp_ready`` is high.
+
+Slots
+=====
+
+``slot_ctrl`` accepts every word that arrives with ``smp_valid`` high.
+``smp_ready`` is high only while its input queue has room for at least four
+more words, which covers the words already in flight through the
+registered handshake. Words of disabled pairs are dropped.
+
+Each pair has a double buffer for its even and odd sample. The first word
+of a pair after a frame start is its even sample and the second its odd
+sample. A word that carries ``smp_first`` discards every half-filled pair
+and restarts every pair's sample order, so a lost word never swaps even and
+odd samples. A third word of a pair within one frame, or a half-filled
+pair discarded at a frame start, counts as a slip (per-pair slip counter
+and the sticky status bit ``SLIP`` with the interrupt).
+
+A slot for pair p starts when both of p's samples are held and the previous
+slot has ended. Slots run in the order in which the pairs' second samples
+arrive. A slot takes 13 cycles. When the next slot's samples are already
+held at cycle 11, the slot drops its SRAM window and takes 12 cycles, which
+absorbs a front-end clock up to 1/13 fast.
+
+Access order in pair p's slot (cycle 0 is the first cycle of the slot):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - sample macros (``u_smp_lo``, ``u_smp_hi``)
+     - coefficient macros (``u_coef_lo``, ``u_coef_mid``, ``u_coef_hi``)
+   * - 0 to 7
+     - tap reads 0 to 7 of pair p
+     - tap reads 0 to 7 of pair p
+   * - 8, 9
+     - LMS sample reads for the next enabled pair
+     -
+   * - 9, 10
+     -
+     - LMS write-back of two taps of pair p
+   * - 10, 11
+     - delay-line writes of pair p
+     -
+   * - 11, 12
+     - SRAM window (cycle 12)
+     - SRAM window (read 11, write 12)
+
+No macro sees two accesses in one cycle. While no slot runs, the SRAM
+window may take the macros at any cycle, and a slot start waits for an
+access in progress.
+
+FFE
+===
+
+Memory layout
+-------------
+
+Lane l (0 to ``LANES``-1) holds bits 8l+7..8l of every macro word. A
+sample is 16 bits, sign-extended from 14: byte 0 in ``u_smp_lo`` and byte 1
+in ``u_smp_hi``. A coefficient is 24 bits two's complement: bits 7..0 in
+``u_coef_lo``, 15..8 in ``u_coef_mid`` and 23..16 in ``u_coef_hi``. Slices
+of lanes at and above ``LANES`` are written as zero and never read.
+
+Pair p's delay line is the 16 sample words at addresses 16p to 16p+15, used
+as a ring with a per-pair write pointer ``wp`` (0 to 15, reset 0). The
+sample at delay d (0 to 15) of every lane sits at address
+``16p + (wp - 1 - d) mod 16``. Pair p's coefficients sit at address
+``8p + t`` for tap t (0 to 7).
+
+Convolution
+-----------
+
+Tap t of lane l has delay t within its lane, and lane l covers the overall
+delays 8l to 8l+7. In slot n of pair p, with ``x[l][t]`` the sample at
+delay t of lane l and ``c[l][t]`` the coefficient, both as they stand at
+the start of the slot::
+
+    prod[l][t] = (x[l][t] * c[l][t][23:8]) >>> 12        (exact product, then floor)
+    sum[l]     = sum over t of prod[l][t]
+    total      = sum over l of sum[l]
+    y          = sat16(total >>> 2)
+
+``>>>`` is an arithmetic shift right (floor), and ``satN`` clamps to the
+N-bit two's complement range. A coefficient with ``c[23:8] = 16384`` is a
+gain of one. The output uses the samples written before the slot, so the
+equalizer has a fixed delay of one symbol.
+
+Delay-line writes
+-----------------
+
+The slot's two new samples (even e, odd o) enter lane 0. Each other lane
+takes the two samples that leave the lane below it::
+
+    cycle 10, address 16p + wp:       lane 0 = e,  lane l = x[l-1][7]
+    cycle 11, address 16p + wp + 1:   lane 0 = o,  lane l = x[l-1][6]
+    then wp = wp + 2 (mod 16)
+
+LMS
+---
+
+The LMS update uses the error of every fourth symbol of a pair and is
+spread over four later slots of the pair, two taps a slot in every lane.
+``n`` is the pair's slot count (0 at reset and when the pair is enabled).
+``e[k]`` is the decoder's error for the pair's symbol k
+(see Trellis decoder). In slot n, with ``phase = (n - 2) mod 4`` and
+``k = n - 2 - phase``, the slot updates taps ``6 - 2*phase`` and
+``7 - 2*phase`` with ``e[k]``. The matching samples then stand at delays
+10 and 11 of the pair's ring at the start of slot n::
+
+    for j in the two taps, d = j + 2*(n - k), which is 10 or 11
+    inc[l][j] = (-(e[k] * x[l][d])) >>> LMS_SHIFT
+    c[l][j]   = sat24(c[l][j] + inc[l][j])
+
+The coefficient added to is the one read by the slot's convolution. The
+write-back is skipped when:
+
+- the pair's adaptation enable (``ADAPT_EN``) is low,
+- ``k`` is negative (slots 0 and 1),
+- the LMS samples were not read for this pair in the slot just before
+  (see below).
+
+The two LMS samples of every lane are read in cycles 8 and 9 of the slot
+before, for the next enabled pair after the slot's own pair in the order
+p+1, p+2, p+3, p (the pair itself when it is the only one enabled). The
+read is tagged with that pair. Read for the pair itself, the addresses
+allow for the slot's own delay-line writes. A slot uses the samples only
+if the tag names its own pair and no reset came between. After a soft or
+pad reset, or when the preceding slot was for a pair that predicted
+another, the write-back of that slot is skipped. With a fixed set of
+enabled pairs every prediction holds.
+
+Trellis decoder
+===============
+
+Code and mapping
+----------------
+
+The code is the 8-state rate-1/2 feed-forward code with generators 15 and
+17 (octal). The encoder state s holds the last three coded input bits:
+bit 0 is ``u[k-1]``, bit 1 ``u[k-2]`` and bit 2 ``u[k-3]``::
+
+    c1 = u ^ s[0] ^ s[2]
+    c0 = u ^ s[0] ^ s[1] ^ s[2]
+    next state = ((s << 1) | u) & 7
+
+A symbol carries the payload bits ``b[4:0]``: ``u = b[0]`` is coded and
+``m = b[4:1]`` is not. The symbol index is ``i = 4*m + 2*c1 + c0`` (0 to
+63), and the level at the FFE output is ``a(i) = (2*i - 63) * 128``. The
+coset ``j = 2*c1 + c0`` holds the 16 levels with ``i mod 4 = j``.
+
+The state s' has the two predecessors ``(s' >> 1) | (x << 2)`` for
+``x = 0, 1``, both with ``u = s' & 1``.
+
+Per-pair context
+----------------
+
+Each pair keeps eight path metrics ``pm[s]`` (20 bits, modulo 2^20) and
+for each state the noise history ``h1[s]`` and ``h2[s]`` (12-bit signed).
+All are zero after reset and when the pair is enabled. The predictor
+coefficients ``p1`` and ``p2`` of each pair are 8-bit signed with six
+fraction bits (register ``PRED``).
+
+One step
+--------
+
+For the FFE output y of the pair's symbol k, for each predecessor state s::
+
+    nhat[s] = (p1 * h1[s] + p2 * h2[s]) >>> 6
+    z[s]    = sat16(y - nhat[s])
+
+For each branch from s with input u (coset j from c1, c0)::
+
+    t      = z[s] + (63 - 2*j) * 128
+    mi     = clamp((t + 512) >>> 10, 0, 15)
+    i      = 4*mi + j
+    d      = clamp(z[s] - a(i), -2048, 2047)
+    bm     = (d >>> 3) * (d >>> 3)
+
+For each new state s', with candidates from x = 0 and x = 1::
+
+    cand[x] = (pm[pred_x] + bm[pred_x, u]) mod 2^20
+    x = 1 wins if (cand[1] - cand[0]) mod 2^20, read as 20-bit signed, is negative
+    pm'[s']  = cand[winner]
+    h1'[s']  = clamp(y - a(i_winner), -2048, 2047)
+    h2'[s']  = h1[pred_winner]
+    dec[s']  = i_winner
+
+Ties go to x = 0. The best new state is the lowest index whose path metric
+is not greater than any other, compared modulo 2^20 as above. The
+tentative decision is the winner's level into the best state, and the
+error is ``e[k] = clamp(y - a(i_best), -2048, 2047)``. It feeds the LMS
+(when k is a multiple of 4) and the SNR estimator.
+
+The step from the FFE output to registered path metrics takes at most
+8 cycles, with the add-compare-select for all eight states in one cycle.
+
+Traceback
+---------
+
+The decisions of step k of pair p go to ``u_tb`` at address
+``64p + (k mod 64)`` as a 48-bit word, state s in bits 6s+5..6s.
+
+After the write of step n, when ``n mod 16 = 15`` and ``n >= 47``, a
+traceback runs from the best state of step n back over 48 steps. At step
+k in state s, with ``i = dec[s]`` read from the word of step k::
+
+    output bits  = {i >> 2, s & 1}          (m, then u in bit 0)
+    c1           = (i >> 1) & 1
+    x            = c1 ^ (s & 1) ^ ((s >> 1) & 1)
+    previous s   = (s >> 1) | (x << 2)
+
+Steps n-47 to n-32 are the decoded symbols. They leave on ``dec_`` as one
+burst of 16 cycles, oldest first, with ``dec_valid`` high throughout.
+Bursts of different pairs never interleave. Tracebacks are served in the
+order requested.
+
+SNR estimator
+=============
+
+Each pair's noise power P (27-bit unsigned, reset 0) follows the
+additive-noise loop of "Adaptive Decomposition of Noise Sources in Digital
+Recording Systems With Media Noise" (Section II-B, example 2), with the
+step 2^-k::
+
+    P = P + ((16 * e*e - P) >>> SNR_SHIFT)
+
+once a symbol of the pair, with the error e of the trellis decoder. The
+register ``SNR_NOISE`` of the pair reads ``P[26:11]``.
+
+Output formatter
+================
+
+``fmt_out`` keeps a bit accumulator for each pair. Each symbol adds its
+five bits, bit 0 first. Whenever eight bits are held, the byte leaves the
+accumulator (first bit in byte bit 0) and enters a 32-entry queue of
+``{pair, byte}``, in the order formed. The framer bus sends one queued byte
+every framer cycle with ``fr_valid`` high and its ``fr_pair``. Without a
+byte, ``fr_valid``, ``fr_pair`` and ``fr_data`` are low.
+
+Power
+=====
+
+The top gates the partition's clock at its root. The gate is open while a
+pair is enabled, a soft reset runs, the FIFO holds a word or ``smp_valid``
+is high, a BIST start or run is pending, a ``reg_`` or ``bist_`` handshake
+is not idle on both sides, or ``dsp_busy`` is high. ``dsp_busy`` is high
+while the partition has a slot, a decoder step, a traceback, a ``dec_``
+burst or the memory initialization in progress. Inside the partition each
+unit's gate opens only for its work, with the same rule for work in
+flight. The test enable of every gate is ``test_mode``.
+
+Test
+====
+
+Eight scan chains run from ``fe_data[7:0]`` to ``fr_data[7:0]`` in test
+mode, each a top segment followed by a partition segment.
+
+BIST starts on ``CONTROL.BIST_START``, refused while any pair is enabled,
+or from the pads when ``rst_n`` is released with ``test_mode`` high and
+``scan_en`` low. ``bist_start`` is a level held until ``bist_busy``
+answers. ``mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; down r0) with a solid and a checkerboard background on each
+macro in turn, through the macro's BIST port, one operation a cycle.
+``bist_done`` rises at the end with ``bist_fail[5:0]``, one bit a macro in
+the order ``u_smp_lo``, ``u_smp_hi``, ``u_coef_lo``, ``u_coef_mid``,
+``u_coef_hi``, ``u_tb``. After BIST the macros hold test patterns, so
+firmware issues a soft reset before traffic.
