@@ -224,7 +224,12 @@ values, one for each lane of one tap of one pair. ``COEF_LO`` and
 reads the word of the selected pair and tap into the staging word. A commit
 writes the whole staging word to the selected pair and tap, in every lane.
 Fetch and commit use the SRAM window and complete in order;
-``DSP_STATUS.WINDOW_BUSY`` is high until the last one has completed.
+``DSP_STATUS.WINDOW_BUSY`` is high until the last one has completed. A
+write to ``COEF_SEL``, ``COEF_LO``, ``COEF_HI``, ``SMP_SEL`` or
+``WINDOW_CMD`` is acknowledged on ``reg_`` only once every earlier window
+command has completed, so a write never changes the staging word under a
+command in progress. After a fetch, firmware polls ``WINDOW_BUSY`` before it
+reads ``COEF_LO``, ``COEF_HI`` or ``SMP_DATA``.
 
 Where a commit meets the LMS on one coefficient word, the commit lands
 after the write-back of the same slot, so the word holds exactly the staged
