@@ -1,0 +1,598 @@
+// Feed-forward equalizer: MAC lanes, adder tree, delay-line writes and LMS update.
+module ffe #(
+  parameter int LANES = 6
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  slot_active,
+  input  logic [3:0]            slot_cycle,
+  input  logic [1:0]            slot_pair,
+  input  logic [13:0]           slot_even,
+  input  logic [13:0]           slot_odd,
+
+  input  logic [3:0]            pair_enable,
+  input  logic [3:0]            pair_clear,
+  input  logic [3:0]            adapt_enable,
+  input  logic [4:0]            lms_shift,
+
+  input  logic                  init_active,
+  input  logic [5:0]            init_address,
+
+  input  logic                  window_grant,
+  input  logic [1:0]            window_operation,
+  input  logic [5:0]            window_coef_address,
+  input  logic [5:0]            window_sample_address,
+  input  logic [LANES*24-1:0]   window_coef_wdata,
+
+  input  logic                  err_valid,
+  input  logic [1:0]            err_pair,
+  input  logic [11:0]           err,
+
+  output logic                  y_valid,
+  output logic [1:0]            y_pair,
+  output logic [15:0]           y,
+  output logic                  busy,
+
+  output logic                  smp_men,
+  output logic                  smp_wen,
+  output logic                  smp_ren,
+  output logic [5:0]            smp_addr,
+  output logic [LANES*8-1:0]    smp_lo_wdata,
+  output logic [LANES*8-1:0]    smp_hi_wdata,
+  input  logic [LANES*8-1:0]    smp_lo_rdata,
+  input  logic [LANES*8-1:0]    smp_hi_rdata,
+
+  output logic                  coef_men,
+  output logic                  coef_wen,
+  output logic                  coef_ren,
+  output logic [5:0]            coef_addr,
+  output logic [LANES*8-1:0]    coef_lo_wdata,
+  output logic [LANES*8-1:0]    coef_mid_wdata,
+  output logic [LANES*8-1:0]    coef_hi_wdata,
+  input  logic [LANES*8-1:0]    coef_lo_rdata,
+  input  logic [LANES*8-1:0]    coef_mid_rdata,
+  input  logic [LANES*8-1:0]    coef_hi_rdata
+);
+
+  localparam logic [1:0] WINDOW_FETCH  = 2'd0;
+  localparam logic [1:0] WINDOW_COMMIT = 2'd1;
+  localparam logic [1:0] WINDOW_SAMPLE = 2'd2;
+  localparam int GROUPS = (LANES + 3) / 4;
+
+  // READ WORDS BY LANE
+
+  logic signed [15:0] sample_word [LANES];
+  logic signed [23:0] coef_word   [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_read_lane
+    assign sample_word[l] = {smp_hi_rdata[8*l +: 8], smp_lo_rdata[8*l +: 8]};
+    assign coef_word[l]   = {coef_hi_rdata[8*l +: 8], coef_mid_rdata[8*l +: 8], coef_lo_rdata[8*l +: 8]};
+  end
+
+  // SLOT CYCLES
+
+  logic at_cycle [13];
+
+  for (genvar c = 0; c < 13; c++) begin : g_cycle
+    assign at_cycle[c] = slot_active && (slot_cycle == 4'(c));
+  end
+
+  // PER-PAIR STATE
+
+  logic [3:0] write_pointer [4];
+  logic [2:0] slot_count    [4];        // slots of the pair, modulo 8
+  logic [3:0] slot_count_ge2;
+  logic [2:0] err_count     [4];
+  logic [11:0] err_store    [4][2];     // e[k] for k a multiple of 4, by bit 2 of k
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair_state
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer[p]  <= '0;
+        slot_count[p]     <= '0;
+        slot_count_ge2[p] <= 1'b0;
+      end else if (pair_clear[p]) begin
+        write_pointer[p]  <= '0;
+        slot_count[p]     <= '0;
+        slot_count_ge2[p] <= 1'b0;
+      end else if (at_cycle[11] && slot_pair == 2'(p)) begin
+        write_pointer[p] <= write_pointer[p] + 4'd2;
+        slot_count[p]    <= slot_count[p] + 3'd1;
+        if (slot_count[p] == 3'd1) begin
+          slot_count_ge2[p] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        err_count[p]    <= '0;
+        err_store[p][0] <= '0;
+        err_store[p][1] <= '0;
+      end else if (pair_clear[p]) begin
+        err_count[p] <= '0;
+      end else if (err_valid && err_pair == 2'(p)) begin
+        err_count[p] <= err_count[p] + 3'd1;
+        if (err_count[p][1:0] == 2'd0) begin
+          err_store[p][err_count[p][2]] <= err;
+        end
+      end
+    end
+  end
+
+  logic [3:0] pointer;
+  logic [2:0] lms_index;                // (n - 2) modulo 8
+  logic [1:0] lms_phase;
+  logic [2:0] update_tap_first;
+
+  assign pointer          = write_pointer[slot_pair];
+  assign lms_index        = slot_count[slot_pair] - 3'd2;
+  assign lms_phase        = lms_index[1:0];
+  assign update_tap_first = 3'd6 - {lms_phase, 1'b0};
+
+  // NEXT ENABLED PAIR
+
+  logic [1:0] next_pair;
+  logic [3:0] next_pointer;
+
+  always_comb begin
+    next_pair = slot_pair;
+    for (int step = 3; step >= 1; step--) begin
+      if (pair_enable[slot_pair + 2'(step)]) begin
+        next_pair = slot_pair + 2'(step);
+      end
+    end
+  end
+
+  // Read for the slot's own pair, the ring has moved on by this slot's two writes.
+  assign next_pointer = (next_pair == slot_pair) ? pointer + 4'd2 : write_pointer[next_pair];
+
+  // SAMPLE MACRO ACCESS
+
+  logic [15:0] tap6_word   [LANES];
+  logic [15:0] write_lane  [LANES];
+  logic        smp_issue;
+  logic        smp_issue_write;
+  logic [5:0]  smp_issue_addr;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_write_lane
+    if (l == 0) begin : g_first
+      assign write_lane[l] = at_cycle[10] ? {{2{slot_even[13]}}, slot_even} : {{2{slot_odd[13]}}, slot_odd};
+    end else begin : g_other
+      assign write_lane[l] = at_cycle[10] ? sample_word[l-1] : tap6_word[l-1];
+    end
+  end
+
+  always_comb begin
+    smp_issue       = 1'b0;
+    smp_issue_write = 1'b0;
+    smp_issue_addr  = '0;
+
+    if (init_active) begin
+      smp_issue       = 1'b1;
+      smp_issue_write = 1'b1;
+      smp_issue_addr  = init_address;
+    end else if (slot_active && slot_cycle <= 4'd7) begin
+      smp_issue      = 1'b1;
+      smp_issue_addr = {slot_pair, pointer - 4'd1 - slot_cycle};
+    end else if (at_cycle[8]) begin
+      smp_issue      = 1'b1;
+      smp_issue_addr = {next_pair, next_pointer - 4'd11};
+    end else if (at_cycle[9]) begin
+      smp_issue      = 1'b1;
+      smp_issue_addr = {next_pair, next_pointer - 4'd12};
+    end else if (at_cycle[10]) begin
+      smp_issue       = 1'b1;
+      smp_issue_write = 1'b1;
+      smp_issue_addr  = {slot_pair, pointer};
+    end else if (at_cycle[11]) begin
+      smp_issue       = 1'b1;
+      smp_issue_write = 1'b1;
+      smp_issue_addr  = {slot_pair, pointer + 4'd1};
+    end else if (window_grant && window_operation == WINDOW_SAMPLE) begin
+      smp_issue      = 1'b1;
+      smp_issue_addr = window_sample_address;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_men  <= 1'b0;
+      smp_wen  <= 1'b0;
+      smp_ren  <= 1'b0;
+      smp_addr <= '0;
+    end else begin
+      smp_men <= smp_issue;
+      smp_wen <= smp_issue && smp_issue_write;
+      smp_ren <= smp_issue && !smp_issue_write;
+      if (smp_issue) begin
+        smp_addr <= smp_issue_addr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_lo_wdata <= '0;
+      smp_hi_wdata <= '0;
+    end else if (smp_issue_write) begin
+      for (int l = 0; l < LANES; l++) begin
+        smp_lo_wdata[8*l +: 8] <= init_active ? 8'd0 : write_lane[l][7:0];
+        smp_hi_wdata[8*l +: 8] <= init_active ? 8'd0 : write_lane[l][15:8];
+      end
+    end
+  end
+
+  // LMS SAMPLES
+  // Read in cycles 8 and 9 for the next enabled pair, tagged with that pair.
+
+  logic [2:0]         lms_read_first;
+  logic [2:0]         lms_read_second;
+  logic signed [15:0] lms_sample [2][LANES];
+  logic [1:0]         lms_tag_pair;
+  logic               lms_tag_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_read_first  <= '0;
+      lms_read_second <= '0;
+      lms_tag_pair    <= '0;
+      lms_tag_valid   <= 1'b0;
+    end else begin
+      lms_read_first  <= {lms_read_first[1:0], at_cycle[8]};
+      lms_read_second <= {lms_read_second[1:0], at_cycle[9]};
+      if (at_cycle[8]) begin
+        lms_tag_pair  <= next_pair;
+        lms_tag_valid <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lms_sample
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lms_sample[0][l] <= '0;
+        lms_sample[1][l] <= '0;
+        tap6_word[l]     <= '0;
+      end else begin
+        if (lms_read_first[2]) begin
+          lms_sample[0][l] <= sample_word[l];
+        end
+        if (lms_read_second[2]) begin
+          lms_sample[1][l] <= sample_word[l];
+        end
+        if (at_cycle[9]) begin
+          tap6_word[l] <= sample_word[l];
+        end
+      end
+    end
+  end
+
+  // LMS INCREMENTS
+  // Decided in cycle 4, products from cycle 5, increments ready by cycles 8 and 9.
+
+  logic               lms_go;
+  logic signed [12:0] lms_error;
+  logic signed [11:0] stored_error;
+  logic [3:0]         lms_stage;        // cycles 5 to 8 of a slot with an update
+
+  assign stored_error = err_store[slot_pair][lms_index[2]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lms_go    <= 1'b0;
+      lms_error <= '0;
+      lms_stage <= '0;
+    end else begin
+      if (at_cycle[4]) begin
+        lms_go    <= adapt_enable[slot_pair] && slot_count_ge2[slot_pair]
+                  && lms_tag_valid && (lms_tag_pair == slot_pair);
+        lms_error <= -13'(stored_error);
+      end
+      lms_stage <= {lms_stage[2:0], at_cycle[4] && adapt_enable[slot_pair]};
+    end
+  end
+
+  logic signed [23:0] lms_new [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lms
+    logic signed [15:0] operand;
+    logic signed [21:0] part_low;
+    logic signed [20:0] part_high;
+    logic signed [28:0] product;
+    logic signed [28:0] increment [2];
+    logic signed [23:0] held [2];
+    logic signed [23:0] coef_old;
+    logic signed [29:0] coef_sum;
+
+    assign operand = lms_stage[0] ? lms_sample[0][l] : lms_sample[1][l];
+
+    // Two-stage multiply of -e by the sample, split at the sample's low byte
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        part_low  <= '0;
+        part_high <= '0;
+        product   <= '0;
+      end else begin
+        if (lms_stage[0] || lms_stage[1]) begin
+          part_low  <= lms_error * $signed({1'b0, operand[7:0]});
+          part_high <= lms_error * $signed(operand[15:8]);
+        end
+        if (lms_stage[1] || lms_stage[2]) begin
+          product <= (29'(part_high) <<< 8) + 29'(part_low);
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        increment[0] <= '0;
+        increment[1] <= '0;
+      end else begin
+        if (lms_stage[2]) begin
+          increment[0] <= product >>> lms_shift;
+        end
+        if (lms_stage[3]) begin
+          increment[1] <= product >>> lms_shift;
+        end
+      end
+    end
+
+    // Coefficients of the two updated taps, taken as the convolution reads them
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held[0] <= '0;
+        held[1] <= '0;
+      end else begin
+        if (slot_active && slot_cycle == 4'd3 + 4'(update_tap_first)) begin
+          held[0] <= coef_word[l];
+        end
+        if (slot_active && slot_cycle == 4'd4 + 4'(update_tap_first)) begin
+          held[1] <= coef_word[l];
+        end
+      end
+    end
+
+    // In phase 0 taps 6 and 7 arrive in the write-back cycles themselves.
+    always_comb begin
+      if (lms_phase == 2'd0) begin
+        coef_old = coef_word[l];
+      end else if (at_cycle[9]) begin
+        coef_old = held[0];
+      end else begin
+        coef_old = held[1];
+      end
+    end
+
+    assign coef_sum = 30'(coef_old) + 30'(at_cycle[9] ? increment[0] : increment[1]);
+
+    always_comb begin
+      if (coef_sum > 30'sd8388607) begin
+        lms_new[l] = 24'sh7fffff;
+      end else if (coef_sum < -30'sd8388608) begin
+        lms_new[l] = -24'sh800000;
+      end else begin
+        lms_new[l] = coef_sum[23:0];
+      end
+    end
+  end
+
+  // COEFFICIENT MACRO ACCESS
+
+  logic        coef_issue;
+  logic        coef_issue_write;
+  logic [5:0]  coef_issue_addr;
+  logic        coef_write_lms;
+
+  always_comb begin
+    coef_issue       = 1'b0;
+    coef_issue_write = 1'b0;
+    coef_issue_addr  = '0;
+    coef_write_lms   = 1'b0;
+
+    if (init_active) begin
+      coef_issue       = 1'b1;
+      coef_issue_write = 1'b1;
+      coef_issue_addr  = init_address;
+    end else if (slot_active && slot_cycle <= 4'd7) begin
+      coef_issue      = 1'b1;
+      coef_issue_addr = {1'b0, slot_pair, slot_cycle[2:0]};
+    end else if (at_cycle[9] && lms_go) begin
+      coef_issue       = 1'b1;
+      coef_issue_write = 1'b1;
+      coef_write_lms   = 1'b1;
+      coef_issue_addr  = {1'b0, slot_pair, update_tap_first};
+    end else if (at_cycle[10] && lms_go) begin
+      coef_issue       = 1'b1;
+      coef_issue_write = 1'b1;
+      coef_write_lms   = 1'b1;
+      coef_issue_addr  = {1'b0, slot_pair, update_tap_first + 3'd1};
+    end else if (window_grant && window_operation == WINDOW_FETCH) begin
+      coef_issue      = 1'b1;
+      coef_issue_addr = window_coef_address;
+    end else if (window_grant && window_operation == WINDOW_COMMIT) begin
+      coef_issue       = 1'b1;
+      coef_issue_write = 1'b1;
+      coef_issue_addr  = window_coef_address;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_men  <= 1'b0;
+      coef_wen  <= 1'b0;
+      coef_ren  <= 1'b0;
+      coef_addr <= '0;
+    end else begin
+      coef_men <= coef_issue;
+      coef_wen <= coef_issue && coef_issue_write;
+      coef_ren <= coef_issue && !coef_issue_write;
+      if (coef_issue) begin
+        coef_addr <= coef_issue_addr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_lo_wdata  <= '0;
+      coef_mid_wdata <= '0;
+      coef_hi_wdata  <= '0;
+    end else if (coef_issue_write) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (coef_write_lms) begin
+          coef_lo_wdata[8*l +: 8]  <= lms_new[l][7:0];
+          coef_mid_wdata[8*l +: 8] <= lms_new[l][15:8];
+          coef_hi_wdata[8*l +: 8]  <= lms_new[l][23:16];
+        end else if (init_active) begin
+          coef_lo_wdata[8*l +: 8]  <= '0;
+          coef_mid_wdata[8*l +: 8] <= '0;
+          coef_hi_wdata[8*l +: 8]  <= '0;
+        end else begin
+          coef_lo_wdata[8*l +: 8]  <= window_coef_wdata[24*l +: 8];
+          coef_mid_wdata[8*l +: 8] <= window_coef_wdata[24*l + 8 +: 8];
+          coef_hi_wdata[8*l +: 8]  <= window_coef_wdata[24*l + 16 +: 8];
+        end
+      end
+    end
+  end
+
+  // MAC LANES
+  // Tap t is on the read registers in cycle t+3, so the lanes multiply in
+  // cycles 3 to 10, and the products are summed two cycles later.
+
+  logic mac_valid;
+  logic mac_first;
+  logic mac_last;
+  logic [1:0] product_valid;
+  logic [1:0] product_first;
+  logic [1:0] product_last;
+  logic       sum_ready;
+  logic       group_ready;
+  logic [1:0] mac_pair;
+
+  assign mac_valid = slot_active && slot_cycle >= 4'd3 && slot_cycle <= 4'd10;
+  assign mac_first = at_cycle[3];
+  assign mac_last  = at_cycle[10];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= '0;
+      product_first <= '0;
+      product_last  <= '0;
+      sum_ready     <= 1'b0;
+      group_ready   <= 1'b0;
+      mac_pair      <= '0;
+    end else begin
+      product_valid <= {product_valid[0], mac_valid};
+      product_first <= {product_first[0], mac_first};
+      product_last  <= {product_last[0], mac_last};
+      sum_ready     <= product_last[1];
+      group_ready   <= sum_ready;
+      if (mac_last) begin
+        mac_pair <= slot_pair;
+      end
+    end
+  end
+
+  logic signed [22:0] lane_sum [LANES];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_mac
+    logic signed [24:0] part_low;
+    logic signed [23:0] part_high;
+    logic signed [19:0] scaled;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [31:0] full_product;   // bits 11..0 are dropped by the floor
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        part_low  <= '0;
+        part_high <= '0;
+      end else if (mac_valid) begin
+        part_low  <= sample_word[l] * $signed({1'b0, coef_word[l][15:8]});
+        part_high <= sample_word[l] * $signed(coef_word[l][23:16]);
+      end
+    end
+
+    assign full_product = (32'(part_high) <<< 8) + 32'(part_low);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        scaled <= '0;
+      end else if (product_valid[0]) begin
+        scaled <= full_product[31:12];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_sum[l] <= '0;
+      end else if (product_valid[1]) begin
+        if (product_first[1]) begin
+          lane_sum[l] <= 23'(scaled);
+        end else begin
+          lane_sum[l] <= lane_sum[l] + 23'(scaled);
+        end
+      end
+    end
+  end
+
+  // ADDER TREE
+
+  logic signed [24:0] group_sum [GROUPS];
+  logic signed [25:0] total;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic signed [24:0] partial;
+
+    always_comb begin
+      partial = '0;
+      for (int l = 4 * g; l < 4 * g + 4 && l < LANES; l++) begin
+        partial = partial + 25'(lane_sum[l]);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_sum[g] <= '0;
+      end else if (sum_ready) begin
+        group_sum[g] <= partial;
+      end
+    end
+  end
+
+  always_comb begin
+    total = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      total = total + 26'(group_sum[g]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_valid <= 1'b0;
+      y_pair  <= '0;
+      y       <= '0;
+    end else begin
+      y_valid <= group_ready;
+      if (group_ready) begin
+        y_pair <= mac_pair;
+        if ((total >>> 2) > 26'sd32767) begin
+          y <= 16'sh7fff;
+        end else if ((total >>> 2) < -26'sd32768) begin
+          y <= 16'sh8000;
+        end else begin
+          y <= total[17:2];
+        end
+      end
+    end
+  end
+
+  // WORK IN FLIGHT
+
+  assign busy = smp_men || coef_men || (|lms_read_first) || (|lms_read_second) || (|lms_stage)
+             || (|product_valid) || sum_ready || group_ready || y_valid;
+
+endmodule
