@@ -6,3 +6,41 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rx_dsp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rx_dsp.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rx_dsp.bist.sdc"]
+
+# PORT BUDGETS
+# every port is registered on both sides; the top's register and its band take 3 ns
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 25.0]
+against = "mean"
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+[[timing.port]]
+name = "*"
+input_ns = [0.2, 3.0]
+output_ns = [0.0, 3.0]
+against = "mean"
+driver = "sg13g2_buf_4"
+load_ff = 50
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; scan_out is tied low and scan_in unread until then"
