@@ -183,7 +183,9 @@ Each pair has a double buffer for its even and odd sample. The first word
 of a pair after a frame start is its even sample and the second its odd
 sample. A word that carries ``smp_first`` discards every half-filled pair
 and restarts every pair's sample order, so a lost word never swaps even and
-odd samples. A third word of a pair within one frame, or a half-filled
+odd samples. The frame start takes effect whether or not the word's own
+pair is enabled, and the word is dropped afterwards if its pair is
+disabled. A third word of a pair within one frame, or a half-filled
 pair discarded at a frame start, counts as a slip (per-pair slip counter
 and the sticky status bit ``SLIP`` with the interrupt).
 
