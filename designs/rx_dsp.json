@@ -3,7 +3,9 @@
   "files": [
     "rtl/clk_gate.sv",
     "rtl/sram_64x64.sv", "rtl/sram_256x48.sv",
-    "rtl/slot_ctrl.sv", "rtl/ffe.sv", "rtl/tcm_dec.sv", "rtl/snr_est.sv",
+    "rtl/slot_ctrl.sv", "rtl/ffe.sv",
+    "rtl/tcm_branch.sv", "rtl/tcm_state_unit.sv", "rtl/tcm_traceback.sv", "rtl/tcm_dec.sv",
+    "rtl/snr_est.sv",
     "rtl/dsp_regs.sv", "rtl/mbist.sv", "rtl/rx_dsp.sv"
   ],
   "inc": [],
