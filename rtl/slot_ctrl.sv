@@ -123,14 +123,15 @@ module slot_ctrl (
     store_odd    = '0;
     slip_event   = '0;
 
-    if (queue_pop && head_enabled) begin
-      if (head_first) begin
-        restart_pair = '1;
-        for (int p = 0; p < 4; p++) begin
-          slip_event[p] = (buffer_state[p] == 2'd1);
-        end
-        store_even[head_pair] = 1'b1;
-      end else if (head_extra) begin
+    // A frame start realigns every pair, whatever its own pair's enable.
+    if (queue_pop && head_first) begin
+      restart_pair = '1;
+      for (int p = 0; p < 4; p++) begin
+        slip_event[p] = (buffer_state[p] == 2'd1);
+      end
+      store_even[head_pair] = head_enabled;
+    end else if (queue_pop && head_enabled) begin
+      if (head_extra) begin
         slip_event[head_pair] = 1'b1;
       end else if (buffer_state[head_pair] == 2'd0) begin
         store_even[head_pair] = 1'b1;
