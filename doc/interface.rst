@@ -284,7 +284,8 @@ sampled by registers at the top, on the partition's clock.
      - its payload bits
    * - ``dsp_busy``
      - out
-     - work in flight (slot, decoder, traceback, burst, memory
+     - work in flight (queued words, slot, FFE and decoder pipelines,
+       traceback, burst, SNR update, window command, memory
        initialization)
    * - ``reg_req``
      - in

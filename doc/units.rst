@@ -97,3 +97,6 @@ Trellis decoder and SNR estimator
    * - ``noise[63:0]``
      - out
      - pair p's ``P[26:11]`` in bits 16p+15..16p
+   * - ``busy``
+     - out
+     - an update is in flight
