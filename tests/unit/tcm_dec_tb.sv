@@ -2,7 +2,7 @@
 
 module tcm_dec_tb;
 
-  localparam int ENTRIES = 8192;
+  localparam int ENTRIES = 4096;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -15,8 +15,8 @@ module tcm_dec_tb;
   logic [1:0]  y_pair = '0;
   logic [15:0] y = '0;
   logic [3:0]  pair_clear = '0;
-  logic [63:0] pred;
-  logic [3:0]  snr_shift;
+  logic [63:0] pred = '0;
+  logic [3:0]  snr_shift = '0;
   logic        err_valid;
   logic [1:0]  err_pair;
   logic [11:0] err;
@@ -85,39 +85,72 @@ module tcm_dec_tb;
   end
 
   // VECTORS
-  string       case_path;
-  logic [67:0] config_word [1];
-  logic [31:0] stimulus [ENTRIES];
-  logic [31:0] expected_err [ENTRIES];
-  logic [8:0]  expected_dec [ENTRIES];
+  string        folder;
+  string        run;
+  int           run_index = 0;
+  int           spacing = 13;
+  bit           timed = 1'b0;
+  logic [31:0]  meta [5];
+  logic [63:0]  pred_lines [2];
+  logic [31:0]  step_lines [ENTRIES];
+  logic [47:0]  decision_lines [ENTRIES];
+  logic [163:0] metric_lines [ENTRIES];
+  logic [26:0]  power_lines [ENTRIES];
+  logic [9:0]   symbol_lines [ENTRIES];
+  logic [15:0]  timing_lines [ENTRIES];
+  int           step_total;
+  int           symbol_total;
 
   initial begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      stimulus[k] = '0;
-      expected_err[k] = '0;
-      expected_dec[k] = '0;
-    end
-    if (!$value$plusargs("case=%s", case_path)) begin
-      $display("FAIL no +case=<path prefix>");
+    if (!$value$plusargs("dir=%s", folder) || !$value$plusargs("run=%s", run)) begin
+      $display("FAIL give +dir=<vector folder> +run=<run name>");
       $finish;
     end
-    $readmemh({case_path, ".cfg"}, config_word);
-    $readmemh({case_path, ".stim"}, stimulus);
-    $readmemh({case_path, ".err"}, expected_err);
-    $readmemh({case_path, ".dec"}, expected_dec);
-    if (config_word[0][63:0] === 'x || !stimulus[0][31] || !expected_err[0][31]) begin
-      $display("FAIL vectors of %s missing or unreadable", case_path);
+    void'($value$plusargs("index=%d", run_index));
+    void'($value$plusargs("spacing=%d", spacing));
+    timed = $test$plusargs("timed");
+    meta[0] = 'x;
+    pred_lines[run_index] = 'x;
+    $readmemh({folder, "/meta.hex"}, meta);
+    $readmemh({folder, "/pred.hex"}, pred_lines);
+    step_total = meta[2 * run_index];
+    symbol_total = meta[2 * run_index + 1];
+    if ($isunknown(meta[4]) || $isunknown(pred_lines[run_index]) || step_total <= 0 || step_total > ENTRIES) begin
+      $display("FAIL vectors in %s missing or unreadable", folder);
       $finish;
     end
-    pred = config_word[0][63:0];
-    snr_shift = config_word[0][67:64];
+    $readmemh({folder, "/", run, "_steps.hex"}, step_lines, 0, step_total - 1);
+    $readmemh({folder, "/", run, "_decisions.hex"}, decision_lines, 0, step_total - 1);
+    $readmemh({folder, "/", run, "_metrics.hex"}, metric_lines, 0, step_total - 1);
+    $readmemh({folder, "/", run, "_power.hex"}, power_lines, 0, step_total - 1);
+    if (symbol_total > 0)
+      $readmemh({folder, "/", run, "_dec.hex"}, symbol_lines, 0, symbol_total - 1);
+    if (timed)
+      $readmemh({folder, "/", run, "_timing.hex"}, timing_lines, 0, step_total - 1);
+    for (int k = 0; k < step_total; k++) begin
+      if ($isunknown(step_lines[k]) || $isunknown(decision_lines[k]) || $isunknown(metric_lines[k]) ||
+          $isunknown(power_lines[k]) || (timed && $isunknown(timing_lines[k]))) begin
+        $display("FAIL step %0d of %s/%s unreadable", k, folder, run);
+        $finish;
+      end
+    end
+    pred = pred_lines[run_index];
+    snr_shift = meta[4][3:0];
   end
 
   // STIMULUS
-  int  cycle = 0;
-  int  stimulus_index = 0;
-  int  gap_left = -1;
-  bit  stimulus_done = 1'b0;
+  // Each step waits its gap, with any pair clear in the last cycle before it.
+  int cycle = 0;
+  int step_index = 0;
+  int gap_left = -1;
+  bit stimulus_done = 1'b0;
+
+  function automatic int gap_of(input int k);
+    if (timed)
+      return int'(timing_lines[k][11:0]);
+    else
+      return spacing - 1;
+  endfunction
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -125,39 +158,42 @@ module tcm_dec_tb;
     pair_clear <= '0;
     if (rst_n && !stimulus_done) begin
       if (gap_left < 0) begin
-        gap_left <= int'(stimulus[stimulus_index][7:0]);
+        gap_left <= gap_of(0);
       end else if (gap_left > 0) begin
+        if (gap_left == 1 && timed)
+          pair_clear <= timing_lines[step_index][15:12];
         gap_left <= gap_left - 1;
       end else begin
-        y_valid <= stimulus[stimulus_index][26];
-        y_pair <= stimulus[stimulus_index][25:24];
-        y <= stimulus[stimulus_index][23:8];
-        pair_clear <= stimulus[stimulus_index][30:27];
-        if (stimulus[stimulus_index + 1][31])
-          gap_left <= int'(stimulus[stimulus_index + 1][7:0]);
+        y_valid <= 1'b1;
+        y_pair <= step_lines[step_index][29:28];
+        y <= step_lines[step_index][27:12];
+        if (step_index + 1 < step_total)
+          gap_left <= gap_of(step_index + 1);
         else
           stimulus_done <= 1'b1;
-        stimulus_index <= stimulus_index + 1;
+        step_index <= step_index + 1;
       end
     end
   end
 
   // CHECKS
   int errors = 0;
+  int write_index = 0;
   int err_index = 0;
-  int dec_index = 0;
+  int symbol_index = 0;
   int steps_in_flight = 0;
   int steps_done [4] = '{0, 0, 0, 0};
   int bursts_owed = 0;
   int burst_length = 0;
-  int noise_check_cycle [4] = '{-1, -1, -1, -1};
-  logic [15:0] noise_expected [4];
+  int power_check_cycle [4] = '{-1, -1, -1, -1};
+  int power_index [4];
   int request_cycle [$];
+  int entry_cycle [$];
   int trace_min = 1 << 30;
   int trace_max = 0;
-  int entry_cycle [$];
   int latency_min = 1 << 30;
   int latency_max = 0;
+  int write_latency_max = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -167,6 +203,23 @@ module tcm_dec_tb;
 
   always @(posedge clk) begin
     if (rst_n) begin
+      // decision write and path metrics
+      if (tb_men && tb_wen) begin
+        int pair;
+        int step;
+        pair = int'(step_lines[write_index][29:28]);
+        step = steps_done[pair];
+        if (tb_addr !== 8'(64 * pair + step % 64))
+          fail($sformatf("step %0d written at %0h, expected %0h", write_index, tb_addr, 64 * pair + step % 64));
+        if (tb_wdata !== decision_lines[write_index])
+          fail($sformatf("step %0d decisions %h, expected %h", write_index, tb_wdata, decision_lines[write_index]));
+        for (int s = 0; s < 8; s++) begin
+          if (u_dec.path_metric[pair][s] !== metric_lines[write_index][20*s +: 20])
+            fail($sformatf("step %0d path metric %0d is %h, expected %h", write_index, s, u_dec.path_metric[pair][s], metric_lines[write_index][20*s +: 20]));
+        end
+        write_index++;
+      end
+
       // error stream
       for (int p = 0; p < 4; p++) begin
         if (pair_clear[p])
@@ -175,32 +228,34 @@ module tcm_dec_tb;
       if (err_valid) begin
         int latency;
         int step;
-        logic [31:0] word;
         latency = cycle - entry_cycle.pop_front();
         latency_min = latency < latency_min ? latency : latency_min;
         latency_max = latency > latency_max ? latency : latency_max;
         steps_in_flight--;
-        word = expected_err[err_index];
-        if (!word[31])
+        if (err_index >= step_total)
           fail("err beyond the expected stream");
-        else if (err_pair !== word[29:28] || err !== word[27:16])
-          fail($sformatf("err %0d: pair %0d err %0d, expected pair %0d err %0d", err_index, err_pair, $signed(err), word[29:28], $signed(word[27:16])));
+        else begin
+          if (err_pair !== step_lines[err_index][29:28] || err !== step_lines[err_index][11:0])
+            fail($sformatf("step %0d: pair %0d err %0d, expected pair %0d err %0d", err_index, err_pair, $signed(err), step_lines[err_index][29:28], $signed(step_lines[err_index][11:0])));
+          if (u_dec.best_state !== metric_lines[err_index][162:160])
+            fail($sformatf("step %0d best state %0d, expected %0d", err_index, u_dec.best_state, metric_lines[err_index][163:160]));
+          power_check_cycle[err_pair] = cycle + 6;
+          power_index[err_pair] = err_index;
+        end
         step = steps_done[err_pair];
         steps_done[err_pair]++;
         if (step % 16 == 15 && step >= 47) begin
           bursts_owed++;
           request_cycle.push_back(cycle);
         end
-        noise_check_cycle[err_pair] = cycle + 6;
-        noise_expected[err_pair] = word[15:0];
         err_index++;
       end
 
       // noise power after each update
       for (int p = 0; p < 4; p++) begin
-        if (noise_check_cycle[p] == cycle) begin
-          if (noise[16*p +: 16] !== noise_expected[p])
-            fail($sformatf("noise of pair %0d is %0h, expected %0h", p, noise[16*p +: 16], noise_expected[p]));
+        if (power_check_cycle[p] == cycle) begin
+          if (u_snr.power[p] !== power_lines[power_index[p]] || noise[16*p +: 16] !== power_lines[power_index[p]][26:11])
+            fail($sformatf("step %0d noise power of pair %0d is %h, expected %h", power_index[p], p, u_snr.power[p], power_lines[power_index[p]]));
         end
       end
 
@@ -212,13 +267,13 @@ module tcm_dec_tb;
           trace_min = trace < trace_min ? trace : trace_min;
           trace_max = trace > trace_max ? trace : trace_max;
         end
-        if (!expected_dec[dec_index][8])
+        if (symbol_index >= symbol_total)
           fail("decoded symbol beyond the expected stream");
-        else if (dec_pair !== expected_dec[dec_index][6:5] || dec_bits !== expected_dec[dec_index][4:0])
-          fail($sformatf("symbol %0d: pair %0d bits %h, expected pair %0d bits %h", dec_index, dec_pair, dec_bits, expected_dec[dec_index][6:5], expected_dec[dec_index][4:0]));
-        if (burst_length != 0 && dec_pair !== expected_dec[dec_index - 1][6:5])
+        else if (dec_pair !== symbol_lines[symbol_index][9:8] || dec_bits !== symbol_lines[symbol_index][4:0])
+          fail($sformatf("symbol %0d: pair %0d bits %h, expected pair %0d bits %h", symbol_index, dec_pair, dec_bits, symbol_lines[symbol_index][9:8], symbol_lines[symbol_index][4:0]));
+        if (burst_length != 0 && symbol_index < symbol_total && dec_pair !== symbol_lines[symbol_index - 1][9:8])
           fail("pair changed within a burst");
-        dec_index++;
+        symbol_index++;
         burst_length++;
         if (burst_length == 16) begin
           burst_length = 0;
@@ -242,14 +297,13 @@ module tcm_dec_tb;
         fail("read and write in one cycle");
       if (tb_men !== (tb_wen || tb_ren))
         fail("memory enable without an operation");
-
     end
   end
 
   // RUN
   initial begin
-    repeat (5) @(posedge clk);
-    rst_n <= 1'b1;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
     wait (stimulus_done);
     repeat (2000) begin
       @(posedge clk);
@@ -259,16 +313,35 @@ module tcm_dec_tb;
     repeat (20) @(posedge clk);
     if (decoder_busy || estimator_busy)
       fail("busy still high at the end");
-    if (expected_err[err_index][31])
-      fail($sformatf("only %0d errors of the expected stream", err_index));
-    if (expected_dec[dec_index][8])
-      fail($sformatf("only %0d decoded symbols of the expected stream", dec_index));
-    $display("%s: %0d steps, %0d symbols, step latency %0d to %0d cycles, traceback %0d to %0d cycles",
-      case_path, err_index, dec_index, latency_min, latency_max, trace_min, trace_max);
+
+    // clear of a pair with its step in flight
+    @(negedge clk);
+    y_valid = 1'b1;
+    y_pair = 2'd2;
+    y = 16'h7fff;
+    repeat (4) @(negedge clk);
+    pair_clear = 4'b0100;
+    steps_in_flight--;
+    void'(entry_cycle.pop_back());
+    repeat (30) @(posedge clk);
+    for (int s = 0; s < 8; s++) begin
+      if (u_dec.path_metric[2][s] !== '0 || u_dec.history1[2][s] !== '0 || u_dec.history2[2][s] !== '0)
+        fail($sformatf("state %0d of pair 2 not cleared", s));
+    end
+    if (u_dec.step_count[2] !== '0 || u_snr.power[2] !== '0)
+      fail("step count or noise power of pair 2 not cleared");
+    if (decoder_busy || estimator_busy)
+      fail("busy still high after the clear");
+    if (write_index != step_total || err_index != step_total)
+      fail($sformatf("%0d writes and %0d errors of %0d steps", write_index, err_index, step_total));
+    if (symbol_index != symbol_total)
+      fail($sformatf("%0d decoded symbols of %0d", symbol_index, symbol_total));
+    $display("%s/%s: %0d steps, %0d symbols, y_valid to err_valid %0d to %0d cycles, request to burst %0d to %0d cycles",
+      folder, run, err_index, symbol_index, latency_min, latency_max, trace_min, trace_max);
     if (errors == 0)
-      $display("PASS %s", case_path);
+      $display("PASS %s/%s", folder, run);
     else
-      $display("FAIL %s: %0d errors", case_path, errors);
+      $display("FAIL %s/%s: %0d errors", folder, run, errors);
     $finish;
   end
 
