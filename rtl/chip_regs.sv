@@ -15,7 +15,6 @@ module chip_regs (
   input  logic        fifo_overflow,
   input  logic        spare_in,
   input  logic        pad_bist_request,
-  input  logic        dsp_rst_n,
   input  logic        smp_ready_copy,
 
   // partition register port
@@ -229,7 +228,7 @@ module chip_regs (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_busy <= 1'b1;
-    end else if (!dsp_rst_n) begin
+    end else if (soft_reset) begin
       init_busy <= 1'b1;
     end else if (smp_ready_copy) begin
       init_busy <= 1'b0;

@@ -241,7 +241,6 @@ module mahlab_rx (
     .fifo_overflow    (fifo_overflow),
     .spare_in         (spare_in_from_pad),
     .pad_bist_request (pad_bist_request),
-    .dsp_rst_n        (dsp_rst_n),
     .smp_ready_copy   (smp_ready_copy),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
@@ -285,7 +284,8 @@ module mahlab_rx (
   // PARTITION CLOCK GATE
   // The gate stays open for eight cycles after the partition's reset ends,
   // until dsp_busy for the memory initialization has come back through
-  // the port registers.
+  // the port registers. The partition's reset ends one cycle after the
+  // soft reset, hence nine.
   logic       dsp_busy;
   logic       dsp_busy_q;
   logic [3:0] wake_count;
@@ -295,19 +295,19 @@ module mahlab_rx (
   always_ff @(posedge core_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       dsp_busy_q <= 1'b0;
-      wake_count <= 4'd8;
+      wake_count <= 4'd9;
     end else begin
       dsp_busy_q <= dsp_busy;
 
-      if (!dsp_rst_n) begin
-        wake_count <= 4'd8;
+      if (soft_reset) begin
+        wake_count <= 4'd9;
       end else if (wake_count != '0) begin
         wake_count <= wake_count - 4'd1;
       end
     end
   end
 
-  assign dsp_clock_enable = any_pair_enabled || soft_reset || !dsp_rst_n || wake_count != '0
+  assign dsp_clock_enable = any_pair_enabled || soft_reset || wake_count != '0
                             || fifo_not_empty || smp_valid || handshake_busy || dsp_busy_q;
 
   clk_gate u_dsp_clock_gate (
