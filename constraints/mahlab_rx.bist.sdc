@@ -1,0 +1,25 @@
+# CLOCKS
+create_clock -name clk_core -period 7.512 [get_ports core_clk]
+
+# MODE
+# BIST: every domain runs on core_clk through the test clock muxes, scan flops capture and
+# every clock gate is open.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/mahlab_rx.common.sdc
+
+# TEST INPUTS
+set_input_delay -clock clk_core -max 2.0 [get_ports {fe_data* fe_strobe spi_mosi spi_cs_n}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {fe_data* fe_strobe spi_mosi spi_cs_n}]
+
+# UNOBSERVED OUTPUTS
+# During BIST the tester reads only bist_done and bist_fail. The scan outputs carry capture
+# values and MISO is idle, so they are bounded like the level outputs.
+set_max_delay 7.512 -ignore_clock_latency -to [get_ports {fr_data* spi_miso}]
+set_false_path -hold -to [get_ports {fr_data* spi_miso}]
+
+# FRAMER CONTROL
+# fr_clk, fr_valid and fr_pair are held low in test mode; the floor budget keeps them constrained.
+set_output_delay -clock clk_core -max 2.0 [get_ports {fr_clk fr_valid fr_pair*}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {fr_clk fr_valid fr_pair*}]

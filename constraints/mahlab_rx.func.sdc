@@ -1,0 +1,57 @@
+# CLOCKS
+create_clock -name clk_core -period 7.512 [get_ports core_clk]
+create_clock -name clk_fe -period 24.414 [get_ports fe_clk]
+create_clock -name clk_spi -period 40 [get_ports spi_sclk]
+
+# FRAMER CLOCKS
+# fmt_out divides clk_core by four in a two-flop Johnson counter. We define clk_fr_q on the
+# test clock mux behind the second flop, since a clock on the flop's own output stops the
+# tree builder. It rises one core cycle after clk_fr.
+create_generated_clock -name clk_fr_q -source [get_ports core_clk] -edges {3 7 11} \
+    [get_pins u_test_ctrl?u_framer_clock_mux?u_cell/X]
+
+# The forwarded clock is the first flop through the test-mode AND gate and its pad, and the
+# framer bus is timed against it at the pin.
+create_generated_clock -name clk_fr -source [get_ports core_clk] -divide_by 4 [get_ports fr_clk]
+
+# MODE
+# Functional mode: the test clock muxes pass the pad clocks and scan is off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/mahlab_rx.common.sdc
+
+# FRONT-END BUS
+set_input_delay -clock clk_fe -max 18.414 [get_ports {fe_data* fe_strobe}]
+set_input_delay -clock clk_fe -min 3.0 [get_ports {fe_data* fe_strobe}]
+
+# FRAMER BUS
+set_output_delay -clock clk_fr -max 18.048 [get_ports {fr_data* fr_valid fr_pair*}]
+set_output_delay -clock clk_fr -min -2.0 [get_ports {fr_data* fr_valid fr_pair*}]
+
+# SPI
+set_input_delay -clock clk_spi -max 30.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock clk_spi -min 10.0 [get_ports {spi_mosi spi_cs_n}]
+
+# MISO leaves on the falling edge and the host samples it on the next rising edge.
+set_output_delay -clock clk_spi -max 5.0 [get_ports spi_miso]
+set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
+
+# CROSSINGS
+# Every path between these asynchronous domains ends on a synchronizer or on FIFO, command
+# or read words that a synchronized pointer or toggle qualifies. We bound each to one core
+# period and drop hold, because the clocks have no phase relation.
+set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
+
+# Gray read pointer and pair enable into the front-end domain
+set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]
+
+# Command holding register and its toggle into the core domain
+set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_core]
+
+# The read word is held in the core domain from well before the SPI side loads it.
+set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_spi]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]

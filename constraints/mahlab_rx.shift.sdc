@@ -1,0 +1,31 @@
+# CLOCKS
+create_clock -name clk_core -period 40 [get_ports core_clk]
+
+# MODE
+# Scan shift: every domain runs on core_clk through the test clock muxes, and the scan
+# flops take their scan inputs.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/mahlab_rx.common.sdc
+
+# SCAN PADS
+set_input_delay -clock clk_core -max 20.0 [get_ports {fe_data* scan_en}]
+set_input_delay -clock clk_core -min 2.0 [get_ports {fe_data* scan_en}]
+
+set_output_delay -clock clk_core -max 20.0 [get_ports fr_data*]
+set_output_delay -clock clk_core -min 0.0 [get_ports fr_data*]
+
+# OTHER TEST INPUTS
+set_input_delay -clock clk_core -max 20.0 [get_ports {fe_strobe spi_mosi spi_cs_n}]
+set_input_delay -clock clk_core -min 0.0 [get_ports {fe_strobe spi_mosi spi_cs_n}]
+
+# UNOBSERVED OUTPUTS
+# The tester does not strobe MISO in test mode, so it is bounded like the level outputs.
+set_max_delay 7.512 -ignore_clock_latency -to [get_ports spi_miso]
+set_false_path -hold -to [get_ports spi_miso]
+
+# FRAMER CONTROL
+# fr_clk, fr_valid and fr_pair are held low in test mode; the floor budget keeps them constrained.
+set_output_delay -clock clk_core -max 2.0 [get_ports {fr_clk fr_valid fr_pair*}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {fr_clk fr_valid fr_pair*}]
