@@ -7,6 +7,11 @@ create_clock -name clk_core -period 7.512 [get_ports core_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The crossing search passes no constant through a pad cell, so we hold the pads' core-side
+# pins as well, to the same values.
+set_case_analysis 1 [get_pins u_pad_ring?u_pad_test_mode/p2c]
+set_case_analysis 0 [get_pins u_pad_ring?u_pad_scan_en/p2c]
+
 source constraints/mahlab_rx.common.sdc
 
 # TEST INPUTS

@@ -36,3 +36,70 @@ sdc = ["constraints/mahlab_rx.shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/mahlab_rx.bist.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync*", "u_fe_reset_sync*"]
+modes = ["shift", "bist"]
+reason = "both reset synchronizers stay in place in test mode, clocked by core_clk through the test clock mux"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi_slave*"]
+reason = "the SPI flops take rst_n directly; SCLK is stopped while it rises, so their release needs no synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync*", "u_fe_reset_sync*"]
+modes = ["func"]
+reason = "released through a two-flop synchronizer in the core and front-end domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_in"]
+reason = "board strap, read in STATUS"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_rx*u_write_to_read.d", "u_fe_rx*u_read_to_write.d"]
+reason = "Gray-coded FIFO pointers, one bit changes per step; the nets take the synchronizers' input names"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe_rx*memory"]
+reason = "a FIFO word is written before the write pointer that exposes it crosses, and is read only while the synchronized pointer says it is there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe_rx*overflow_toggle"]
+reason = "overflow toggle into the core domain, turned into a one-cycle pulse there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chip_regs*any_pair_enabled"]
+reason = "level that lets the front-end domain write the FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spi_slave*command_toggle"]
+reason = "toggle that hands a finished SPI command to the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_slave*command_read", "u_spi_slave*command_address", "u_spi_slave*command_data"]
+reason = "command holding register, read only after its toggle crosses and held until the next command"
+
+[[crossing]]
+scheme = "other"
+from = ["u_chip_regs*read_data"]
+reason = "the read word settles within about 30 core cycles of the command toggle, and the SPI side loads it eight SCLK periods (320 ns) after the command byte"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the top's scan flops and chain segments are stitched after placement, with scan_en low in function"
