@@ -1,0 +1,216 @@
+set level $::env(LEVEL)
+source flow/$level/setup.tcl
+read_libraries slow
+read_db $::env(DB)
+
+set block [ord::get_db_block]
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+proc corners {rect} {
+  return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+}
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+if {[llength $macros] != [llength $macro_plan] / 2} {
+  fail "[llength $macros] macros, expected [expr {[llength $macro_plan] / 2}]"
+}
+
+# UTILIZATION
+# Buffers and resized cells come after the floorplan, so the check counts
+# the cells that the floorplan was sized for.
+if {$utilization != 0.52} {
+  fail "utilization setting $utilization, target 0.52"
+}
+set sized_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE" && ![regexp {^sg13g2_(buf|dlygate|fill|decap|antenna)} [$master getName]]} {
+    set sized_area [expr {$sized_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set macro_area 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set sized_utilization [expr {($sized_area + $macro_area) / $core_area}]
+puts [format "Utilization without buffers: %.3f" $sized_utilization]
+if {$sized_utilization > $utilization + 0.03 || ($sized_utilization < $utilization - 0.03 && ![info exists partition_band])} {
+  fail [format "utilization %.3f is not about %.2f" $sized_utilization $utilization]
+}
+if {abs([microns [$core dx]] - [microns [$core dy]]) > 4.0} {
+  fail "core is not square: [microns [$core dx]] x [microns [$core dy]] um"
+}
+
+# MACROS
+# Inside the core, on the manufacturing grid, firm, apart from each other,
+# in the orientation of the plan, and with no standard cell in the keep-out.
+set grid [expr {int(round([[ord::get_db_tech] getManufacturingGrid]))}]
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "$name lies outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid != 0 || $y % $grid != 0} {
+    fail "$name origin ([microns $x], [microns $y]) is off the manufacturing grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "$name is [$inst getPlacementStatus], not fixed"
+  }
+  set expected ""
+  foreach {pattern orient} $macro_plan {
+    if {[regexp "(^|/)$pattern\[./\]" [string map {\\ {}} $name]]} {
+      set expected $orient
+    }
+  }
+  if {$expected eq ""} {
+    fail "$name is not in the plan"
+  } elseif {[$inst getOrient] ne $expected} {
+    fail "$name is [$inst getOrient], planned $expected"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [overlap [corners $box] [corners [$other getBBox]]]} {
+      fail "$name overlaps [$other getName]"
+    }
+  }
+}
+
+set halo [expr {[ord::microns_to_dbu $macro_halo] - 1}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set intruders 0
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] getType] eq "CORE" && [$cell isPlaced] && [overlap $keepout [corners [$cell getBBox]]]} {
+      incr intruders
+    }
+  }
+  if {$intruders > 0} {
+    fail "$intruders cells inside the [format %.1f $macro_halo] um keep-out of [$inst getName]"
+  }
+}
+
+# PINS
+# Every port, or every pad at the top, on the side of the plan
+proc side_of {box} {
+  global die
+  set distance [dict create \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+  set nearest west
+  dict for {side value} $distance {
+    if {$value < [dict get $distance $nearest]} {
+      set nearest $side
+    }
+  }
+  return $nearest
+}
+
+set placed_pins 0
+dict for {side patterns} $pin_sides {
+  foreach pattern $patterns {
+    set matched 0
+    if {[info exists pad_cells]} {
+      foreach inst [$block getInsts] {
+        if {[regexp "(^|/)$pattern\$" [$inst getName]]} {
+          incr matched
+          if {[side_of [$inst getBBox]] ne $side} {
+            fail "pad [$inst getName] is on the [side_of [$inst getBBox]] side, planned $side"
+          }
+        }
+      }
+    } else {
+      foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        incr matched
+        foreach bpin [$bterm getBPins] {
+          if {[side_of [$bpin getBBox]] ne $side} {
+            fail "pin [$bterm getName] is on the [side_of [$bpin getBBox]] side, planned $side"
+          }
+        }
+      }
+    }
+    if {$matched == 0} {
+      fail "nothing matches $pattern on the $side side"
+    }
+    incr placed_pins $matched
+  }
+}
+puts "Pins and pads checked: $placed_pins"
+
+# PARTITION BAND
+if {[info exists partition_band]} {
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne "rx_dsp"} continue
+    set box [$inst getBBox]
+    foreach gap [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
+                      [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]] {
+      if {[microns $gap] < $partition_band} {
+        fail "partition lies [microns $gap] um from the core edge, less than $partition_band"
+      }
+    }
+  }
+}
+
+# ROUTING LAYERS
+set tech [ord::get_db_tech]
+set top_layer [[$tech findLayer $max_layer] getRoutingLevel]
+if {[$block getMaxRoutingLayer] != $top_layer} {
+  fail "block routes up to level [$block getMaxRoutingLayer], planned $max_layer"
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_layer} {
+        fail "pin [$bterm getName] on [[$box getTechLayer] getName], above $max_layer"
+      }
+    }
+  }
+}
+
+# SUPPLIES
+# Every supply pin of every instance on a supply net, and each net's shapes
+# joined into one grid that reaches every instance.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+      fail "[$inst getName]/[[$iterm getMTerm] getName] is not on a [string tolower [$iterm getSigType]] net"
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    fail "grid of $net: $message"
+  }
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: pass"
