@@ -109,9 +109,10 @@ module top_tb;
   logic [15:0] value;
   logic [79:0] stream;
 
-  // Reset falls after time zero so that every asynchronous reset sees an edge.
+  // Reset falls after the clocks have run, so that every derived reset sees
+  // a falling edge in a simulator that starts variables at zero.
   initial begin
-    #1 rst_n = 1'b0;
+    #100 rst_n = 1'b0;
     #100 rst_n = 1'b1;
     #500;
 
