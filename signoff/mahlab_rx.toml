@@ -7,6 +7,10 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# the hardened partition; its lef, gds and lib follow from its own run
+[[macro]]
+name = "rx_dsp"
+
 # CORNERS
 # the pad cells' views at the same core supply and temperature
 [[corner]]
@@ -41,20 +45,20 @@ sdc = ["constraints/mahlab_rx.bist.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync*", "u_fe_reset_sync*"]
+to = ["u_core_reset_sync*", "u_fe_reset_sync*", "core_rst_n", "fe_rst_n"]
 modes = ["shift", "bist"]
 reason = "both reset synchronizers stay in place in test mode, clocked by core_clk through the test clock mux"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_spi_slave*"]
+to = ["u_spi_slave*", "command_*", "spi_miso_to_pad"]
 reason = "the SPI flops take rst_n directly; SCLK is stopped while it rises, so their release needs no synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync*", "u_fe_reset_sync*"]
+to = ["u_core_reset_sync*", "u_fe_reset_sync*", "core_rst_n", "fe_rst_n"]
 modes = ["func"]
 reason = "released through a two-flop synchronizer in the core and front-end domains"
 
@@ -80,22 +84,22 @@ reason = "overflow toggle into the core domain, turned into a one-cycle pulse th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_chip_regs*any_pair_enabled"]
+from = ["*any_pair_enabled"]
 reason = "level that lets the front-end domain write the FIFO"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_spi_slave*command_toggle"]
+from = ["*command_toggle"]
 reason = "toggle that hands a finished SPI command to the core domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_spi_slave*command_read", "u_spi_slave*command_address", "u_spi_slave*command_data"]
+from = ["*command_read", "*command_address", "*command_data"]
 reason = "command holding register, read only after its toggle crosses and held until the next command"
 
 [[crossing]]
 scheme = "other"
-from = ["u_chip_regs*read_data"]
+from = ["*read_data"]
 reason = "the read word settles within about 30 core cycles of the command toggle, and the SPI side loads it eight SCLK periods (320 ns) after the command byte"
 
 # SCAN
