@@ -17,7 +17,7 @@
     "top": "mahlab_rx_tb",
     "files": [
       "rtl/clk_mux.sv", "rtl/sync_2ff.sv",
-      "rtl/fe_rx.sv", "rtl/spi_slave.sv", "rtl/chip_regs.sv", "rtl/fmt_out.sv",
+      "rtl/fe_fifo.sv", "rtl/fe_rx.sv", "rtl/spi_slave.sv", "rtl/chip_regs.sv", "rtl/fmt_out.sv",
       "rtl/test_ctrl.sv", "rtl/pad_ring.sv", "rtl/mahlab_rx.sv",
       "tb/mahlab_rx_tb.sv"
     ],
@@ -32,7 +32,7 @@
   "model": "model/mahlab_model.py",
   "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rx_dsp/config.mk", "sdc": ["constraints/rx_dsp.func.sdc"]},
+  "flow": {"config": "flow/rx_dsp/setup.tcl", "sdc": ["constraints/rx_dsp.func.sdc"]},
   "goal": {"figure": "bench_payload_mbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
