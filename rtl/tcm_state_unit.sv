@@ -78,7 +78,9 @@ module tcm_state_unit #(
 
   // ADD-COMPARE-SELECT
   // The metrics wrap at 2^20, and their spread stays below 2^19, so the sign
-  // of the 20-bit difference orders them.
+  // of the 20-bit difference orders them. The difference is formed from the
+  // four operands directly, so it becomes one carry-save sum beside the two
+  // candidate adders instead of a subtraction after them.
   logic [19:0] candidate [2][2];
   logic [19:0] difference [2];
 
@@ -89,7 +91,7 @@ module tcm_state_unit #(
     always_comb begin
       candidate[0][u] = path_metric[0] + 20'(metric[0][u]);
       candidate[1][u] = path_metric[1] + 20'(metric[1][u]);
-      difference[u] = candidate[1][u] - candidate[0][u];
+      difference[u] = (path_metric[1] - path_metric[0]) + (20'(metric[1][u]) - 20'(metric[0][u]));
       winner[u] = difference[u][19];
       if (winner[u]) begin
         next_metric[u] = candidate[1][u];
