@@ -67,13 +67,16 @@
   "model": "model/mahlab_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "rx_dsp"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/mahlab_rx/config.mk",
+    "config": "flow/mahlab_rx/setup.tcl",
     "sdc": [
-      "constraints/mahlab_rx.func.sdc"
+      "constraints/mahlab_rx.func.sdc",
+      "constraints/mahlab_rx.shift.sdc",
+      "constraints/mahlab_rx.bist.sdc"
     ]
   },
   "goal": {
