@@ -48,18 +48,18 @@ module tcm_branch #(
   // SQUARE, PARTIAL PRODUCTS
   logic signed [4:0] scaled_high;
   logic signed [4:0] scaled_low;
-  logic signed [9:0] high_square;
-  logic signed [9:0] cross_product;
-  logic signed [9:0] low_square;
+  logic [8:0]        high_square;
+  logic signed [8:0] cross_product;
+  logic [7:0]        low_square;
   logic [3:0]        point_partial;
 
   assign scaled_high = scaled[8:4];
   assign scaled_low = {1'b0, scaled[3:0]};
 
   always_ff @(posedge clk) begin
-    high_square <= scaled_high * scaled_high;
-    cross_product <= scaled_high * scaled_low;
-    low_square <= scaled_low * scaled_low;
+    high_square <= 9'(scaled_high * scaled_high);
+    cross_product <= 9'(scaled_high * scaled_low);
+    low_square <= 8'(scaled_low * scaled_low);
     point_partial <= point_sliced;
   end
 

@@ -24,9 +24,9 @@ module tcm_dec (
 
   // Stage k holds a step k cycles after its input register (stage 0). The
   // new path metrics are registered as stage ACS_STAGE.
-  localparam int ACS_STAGE = 6;
+  localparam int ACS_STAGE = 7;
   localparam int STEP_CYCLES_MAX = 8;
-  localparam int STAGES = 9;
+  localparam int STAGES = ACS_STAGE + 3;
 
   // PIPELINE CONTROL
   logic [STAGES-1:0] stage_valid;
@@ -71,17 +71,20 @@ module tcm_dec (
   logic [3:0]         step_primed;
 
   // CONTEXT READ FOR THE PREDICTOR
+  // The pair's history and predictor get a stage of their own, because the
+  // select fans out to 200 bits and leaves too little of the cycle for the
+  // multiply behind it.
   logic signed [7:0]  p1_now;
   logic signed [7:0]  p2_now;
   logic signed [11:0] history1_now [8];
   logic signed [11:0] history2_now [8];
 
-  assign p1_now = pred[16 * stage_pair[0] +: 8];
-  assign p2_now = pred[16 * stage_pair[0] + 8 +: 8];
-  always_comb begin
+  always_ff @(posedge clk) begin
+    p1_now <= pred[16 * stage_pair[0] +: 8];
+    p2_now <= pred[16 * stage_pair[0] + 8 +: 8];
     for (int s = 0; s < 8; s++) begin
-      history1_now[s] = history1[stage_pair[0]][s];
-      history2_now[s] = history2[stage_pair[0]][s];
+      history1_now[s] <= history1[stage_pair[0]][s];
+      history2_now[s] <= history2[stage_pair[0]][s];
     end
   end
 
@@ -109,7 +112,7 @@ module tcm_dec (
       .p2          (p2_now),
       .history1    ('{history1_now[q], history1_now[q+4]}),
       .history2    ('{history2_now[q], history2_now[q+4]}),
-      .y           (y_stage[1]),
+      .y           (y_stage[2]),
       .path_metric ('{metric_now[q], metric_now[q+4]}),
       .next_metric (unit_metric),
       .decision    (unit_decision),
@@ -314,11 +317,12 @@ module tcm_dec (
   assign busy = stage_valid != '0 || traceback_busy;
 
   // ASSERTIONS
-  // The context of a pair is complete one cycle after the path metrics, so a
-  // second output of the pair must not enter before that.
+  // The noise history is written from stage ACS_STAGE and read by the next
+  // step of the pair in its input stage, so that step must not arrive while
+  // the one before it is still short of ACS_STAGE.
   initial assert (ACS_STAGE <= STEP_CYCLES_MAX);
 
-  for (genvar k = 0; k <= ACS_STAGE; k++) begin : g_spacing
+  for (genvar k = 0; k < ACS_STAGE; k++) begin : g_spacing
     assert property (@(posedge clk)
       !(y_valid && stage_valid[k] && stage_pair[k] == y_pair));
   end
