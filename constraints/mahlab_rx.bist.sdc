@@ -25,6 +25,7 @@ set_max_delay 7.512 -ignore_clock_latency -to [get_ports {fr_data* spi_miso}]
 set_false_path -hold -to [get_ports {fr_data* spi_miso}]
 
 # FRAMER CONTROL
-# fr_clk, fr_valid and fr_pair are held low in test mode; the floor budget keeps them constrained.
+# fr_clk, fr_valid and fr_pair are held low in test mode. They get the floor budget, so no
+# output is left without a delay.
 set_output_delay -clock clk_core -max 2.0 [get_ports {fr_clk fr_valid fr_pair*}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {fr_clk fr_valid fr_pair*}]

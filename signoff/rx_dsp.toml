@@ -38,7 +38,7 @@ name = "bist"
 sdc = ["constraints/rx_dsp.bist.sdc"]
 
 # PORT BUDGETS
-# every port is registered on both sides; the top's register and its band take 3 ns
+# every port is registered on both sides, and the top's register and its band take 3 ns
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
