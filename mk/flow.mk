@@ -12,7 +12,20 @@ SDC_mahlab_rx = constraints/mahlab_rx.func.sdc
 SDC_FILES_rx_dsp = $(wildcard constraints/rx_dsp.*.sdc)
 SDC_FILES_mahlab_rx = $(wildcard constraints/mahlab_rx.*.sdc)
 
-FLOW_LIB = flow/lib/libraries.tcl flow/lib/stage.tcl
+# SRAM VIEWS
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a
+# library whose unit is the picofarad, which stops the resizer (RSZ-0169).
+# Its delay tables end at 0.064 pF, so the flow reads copies with that limit.
+KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBS = $(foreach master,RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist, \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(BUILD)/kit/$(master)_$(corner).lib))
+
+$(BUILD)/kit/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : "0.064"/' $< > $@
+	grep -q 'max_capacitance : "0.064"' $@
+
+FLOW_LIB = flow/lib/libraries.tcl flow/lib/stage.tcl $(SRAM_LIBS)
 
 .PHONY: FORCE synth floorplan pdn place_global place_detail place images ci-flow check-flow check-selftest
 
@@ -36,13 +49,13 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 endef
 
 # SYNTHESIS
-$(BUILD)/rx_dsp/synth.stamp: $(RX_DSP_RTL) flow/rx_dsp/setup.tcl flow/rx_dsp/synth.tcl flow/lib/synth.tcl flow/lib/libraries.tcl FORCE
+$(BUILD)/rx_dsp/synth.stamp: $(RX_DSP_RTL) flow/rx_dsp/setup.tcl flow/rx_dsp/synth.tcl flow/lib/synth.tcl flow/lib/libraries.tcl $(SRAM_LIBS) FORCE
 	$(call write_stamp,LANES=$(LANES))
 
 $(BUILD)/rx_dsp/synth.v: $(BUILD)/rx_dsp/synth.stamp
 	RTL_FILES="$(RX_DSP_RTL)" LANES=$(LANES) $(YOSYS) -l $(@D)/logs/synth.log -c flow/rx_dsp/synth.tcl
 
-$(BUILD)/mahlab_rx/synth.stamp: $(TOP_RTL) flow/mahlab_rx/setup.tcl flow/mahlab_rx/synth.tcl flow/lib/synth.tcl flow/lib/libraries.tcl FORCE
+$(BUILD)/mahlab_rx/synth.stamp: $(TOP_RTL) flow/mahlab_rx/setup.tcl flow/mahlab_rx/synth.tcl flow/lib/synth.tcl flow/lib/libraries.tcl $(SRAM_LIBS) FORCE
 	$(call write_stamp)
 
 $(BUILD)/mahlab_rx/synth.v: $(BUILD)/mahlab_rx/synth.stamp

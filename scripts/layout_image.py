@@ -21,6 +21,7 @@ options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.macro_resolution_mode = 1
+config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 

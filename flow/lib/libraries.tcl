@@ -1,17 +1,21 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_masters {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
 
+# SRAM Liberty comes from the copies that make writes under build/kit, with
+# the A_DOUT load limit in picofarads (see mk/flow.mk).
+set sram_liberty_dir build/kit
+
 # Liberty names of each corner: standard cells, SRAMs, I/O cells
 set corner_suffix(slow) {slow_1p08V_125C slow_1p08V_125C slow_1p08V_3p0V_125C}
 set corner_suffix(typ) {typ_1p20V_25C typ_1p20V_25C typ_1p2V_3p3V_25C}
 set corner_suffix(fast) {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_3p6V_m40C}
 
 proc liberty_files {corner {with_pads 0}} {
-  global platform sram_masters corner_suffix
+  global platform sram_masters corner_suffix sram_liberty_dir
   lassign $corner_suffix($corner) cells srams pads
   set files [list $platform/lib/sg13g2_stdcell_$cells.lib]
   foreach master $sram_masters {
-    lappend files $platform/lib/${master}_$srams.lib
+    lappend files $sram_liberty_dir/${master}_$srams.lib
   }
   if {$with_pads} {
     lappend files $platform/lib/sg13g2_io_$pads.lib

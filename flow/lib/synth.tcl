@@ -45,6 +45,10 @@ proc map_cells {top} {
   synth -top $top -flatten -booth
   opt -purge
 
+  # Registers take the names of the wires that they drive, so that the
+  # constraints and reports name them as the RTL does.
+  yosys rename -wire
+
   techmap -map $platform/cells_latch.v
   dfflibmap -liberty $liberty {*}$dont_use_args
   opt

@@ -9,7 +9,7 @@ set_routing_layers -signal $min_layer-$max_layer
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3-$max_layer 0.15
 
-global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
+global_placement -density $place_density -timing_driven
 
 estimate_parasitics -placement
 save_stage place_global

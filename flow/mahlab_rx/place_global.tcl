@@ -1,0 +1,16 @@
+source flow/mahlab_rx/setup.tcl
+
+read_libraries slow
+load_stage pdn
+source $platform/setRC.tcl
+
+# ROUTING RESOURCES
+set_routing_layers -signal $min_layer-$max_layer
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3-$max_layer 0.15
+
+global_placement -density $place_density -timing_driven
+
+estimate_parasitics -placement
+save_stage place_global
+report_stage place_global

@@ -1,0 +1,69 @@
+set design mahlab_rx
+set build build/mahlab_rx
+source flow/lib/stage.tcl
+
+# VIEWS
+set with_pads 1
+set extra_lefs {build/rx_dsp/rx_dsp.lef}
+set extra_libs {build/rx_dsp/rx_dsp.lib}
+
+# FLOORPLAN
+set utilization 0.52
+set partition_band 60.0
+set macro_plan {u_rx_dsp R0}
+set macro_halo 10.0
+
+# Die edge to pads: seal ring clearance and bond pad, then the 180 um pad
+# cell, then room for the core ring and the pad connections.
+set io_offset 140.0
+set io_length 180.0
+set pads_to_core 40.0
+
+# Pads in place_pads order: west and east bottom to top, north and south left
+# to right. The package's pin order runs counter-clockwise from the west's
+# north end.
+set pad_cells 1
+set pin_sides {
+  west {
+    u_pad_iovss_west_0 u_pad_vss_west_1 u_pad_vdd_west_1
+    u_pad_fe_data_0 u_pad_fe_data_1 u_pad_fe_data_2 u_pad_fe_data_3 u_pad_fe_strobe
+    u_pad_vss_west_0 u_pad_fe_clk u_pad_vdd_west_0
+    u_pad_fe_data_4 u_pad_fe_data_5 u_pad_fe_data_6 u_pad_fe_data_7 u_pad_iovdd_west_0
+  }
+  south {
+    u_pad_vdd_south_0 u_pad_vss_south_0 u_pad_iovdd_south_0
+    u_pad_scan_en u_pad_test_mode u_pad_iovss_south_0
+    u_pad_vdd_south_1 u_pad_vss_south_1 u_pad_iovdd_south_1
+    u_pad_bist_done u_pad_bist_fail u_pad_iovss_south_1
+    u_pad_spare_in u_pad_iovdd_south_2 u_pad_vdd_south_2 u_pad_vss_south_2
+  }
+  east {
+    u_pad_iovss_east_0
+    u_pad_fr_data_0 u_pad_fr_data_1 u_pad_fr_data_2 u_pad_fr_data_3 u_pad_fr_pair_0
+    u_pad_vdd_east_0 u_pad_fr_clk u_pad_vss_east_0
+    u_pad_fr_pair_1 u_pad_fr_valid u_pad_fr_data_4 u_pad_fr_data_5 u_pad_fr_data_6 u_pad_fr_data_7
+    u_pad_iovdd_east_0
+  }
+  north {
+    u_pad_iovss_north_2 u_pad_iovdd_north_1 u_pad_spi_cs_n u_pad_vss_north_1
+    u_pad_spi_sclk u_pad_vdd_north_1 u_pad_spi_mosi u_pad_spi_miso
+    u_pad_iovss_north_1 u_pad_iovdd_north_0 u_pad_vss_north_0 u_pad_core_clk
+    u_pad_vdd_north_0 u_pad_rst_n u_pad_irq_n u_pad_iovss_north_0
+  }
+}
+
+# POWER GRID
+# TopMetal2 keeps 5 um beside any line wider than 5 um, so the ring's 10 um
+# lines stand 5 um apart.
+set ring_width 10.0
+set ring_spacing 5.0
+set rail_width 0.44
+set top_strap_width 4.0
+set top_strap_pitch 50.4
+
+# PLACEMENT
+set place_density 0.55
+
+# ROUTING
+set min_layer Metal2
+set max_layer TopMetal2

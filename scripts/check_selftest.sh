@@ -1,0 +1,85 @@
+#!/bin/bash
+# Usage: check_selftest.sh PLACED_ODB
+set -u
+
+placed=$1
+sdc=constraints/rx_dsp.func.sdc
+work=build/flow/selftest
+mkdir -p $work
+openroad="openroad -exit -no_init -threads ${THREADS:-4}"
+failures=0
+
+# Run one check on a database and an SDC; expect the given outcome.
+run_check() {
+  local name=$1 script=$2 db=$3 constraints=$4 expected=$5
+  LEVEL=rx_dsp DB=$db SDC_FILE=$constraints $openroad -log $work/$name.log scripts/$script.tcl > /dev/null 2>&1
+  local status=$?
+  if [ $expected = pass ] && [ $status -eq 0 ]; then
+    echo "ok   $name: $script passes"
+  elif [ $expected = fail ] && [ $status -ne 0 ] && grep -q '^FAIL' $work/$name.log; then
+    echo "ok   $name: $script fails: $(grep -m1 '^FAIL' $work/$name.log)"
+  else
+    echo "BAD  $name: $script exit $status, expected $expected"
+    failures=$((failures + 1))
+  fi
+}
+
+# Write a damaged copy of the placed database.
+damage() {
+  local name=$1 edit=$2
+  cat > $work/$name.tcl <<EOF
+source flow/rx_dsp/setup.tcl
+read_libraries slow
+read_db $placed
+set block [ord::get_db_block]
+proc macro {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[\$inst getMaster] isBlock] && [string match "\${name}.*" [\$inst getName]]} { return \$inst }
+  }
+}
+$edit
+write_db $work/$name.odb
+EOF
+  $openroad -log $work/$name.damage.log $work/$name.tcl > /dev/null 2>&1 || { echo "BAD  $name: damage script failed"; failures=$((failures + 1)); }
+}
+
+# BASELINE
+run_check baseline_floorplan check_floorplan $placed $sdc pass
+run_check baseline_constraints check_constraints $placed $sdc pass
+
+# ILLEGAL MACROS
+damage overlap '[macro u_smp_hi] setLocation {*}[[macro u_smp_lo] getLocation]'
+run_check overlap check_floorplan $work/overlap.odb $sdc fail
+
+damage off_grid 'lassign [[macro u_tb] getLocation] x y; [macro u_tb] setLocation [expr {$x + 1}] $y'
+run_check off_grid check_floorplan $work/off_grid.odb $sdc fail
+
+damage outside_core 'lassign [[macro u_tb] getLocation] x y; [macro u_tb] setLocation [expr {$x - 20000}] $y'
+run_check outside_core check_floorplan $work/outside_core.odb $sdc fail
+
+damage orientation '[macro u_smp_hi] setOrient MX'
+run_check orientation check_floorplan $work/orientation.odb $sdc fail
+
+# FLOORPLAN TARGETS
+damage keepout 'foreach inst [$block getInsts] { if {[[$inst getMaster] getType] eq "CORE"} { $inst setLocation {*}[[macro u_coef_mid] getLocation]; break } }'
+run_check keepout check_floorplan $work/keepout.odb $sdc fail
+
+damage pin_side 'set pin [lindex [[$block findBTerm smp_valid] getBPins] 0]; set box [lindex [$pin getBoxes] 0]; set layer [$box getTechLayer]; set die [$block getDieArea]; $box destroy; odb::dbBox_create $pin $layer [expr {[$die xMax] - 720}] 400000 [$die xMax] 400200'
+run_check pin_side check_floorplan $work/pin_side.odb $sdc fail
+
+# UNCONNECTED SUPPLY
+damage supply '[[macro u_coef_lo] findITerm VDD!] disconnect'
+run_check supply check_floorplan $work/supply.odb $sdc fail
+
+# CONSTRAINTS
+printf 'source %s\nset_false_path -to [get_pins no_such_cell/D]\n' $sdc > $work/unmatched.sdc
+run_check unmatched check_constraints $placed $work/unmatched.sdc fail
+
+damage unclocked 'foreach inst [$block getInsts] { if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { [$inst findITerm CLK] disconnect; break } }'
+run_check unclocked check_constraints $work/unclocked.odb $sdc fail
+
+if [ $failures -gt 0 ]; then
+  echo "check_selftest: $failures cases went wrong"
+  exit 1
+fi
+echo "check_selftest: pass"
