@@ -94,9 +94,11 @@ module tcm_dec (
   logic [5:0]  decision [8];
   logic        winner [8];
 
-  always_comb begin
+  // The pair's path metrics are read a stage early, which keeps the pair
+  // select out of the add-compare-select.
+  always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++)
-      metric_now[s] = path_metric[stage_pair[ACS_STAGE-1]][s];
+      metric_now[s] <= path_metric[stage_pair[ACS_STAGE-2]][s];
   end
 
   for (genvar q = 0; q < 4; q++) begin : g_unit
