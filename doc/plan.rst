@@ -318,9 +318,14 @@ bit 0 is ``u[k-1]``, bit 1 ``u[k-2]`` and bit 2 ``u[k-3]``::
     next state = ((s << 1) | u) & 7
 
 A symbol carries the payload bits ``b[4:0]``: ``u = b[0]`` is coded and
-``m = b[4:1]`` is not. The symbol index is ``i = 4*m + 2*c1 + c0`` (0 to
-63), and the level at the FFE output is ``a(i) = (2*i - 63) * 128``. The
-coset ``j = 2*c1 + c0`` holds the 16 levels with ``i mod 4 = j``.
+``m = b[4:1]`` is not. The coset is ``j = 2*c1 + (c1 ^ c0)`` and the symbol
+index ``i = 4*m + j`` (0 to 63). The level at the FFE output is
+``a(i) = (2*i - 63) * 128``, and coset j holds the 16 levels with
+``i mod 4 = j``. Both generators tap ``u`` and ``u[k-3]``, so the two
+branches that leave a state, and the two that enter one, differ in both
+coded bits. The mapping puts such branches in cosets two levels apart
+(0 and 2, or 1 and 3) instead of neighbouring ones, which keeps the
+code's distance gain.
 
 The state s' has the two predecessors ``(s' >> 1) | (x << 2)`` for
 ``x = 0, 1``, both with ``u = s' & 1``.

@@ -70,7 +70,7 @@ def next_state(state, u):
 def coset(state, u):
     c1 = u ^ (state & 1) ^ ((state >> 2) & 1)
     c0 = u ^ (state & 1) ^ ((state >> 1) & 1) ^ ((state >> 2) & 1)
-    return 2 * c1 + c0
+    return 2 * c1 + (c1 ^ c0)
 
 
 class Encoder:

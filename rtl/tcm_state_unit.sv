@@ -19,7 +19,7 @@ module tcm_state_unit #(
     int c0;
     c1 = u ^ (state & 1) ^ ((state >> 2) & 1);
     c0 = u ^ (state & 1) ^ ((state >> 1) & 1) ^ ((state >> 2) & 1);
-    return 2 * c1 + c0;
+    return 2 * c1 + (c1 ^ c0);
   endfunction
 
   // PREDICTOR PRODUCTS
