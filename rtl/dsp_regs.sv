@@ -1,6 +1,6 @@
 // Partition registers and the SRAM access window.
 module dsp_regs #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -1,6 +1,6 @@
 // Feed-forward equalizer: MAC lanes, adder tree, delay-line writes and LMS update.
 module ffe #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

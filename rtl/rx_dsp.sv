@@ -1,6 +1,6 @@
 // Receive DSP partition: slot control, FFE, decoder, SNR estimator, registers and BIST.
 module rx_dsp #(
-  parameter int LANES = 6
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
