@@ -26,7 +26,11 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_rx_dsp",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload", "+test=bist_pads", "+test=bist_spi", "+test=resets",
+      "+test=ppm_fast", "+test=ppm_slow", "+test=overflow", "+test=softreset",
+      "+test=spi", "+test=coef_race", "+test=pairs02", "+test=disable"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mahlab_model.py",
