@@ -275,6 +275,13 @@ module rx_dsp #(
   // Each gate stays open while its unit reports work in flight, so a unit's
   // last register update always gets its edge.
 
+  // Every gate is open while the reset is asserted, so that each unit's
+  // registers see clock edges in reset and leave it in a known state even
+  // where the reset arrives without an edge of its own.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   logic ffe_clk;
   logic dec_clk;
   logic snr_clk;
@@ -283,35 +290,35 @@ module rx_dsp #(
 
   clk_gate u_gate_ffe (
     .clk         (clk),
-    .enable      (slot_active || init_active || window_grant || err_valid || (|pair_clear) || ffe_busy),
+    .enable      (in_reset || slot_active || init_active || window_grant || err_valid || (|pair_clear) || ffe_busy),
     .test_enable (test_mode),
     .gated_clk   (ffe_clk)
   );
 
   clk_gate u_gate_dec (
     .clk         (clk),
-    .enable      (y_valid || (|pair_clear) || dec_busy || dec_valid_unit || err_valid),
+    .enable      (in_reset || y_valid || (|pair_clear) || dec_busy || dec_valid_unit || err_valid),
     .test_enable (test_mode),
     .gated_clk   (dec_clk)
   );
 
   clk_gate u_gate_snr (
     .clk         (clk),
-    .enable      (err_valid || (|pair_clear) || snr_busy),
+    .enable      (in_reset || err_valid || (|pair_clear) || snr_busy),
     .test_enable (test_mode),
     .gated_clk   (snr_clk)
   );
 
   clk_gate u_gate_regs (
     .clk         (clk),
-    .enable      (reg_req_q || reg_ack || window_busy),
+    .enable      (in_reset || reg_req_q || reg_ack || window_busy),
     .test_enable (test_mode),
     .gated_clk   (regs_clk)
   );
 
   clk_gate u_gate_bist (
     .clk         (clk),
-    .enable      (bist_start_q || bist_busy),
+    .enable      (in_reset || bist_start_q || bist_busy),
     .test_enable (test_mode),
     .gated_clk   (bist_clk)
   );
