@@ -141,7 +141,8 @@ and writes to them are dropped.
      - [0] ``SOFT_RESET`` (write 1 starts a 16-cycle soft reset; reads 1
        while it runs), [1] ``BIST_START`` (write 1 requests BIST, ignored
        while a pair is enabled; reads 1 while the request is pending),
-       [2] ``IRQ_EN``
+       [2] ``IRQ_EN`` (every write to ``CONTROL`` sets it from bit 2; the
+       soft reset leaves it alone)
    * - 0x02
      - ``STATUS``
      - R, W1C
@@ -219,7 +220,10 @@ Coefficient and sample access
 -----------------------------
 
 Coefficients are reached through a staging word of ``LANES`` 24-bit
-values, one for each lane of one tap of one pair. ``COEF_LO`` and
+values, one for each lane of one tap of one pair. ``COEF_SEL`` and
+``SMP_SEL`` hold any lane number from 0 to 7, but lanes at and above
+``LANES`` (four in this design) do not exist: ``COEF_LO``, ``COEF_HI`` and
+``SMP_DATA`` read zero for them and ignore writes. ``COEF_LO`` and
 ``COEF_HI`` read and write the lane that ``COEF_SEL`` selects. A fetch
 reads the word of the selected pair and tap into the staging word. A commit
 writes the whole staging word to the selected pair and tap, in every lane.
