@@ -7,7 +7,7 @@ set failures 0
 
 # SDC AS READ
 # A warning while reading means that a name matched nothing.
-tee -variable messages -quiet {read_sdc $::env(SDC_FILE)}
+tee -variable messages -quiet [list read_sdc $::env(SDC_FILE)]
 foreach line [split $messages "\n"] {
   if {[regexp -nocase {warning|error} $line]} {
     puts "FAIL sdc: $line"

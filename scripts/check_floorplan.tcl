@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 set macro_area 0.0
 foreach inst $macros {
   set box [$inst getBBox]
-  set macro_area [expr {$macro_area + [microns [$box dx]] * [microns [$box dy]]}]
+  set macro_area [expr {$macro_area + [microns [$box getDX]] * [microns [$box getDY]]}]
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set sized_utilization [expr {($sized_area + $macro_area) / $core_area}]
@@ -97,10 +97,27 @@ foreach inst $macros {
   }
 }
 
+# KEEP-OUTS
+# The flow's blockages cover every macro with its halo. Once the cells are
+# legal, none may lie inside one; global placement may still spill over.
+set legal [expr {![catch {check_placement -report_file [file rootname $::env(DB)].placement.rpt}]}]
+puts "Legal placement: [expr {$legal ? "yes" : "no, cells are checked after detailed placement"}]"
 set halo [expr {[ord::microns_to_dbu $macro_halo] - 1}]
 foreach inst $macros {
   set box [$inst getBBox]
   set keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    lassign [corners [$blockage getBBox]] x0 y0 x1 y1
+    lassign $keepout k0 l0 k1 l1
+    if {$x0 <= $k0 && $y0 <= $l0 && $x1 >= $k1 && $y1 >= $l1 && ![$blockage isSoft]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "no placement blockage covers the [format %.1f $macro_halo] um keep-out of [$inst getName]"
+  }
+  if {!$legal} continue
   set intruders 0
   foreach cell [$block getInsts] {
     if {[[$cell getMaster] getType] eq "CORE" && [$cell isPlaced] && [overlap $keepout [corners [$cell getBBox]]]} {
@@ -203,8 +220,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set grid_options [expr {$legal ? {} : {-floorplanning}}]
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
     fail "grid of $net: $message"
   }
 }

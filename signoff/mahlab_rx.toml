@@ -1,6 +1,12 @@
 include = "signoff/mahlab_rx.limits.toml"
 design = "design.json"
 
+# FLOW OUTPUTS
+# the placed database until the routed one lands
+[files]
+synth = "build/mahlab_rx/synth.v"
+odb = "build/mahlab_rx/place_detail.odb"
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

@@ -84,3 +84,17 @@ proc report_stage {name {timing 1}} {
     report_tns
   }
 }
+
+# Global route with congestion allowed, and add its total overflow to a
+# stage's figures
+proc route_congestion {name} {
+  global build
+  tee -variable report [list global_route -allow_congestion -verbose \
+    -congestion_report_file $build/reports/$name.congestion.rpt]
+  if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $report -> overflow]} {
+    error "no congestion total in the global route's report"
+  }
+  set metrics [open $build/reports/$name.metrics a]
+  puts $metrics "overflow $overflow"
+  close $metrics
+}

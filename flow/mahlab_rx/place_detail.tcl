@@ -4,12 +4,15 @@ read_libraries slow
 load_stage place_global
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
-estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
+# Every flop has a reset pin, so a flop without a reset ties it high; each
+# such pin gets a tie cell of its own beside it.
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+estimate_parasitics -placement
 repair_design
+global_connect
 
 # LEGAL PLACEMENT
 set_placement_padding -global -left 1 -right 1
@@ -22,3 +25,10 @@ check_placement
 estimate_parasitics -placement
 save_stage place_detail
 report_stage place_detail
+
+# CONGESTION
+# A trial global route shows whether the channels hold the wiring; its
+# guides stay out of the saved database.
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3-$max_layer 0.15
+route_congestion place_detail

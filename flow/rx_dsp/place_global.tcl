@@ -10,6 +10,7 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3-$max_layer 0.15
 
 global_placement -density $place_density -timing_driven
+global_connect
 
 estimate_parasitics -placement
 save_stage place_global
