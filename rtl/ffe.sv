@@ -273,6 +273,9 @@ module ffe #(
   // Decided in cycle 4, products from cycle 5, increments ready by cycles 8 and 9.
 
   logic               lms_go;
+  logic               phase_zero;
+  logic               writeback_first;  // cycle 9 of a slot with an update
+  logic               writeback_second; // cycle 10 of a slot with an update
   logic signed [12:0] lms_error;
   logic signed [11:0] stored_error;
   logic [3:0]         lms_stage;        // cycles 5 to 8 of a slot with an update
@@ -281,32 +284,55 @@ module ffe #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lms_go    <= 1'b0;
-      lms_error <= '0;
-      lms_stage <= '0;
+      lms_go           <= 1'b0;
+      phase_zero       <= 1'b0;
+      writeback_first  <= 1'b0;
+      writeback_second <= 1'b0;
+      lms_error        <= '0;
+      lms_stage        <= '0;
     end else begin
       if (at_cycle[4]) begin
-        lms_go    <= adapt_enable[slot_pair] && slot_count_ge2[slot_pair]
-                  && lms_tag_valid && (lms_tag_pair == slot_pair);
-        lms_error <= -13'(stored_error);
+        lms_go     <= adapt_enable[slot_pair] && slot_count_ge2[slot_pair]
+                   && lms_tag_valid && (lms_tag_pair == slot_pair);
+        phase_zero <= (lms_phase == 2'd0);
+        lms_error  <= -13'(stored_error);
       end
+
+      // Registered cycle flags keep the slot counter's decode out of the
+      // write-back adder's cycle.
+      writeback_first  <= at_cycle[8] && lms_go;
+      writeback_second <= at_cycle[9] && lms_go;
       lms_stage <= {lms_stage[2:0], at_cycle[4] && adapt_enable[slot_pair]};
     end
   end
 
   logic signed [23:0] lms_new [LANES];
 
+  // An increment beyond 25 bits saturates the sum exactly as the full one
+  // would, because a coefficient never exceeds 24 bits.
+  function automatic logic signed [24:0] increment_limit(input logic signed [28:0] value);
+    if (value > 29'sd16777215) begin
+      return 25'sh0ffffff;
+    end else if (value < -29'sd16777216) begin
+      return {1'b1, 24'd0};
+    end else begin
+      return value[24:0];
+    end
+  endfunction
+
   for (genvar l = 0; l < LANES; l++) begin : g_lms
     logic signed [15:0] operand;
     logic signed [21:0] part_low;
     logic signed [20:0] part_high;
     logic signed [28:0] product;
-    logic signed [28:0] increment [2];
+    logic signed [24:0] increment [2];
     logic signed [23:0] held [2];
     logic signed [23:0] coef_old;
-    logic signed [29:0] coef_sum;
+    logic signed [25:0] coef_sum;
+    logic signed [28:0] shifted;
 
     assign operand = lms_stage[0] ? lms_sample[0][l] : lms_sample[1][l];
+    assign shifted = product >>> lms_shift;
 
     // Two-stage multiply of -e by the sample, split at the sample's low byte
     always_ff @(posedge clk or negedge rst_n) begin
@@ -331,10 +357,10 @@ module ffe #(
         increment[1] <= '0;
       end else begin
         if (lms_stage[2]) begin
-          increment[0] <= product >>> lms_shift;
+          increment[0] <= increment_limit(shifted);
         end
         if (lms_stage[3]) begin
-          increment[1] <= product >>> lms_shift;
+          increment[1] <= increment_limit(shifted);
         end
       end
     end
@@ -356,21 +382,21 @@ module ffe #(
 
     // In phase 0 taps 6 and 7 arrive in the write-back cycles themselves.
     always_comb begin
-      if (lms_phase == 2'd0) begin
+      if (phase_zero) begin
         coef_old = coef_word[l];
-      end else if (at_cycle[9]) begin
+      end else if (writeback_first) begin
         coef_old = held[0];
       end else begin
         coef_old = held[1];
       end
     end
 
-    assign coef_sum = 30'(coef_old) + 30'(at_cycle[9] ? increment[0] : increment[1]);
+    assign coef_sum = 26'(coef_old) + 26'(writeback_first ? increment[0] : increment[1]);
 
     always_comb begin
-      if (coef_sum > 30'sd8388607) begin
+      if (coef_sum > 26'sd8388607) begin
         lms_new[l] = 24'sh7fffff;
-      end else if (coef_sum < -30'sd8388608) begin
+      end else if (coef_sum < -26'sd8388608) begin
         lms_new[l] = -24'sh800000;
       end else begin
         lms_new[l] = coef_sum[23:0];
@@ -398,12 +424,12 @@ module ffe #(
     end else if (slot_active && slot_cycle <= 4'd7) begin
       coef_issue      = 1'b1;
       coef_issue_addr = {1'b0, slot_pair, slot_cycle[2:0]};
-    end else if (at_cycle[9] && lms_go) begin
+    end else if (writeback_first) begin
       coef_issue       = 1'b1;
       coef_issue_write = 1'b1;
       coef_write_lms   = 1'b1;
       coef_issue_addr  = {1'b0, slot_pair, update_tap_first};
-    end else if (at_cycle[10] && lms_go) begin
+    end else if (writeback_second) begin
       coef_issue       = 1'b1;
       coef_issue_write = 1'b1;
       coef_write_lms   = 1'b1;
