@@ -55,8 +55,21 @@ foreach inst $macros {
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set sized_utilization [expr {($sized_area + $macro_area) / $core_area}]
 puts [format "Utilization without buffers: %.3f" $sized_utilization]
-if {$sized_utilization > $utilization + 0.03 || ($sized_utilization < $utilization - 0.03 && ![info exists partition_band])} {
-  fail [format "utilization %.3f is not about %.2f" $sized_utilization $utilization]
+if {![info exists partition_band]} {
+  if {abs($sized_utilization - $utilization) > 0.03} {
+    fail [format "utilization %.3f is not about %.2f" $sized_utilization $utilization]
+  }
+} else {
+  # The top's core holds the partition and its own cells at the target
+  # utilization, and is never narrower than the partition and its bands.
+  set partition_side 0.0
+  foreach inst $macros {
+    set partition_side [expr {max($partition_side, [microns [[$inst getBBox] getDX]], [microns [[$inst getBBox] getDY]])}]
+  }
+  set side [expr {max(sqrt($macro_area + $sized_area / $utilization), $partition_side + 2 * ($partition_band + $macro_halo))}]
+  if {abs([microns [$core dx]] - $side) > 0.03 * $side} {
+    fail [format "core side %.1f um, planned %.1f um" [microns [$core dx]] $side]
+  }
 }
 if {abs([microns [$core dx]] - [microns [$core dy]]) > 4.0} {
   fail "core is not square: [microns [$core dx]] x [microns [$core dy]] um"
@@ -81,7 +94,7 @@ foreach inst $macros {
   }
   set expected ""
   foreach {pattern orient} $macro_plan {
-    if {[regexp "(^|/)$pattern\[./\]" [string map {\\ {}} $name]]} {
+    if {[regexp "(^|/)$pattern\[./\]" "[string map {\\ {}} $name]/"]} {
       set expected $orient
     }
   }

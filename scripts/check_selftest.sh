@@ -37,6 +37,11 @@ proc macro {name} {
     if {[[\$inst getMaster] isBlock] && [string match "\${name}.*" [\$inst getName]]} { return \$inst }
   }
 }
+proc move {inst x y} {
+  \$inst setPlacementStatus PLACED
+  \$inst setLocation \$x \$y
+  \$inst setPlacementStatus FIRM
+}
 $edit
 write_db $work/$name.odb
 EOF
@@ -48,23 +53,23 @@ run_check baseline_floorplan check_floorplan $placed $sdc pass
 run_check baseline_constraints check_constraints $placed $sdc pass
 
 # ILLEGAL MACROS
-damage overlap '[macro u_smp_hi] setLocation {*}[[macro u_smp_lo] getLocation]'
+damage overlap 'move [macro u_smp_hi] {*}[[macro u_smp_lo] getLocation]'
 run_check overlap check_floorplan $work/overlap.odb $sdc fail
 
-damage off_grid 'lassign [[macro u_tb] getLocation] x y; [macro u_tb] setLocation [expr {$x + 1}] $y'
+damage off_grid 'lassign [[macro u_tb] getLocation] x y; move [macro u_tb] [expr {$x + 1}] $y'
 run_check off_grid check_floorplan $work/off_grid.odb $sdc fail
 
-damage outside_core 'lassign [[macro u_tb] getLocation] x y; [macro u_tb] setLocation [expr {$x - 20000}] $y'
+damage outside_core 'lassign [[macro u_tb] getLocation] x y; move [macro u_tb] [expr {$x - 20000}] $y'
 run_check outside_core check_floorplan $work/outside_core.odb $sdc fail
 
-damage orientation '[macro u_smp_hi] setOrient MX'
+damage orientation 'set inst [macro u_smp_hi]; $inst setPlacementStatus PLACED; $inst setOrient MX; $inst setPlacementStatus FIRM'
 run_check orientation check_floorplan $work/orientation.odb $sdc fail
 
 # FLOORPLAN TARGETS
-damage keepout 'foreach inst [$block getInsts] { if {[[$inst getMaster] getType] eq "CORE"} { $inst setLocation {*}[[macro u_coef_mid] getLocation]; break } }'
+damage keepout 'odb::dbBlockage_destroy [lindex [$block getBlockages] 0]'
 run_check keepout check_floorplan $work/keepout.odb $sdc fail
 
-damage pin_side 'set pin [lindex [[$block findBTerm smp_valid] getBPins] 0]; set box [lindex [$pin getBoxes] 0]; set layer [$box getTechLayer]; set die [$block getDieArea]; $box destroy; odb::dbBox_create $pin $layer [expr {[$die xMax] - 720}] 400000 [$die xMax] 400200'
+damage pin_side 'place_pin -pin_name smp_valid -layer Metal3 -location [list [ord::dbu_to_microns [[$block getDieArea] xMax]] 400.0] -pin_size {0.72 0.2} -force_to_die_boundary'
 run_check pin_side check_floorplan $work/pin_side.odb $sdc fail
 
 # UNCONNECTED SUPPLY

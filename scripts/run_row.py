@@ -5,29 +5,29 @@ import os
 import sys
 
 parser = argparse.ArgumentParser(description="Append one run's figures to runs/runs.csv.")
+parser.add_argument("metrics", help="a stage's .metrics file")
 parser.add_argument("level")
-parser.add_argument("stage")
 parser.add_argument("run_id")
 parser.add_argument("note")
-parser.add_argument("--build", default="build")
 parser.add_argument("--table", default="runs/runs.csv")
 args = parser.parse_args()
 
-path = os.path.join(args.build, args.level, "reports", f"{args.stage}.metrics")
-if not os.path.isfile(path):
-    sys.exit(f"missing {path}")
+if not os.path.isfile(args.metrics):
+    sys.exit(f"missing {args.metrics}")
 metrics = {}
-with open(path) as handle:
+with open(args.metrics) as handle:
     for line in handle:
-        key, value = line.split(None, 1)
-        metrics[key] = value.strip()
+        fields = line.split()
+        if len(fields) != 2:
+            sys.exit(f"{args.metrics}: unreadable line {line!r}")
+        metrics[fields[0]] = fields[1]
 
 columns = ["date", "level", "run", "stage", "wns_ns", "tns_ns", "hold_ns", "overflow", "drc", "cell_area_um2", "note"]
 row = {
     "date": datetime.date.today().isoformat(),
     "level": args.level,
     "run": args.run_id,
-    "stage": args.stage,
+    "stage": metrics["stage"],
     "wns_ns": metrics.get("setup_wns_ns", ""),
     "tns_ns": metrics.get("setup_tns_ns", ""),
     "hold_ns": metrics.get("hold_wns_ns", ""),

@@ -42,7 +42,9 @@ proc map_cells {top} {
     lappend dont_use_args -dont_use $pattern
   }
 
-  synth -top $top -flatten -booth
+  # Adders take a Han-Carlson carry network, since a ripple carry across
+  # the 24-bit LMS update alone takes half the cycle at the slow corner.
+  synth -top $top -flatten -booth -extra-map +/choices/han-carlson.v
   opt -purge
 
   # Registers take the names of the wires that they drive, so that the

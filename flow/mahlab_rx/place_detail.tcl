@@ -14,6 +14,12 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# SETUP REPAIR
+# Only each failing endpoint's worst path is repaired here, which keeps the
+# stage to minutes; the clock tree stage repairs the rest.
+repair_timing -setup -repair_tns 0 -max_passes 5
+global_connect
+
 # LEGAL PLACEMENT
 set_placement_padding -global -left 1 -right 1
 detailed_placement
