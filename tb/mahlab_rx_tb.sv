@@ -376,9 +376,14 @@ module mahlab_rx_tb;
 
   task automatic fe_begin();
     case (fe_mode)
+      // The case's leading idle beats write nothing only while fe_rx has seen no strobe since reset,
+      // so a stream always starts at its first strobe.
       FE_CASE: begin
-        fe_drive(fe_lines[0][8], fe_lines[0][7:0]);
-        fe_index = 1;
+        fe_index = 0;
+        while (fe_index < fe_count - 1 && fe_lines[fe_index][8] !== 1'b1)
+          fe_index++;
+        fe_drive(fe_lines[fe_index][8], fe_lines[fe_index][7:0]);
+        fe_index++;
         fe_extra = 0;
         fe_done = 1'b0;
       end
@@ -801,7 +806,10 @@ module mahlab_rx_tb;
       reg_write(ADAPT_EN, 16'h0000);
     end
     if (!data[BIST_DONE]) begin
-      fail("BIST by SPI did not finish");
+      logic [15:0] control;
+      reg_read(CONTROL, control);
+      fail($sformatf("BIST by SPI not done after %0.0f ns: STATUS 0x%04h, CONTROL 0x%04h, busy seen %b",
+                     $realtime - requested, data, control, seen_busy));
       return;
     end
     if (!seen_busy)
@@ -1106,8 +1114,7 @@ module mahlab_rx_tb;
       #2000.0;
       clear_status();
       monitor_arm(1'b0);
-      if (k % 4 == 3)
-        run_case("short", 0.0, 0);
+      run_case("short", 0.0, 0);
     end
 
     // Soft reset in the middle of a burst of decoded symbols
@@ -1195,6 +1202,10 @@ module mahlab_rx_tb;
         pattern = (round == 0) ? 16'hA5C3 : 16'h5A3C;
         if (writable[r] == CONTROL)
           pattern = (round == 0) ? 16'h0004 : 16'h0000;
+
+        // the lane field stays below four, the smallest lane count
+        if (writable[r] == COEF_SEL)
+          pattern = (round == 0) ? 16'h00C2 : 16'h0039;
         reg_write(writable[r], pattern & masks[r]);
         reg_expect(writable[r], masks[r], pattern, $sformatf("read-back of register 0x%02h", writable[r]));
       end
