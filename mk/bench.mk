@@ -47,6 +47,6 @@ bench: $(BENCH_BIN)
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  printf '%-16s %6.1f s  %s\n' "$$name" "$$seconds" "$$last"; \
-	  if [ "$$last" != "BENCH PASS" ] && ! grep -q "^mahlab_rx:bench:$$name " tb/pending; then failed=1; fi; \
+	  if [ "$$last" != "BENCH PASS" ] && ! grep -q "^mahlab_rx:bench:run/$$name " tb/pending; then failed=1; fi; \
 	done; \
 	exit $$failed
