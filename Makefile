@@ -8,6 +8,7 @@ all: place
 include mk/model.mk
 include mk/bench.mk
 include mk/flow.mk
+include mk/backend.mk
 include mk/ci.mk
 
 clean:

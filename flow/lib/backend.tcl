@@ -1,0 +1,110 @@
+source [file dirname [info script]]/stage.tcl
+
+# Read the Liberty of each corner into its own timing corner. A hardened
+# block's view is taken as NAME_CORNER.lib where that file exists, and as the
+# listed file otherwise.
+proc read_corners {corners} {
+  global with_pads extra_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [liberty_files $corner $with_pads] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $extra_libs {
+      set view [file rootname $lib]_$corner.lib
+      if {![file exists $view]} {
+        puts "Corner $corner reads $lib for want of $view"
+        set view $lib
+      }
+      read_liberty -corner $corner $view
+    }
+  }
+}
+
+# Take each macro's clock pin off its net and return {instance pin net}
+# triples, so that the pins can join the register tree once it is built.
+proc detach_macro_clocks {masters pin_name} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set pin [$inst findITerm $pin_name]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName]/$pin_name has no net"
+    }
+    lappend detached [list [$inst getName] $pin_name [$net getName]]
+    $pin disconnect
+  }
+  return $detached
+}
+
+# Leaf nets of a built tree: nets below the root that reach a register's
+# clock pin, found through the tree's buffers only, so a gated branch is
+# never chosen. Each entry is {net loads x y} with the driver's location.
+proc tree_leaves {net} {
+  set leaves {}
+  set loads 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend leaves {*}[tree_leaves [$output getNet]]
+        }
+      }
+    } elseif {[string match sg13g2_*df* $master]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lassign [$driver getAvgXY] found x y
+      lappend leaves [list $net $loads $x $y]
+    }
+  }
+  return $leaves
+}
+
+# Hang each detached clock pin on the nearest leaf of its old net's tree
+# that still has room under the fanout limit.
+proc attach_macro_clocks {detached max_fanout} {
+  set block [ord::get_db_block]
+  foreach item $detached {
+    lassign $item inst_name pin_name net_name
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf [tree_leaves [$block findNet $net_name]] {
+      lassign $leaf net loads leaf_x leaf_y
+      if {$loads >= $max_fanout} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf of $net_name with room for $inst_name/$pin_name"
+    }
+    $pin connect $best
+    puts [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+      [ord::dbu_to_microns $best_distance]]
+  }
+}
+
+# Add setup at the slow corner and hold at the fast corner to a stage's figures.
+proc report_corner_slack {name} {
+  global build
+  set metrics [open $build/reports/$name.metrics a]
+  puts $metrics "setup_wns_slow_ns [format %.3f [sta::worst_slack -max -corner slow]]"
+  puts $metrics "hold_wns_fast_ns [format %.3f [sta::worst_slack -min -corner fast]]"
+  close $metrics
+  report_clock_skew > $build/reports/$name.skew.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$name.electrical.rpt
+}

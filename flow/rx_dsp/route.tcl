@@ -1,0 +1,71 @@
+source flow/rx_dsp/setup.tcl
+source flow/lib/backend.tcl
+
+read_corners {slow fast}
+set ::clock_tree_built 1
+load_stage cts
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_layer-$max_layer
+
+# ROUTING RESOURCES
+# Crowding Metal2 slows detailed routing most, so the global router leaves
+# it the largest share of free tracks.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_layer 0.15
+
+# GLOBAL ROUTE
+# Without -allow_congestion the router stops on overflow, which ends the
+# stage before detailed routing.
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $build/reports/route_global.congestion.rpt
+estimate_parasitics -global_routing
+report_stage route_global
+report_corner_slack route_global
+set metrics [open $build/reports/route_global.metrics a]
+puts $metrics "overflow 0"
+close $metrics
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 3
+global_connect
+check_placement
+
+# FILLER CELLS
+# Fill goes in ahead of detailed routing, which then routes around it. No
+# decap cells are used.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# DETAILED ROUTE
+# A run that has not converged by iteration 30 is stopped there, and the
+# markers that remain are counted.
+set route_arguments [list -output_drc $build/reports/route.drc.rpt -droute_end_iter 30 -verbose 1]
+detailed_route {*}$route_arguments
+
+# A second round repairs the antennas that detailed routing left.
+if {[check_antennas -report_file $build/reports/route.antenna.rpt] > 0} {
+  repair_antennas sg13g2_antennanp -iterations 3
+  global_connect
+  detailed_route {*}$route_arguments
+}
+set antenna_violations [check_antennas -report_file $build/reports/route.antenna.rpt]
+
+save_stage route
+
+# FIGURES
+# Timing waits for extraction in the finishing stage; here the router's own
+# markers and the antenna count join the stage's figures.
+set markers 0
+if {[file exists $build/reports/route.drc.rpt]} {
+  set report [open $build/reports/route.drc.rpt]
+  set markers [regexp -all -line {violation type:} [read $report]]
+  close $report
+}
+report_stage route 0
+set metrics [open $build/reports/route.metrics a]
+puts $metrics "drc $markers"
+puts $metrics "antenna_nets $antenna_violations"
+close $metrics

@@ -1,0 +1,80 @@
+# SETTINGS
+# Clock tree, routing and finishing run with threads of their own, so that
+# a new count reruns them and not the stages before.
+BACKEND_THREADS ?= 8
+OPENROAD_BACKEND = openroad -exit -no_init -threads $(BACKEND_THREADS)
+BACKEND_LIB = $(FLOW_LIB) flow/lib/backend.tcl
+
+KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_GDS = $(KIT_PLATFORM)/gds
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+
+.PHONY: cts route finish gds
+
+# OpenROAD stage after placement: level, stage, the stage before, further inputs
+define backend_stage
+$(BUILD)/$(1)/$(2).stamp: $(3) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(BACKEND_LIB) $(4) FORCE
+	$$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	SDC_FILE=$(SDC_$(1)) $$(OPENROAD_BACKEND) -log $$(@D)/logs/$(2).log flow/$(1)/$(2).tcl
+endef
+
+# PARTITION
+$(eval $(call backend_stage,rx_dsp,cts,$(BUILD)/rx_dsp/place_detail.odb,$(SDC_FILES_rx_dsp)))
+$(eval $(call backend_stage,rx_dsp,route,$(BUILD)/rx_dsp/cts.odb,$(SDC_FILES_rx_dsp)))
+$(eval $(call backend_stage,rx_dsp,finish,$(BUILD)/rx_dsp/route.odb,$(SDC_FILES_rx_dsp)))
+
+# TOP
+$(eval $(call backend_stage,mahlab_rx,cts,$(BUILD)/mahlab_rx/place_detail.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp.lib))
+$(eval $(call backend_stage,mahlab_rx,route,$(BUILD)/mahlab_rx/cts.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp.lib))
+$(eval $(call backend_stage,mahlab_rx,finish,$(BUILD)/mahlab_rx/route.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp.lib))
+
+# STREAM OUT
+# KLayout finds the LEFs of its technology file relative to the DEF, so each
+# level writes its own technology file beside its DEF.
+$(BUILD)/rx_dsp/klayout.lyt: LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
+  $(KIT_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(KIT_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+$(BUILD)/mahlab_rx/klayout.lyt: LEFS = $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef \
+  $(KIT_LEF)/sg13g2_io.lef $(KIT_LEF)/bondpad_70x70.lef $(BUILD)/rx_dsp/rx_dsp.lef
+
+$(BUILD)/%/klayout.lyt: $(KIT_PLATFORM)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEFS) --reference-dir $(@D) --map-files $(KIT_PLATFORM)/sg13g2.map
+
+# The SRAM views hold empty bit-cell placeholders, which the merge accepts by name.
+SRAM_PLACEHOLDERS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+stream = GDS_ALLOW_EMPTY='$(SRAM_PLACEHOLDERS)' klayout -zz \
+  -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/finish.def -rd in_files="$(2)" -rd seal_file="$(3)" \
+  -rd tech_file=$(BUILD)/$(1)/klayout.lyt -rd layer_map=$(KIT_PLATFORM)/sg13g2.map -rd out_file=$@ \
+  -r $(FLOW_HOME)/util/def2stream.py
+
+$(BUILD)/rx_dsp/rx_dsp.gds: $(BUILD)/rx_dsp/finish.odb $(BUILD)/rx_dsp/klayout.lyt
+	$(call stream,rx_dsp,$(KIT_GDS)/sg13g2_stdcell.gds $(KIT_GDS)/RM_IHPSG13_1P_64x64_c2_bm_bist.gds $(KIT_GDS)/RM_IHPSG13_1P_256x48_c2_bm_bist.gds,) \
+	  > $(@D)/logs/gds.log 2>&1 || (tail $(@D)/logs/gds.log; exit 1)
+
+# Only the chip gets a seal ring. It lies along the die edge, inside the 70 um
+# that the pad ring leaves for it.
+$(BUILD)/mahlab_rx/sealring.gds: $(BUILD)/mahlab_rx/finish.odb
+	DIE=$$(sed -n 's/^die_width_um //p' $(@D)/reports/finish.metrics); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -rd width=$$DIE -rd height=$$DIE -rd output=$@ -r $(KIT_SCRIPTS)/sealring.py > $(@D)/logs/sealring.log 2>&1
+
+$(BUILD)/mahlab_rx/mahlab_rx.gds: $(BUILD)/mahlab_rx/finish.odb $(BUILD)/mahlab_rx/klayout.lyt $(BUILD)/mahlab_rx/sealring.gds $(BUILD)/rx_dsp/rx_dsp.gds
+	$(call stream,mahlab_rx,$(KIT_GDS)/sg13g2_stdcell.gds $(KIT_GDS)/sg13g2_io.gds $(KIT_GDS)/bondpad_70x70.gds $(BUILD)/rx_dsp/rx_dsp.gds,$(BUILD)/mahlab_rx/sealring.gds) \
+	  > $(@D)/logs/gds.log 2>&1 || (tail $(@D)/logs/gds.log; exit 1)
+
+# PICTURES
+$(BUILD)/rx_dsp/route.png: $(BUILD)/rx_dsp/finish.odb scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/rx_dsp/finish.def $@ --lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
+	  --lef $(KIT_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef --lef $(KIT_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+
+$(BUILD)/mahlab_rx/route.png: $(BUILD)/mahlab_rx/finish.odb scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/mahlab_rx/finish.def $@ --lef $(KIT_LEF)/sg13g2_tech.lef --lef $(KIT_LEF)/sg13g2_stdcell.lef \
+	  --lef $(KIT_LEF)/sg13g2_io.lef --lef $(KIT_LEF)/bondpad_70x70.lef --lef $(BUILD)/rx_dsp/rx_dsp.lef
+
+# TARGETS
+cts: $(BUILD)/rx_dsp/cts.odb $(BUILD)/mahlab_rx/cts.odb
+route: $(BUILD)/rx_dsp/route.odb $(BUILD)/mahlab_rx/route.odb
+finish: $(BUILD)/rx_dsp/finish.odb $(BUILD)/mahlab_rx/finish.odb
+gds: $(BUILD)/rx_dsp/rx_dsp.gds $(BUILD)/mahlab_rx/mahlab_rx.gds
