@@ -19,13 +19,14 @@ set_input_delay -clock clk_core -max 2.0 [get_ports {fe_data* fe_strobe spi_mosi
 set_input_delay -clock clk_core -min 0.0 [get_ports {fe_data* fe_strobe spi_mosi spi_cs_n}]
 
 # UNOBSERVED OUTPUTS
-# During BIST the tester reads only bist_done and bist_fail. The scan outputs carry capture
-# values and MISO is idle, so they are bounded like the level outputs.
-set_max_delay 7.512 -ignore_clock_latency -to [get_ports {fr_data* spi_miso}]
-set_false_path -hold -to [get_ports {fr_data* spi_miso}]
+# During BIST the tester reads only bist_done and bist_fail. MISO is idle, so it is bounded
+# like the level outputs.
+set_max_delay 7.512 -ignore_clock_latency -to [get_ports spi_miso]
+set_false_path -hold -to [get_ports spi_miso]
 
-# FRAMER CONTROL
-# fr_clk, fr_valid and fr_pair are held low in test mode. They get the floor budget, so no
-# output is left without a delay.
-set_output_delay -clock clk_core -max 2.0 [get_ports {fr_clk fr_valid fr_pair*}]
-set_output_delay -clock clk_core -min 0.0 [get_ports {fr_clk fr_valid fr_pair*}]
+# FRAMER PADS
+# fr_clk, fr_valid and fr_pair are held low in test mode, and fr_data carries the partition's
+# scan outputs, which stay low until the chains are stitched. A bound on them would match no
+# path, so they get the floor budget and no output is left without a delay.
+set_output_delay -clock clk_core -max 2.0 [get_ports {fr_clk fr_valid fr_pair* fr_data*}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {fr_clk fr_valid fr_pair* fr_data*}]

@@ -27,7 +27,7 @@ $(BUILD)/kit/%.lib: $(KIT_LIB)/%.lib
 
 FLOW_LIB = flow/lib/libraries.tcl flow/lib/stage.tcl $(SRAM_LIBS)
 
-.PHONY: FORCE synth floorplan pdn place_global place_detail place images ci-flow check-flow check-selftest
+.PHONY: FORCE synth floorplan pdn place_global place_detail place views images ci-flow check-flow check-selftest
 
 # STAMPS
 # A stamp holds the hash of its inputs and is rewritten only when that hash
@@ -67,18 +67,32 @@ $(eval $(call openroad_stage,rx_dsp,pdn,$(BUILD)/rx_dsp/floorplan.odb,))
 $(eval $(call openroad_stage,rx_dsp,place_global,$(BUILD)/rx_dsp/pdn.odb,$(SDC_FILES_rx_dsp)))
 $(eval $(call openroad_stage,rx_dsp,place_detail,$(BUILD)/rx_dsp/place_global.odb,$(SDC_FILES_rx_dsp)))
 
-# The top sees the partition through its abstract and its slow-corner timing model.
-$(BUILD)/rx_dsp/abstract.stamp: $(BUILD)/rx_dsp/place_detail.odb flow/rx_dsp/setup.tcl flow/rx_dsp/abstract.tcl $(FLOW_LIB) $(SDC_FILES_rx_dsp) FORCE
+# The top sees the partition through its abstract and a timing model for
+# each corner. write_timing_model counts the clock port's driving cell into
+# every arc, so the models come from the func SDC without set_driving_cell.
+$(BUILD)/rx_dsp/model.sdc: $(SDC_rx_dsp) constraints/rx_dsp.common.sdc
+	@mkdir -p $(@D)
+	sed -e '/^source constraints\/rx_dsp.common.sdc/{r constraints/rx_dsp.common.sdc' -e 'd}' $< | grep -v '^set_driving_cell' > $@
+	grep -q '^create_clock' $@
+	! grep -q 'source constraints/\|set_driving_cell' $@
+
+$(BUILD)/rx_dsp/abstract.stamp: $(BUILD)/rx_dsp/place_detail.odb $(BUILD)/rx_dsp/model.sdc flow/rx_dsp/setup.tcl flow/rx_dsp/abstract.tcl $(FLOW_LIB) FORCE
 	$(call write_stamp)
 
-$(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp.lib &: $(BUILD)/rx_dsp/abstract.stamp
-	SDC_FILE=$(SDC_rx_dsp) $(OPENROAD) -log $(@D)/logs/abstract.log flow/rx_dsp/abstract.tcl
+$(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib &: $(BUILD)/rx_dsp/abstract.stamp
+	CORNER=slow SDC_FILE=$(BUILD)/rx_dsp/model.sdc $(OPENROAD) -log $(@D)/logs/abstract_slow.log flow/rx_dsp/abstract.tcl
+
+$(BUILD)/rx_dsp/rx_dsp_%.lib: $(BUILD)/rx_dsp/abstract.stamp
+	CORNER=$* SDC_FILE=$(BUILD)/rx_dsp/model.sdc $(OPENROAD) -log $(@D)/logs/abstract_$*.log flow/rx_dsp/abstract.tcl
+
+RX_DSP_VIEWS = $(BUILD)/rx_dsp/rx_dsp.lef $(foreach corner,slow typ fast,$(BUILD)/rx_dsp/rx_dsp_$(corner).lib)
+views: $(RX_DSP_VIEWS)
 
 # TOP
 $(eval $(call openroad_stage,mahlab_rx,floorplan,$(BUILD)/mahlab_rx/synth.v,$(SDC_FILES_mahlab_rx) flow/lib/scan.tcl $(BUILD)/rx_dsp/rx_dsp.lef))
 $(eval $(call openroad_stage,mahlab_rx,pdn,$(BUILD)/mahlab_rx/floorplan.odb,$(BUILD)/rx_dsp/rx_dsp.lef))
-$(eval $(call openroad_stage,mahlab_rx,place_global,$(BUILD)/mahlab_rx/pdn.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp.lib))
-$(eval $(call openroad_stage,mahlab_rx,place_detail,$(BUILD)/mahlab_rx/place_global.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp.lib))
+$(eval $(call openroad_stage,mahlab_rx,place_global,$(BUILD)/mahlab_rx/pdn.odb,$(SDC_FILES_mahlab_rx) flow/lib/clocks.tcl $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib))
+$(eval $(call openroad_stage,mahlab_rx,place_detail,$(BUILD)/mahlab_rx/place_global.odb,$(SDC_FILES_mahlab_rx) flow/lib/clocks.tcl $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib))
 
 # TARGETS
 synth: $(BUILD)/rx_dsp/synth.v $(BUILD)/mahlab_rx/synth.v

@@ -80,6 +80,15 @@ run_check supply check_floorplan $work/supply.odb $sdc fail
 printf 'source %s\nset_false_path -to [get_pins no_such_cell/D]\n' $sdc > $work/unmatched.sdc
 run_check unmatched check_constraints $placed $work/unmatched.sdc fail
 
+# A port without its delay fails, and passes again once a set_max_delay
+# bounds it as an asynchronous input.
+printf 'source %s\nunset_input_delay -clock clk_core [get_ports smp_valid]\n' $sdc > $work/unbounded.sdc
+run_check unbounded check_constraints $placed $work/unbounded.sdc fail
+
+cp $work/unbounded.sdc $work/bounded.sdc
+printf 'set_max_delay 7.512 -ignore_clock_latency -from [get_ports smp_valid]\nset_false_path -hold -from [get_ports smp_valid]\n' >> $work/bounded.sdc
+run_check bounded check_constraints $placed $work/bounded.sdc pass
+
 damage unclocked 'foreach inst [$block getInsts] { if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { [$inst findITerm CLK] disconnect; break } }'
 run_check unclocked check_constraints $work/unclocked.odb $sdc fail
 

@@ -13,9 +13,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# the hardened partition; its lef, gds and lib follow from its own run
+# the hardened partition: its abstract and a timing model for each corner,
+# each written in a session of its own; its GDS follows from its routed run
 [[macro]]
 name = "rx_dsp"
+lef = "build/rx_dsp/rx_dsp.lef"
+lib = { slow = "build/rx_dsp/rx_dsp_slow.lib", typical = "build/rx_dsp/rx_dsp_typ.lib", fast = "build/rx_dsp/rx_dsp_fast.lib" }
 
 # CORNERS
 # the pad cells' views at the same core supply and temperature

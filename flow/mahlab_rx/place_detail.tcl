@@ -17,6 +17,7 @@ global_connect
 # SETUP REPAIR
 # Only each failing endpoint's worst path is repaired here, which keeps the
 # stage to minutes; the clock tree stage repairs the rest.
+propagate_generated_clocks $forwarded_clocks
 repair_timing -setup -repair_tns 0 -max_passes 5
 global_connect
 
@@ -29,6 +30,7 @@ check_placement
 
 # TIMING
 estimate_parasitics -placement
+propagate_generated_clocks $forwarded_clocks
 save_stage place_detail
 report_stage place_detail
 

@@ -13,5 +13,6 @@ global_placement -density $place_density -timing_driven
 global_connect
 
 estimate_parasitics -placement
+propagate_generated_clocks $forwarded_clocks
 save_stage place_global
 report_stage place_global

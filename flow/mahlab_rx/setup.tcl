@@ -1,11 +1,12 @@
 set design mahlab_rx
 set build build/mahlab_rx
 source flow/lib/stage.tcl
+source flow/lib/clocks.tcl
 
 # VIEWS
 set with_pads 1
 set extra_lefs {build/rx_dsp/rx_dsp.lef}
-set extra_libs {build/rx_dsp/rx_dsp.lib}
+set extra_libs {build/rx_dsp/rx_dsp_slow.lib}
 
 # FLOORPLAN
 set utilization 0.52
@@ -63,6 +64,12 @@ set top_strap_pitch 50.4
 
 # PLACEMENT
 set place_density 0.55
+
+# Framer clocks, each with the last pin before its source
+set forwarded_clocks {
+  clk_fr   u_pad_ring/u_pad_fr_clk/pad
+  clk_fr_q u_test_ctrl/u_framer_clock_mux.u_cell/A0
+}
 
 # ROUTING
 set min_layer Metal2
