@@ -895,7 +895,10 @@ module mahlab_rx_tb;
     clear_status();
     run_case("short", 0.0, 0);
 
-    // spi_cs_n reset alone in mid-traffic: a cut write must not disturb the stream
+    // spi_cs_n reset alone in mid-traffic: a cut write must not disturb the stream.
+    // A soft reset first, because the stream is compared from a cleared decoder.
+    soft_reset();
+    clear_status();
     load_case("short");
     run_setup();
     monitor_arm(1'b1);
@@ -1111,10 +1114,19 @@ module mahlab_rx_tb;
         end
       join
       poll_status(CONTROL, 0, 1'b0, 5000.0, "soft reset in a backlog");
+
+      // The front end stopped in mid-word. A real fe_clk never stops, so run
+      // it quietly while every pair is disabled and the last word leaves.
+      fe_start(FE_QUIET, 0.0);
       #2000.0;
+      fe_stop();
       clear_status();
       monitor_arm(1'b0);
       run_case("short", 0.0, 0);
+
+      // The next backlog runs on the decoder's state from this stream, so
+      // its tracebacks are not this case's bytes.
+      monitor_arm(1'b0);
     end
 
     // Soft reset in the middle of a burst of decoded symbols
@@ -1262,9 +1274,11 @@ module mahlab_rx_tb;
     reg_write(LMS_SHIFT, 16'h0007);
     reg_expect(LMS_SHIFT, 16'h001F, 16'h0007, "write right after a one-clock transfer");
 
-    // First transfer after a soft reset; chip registers survive it
+    // First transfer after a soft reset; chip registers survive it. Every
+    // CONTROL write sets IRQ_EN from bit 2, so the soft reset keeps it set.
     reg_write(CONTROL, 16'h0004);
-    soft_reset();
+    reg_write(CONTROL, 16'h0005);
+    poll_status(CONTROL, 0, 1'b0, 5000.0, "soft reset end");
     reg_write(SNR_SHIFT, 16'h0009);
     reg_expect(SNR_SHIFT, 16'h000F, 16'h0009, "first write after a soft reset");
     reg_expect(LMS_SHIFT, 16'h001F, 16'd16, "LMS_SHIFT cleared by the soft reset");
