@@ -26,7 +26,7 @@ run that produced it.
      - Size the die from the core, sqrt((macros + cells) / 0.52), and spread
        the pads with I/O fillers; recompute after the first synthesis.
      - first floorplan's utilization report; floorplan check in CI
-     - open
+     - pass at the floorplan: 51.9% in ``rx_dsp`` (r2); the die is 2,418 um a side
    * - 2
      - SPI: a synchronizer on SCLK cannot release the SPI reset because SCLK
        stops, and a reset on ``spi_cs_n`` can clear a finished write before
@@ -37,7 +37,7 @@ run that produced it.
        handed over by a toggle synchronizer.
      - bench run ``spi`` (first transfer after each reset, ``spi_cs_n``
        rising 10 ns after the last edge at several core phases, read-back)
-     - open
+     - pass: bench run ``spi`` in sign-off ``--only bench`` (17 of 17 items)
    * - 3
      - Scan shift resets the design it shifts: a soft-reset flop or a reset
        synchronizer in a chain asserts reset during a 0011 flush.
@@ -46,7 +46,7 @@ run that produced it.
        are masked by ``test_mode``. Reset synchronizers are kept out of the
        chains (and, after R4, not bypassed).
      - scan flush of all eight chains on the final netlist
-     - open
+     - open: chains not stitched yet, flush not run
    * - 4
      - The partition's root clock gate cannot wake for BIST, so a BIST start
        is lost or fires later during traffic.
@@ -56,7 +56,7 @@ run that produced it.
        Every gate's test enable is ``test_mode``.
      - bench runs ``bist_spi`` and ``spi`` (BIST and register access with
        all pairs idle, BIST refused while a pair is enabled)
-     - open
+     - pass: bench runs ``bist_spi`` and ``spi``
    * - 5
      - The front-end bus is exactly full, so a 20 ppm offset overflows the
        FIFO every 20 ms and a slip swaps a pair's even and odd samples.
@@ -65,7 +65,7 @@ run that produced it.
        Each word carries a frame-start mark, and sample order realigns on
        it.
      - bench runs ``ppm_fast``, ``ppm_slow``, ``overflow``
-     - open
+     - pass: bench runs ``ppm_fast``, ``ppm_slow`` and ``overflow``
    * - 6
      - A soft reset that loads the FIFO's read pointer makes the read side
        see an impossible level, swapping full and empty.
@@ -73,7 +73,7 @@ run that produced it.
      - A soft reset never loads a pointer. The read side discards words up
        to the next frame start.
      - bench run ``softreset`` (every FIFO level 0 to 15)
-     - open
+     - pass: bench run ``softreset`` in sign-off ``--only bench`` (17 of 17 items)
    * - 7
      - The LMS read-modify-write did not fit the slot: matching samples were
        overwritten and a write-back collided with the next tap read.
@@ -82,7 +82,7 @@ run that produced it.
        before and write-backs in cycles 9 and 10.
      - bench run ``workload`` (coefficient trajectory against the model);
        access-order assertion in the partition
-     - open
+     - pass: bench run ``workload`` (coefficients against the model); the access-order check runs only in the partition's unit bench, not as an RTL assertion
    * - 8
      - An SPI coefficient write ahead of the LMS write-back of the same word
        is overwritten, and whole-word writes undo the other lanes' step.
@@ -91,7 +91,7 @@ run that produced it.
        per-pair adaptation enable lets firmware load without a race. The
        outcome is stated in the interface specification.
      - bench run ``coef_race``
-     - open
+     - pass: bench run ``coef_race`` in sign-off ``--only bench`` (17 of 17 items)
    * - 9
      - The SRAM clock-to-output leaves too little of the cycle for a BIST
        compare or traceback select beside the macro output.
@@ -99,14 +99,14 @@ run that produced it.
      - Every SRAM output is registered before any logic.
      - setup in bist and func modes at the slow corner; March C- in netlist
        simulation
-     - open
+     - open: routed timing and netlist BIST simulation not run
    * - 10
      - ``u_tb`` does not fit in the east part beside the FFE stack.
      - medium
      - ``u_tb`` sits on the partition's north edge above band C.
      - first placement of ``rx_dsp``: legal macros, no global-route
        overflow at the band mouths
-     - open
+     - pass: r2 placement, macros legal, no global-route overflow
    * - R1
      - With the registered ``smp_`` handshake, up to three words already
        popped from the FIFO reach a full buffer after ``smp_ready`` falls
@@ -116,7 +116,7 @@ run that produced it.
        partition stores every word that arrives with ``smp_valid``.
      - bench run ``overflow`` (sustained backlog below 1/13 compared
        exactly with the model)
-     - open
+     - pass: bench run ``overflow`` in sign-off ``--only bench`` (17 of 17 items)
    * - R2
      - The partition never sees the frame-start mark, so a lost word leaves
        a pair's even and odd samples swapped for good; one realignment after
@@ -125,7 +125,7 @@ run that produced it.
      - ``smp_first`` travels with each word. Every frame start discards
        half-filled pairs and restarts each pair's sample order.
      - bench run ``overflow``
-     - open
+     - pass: bench run ``overflow`` in sign-off ``--only bench`` (17 of 17 items)
    * - R3
      - The root gate can stop the partition with ``dec_valid`` high when the
        last pair is disabled during a burst, so ``fmt_out`` repeats the
@@ -135,7 +135,7 @@ run that produced it.
        initialization) keeps the root gate open; unit gates follow the same
        rule.
      - bench run ``disable``
-     - open
+     - pass: bench run ``disable`` in sign-off ``--only bench`` (17 of 17 items)
    * - R4
      - With the reset synchronizers bypassed in test mode, a pad-started BIST
        releases reset asynchronously at 133 MHz and can start in different
@@ -146,7 +146,7 @@ run that produced it.
        synchronized release and shift keeps their outputs high.
      - bench run ``bist_pads`` at several release phases; crossings check
        in every mode
-     - open
+     - pass: bench run ``bist_pads`` at four release phases; the crossings check in every mode is not run yet
    * - R5
      - With a pair disabled, the LMS samples read for the next pair belong
        to the wrong pair, and two equalizers adapt on an unrelated
@@ -156,11 +156,11 @@ run that produced it.
        writes back only when the tag names its own pair.
      - bench run ``pairs02`` (coefficients against the model with pairs 0
        and 2 enabled)
-     - open
+     - pass: bench run ``pairs02`` in sign-off ``--only bench`` (17 of 17 items)
    * - R6
      - A soft reset during a burst leaves old bits in ``fmt_out``'s
        accumulator, so every later byte of that pair is shifted.
      - medium
      - The soft reset also clears every pair's partial byte and bit count.
      - bench run ``softreset`` (reset in a burst, then an exact compare)
-     - open
+     - pass: bench run ``softreset`` in sign-off ``--only bench`` (17 of 17 items)

@@ -104,8 +104,12 @@ module dsp_regs #(
           ADDR_LMS_SHIFT: lms_shift    <= reg_wdata[4:0];
           ADDR_SNR_SHIFT: snr_shift    <= reg_wdata[3:0];
           default: begin
-            if (reg_addr[6:2] == ADDR_PRED[6:2]) begin
-              pred[16*reg_addr[1:0] +: 16] <= reg_wdata;
+            // Constant slices only: Yosys dropped the writes to PRED1 to
+            // PRED3 through a variable part-select on this register.
+            for (int p = 0; p < 4; p++) begin
+              if (reg_addr[6:2] == ADDR_PRED[6:2] && reg_addr[1:0] == 2'(p)) begin
+                pred[16*p +: 16] <= reg_wdata;
+              end
             end
           end
         endcase
@@ -229,10 +233,13 @@ module dsp_regs #(
       ADDR_SMP_SEL:    read_value = {7'd0, sample_select};
       ADDR_SMP_DATA:   read_value = sample_lane_present ? sample_copy[sample_lane] : 16'd0;
       default: begin
-        if (reg_addr[6:2] == ADDR_PRED[6:2]) begin
-          read_value = pred[16*reg_addr[1:0] +: 16];
-        end else if (reg_addr[6:2] == ADDR_SNR_NOISE[6:2]) begin
-          read_value = noise[16*reg_addr[1:0] +: 16];
+        for (int p = 0; p < 4; p++) begin
+          if (reg_addr[6:2] == ADDR_PRED[6:2] && reg_addr[1:0] == 2'(p)) begin
+            read_value = pred[16*p +: 16];
+          end
+          if (reg_addr[6:2] == ADDR_SNR_NOISE[6:2] && reg_addr[1:0] == 2'(p)) begin
+            read_value = noise[16*p +: 16];
+          end
         end
       end
     endcase

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 First synthesis and the choice of LANES
-=====================================
+=======================================
 
 We synthesized both levels from the first complete RTL with the project's
 Yosys script (``flow/lib/synth.tcl``: ABC mapped for delay at the 7.512 ns
