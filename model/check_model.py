@@ -62,8 +62,10 @@ def check_unity_gain(lanes):
 
 
 def check_cases_decode(lanes):
-    for name, seed, symbols, pair_enable in gen_cases.CASES:
-        bits, _, _, receiver = gen_cases.build_case(lanes, seed, symbols, pair_enable)
+    for name, seed, symbols, pair_enable, sigma in gen_cases.CASES:
+        if sigma > gen_cases.NOISE_SIGMA or name in gen_cases.LOST_WORDS:
+            continue
+        bits, _, _, receiver = gen_cases.build_case(lanes, seed, symbols, pair_enable, sigma)
         for pair in range(PAIRS):
             received = symbols_from_bytes(receiver.formatter.bytes[pair])
             if not (pair_enable >> pair) & 1:

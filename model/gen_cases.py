@@ -22,12 +22,21 @@ SETUP_PRED = (0x0020, 0xFE1E, 0x0222, 0xFC20)
 MAIN_TAP = 1
 MAIN_VALUE = 1 << 22
 
+# name, seed, symbols a pair, enabled pairs, noise sigma
+# The noisy case drives the slicer, error and sample clamps and makes
+# decision errors, which the bit-exact compare still judges.
 CASES = (
-    ("workload", 101, 256, 0xF),
-    ("short", 102, 64, 0xF),
-    ("pairs02", 103, 128, 0x5),
-    ("single", 104, 128, 0x2),
+    ("workload", 101, 256, 0xF, NOISE_SIGMA),
+    ("short", 102, 64, 0xF, NOISE_SIGMA),
+    ("pairs02", 103, 128, 0x5, NOISE_SIGMA),
+    ("single", 104, 128, 0x2, NOISE_SIGMA),
+    ("noisy", 105, 64, 0xF, 450.0),
 )
+
+# The slip case loses pair 2's odd sample of frame 20, so pair 2 slips once
+# and realigns at the next frame start.
+LOST_WORDS = {"slip": (20, 2, 1)}
+CASES += (("slip", 106, 64, 0xF, NOISE_SIGMA),)
 
 
 def payload(generator, symbols):
@@ -62,12 +71,14 @@ def channel(generator, levels, sigma=NOISE_SIGMA, pulse=PULSE):
     return samples
 
 
-def stream(samples):
-    """Front-end beats: lead-in, one frame a symbol, flush."""
+def stream(samples, lost=None):
+    """Front-end beats: lead-in, one frame a symbol, flush; lost is a (frame, pair, half) word left out."""
     beats = [(0, 0)] * LEAD_BEATS
     for n in range(len(samples[0]) // 2):
         for pair in range(PAIRS):
             for half in (0, 1):
+                if (n, pair, half) == lost:
+                    continue
                 value = samples[pair][2 * n + half] & 0x3FFF
                 strobe = int(pair == 0 and half == 0)
                 beats.append((strobe, (pair << 6) | (value >> 8)))
@@ -124,11 +135,11 @@ def regenerate_note():
 
 
 # FULL CASES
-def build_case(lanes, seed, symbols, pair_enable):
+def build_case(lanes, seed, symbols, pair_enable, sigma=NOISE_SIGMA, lost=None):
     generator = random.Random(seed)
     bits = [payload(generator, symbols) for _ in range(PAIRS)]
-    samples = [channel(generator, transmit(bits[pair])) for pair in range(PAIRS)]
-    beats = stream(samples)
+    samples = [channel(generator, transmit(bits[pair]), sigma) for pair in range(PAIRS)]
+    beats = stream(samples, lost)
     writes = setup_writes(lanes, pair_enable, 0xF)
 
     receiver = model.Receiver(lanes)
@@ -139,8 +150,8 @@ def build_case(lanes, seed, symbols, pair_enable):
     return bits, beats, writes, receiver
 
 
-def write_case(root, lanes, name, seed, symbols, pair_enable):
-    bits, beats, writes, receiver = build_case(lanes, seed, symbols, pair_enable)
+def write_case(root, lanes, name, seed, symbols, pair_enable, sigma):
+    bits, beats, writes, receiver = build_case(lanes, seed, symbols, pair_enable, sigma, LOST_WORDS.get(name))
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
 
@@ -159,7 +170,8 @@ def write_case(root, lanes, name, seed, symbols, pair_enable):
     title = f"Case ``{name}``"
     text = (f"{title}\n{'=' * len(title)}\n\n"
             f"The front end sends {symbols} symbols of all four pairs, and pairs {enabled} are\n"
-            f"enabled with adaptation on. The framer should send these bytes:\n\n"
+            f"enabled with adaptation on. The samples carry coloured noise of {sigma:g} LSB\n"
+            f"standard deviation. The framer should send these bytes:\n\n"
             f".. list-table::\n   :header-rows: 1\n\n   * - pair\n     - bytes\n")
     for pair in range(PAIRS):
         text += f"   * - {pair}\n     - {counts[pair]}\n"
@@ -426,8 +438,8 @@ def main():
     if arguments.units_only:
         return
 
-    for name, seed, symbols, pair_enable in CASES:
-        counts = write_case(arguments.out, lanes, name, seed, symbols, pair_enable)
+    for name, seed, symbols, pair_enable, sigma in CASES:
+        counts = write_case(arguments.out, lanes, name, seed, symbols, pair_enable, sigma)
         print(f"{name}: bytes per pair {counts}")
 
 

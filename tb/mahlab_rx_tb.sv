@@ -968,9 +968,16 @@ module mahlab_rx_tb;
   endtask
 
   // FRONT-END CLOCK OFFSET
+  // The slow run also plays the noisy case, whose decision errors and clamps
+  // are compared with the model as exactly as the clean streams.
   task automatic test_ppm(input real ppm);
     start_run(1'b0);
     run_case("workload", ppm, 1);
+    if (ppm < 0.0) begin
+      soft_reset();
+      clear_status();
+      run_case("noisy", ppm, 1);
+    end
   endtask
 
   // OVERFLOW
@@ -1067,6 +1074,20 @@ module mahlab_rx_tb;
     soft_reset();
     clear_status();
     run_case("short", 0.0, 0);
+
+    // One lost word: pair 2 slips once, realigns at the next frame start, and
+    // every pair's bytes, coefficients and noise still match the model.
+    soft_reset();
+    clear_status();
+    load_case("slip");
+    run_setup();
+    monitor_arm(1'b1);
+    fe_play_case(0.0);
+    wait_for_bytes(real'(symbols) * 400.0 + 40000.0);
+    check_noise(4'hF);
+    check_coefficients(1'b0);
+    reg_expect(SLIP_COUNT, 16'hFFFF, 16'h0100, "slip case: SLIP_COUNT");
+    reg_expect(STATUS, 16'h0003, 16'h0002, "slip case: FIFO_OVERFLOW and SLIP");
   endtask
 
   // SOFT RESET
