@@ -38,8 +38,15 @@ CASES = (
 LOST_WORDS = {"slip": (20, 2, 1)}
 CASES += (("slip", 106, 64, 0xF, NOISE_SIGMA),)
 
+# The edges case sends only the outermost level groups (m of 0 or 15) with
+# noise, so the slicers clamp above the top and below the bottom level.
+EDGE_CASES = ("edges",)
+CASES += (("edges", 107, 64, 0xF, 300.0),)
 
-def payload(generator, symbols):
+
+def payload(generator, symbols, edges=False):
+    if edges:
+        return [(generator.choice((0, 15)) << 1) | generator.getrandbits(1) for _ in range(symbols)]
     return [generator.getrandbits(5) for _ in range(symbols)]
 
 
@@ -135,9 +142,9 @@ def regenerate_note():
 
 
 # FULL CASES
-def build_case(lanes, seed, symbols, pair_enable, sigma=NOISE_SIGMA, lost=None):
+def build_case(lanes, seed, symbols, pair_enable, sigma=NOISE_SIGMA, lost=None, edges=False):
     generator = random.Random(seed)
-    bits = [payload(generator, symbols) for _ in range(PAIRS)]
+    bits = [payload(generator, symbols, edges) for _ in range(PAIRS)]
     samples = [channel(generator, transmit(bits[pair]), sigma) for pair in range(PAIRS)]
     beats = stream(samples, lost)
     writes = setup_writes(lanes, pair_enable, 0xF)
@@ -151,7 +158,8 @@ def build_case(lanes, seed, symbols, pair_enable, sigma=NOISE_SIGMA, lost=None):
 
 
 def write_case(root, lanes, name, seed, symbols, pair_enable, sigma):
-    bits, beats, writes, receiver = build_case(lanes, seed, symbols, pair_enable, sigma, LOST_WORDS.get(name))
+    bits, beats, writes, receiver = build_case(lanes, seed, symbols, pair_enable, sigma, LOST_WORDS.get(name),
+                                               name in EDGE_CASES)
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
 

@@ -968,16 +968,18 @@ module mahlab_rx_tb;
   endtask
 
   // FRONT-END CLOCK OFFSET
-  // The slow run also plays the noisy case, whose decision errors and clamps
-  // are compared with the model as exactly as the clean streams.
+  // Each run then plays a stressed case, compared as exactly as the clean
+  // streams: the slow one the noisy case with its decision errors, the fast
+  // one the edges case, whose outermost levels drive the slicer clamps.
   task automatic test_ppm(input real ppm);
     start_run(1'b0);
     run_case("workload", ppm, 1);
-    if (ppm < 0.0) begin
-      soft_reset();
-      clear_status();
+    soft_reset();
+    clear_status();
+    if (ppm < 0.0)
       run_case("noisy", ppm, 1);
-    end
+    else
+      run_case("edges", ppm, 1);
   endtask
 
   // OVERFLOW
