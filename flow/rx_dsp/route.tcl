@@ -40,15 +40,19 @@ global_connect
 check_placement
 
 # DETAILED ROUTE
-# A run that has not converged by iteration 30 is stopped there, and the
+# A run that has not converged by iteration 10 is stopped there, and the
 # markers that remain are counted.
-set route_arguments [list -output_drc $build/reports/route.drc.rpt -droute_end_iter 30 -verbose 1]
+set route_arguments [list -output_drc $build/reports/route.drc.rpt -droute_end_iter 10 -verbose 1]
 detailed_route {*}$route_arguments
 
-# A second round repairs the antennas that detailed routing left.
+# A second round repairs the antennas that detailed routing left. The filler
+# cells make room for the diodes first and close the rows again after.
 if {[check_antennas -report_file $build/reports/route.antenna.rpt] > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+  check_placement
   detailed_route {*}$route_arguments
 }
 set antenna_violations [check_antennas -report_file $build/reports/route.antenna.rpt]

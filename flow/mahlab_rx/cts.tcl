@@ -1,0 +1,50 @@
+source flow/mahlab_rx/setup.tcl
+source flow/lib/backend.tcl
+
+read_corners {slow fast}
+load_stage place_detail
+source $platform/setRC.tcl
+set_routing_layers -signal $min_layer-$max_layer
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
+# most 8 registers.
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 \
+  -balance_levels \
+  -apply_ndr none \
+  -repair_clock_nets
+global_connect
+
+# The SDC is read again with the tree built, so that the port budgets count
+# from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# TIMING REPAIR
+# Hold is repaired at the fast corner with 0.05 ns to spare, since 0.03 ns
+# has left nothing at sign-off.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
+global_connect
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
+global_connect
+
+# LEGAL PLACEMENT
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement
+
+# TIMING
+estimate_parasitics -placement
+save_stage cts
+report_stage cts
+report_corner_slack cts

@@ -1,0 +1,33 @@
+source flow/mahlab_rx/setup.tcl
+source flow/lib/backend.tcl
+
+read_corners {slow fast}
+set ::clock_tree_built 1
+load_stage route
+set_propagated_clock [all_clocks]
+
+# METAL FILL
+density_fill -rules $platform/fill.json
+global_connect
+
+# VIEWS
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage finish
+write_def $build/finish.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_antennanp bondpad_70x70 sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200 sg13g2_Corner} $build/finish.v
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $build/$design.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/$design.spef
+}
+report_stage finish
+report_corner_slack finish
+
+set box [[ord::get_db_block] getDieArea]
+set metrics [open $build/reports/finish.metrics a]
+puts $metrics "die_width_um [format %.3f [ord::dbu_to_microns [$box dx]]]"
+close $metrics

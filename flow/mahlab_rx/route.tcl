@@ -1,0 +1,112 @@
+source flow/mahlab_rx/setup.tcl
+source flow/lib/backend.tcl
+
+read_corners {slow fast}
+set ::clock_tree_built 1
+load_stage cts
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_layer-$max_layer
+
+# PARTITION ANTENNAS
+# The partition's abstract carries no antenna figures, so a net that crosses
+# its edge can break the rule while check_antennas passes. Each of its inputs
+# gets a diode beside the pin, and each gate that it drives a diode beside
+# the gate; legalization then moves them onto rows.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rx_dsp"} continue
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set targets {}
+    if {[$pin isInputSignal]} {
+      lappend targets $pin
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getName] ne [$inst getName]} {
+          lappend targets $load
+        }
+      }
+    }
+    foreach target $targets {
+      lassign [$target getAvgXY] found x y
+      set diode [odb::dbInst_create $block $diode_master partition_antenna_[incr diodes]]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+}
+puts "Partition antenna diodes: $diodes"
+global_connect
+detailed_placement
+check_placement
+
+# ROUTING RESOURCES
+# Crowding Metal2 slows detailed routing most, so the global router leaves
+# it the largest share of free tracks.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_layer 0.15
+
+# GLOBAL ROUTE
+# Without -allow_congestion the router stops on overflow, which ends the
+# stage before detailed routing.
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $build/reports/route_global.congestion.rpt
+estimate_parasitics -global_routing
+report_stage route_global
+report_corner_slack route_global
+set metrics [open $build/reports/route_global.metrics a]
+puts $metrics "overflow 0"
+close $metrics
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 3
+global_connect
+check_placement
+
+# FILLER CELLS
+# Fill goes in ahead of detailed routing, which then routes around it. No
+# decap cells are used.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# DETAILED ROUTE
+# A run that has not converged by iteration 10 is stopped there, and the
+# markers that remain are counted.
+set route_arguments [list -output_drc $build/reports/route.drc.rpt -droute_end_iter 10 -verbose 1]
+detailed_route {*}$route_arguments
+
+# A second round repairs the antennas that detailed routing left. The filler
+# cells make room for the diodes first and close the rows again after.
+if {[check_antennas -report_file $build/reports/route.antenna.rpt] > 0} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+  detailed_route {*}$route_arguments
+}
+set antenna_violations [check_antennas -report_file $build/reports/route.antenna.rpt]
+
+save_stage route
+
+# FIGURES
+# Timing waits for extraction in the finishing stage; here the router's own
+# markers and the antenna count join the stage's figures.
+set markers 0
+if {[file exists $build/reports/route.drc.rpt]} {
+  set report [open $build/reports/route.drc.rpt]
+  set markers [regexp -all -line {violation type:} [read $report]]
+  close $report
+}
+report_stage route 0
+set metrics [open $build/reports/route.metrics a]
+puts $metrics "drc $markers"
+puts $metrics "antenna_nets $antenna_violations"
+close $metrics
