@@ -33,9 +33,11 @@ CASES = (
     ("noisy", 105, 64, 0xF, 450.0),
 )
 
-# The slip case loses pair 2's odd sample of frame 20, so pair 2 slips once
-# and realigns at the next frame start.
-LOST_WORDS = {"slip": (20, 2, 1)}
+# The slip case loses pair 2's odd sample of frame 20, so pair 2 slips and
+# realigns at the next frame start.
+# Pair 1 loses its odd sample in 17 frames, so its slip count saturates at
+# 15, and pair 2 gets a third word in frame 44, its second slip.
+LOST_WORDS = {"slip": {(20, 2, 1), (44, 2, 2)} | {(frame, 1, 1) for frame in range(24, 41)}}
 CASES += (("slip", 106, 64, 0xF, NOISE_SIGMA),)
 
 # The edges case sends only the outermost level groups (m of 0 or 15) with
@@ -78,14 +80,20 @@ def channel(generator, levels, sigma=NOISE_SIGMA, pulse=PULSE):
     return samples
 
 
-def stream(samples, lost=None):
-    """Front-end beats: lead-in, one frame a symbol, flush; lost is a (frame, pair, half) word left out."""
+def stream(samples, lost=()):
+    """Front-end beats: lead-in, one frame a symbol, flush.
+
+    Words named (frame, pair, half) in lost are left out; a word named
+    (frame, pair, 2) is sent a second time after the pair's odd sample."""
     beats = [(0, 0)] * LEAD_BEATS
     for n in range(len(samples[0]) // 2):
         for pair in range(PAIRS):
-            for half in (0, 1):
-                if (n, pair, half) == lost:
+            for half in (0, 1, 2):
+                if half == 2 and (n, pair, 2) not in lost:
                     continue
+                if half < 2 and (n, pair, half) in lost:
+                    continue
+                half = min(half, 1)
                 value = samples[pair][2 * n + half] & 0x3FFF
                 strobe = int(pair == 0 and half == 0)
                 beats.append((strobe, (pair << 6) | (value >> 8)))
@@ -146,7 +154,7 @@ def build_case(lanes, seed, symbols, pair_enable, sigma=NOISE_SIGMA, lost=None, 
     generator = random.Random(seed)
     bits = [payload(generator, symbols, edges) for _ in range(PAIRS)]
     samples = [channel(generator, transmit(bits[pair]), sigma) for pair in range(PAIRS)]
-    beats = stream(samples, lost)
+    beats = stream(samples, lost or ())
     writes = setup_writes(lanes, pair_enable, 0xF)
 
     receiver = model.Receiver(lanes)
