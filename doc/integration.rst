@@ -106,7 +106,8 @@ each data group is split around its clock.
      - IOVDD
      - IOVSS
 
-Inputs use the kit's input pad and outputs its 16 mA output pad. The core
+The die is 2,418 um square (run r2 of the placement records). Inputs use
+the kit's input pad and outputs its 16 mA output pad. The core
 supplies are VDD and VSS at 1.2 V, the pad supplies IOVDD and IOVSS at
 3.3 V.
 

@@ -35,7 +35,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) design.json
 	  > $(BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 # RUNS
-# A run that fails is an error unless tb/pending lists it. Verilator's own closing lines start with a dash.
+# A run that fails is an error unless signoff/pending lists it. Verilator's own closing lines start with a dash.
 bench: $(BENCH_BIN)
 	@failed=0; \
 	for run in $$($(BENCH_QUERY) '"\n".join(a.replace(" ", "@") for a in d["bench"]["plusargs"])'); do \
@@ -47,6 +47,6 @@ bench: $(BENCH_BIN)
 	  seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  printf '%-16s %6.1f s  %s\n' "$$name" "$$seconds" "$$last"; \
-	  if [ "$$last" != "BENCH PASS" ] && ! grep -q "^mahlab_rx:bench:run/$$name " tb/pending; then failed=1; fi; \
+	  if [ "$$last" != "BENCH PASS" ] && ! grep -q "^mahlab_rx:bench:run/$$name " signoff/pending; then failed=1; fi; \
 	done; \
 	exit $$failed

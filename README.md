@@ -27,9 +27,12 @@ Every figure below names the run that made it.
 | payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.2 Mb/s | bench `+test=workload` in sign-off `--only bench` |
 | BIST, pad start to `bist_done` | under 50,000 cycles | 11,531 cycles | bench `+test=bist_pads` |
 | bench runs | all pass | 12 of 12 pass | sign-off `--only bench` at `mahlab_rx` |
+| mutants caught, all modules | at least 85% | 80% (24 of 30) at `mahlab_rx` | sign-off `--only bench,mutants` |
+| mutants caught, control logic | at least 70% | passed at both levels | sign-off `--only bench,mutants` |
 | size, both levels | about 33,000 cells | 63,072 logic cells (LANES = 4) | `runs/first_synthesis.rst`, r2 |
 | setup at placement, `rx_dsp`, slow corner | no worse than -0.38 ns | -0.273 ns | r2 place_detail |
 | setup at placement, `mahlab_rx`, slow corner | no worse than -0.38 ns | +1.196 ns | r3 place_detail |
+| die | sized from the core at 52% | 2,418 um square; `rx_dsp` 1,552 x 1,554 um | r2 floorplan |
 | global-route overflow at placement | none | 0 at both levels | r2, r3 |
 | core utilization at the floorplan | 52% | 51.9% (`rx_dsp`) | r2 floorplan |
 | setup and hold after routing, every mode and corner | clean | not yet run | |
@@ -64,4 +67,4 @@ detailed placement, `make images` draws the placed layouts.
 
 ## Open items
 
-Misses stand in `signoff/pending` and `tb/pending` with their figures.
+Misses stand in `signoff/pending` with their figures.
