@@ -7,3 +7,11 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,mahlab_rx,r2,place_detail,-1.138,-11.884,-1.630,0,,111087,"only the framer pins miss, against an ideal forwarded clock; internal worst +0.188 ns"
 2026-12-24,mahlab_rx,r3,place_global,1.188,0.000,-0.173,,,105985,"framer clocks with the latency of their divider, gates and pad; partition by its slow view without driving cell"
 2026-12-24,mahlab_rx,r3,place_detail,1.196,0.000,-0.896,0,,110987,"framer bus +3.230 ns against fr_clk; worst path bist_done at +1.196 ns"
+2026-12-24,mahlab_rx,r4,cts,-3.953,-137.511,-7.448,,,136399,"partition by its placed views; root gate drives the 2.25 pF clk pin of the partition's model, 11.96 ns to the pin; 764 hold cells"
+2026-12-24,mahlab_rx,r4,route_global,-4.056,-144.025,-7.535,0,,136944,"Metal2 0.65, Metal3 0.5, above 0.15; 100 diodes at the partition's edge"
+2026-12-24,mahlab_rx,r4,route,,,,,0,137074,"routed in 5 iterations, one antenna round; no markers"
+2026-12-24,mahlab_rx,r4,finish,-4.270,-153.175,-7.908,,,137074,"metal fill, OpenRCX; misses follow the partition's clock pin"
+2026-12-24,rx_dsp,r4,cts,-0.204,-6.677,0.035,,,1091870,SRAM clocks on register leaves; scan_en buffered (1189 buffers); 208 hold buffers
+2026-12-24,rx_dsp,r4,route_global,-3.921,-495.315,-0.657,0,,1091870,no overflow; routed slews of buf_1 fanout trees cost 3.7 ns; no repair at this stage
+2026-12-24,rx_dsp,r4,route,,,,,1000,1093045,"stopped at iteration 10; markers over the back-to-back SRAM pairs, mostly Metal4 shorts with VSS"
+2026-12-24,rx_dsp,r4,finish,-4.566,-347.943,-0.284,,,1093045,"metal fill, OpenRCX; setup misses as at global route, hold -0.077 ns at the fast corner"
