@@ -2,10 +2,10 @@ include = "signoff/rx_dsp.limits.toml"
 design = "designs/rx_dsp.json"
 
 # FLOW OUTPUTS
-# the placed database until the routed one lands
 [files]
 synth = "build/rx_dsp/synth.v"
-odb = "build/rx_dsp/place_detail.odb"
+odb = "build/rx_dsp/finish.odb"
+gds = "build/rx_dsp/rx_dsp.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"

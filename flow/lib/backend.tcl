@@ -1,8 +1,8 @@
 source [file dirname [info script]]/stage.tcl
 
 # Read the Liberty of each corner into its own timing corner. A hardened
-# block's view is taken as NAME_CORNER.lib where that file exists, and as the
-# listed file otherwise.
+# block's view is listed at the slow corner (NAME_slow.lib), and every other
+# corner reads NAME_CORNER.lib beside it.
 proc read_corners {corners} {
   global with_pads extra_libs
   define_corners {*}$corners
@@ -11,10 +11,8 @@ proc read_corners {corners} {
       read_liberty -corner $corner $lib
     }
     foreach lib $extra_libs {
-      set view [file rootname $lib]_$corner.lib
-      if {![file exists $view]} {
-        puts "Corner $corner reads $lib for want of $view"
-        set view $lib
+      if {![regsub {_slow\.lib$} $lib _$corner.lib view]} {
+        error "$lib is not a slow-corner view"
       }
       read_liberty -corner $corner $view
     }
