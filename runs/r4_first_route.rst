@@ -204,6 +204,44 @@ inputs and beside each gate that it drives. Global routing had no overflow;
 detailed routing reached no markers in five iterations, and one antenna
 round on two nets routed clean again in four.
 
+Partition timing sign-off
+=========================
+
+We pointed the partition's sign-off files at the routed database and ran
+its timing group alone. It fails on slack, clocks and electrical, and passes
+parasitics, corners, exceptions, constrained and sdc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - worst
+     - where
+   * - setup, func, slow
+     - -5.716 ns, 460 endpoints
+     - ``u_dsp_regs/coef_lane[0]`` to ``window_coef_wdata[30]``
+   * - recovery, func, slow
+     - -3.445 ns, 229 endpoints
+     - ``rst_n`` to ``u_ffe/smp_hi_wdata[20]``
+   * - hold, func, slow
+     - -0.262 ns, 56 endpoints
+     - ``u_ffe/coef_mid_wdata[23]`` to ``u_coef_mid`` ``A_DIN[23]``
+   * - hold, func, fast
+     - -0.096 ns, 34 endpoints
+     - ``u_ffe/coef_mid_wdata[1]`` to ``u_coef_mid`` ``A_DIN[1]``
+   * - clock pin slew, typical
+     - 166 ps, 2 of 6,642 pins
+     - ``dec_pair[0]``
+   * - slew, slow
+     - 7.06 ns, 266 pins
+     - ``u_mbist/_0874_/A2``
+   * - capacitance, slow
+     - 367 fF on a 64 fF pin limit, 87 pins
+     - ``u_smp_hi`` ``A_DOUT[26]``
+
+The slew and capacitance misses are the routed loads that no repair has yet
+seen, and they explain most of the setup and recovery misses.
+
 Not done or not checked
 =======================
 
