@@ -35,9 +35,9 @@ CASES = (
 
 # The slip case loses pair 2's odd sample of frame 20, so pair 2 slips and
 # realigns at the next frame start.
-# Pair 1 loses its odd sample in 17 frames, so its slip count saturates at
-# 15, and pair 2 gets a third word in frame 44, its second slip.
-LOST_WORDS = {"slip": {(20, 2, 1), (44, 2, 2)} | {(frame, 1, 1) for frame in range(24, 41)}}
+# Pairs 0 and 1 lose their odd sample in 17 frames, so their slip counts
+# saturate at 15, and pair 2 gets a third word in frame 44, its second slip.
+LOST_WORDS = {"slip": {(20, 2, 1), (44, 2, 2)} | {(frame, pair, 1) for frame in range(24, 41) for pair in (0, 1)}}
 CASES += (("slip", 106, 64, 0xF, NOISE_SIGMA),)
 
 # The edges case sends only the outermost level groups (m of 0 or 15) with

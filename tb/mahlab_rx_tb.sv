@@ -1078,8 +1078,8 @@ module mahlab_rx_tb;
     run_case("short", 0.0, 0);
 
     // Lost and extra words: pair 2 loses a word and later gets a third word
-    // in one frame (two slips), pair 1 loses words in 17 frames (its count
-    // saturates at 15); every pair realigns at the next frame start, and the
+    // in one frame (two slips), pairs 0 and 1 lose words in 17 frames (their
+    // counts saturate at 15); every pair realigns at the next frame start, and the
     // bytes, coefficients and noise still match the model.
     soft_reset();
     clear_status();
@@ -1090,7 +1090,7 @@ module mahlab_rx_tb;
     wait_for_bytes(real'(symbols) * 400.0 + 40000.0);
     check_noise(4'hF);
     check_coefficients(1'b0);
-    reg_expect(SLIP_COUNT, 16'hFFFF, 16'h02F0, "slip case: SLIP_COUNT");
+    reg_expect(SLIP_COUNT, 16'hFFFF, 16'h02FF, "slip case: SLIP_COUNT");
     reg_expect(STATUS, 16'h0003, 16'h0002, "slip case: FIFO_OVERFLOW and SLIP");
   endtask
 
