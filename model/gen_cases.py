@@ -42,7 +42,10 @@ CASES += (("slip", 106, 64, 0xF, NOISE_SIGMA),)
 
 # The edges case sends only the outermost level groups (m of 0 or 15) with
 # noise, so the slicers clamp above the top and below the bottom level.
+# Its predictors are near the ends of their range (+-1.98), so the whitened
+# samples pass far beyond the outer levels and reach every slicer clamp.
 EDGE_CASES = ("edges",)
+EDGE_PRED = (0x7F7F, 0x8181, 0x7F81, 0x817F)
 CASES += (("edges", 107, 64, 0xF, 300.0),)
 
 
@@ -104,9 +107,9 @@ def stream(samples, lost=()):
     return beats
 
 
-def setup_writes(lanes, pair_enable, adapt_enable):
+def setup_writes(lanes, pair_enable, adapt_enable, pred=SETUP_PRED):
     writes = [(model.LMS_SHIFT, SETUP_LMS_SHIFT), (model.SNR_SHIFT, SETUP_SNR_SHIFT)]
-    writes += [(model.PRED0 + pair, SETUP_PRED[pair]) for pair in range(PAIRS)]
+    writes += [(model.PRED0 + pair, pred[pair]) for pair in range(PAIRS)]
     writes.append((model.ADAPT_EN, adapt_enable))
 
     # The staging word has no stated reset value, so its other lanes are zeroed first.
@@ -155,7 +158,7 @@ def build_case(lanes, seed, symbols, pair_enable, sigma=NOISE_SIGMA, lost=None, 
     bits = [payload(generator, symbols, edges) for _ in range(PAIRS)]
     samples = [channel(generator, transmit(bits[pair]), sigma) for pair in range(PAIRS)]
     beats = stream(samples, lost or ())
-    writes = setup_writes(lanes, pair_enable, 0xF)
+    writes = setup_writes(lanes, pair_enable, 0xF, EDGE_PRED if edges else SETUP_PRED)
 
     receiver = model.Receiver(lanes)
     for address, data in writes:
