@@ -19,8 +19,9 @@ integration notes (pad list with pin order, scan and BIST) are in
 ## Status
 
 The design is not signed off. It has been synthesized and placed at both
-levels; the first clock tree and routing runs are recorded in `runs/`.
-Every figure below names the run that made it.
+levels within the placement target, and taken once through clock tree,
+routing, fill and GDS (run r4), which is far from closed. Every figure
+below names the run that made it; run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,7 +36,9 @@ Every figure below names the run that made it.
 | die | sized from the core at 52% | 2,418 um square; `rx_dsp` 1,552 x 1,554 um | r2 floorplan |
 | global-route overflow at placement | none | 0 at both levels | r2, r3 |
 | core utilization at the floorplan | 52% | 51.9% (`rx_dsp`) | r2 floorplan |
-| setup and hold after routing, every mode and corner | clean | not yet run | |
+| setup after routing, `rx_dsp`, func, slow corner | clean | -4.566 ns, 1,000 router markers left | r4 finish (first pass) |
+| setup after routing, `mahlab_rx`, func, slow corner | clean | -4.270 ns, hold -7.908 ns | r4 finish (first pass) |
+| sign-off timing, `rx_dsp` | PASS | FAIL (setup -5.716 ns, recovery -3.445 ns, hold -0.262 ns) | r4, `signoff --only timing` |
 | static IR drop per rail, idle power ratio, scan chains, DRC, LVS | as specified | not yet run | |
 
 The size target is missed by a factor of two. The decoder alone takes about
