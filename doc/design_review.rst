@@ -124,7 +124,8 @@ run that produced it.
      - high
      - ``smp_first`` travels with each word. Every frame start discards
        half-filled pairs and restarts each pair's sample order.
-     - bench run ``overflow``
+     - bench run ``overflow`` (forced overflow, then the lost-word case
+       compared exactly with the model)
      - pass: bench run ``overflow`` in sign-off ``--only bench`` (17 of 17 items)
    * - R3
      - The root gate can stop the partition with ``dec_valid`` high when the
