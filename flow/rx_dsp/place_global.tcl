@@ -1,4 +1,5 @@
 source flow/rx_dsp/setup.tcl
+source flow/lib/scan.tcl
 
 read_libraries slow
 load_stage pdn
@@ -10,6 +11,13 @@ set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3-$max_layer 0.15
 
 global_placement -density $place_density -timing_driven
+global_connect
+
+# SCAN CHAINS
+# Stitched once the flops have places, so that each chain runs through its
+# neighbours. The lockup latches and their ties sit on a flop and are made
+# legal with the rest at detailed placement.
+stitch_partition_chains 8 40.0
 global_connect
 
 estimate_parasitics -placement
