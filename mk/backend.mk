@@ -22,7 +22,8 @@ endef
 
 # PARTITION
 $(eval $(call backend_stage,rx_dsp,cts,$(BUILD)/rx_dsp/place_detail.odb,$(SDC_FILES_rx_dsp)))
-$(eval $(call backend_stage,rx_dsp,route,$(BUILD)/rx_dsp/cts.odb,$(SDC_FILES_rx_dsp)))
+$(eval $(call backend_stage,rx_dsp,route_global,$(BUILD)/rx_dsp/cts.odb,$(SDC_FILES_rx_dsp)))
+$(eval $(call backend_stage,rx_dsp,route,$(BUILD)/rx_dsp/route_global.odb,$(SDC_FILES_rx_dsp)))
 $(eval $(call backend_stage,rx_dsp,finish,$(BUILD)/rx_dsp/route.odb,$(SDC_FILES_rx_dsp)))
 
 # TOP
@@ -78,3 +79,7 @@ cts: $(BUILD)/rx_dsp/cts.odb $(BUILD)/mahlab_rx/cts.odb
 route: $(BUILD)/rx_dsp/route.odb $(BUILD)/mahlab_rx/route.odb
 finish: $(BUILD)/rx_dsp/finish.odb $(BUILD)/mahlab_rx/finish.odb
 gds: $(BUILD)/rx_dsp/rx_dsp.gds $(BUILD)/mahlab_rx/mahlab_rx.gds
+
+# The partition's parasitics come with its finishing stage.
+$(BUILD)/rx_dsp/rx_dsp.spef: $(BUILD)/rx_dsp/finish.odb
+	test -f $@

@@ -76,14 +76,19 @@ $(BUILD)/rx_dsp/model.sdc: $(SDC_rx_dsp) constraints/rx_dsp.common.sdc
 	grep -q '^create_clock' $@
 	! grep -q 'source constraints/\|set_driving_cell' $@
 
-$(BUILD)/rx_dsp/abstract.stamp: $(BUILD)/rx_dsp/place_detail.odb $(BUILD)/rx_dsp/model.sdc flow/rx_dsp/setup.tcl flow/rx_dsp/abstract.tcl $(FLOW_LIB) FORCE
-	$(call write_stamp)
+# The views come from the routed partition; ABSTRACT_STAGE=cts lets the top
+# start from the clock tree stage while the partition routes.
+ABSTRACT_STAGE ?= finish
+ABSTRACT_INPUTS = $(BUILD)/rx_dsp/$(ABSTRACT_STAGE).odb $(if $(filter finish,$(ABSTRACT_STAGE)),$(BUILD)/rx_dsp/rx_dsp.spef)
+
+$(BUILD)/rx_dsp/abstract.stamp: $(ABSTRACT_INPUTS) $(BUILD)/rx_dsp/model.sdc flow/rx_dsp/setup.tcl flow/rx_dsp/abstract.tcl $(FLOW_LIB) FORCE
+	$(call write_stamp,ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
 $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib &: $(BUILD)/rx_dsp/abstract.stamp
-	CORNER=slow SDC_FILE=$(BUILD)/rx_dsp/model.sdc $(OPENROAD) -log $(@D)/logs/abstract_slow.log flow/rx_dsp/abstract.tcl
+	CORNER=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE) SDC_FILE=$(BUILD)/rx_dsp/model.sdc $(OPENROAD) -log $(@D)/logs/abstract_slow.log flow/rx_dsp/abstract.tcl
 
 $(BUILD)/rx_dsp/rx_dsp_%.lib: $(BUILD)/rx_dsp/abstract.stamp
-	CORNER=$* SDC_FILE=$(BUILD)/rx_dsp/model.sdc $(OPENROAD) -log $(@D)/logs/abstract_$*.log flow/rx_dsp/abstract.tcl
+	CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) SDC_FILE=$(BUILD)/rx_dsp/model.sdc $(OPENROAD) -log $(@D)/logs/abstract_$*.log flow/rx_dsp/abstract.tcl
 
 RX_DSP_VIEWS = $(BUILD)/rx_dsp/rx_dsp.lef $(foreach corner,slow typ fast,$(BUILD)/rx_dsp/rx_dsp_$(corner).lib)
 views: $(RX_DSP_VIEWS)

@@ -106,3 +106,24 @@ proc report_corner_slack {name} {
   report_clock_skew > $build/reports/$name.skew.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$name.electrical.rpt
 }
+
+# Repair slew, setup and hold on the global route's parasitics, then route
+# the changed nets again. The scan enable is left free meanwhile, so that its
+# tree and the shift paths are repaired too, and the SDC holds it again after.
+proc repair_global_route {scan_enable} {
+  global build
+  global_route -start_incremental
+  unset_case_analysis $scan_enable
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  global_connect
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  check_placement
+  global_route -end_incremental -congestion_report_file $build/reports/route_global.congestion.rpt
+  estimate_parasitics -global_routing
+}

@@ -14,7 +14,6 @@ clock_tree_synthesis \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 \
-  -balance_levels \
   -apply_ndr none \
   -repair_clock_nets
 global_connect
@@ -29,12 +28,16 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-# Hold is repaired at the fast corner with 0.05 ns to spare, since 0.03 ns
+# scan_en is left free while repairing, so that the shift paths get their
+# hold buffers too. Hold is repaired with 0.05 ns to spare, since 0.03 ns
 # has left nothing at sign-off.
+unset_case_analysis [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
 global_connect
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
 global_connect
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # LEGAL PLACEMENT
 set_placement_padding -global -left 1 -right 1

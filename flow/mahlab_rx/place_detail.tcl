@@ -14,6 +14,16 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# SCAN ENABLE
+# The func SDC holds scan_en at 0 at the port and at its pad's output, which
+# leaves every scan enable pin on the pad's net. The hold is lifted while
+# repair_design builds its buffer tree, and the SDC is read again after.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins u_pad_ring?u_pad_scan_en/p2c]
+repair_design
+read_sdc $::env(SDC_FILE)
+global_connect
+
 # SETUP REPAIR
 # Only each failing endpoint's worst path is repaired here, which keeps the
 # stage to minutes; the clock tree stage repairs the rest.

@@ -58,6 +58,11 @@ set_global_routing_layer_adjustment Metal4-$max_layer 0.15
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $build/reports/route_global.congestion.rpt
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON ROUTED WIRES
+repair_global_route [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]]
 report_stage route_global
 report_corner_slack route_global
 set metrics [open $build/reports/route_global.metrics a]

@@ -6,15 +6,6 @@ load_stage place_detail
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 
-# SCAN ENABLE
-# The func SDC holds scan_en at 0, so the electrical repair at placement left
-# all of its loads on the port's own net. The hold is lifted while
-# repair_design builds its buffer tree, and the SDC restores it below.
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -placement
-repair_design
-global_connect
-
 # SRAM CLOCKS
 # The tree builder gives macros a tree of their own, which clocks them apart
 # from the registers that feed and sample them. Their clock pins leave the
@@ -29,7 +20,6 @@ clock_tree_synthesis \
   -sink_clustering_size 7 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 \
-  -balance_levels \
   -apply_ndr none \
   -repair_clock_nets
 attach_macro_clocks $sram_clocks 8
@@ -45,12 +35,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # TIMING REPAIR
-# Hold is repaired at the fast corner with 0.05 ns to spare, since 0.03 ns
-# has left nothing at sign-off.
+# scan_en is left free while repairing, so that the shift paths between
+# neighbouring flops get their hold buffers too; the SDC holds it again for
+# the figures. Hold is repaired with 0.05 ns to spare, since 0.03 ns has
+# left nothing at sign-off.
+unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
 global_connect
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
 global_connect
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # LEGAL PLACEMENT
 set_placement_padding -global -left 1 -right 1

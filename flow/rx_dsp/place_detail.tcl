@@ -14,6 +14,15 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# SCAN ENABLE
+# The func SDC holds scan_en at 0, which leaves all of its loads on the
+# port's own net. The hold is lifted while repair_design builds its buffer
+# tree, and the SDC is read again after.
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_sdc $::env(SDC_FILE)
+global_connect
+
 # SETUP REPAIR
 # Only each failing endpoint's worst path is repaired here, which keeps the
 # stage to minutes; the clock tree stage repairs the rest.

@@ -3,41 +3,10 @@ source flow/lib/backend.tcl
 
 read_corners {slow fast}
 set ::clock_tree_built 1
-load_stage cts
+load_stage route_global
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer
-
-# ROUTING RESOURCES
-# Crowding Metal2 slows detailed routing most, so the global router leaves
-# it the largest share of free tracks.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-$max_layer 0.15
-
-# GLOBAL ROUTE
-# Without -allow_congestion the router stops on overflow, which ends the
-# stage before detailed routing.
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $build/reports/route_global.congestion.rpt
-estimate_parasitics -global_routing
-report_stage route_global
-report_corner_slack route_global
-set metrics [open $build/reports/route_global.metrics a]
-puts $metrics "overflow 0"
-close $metrics
-
-# ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 3
-global_connect
-check_placement
-
-# FILLER CELLS
-# Fill goes in ahead of detailed routing, which then routes around it. No
-# decap cells are used.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
 
 # DETAILED ROUTE
 # A run that has not converged by iteration 10 is stopped there, and the
