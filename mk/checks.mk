@@ -1,13 +1,96 @@
 # OWN CHECKS
+# Each check prints a line per item and ends with a PASS or FAIL line. They
+# read the build as it stands and never start the flow, so make signoff
+# builds the layouts first.
 CHECKS_DIR = $(BUILD)/checks
 
-.PHONY: four-state tm2-spacing clock-slew checks checks-selftest
+.PHONY: checks four-state tm2-spacing clock-slew checks-selftest
 
 checks: four-state tm2-spacing clock-slew
 
 # FOUR-STATE RESET
-# rst_n is held for the design specification's minimum pad reset (Resets).
+# rst_n is held for the minimum pad reset of the design specification (Resets).
 RESET_NS = 100
 
-four-state: tb/four_state_tb.sv scripts/four_state_reset.py
+four-state:
 	python3 scripts/four_state_reset.py --reset-ns $(RESET_NS) --work $(CHECKS_DIR)/four_state
+
+# TOPMETAL2 SPACING
+TM2_GDS = $(BUILD)/mahlab_rx/mahlab_rx.gds
+
+tm2-spacing:
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(TM2_GDS)
+
+# CLOCK SLEW
+# Sign-off holds clock pins to clock_slew_ps, 150 ps on IHP unless a level's
+# limits tighten it. CLOCK_SLEW_LIMIT_PS tightens it further for a trial.
+CLOCK_SLEW_BAR_PS = 150
+CLOCK_SLEW_LIMIT_PS =
+CLOCK_SLEW_LEVELS = rx_dsp mahlab_rx
+CLOCK_SLEW_CORNERS = slow fast
+CLOCK_SLEW_MODES = func shift bist
+CHECK_THREADS = 2
+
+# level, corner, mode, result file, sign-off bar, tighter limit
+clock_slew_run = LEVEL=$(1) CORNER=$(2) MODE=$(3) RESULT=$(4) SIGNOFF_BAR_PS=$(5) LIMIT_PS=$(6) \
+  openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) -log $(basename $(4)).log scripts/clock_slew.tcl
+
+clock-slew:
+	@mkdir -p $(CHECKS_DIR)/clock_slew
+	@runs=0; failed=0; \
+	for level in $(CLOCK_SLEW_LEVELS); do \
+	  for corner in $(CLOCK_SLEW_CORNERS); do \
+	    for mode in $(CLOCK_SLEW_MODES); do \
+	      result=$(CHECKS_DIR)/clock_slew/$$level.$$corner.$$mode.result; \
+	      rm -f $$result; \
+	      $(call clock_slew_run,$$level,$$corner,$$mode,$$result,$(CLOCK_SLEW_BAR_PS),$(CLOCK_SLEW_LIMIT_PS)) > /dev/null 2>&1; \
+	      status=$$?; \
+	      runs=$$((runs + 1)); \
+	      if [ ! -s $$result ]; then \
+	        echo "$$level $$corner $$mode: no result, see $(CHECKS_DIR)/clock_slew/$$level.$$corner.$$mode.log"; \
+	        failed=$$((failed + 1)); \
+	        continue; \
+	      fi; \
+	      grep -v '^PASS \|^FAIL ' $$result; \
+	      if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$result)" != "PASS $$level $$corner $$mode" ]; then \
+	        failed=$$((failed + 1)); \
+	      fi; \
+	    done; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL clock slew: $$failed of $$runs runs"; exit 1; fi; \
+	echo "PASS clock slew: $$runs runs"
+
+# SELF-TEST
+# Each check must pass on a sound input and fail on a bad one.
+SELFTEST_DIR = $(CHECKS_DIR)/selftest
+
+# name, expected outcome, command
+define selftest_case
+	@$(3) > $(SELFTEST_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	last=$$(tail -n 1 $(SELFTEST_DIR)/$(1).log); \
+	if [ $(2) = pass ] && [ $$status -eq 0 ] && [ "$${last#PASS}" != "$$last" ]; then \
+	  echo "ok   $(1): $$last"; \
+	elif [ $(2) = fail ] && [ $$status -ne 0 ] && [ "$${last#FAIL}" != "$$last" ]; then \
+	  echo "ok   $(1): $$last"; \
+	else \
+	  echo "BAD  $(1): exit $$status, expected $(2): $$last"; \
+	  exit 1; \
+	fi
+endef
+
+checks-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	$(call selftest_case,four_state_reset,pass,python3 scripts/four_state_reset.py --reset-ns $(RESET_NS) --work $(SELFTEST_DIR)/four_state)
+	$(call selftest_case,four_state_no_reset,fail,python3 scripts/four_state_reset.py --reset-ns 0 --work $(SELFTEST_DIR)/four_state)
+	@$(PYTHON_EXE) tests/checks/make_tm2_fixture.py $(SELFTEST_DIR)/tm2_apart.gds --gap 6
+	@$(PYTHON_EXE) tests/checks/make_tm2_fixture.py $(SELFTEST_DIR)/tm2_close.gds --gap 3
+	@$(PYTHON_EXE) tests/checks/make_tm2_fixture.py $(SELFTEST_DIR)/tm2_short.gds --gap 3 --length 40
+	$(call selftest_case,tm2_apart,pass,$(PYTHON_EXE) scripts/tm2_spacing.py $(SELFTEST_DIR)/tm2_apart.gds)
+	$(call selftest_case,tm2_close,fail,$(PYTHON_EXE) scripts/tm2_spacing.py $(SELFTEST_DIR)/tm2_close.gds)
+	$(call selftest_case,tm2_short,pass,$(PYTHON_EXE) scripts/tm2_spacing.py $(SELFTEST_DIR)/tm2_short.gds)
+	$(call selftest_case,clock_slew_loose,pass,$(call clock_slew_run,mahlab_rx,slow,func,$(SELFTEST_DIR)/clock_slew_loose.result,100000,))
+	$(call selftest_case,clock_slew_1ps,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(SELFTEST_DIR)/clock_slew_1ps.result,100000,1))
+	@grep -q 'limit 1 ps from the limit given to the check' $(SELFTEST_DIR)/clock_slew_1ps.result || { echo "BAD  clock_slew_1ps: the 1 ps limit was not applied"; exit 1; }
+	@echo "PASS checks-selftest"
