@@ -1,7 +1,6 @@
 # OWN CHECKS
-# Each check prints a line per item and ends with a PASS or FAIL line. They
-# read the build as it stands and never start the flow, so make signoff
-# builds the layouts first.
+# The checks read the build as it stands and never start the flow, so make
+# signoff must build the layouts before it runs them.
 CHECKS_DIR = $(BUILD)/checks
 
 .PHONY: checks four-state tm2-spacing clock-slew checks-selftest

@@ -101,7 +101,12 @@ if {$sdc_ps eq ""} {
   set limit_source "$locked_source, tighter than the SDC's clock-path limit"
 }
 
-# A limit given on the command line can only tighten.
+# A limit given to the check can only tighten.
+if {[info exists ::env(LIMIT_PS)] && $::env(LIMIT_PS) ne ""} {
+  if {![string is double -strict $::env(LIMIT_PS)]} {
+    fail "LIMIT_PS is not a number: $::env(LIMIT_PS)"
+  }
+}
 if {[info exists ::env(LIMIT_PS)] && $::env(LIMIT_PS) ne "" && $::env(LIMIT_PS) < $limit_ps} {
   set limit_ps $::env(LIMIT_PS)
   set limit_source "the limit given to the check"

@@ -19,7 +19,7 @@ except ImportError:
 
 parser = argparse.ArgumentParser()
 parser.add_argument("gds")
-parser.add_argument("--listed", type=int, default=20, help="violations printed one a line")
+parser.add_argument("--listed", type=int, default=20)
 arguments = parser.parse_args()
 
 # KIT RULE AND LAYERS
@@ -89,7 +89,7 @@ metal.merge()
 
 # Wide parts survive an opening by half the width.
 half_width = int(round(width_um / 2 / layout.dbu))
-wide = metal.sized(-half_width).sized(half_width) & metal
+wide = metal.sized(-half_width).sized(half_width)
 print(f"rule                 {spacing_um:g} um beside TopMetal2 wider than {width_um:g} um over more than {run_um:g} um")
 print(f"shapes               {metal.count()} merged TopMetal2 polygons, {wide.count()} with wide parts")
 

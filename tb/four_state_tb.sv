@@ -61,7 +61,8 @@ module four_state_tb;
   end
 
   // OBSERVED SIGNALS
-  // Chip pins first, then both sides of the partition's control ports.
+  // Chip pins, both sides of the partition's control ports, and the reset
+  // synchronizers.
   localparam int SIGNALS = 24;
 
   logic [7:0] observed [SIGNALS];
