@@ -28,11 +28,11 @@ CLOCK_SLEW_LIMIT_PS =
 CLOCK_SLEW_LEVELS = rx_dsp mahlab_rx
 CLOCK_SLEW_CORNERS = slow fast
 CLOCK_SLEW_MODES = func shift bist
-CHECK_THREADS = 2
+CHECKS_THREADS = 2
 
 # level, corner, mode, result file, sign-off bar, tighter limit
 clock_slew_run = LEVEL=$(1) CORNER=$(2) MODE=$(3) RESULT=$(4) SIGNOFF_BAR_PS=$(5) LIMIT_PS=$(6) \
-  openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) -log $(basename $(4)).log scripts/clock_slew.tcl
+  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) -log $(basename $(4)).log scripts/clock_slew.tcl
 
 clock-slew:
 	@mkdir -p $(CHECKS_DIR)/clock_slew
@@ -62,13 +62,13 @@ clock-slew:
 
 # SELF-TEST
 # Each check must pass on a sound input and fail on a bad one.
-SELFTEST_DIR = $(CHECKS_DIR)/selftest
+CHECKS_SELFTEST_DIR = $(CHECKS_DIR)/selftest
 
 # name, expected outcome, command
-define selftest_case
-	@$(3) > $(SELFTEST_DIR)/$(1).log 2>&1; \
+define checks_case
+	@$(3) > $(CHECKS_SELFTEST_DIR)/$(1).log 2>&1; \
 	status=$$?; \
-	last=$$(tail -n 1 $(SELFTEST_DIR)/$(1).log); \
+	last=$$(tail -n 1 $(CHECKS_SELFTEST_DIR)/$(1).log); \
 	if [ $(2) = pass ] && [ $$status -eq 0 ] && [ "$${last#PASS}" != "$$last" ]; then \
 	  echo "ok   $(1): $$last"; \
 	elif [ $(2) = fail ] && [ $$status -ne 0 ] && [ "$${last#FAIL}" != "$$last" ]; then \
@@ -80,16 +80,16 @@ define selftest_case
 endef
 
 checks-selftest:
-	@mkdir -p $(SELFTEST_DIR)
-	$(call selftest_case,four_state_reset,pass,python3 scripts/four_state_reset.py --reset-ns $(RESET_NS) --work $(SELFTEST_DIR)/four_state)
-	$(call selftest_case,four_state_no_reset,fail,python3 scripts/four_state_reset.py --reset-ns 0 --work $(SELFTEST_DIR)/four_state)
-	@$(PYTHON_EXE) tests/checks/make_tm2_fixture.py $(SELFTEST_DIR)/tm2_apart.gds --gap 6
-	@$(PYTHON_EXE) tests/checks/make_tm2_fixture.py $(SELFTEST_DIR)/tm2_close.gds --gap 3
-	@$(PYTHON_EXE) tests/checks/make_tm2_fixture.py $(SELFTEST_DIR)/tm2_short.gds --gap 3 --length 40
-	$(call selftest_case,tm2_apart,pass,$(PYTHON_EXE) scripts/tm2_spacing.py $(SELFTEST_DIR)/tm2_apart.gds)
-	$(call selftest_case,tm2_close,fail,$(PYTHON_EXE) scripts/tm2_spacing.py $(SELFTEST_DIR)/tm2_close.gds)
-	$(call selftest_case,tm2_short,pass,$(PYTHON_EXE) scripts/tm2_spacing.py $(SELFTEST_DIR)/tm2_short.gds)
-	$(call selftest_case,clock_slew_loose,pass,$(call clock_slew_run,mahlab_rx,slow,func,$(SELFTEST_DIR)/clock_slew_loose.result,100000,))
-	$(call selftest_case,clock_slew_1ps,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(SELFTEST_DIR)/clock_slew_1ps.result,100000,1))
-	@grep -q 'limit 1 ps from the limit given to the check' $(SELFTEST_DIR)/clock_slew_1ps.result || { echo "BAD  clock_slew_1ps: the 1 ps limit was not applied"; exit 1; }
+	@mkdir -p $(CHECKS_SELFTEST_DIR)
+	$(call checks_case,four_state_reset,pass,python3 scripts/four_state_reset.py --reset-ns $(RESET_NS) --work $(CHECKS_SELFTEST_DIR)/four_state)
+	$(call checks_case,four_state_no_reset,fail,python3 scripts/four_state_reset.py --reset-ns 0 --work $(CHECKS_SELFTEST_DIR)/four_state)
+	@$(PYTHON_EXE) tests/checks/make_tm2_fixture.py $(CHECKS_SELFTEST_DIR)/tm2_apart.gds --gap 6
+	@$(PYTHON_EXE) tests/checks/make_tm2_fixture.py $(CHECKS_SELFTEST_DIR)/tm2_close.gds --gap 3
+	@$(PYTHON_EXE) tests/checks/make_tm2_fixture.py $(CHECKS_SELFTEST_DIR)/tm2_short.gds --gap 3 --length 40
+	$(call checks_case,tm2_apart,pass,$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECKS_SELFTEST_DIR)/tm2_apart.gds)
+	$(call checks_case,tm2_close,fail,$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECKS_SELFTEST_DIR)/tm2_close.gds)
+	$(call checks_case,tm2_short,pass,$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECKS_SELFTEST_DIR)/tm2_short.gds)
+	$(call checks_case,clock_slew_loose,pass,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_loose.result,100000,))
+	$(call checks_case,clock_slew_1ps,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_1ps.result,100000,1))
+	@grep -q 'limit 1 ps from the limit given to the check' $(CHECKS_SELFTEST_DIR)/clock_slew_1ps.result || { echo "BAD  clock_slew_1ps: the 1 ps limit was not applied"; exit 1; }
 	@echo "PASS checks-selftest"
