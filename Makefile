@@ -1,5 +1,5 @@
 BUILD := build
-THREADS ?= 4
+THREADS ?= 8
 
 .PHONY: all cases bench unit early place check signoff clean
 
@@ -10,6 +10,7 @@ include mk/bench.mk
 include mk/flow.mk
 include mk/backend.mk
 include mk/ci.mk
+include mk/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
