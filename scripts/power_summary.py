@@ -1,0 +1,181 @@
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+class Unreadable(Exception):
+    pass
+
+
+def result_lines(path):
+    path = Path(path)
+    if not path.is_file():
+        raise Unreadable(f"{path}: missing, the run that writes it failed (see its log)")
+    lines = [line for line in path.read_text().splitlines() if line.strip()]
+    if not lines:
+        raise Unreadable(f"{path}: empty")
+    return lines
+
+
+def parse(pattern, line, path):
+    match = re.fullmatch(pattern, line)
+    if not match:
+        raise Unreadable(f"{path}: unparsed line: {line}")
+    return match
+
+
+# FLAT TIMING
+FLAT_LINE = (r"(?P<mode>\w+) (?P<corner>\w+) (?P<check>setup|hold) wns (?P<wns>-?[\d.]+) "
+             r"tns (?P<tns>-?[\d.]+) failing (?P<failing>\d+) endpoints (?P<endpoints>\d+) "
+             r"from (?P<start>\S+) to (?P<end>\S+)")
+
+
+PARASITICS_LINE = r"(?P<mode>\w+) (?P<corner>\w+) parasitics unannotated (?P<unannotated>\d+) partial (?P<partial>\d+)"
+
+
+def flat_timing(files):
+    passed = True
+    for path in files:
+        for line in result_lines(path):
+            if " parasitics " in line:
+                item = parse(PARASITICS_LINE, line, path)
+                good = int(item["unannotated"]) == 0
+                passed &= good
+                print(f"{item['mode']:5} {item['corner']:4} SPEF   drivers with loads and no parasitics "
+                      f"{item['unannotated']}, partly annotated {item['partial']}  {'pass' if good else 'FAIL'}")
+                continue
+            item = parse(FLAT_LINE, line, path)
+            wns = float(item["wns"])
+            tns = float(item["tns"])
+            failing = int(item["failing"])
+            good = wns >= 0.0 and tns >= 0.0 and failing == 0
+            passed &= good
+            print(f"{item['mode']:5} {item['corner']:4} {item['check']:5}  WNS {wns:9.3f} ns  "
+                  f"TNS {tns:11.3f} ns  failing {failing:5} of {item['endpoints']}  "
+                  f"worst {item['start']} -> {item['end']}  {'pass' if good else 'FAIL'}")
+    return passed
+
+
+# IDLE POWER
+POWER_LINE = (r"(?P<window>load|idle) (?P<level>\w+) cells (?P<cells>\d+) nets (?P<nets>\d+) "
+              r"annotated (?P<annotated>\d+) power_mw (?P<power>[\d.eE+-]+)")
+
+
+def idle_power(files, limit_pct):
+    power = {}
+    for path in files:
+        for line in result_lines(path):
+            item = parse(POWER_LINE, line, path)
+            key = (item["window"], item["level"])
+            if key in power:
+                raise Unreadable(f"{path}: {item['window']} {item['level']} given twice")
+            power[key] = float(item["power"])
+            nets = int(item["nets"])
+            annotated = int(item["annotated"])
+            if nets == 0 or int(item["cells"]) == 0:
+                raise Unreadable(f"{path}: no cells or nets in {item['level']}")
+            print(f"{item['window']:4} {item['level']:9}  standard cells {int(item['cells']):6}  "
+                  f"power {float(item['power']):8.3f} mW  "
+                  f"nets with activity from the trace {annotated} of {nets} "
+                  f"({100.0 * annotated / nets:.1f}%)")
+
+    for window in ("load", "idle"):
+        if not any(key[0] == window for key in power):
+            raise Unreadable(f"no {window} power")
+    load = sum(value for key, value in power.items() if key[0] == "load")
+    idle = sum(value for key, value in power.items() if key[0] == "idle")
+    if load <= 0.0:
+        raise Unreadable("full-load power is not positive")
+    ratio = 100.0 * idle / load
+    passed = ratio <= limit_pct
+    print(f"chip       load {load:.3f} mW  idle {idle:.3f} mW  ratio {ratio:.2f}% "
+          f"(limit {limit_pct}%)  {'pass' if passed else 'FAIL'}")
+    return passed
+
+
+# IR DROP
+DROP_LINE = (r"(?P<level>\w+) (?P<net>\w+) worst_mv (?P<worst>[\d.eE+-]+) "
+             r"at_partition_mv (?P<at_pins>[\d.eE+-]+|none) supply_v (?P<supply>[\d.]+) "
+             r"current_ma (?P<current>[\d.eE+-]+) sources (?P<sources>\d+)")
+DENSITY_LINE = (r"(?P<level>\w+) (?P<net>\w+) layer (?P<layer>\w+) ratio (?P<ratio>[\d.eE+-]+) "
+                r"current_ma (?P<current>[\d.eE+-]+) limit_ma (?P<limit>[\d.eE+-]+) "
+                r"at (?P<place>\S+)")
+
+
+def ir_drop(files, limit_pct):
+    drops = {}
+    density = []
+    for path in files:
+        for line in result_lines(path):
+            if " layer " in line:
+                density.append(parse(DENSITY_LINE, line, path))
+                continue
+            item = parse(DROP_LINE, line, path)
+            if int(item["sources"]) == 0:
+                raise Unreadable(f"{path}: {item['level']} {item['net']} has no supply source")
+            drops[(item["level"], item["net"])] = item
+
+    passed = True
+    supply = None
+    for (level, net), item in sorted(drops.items()):
+        supply = float(item["supply"])
+        print(f"{level:9} {net:4}  worst drop {float(item['worst']):7.2f} mV "
+              f"({100.0 * float(item['worst']) / 1000.0 / supply:.2f}%)  "
+              f"current {float(item['current']):7.2f} mA")
+
+    for net in ("VDD", "VSS"):
+        top = drops.get(("mahlab_rx", net))
+        partition = drops.get(("rx_dsp", net))
+        if top is None or partition is None:
+            raise Unreadable(f"{net}: a level's drop is missing")
+        if top["at_pins"] == "none":
+            raise Unreadable(f"{net}: no drop of the top's grid at the partition's supply pins")
+        at_pins = float(top["at_pins"])
+        total = at_pins + float(partition["worst"])
+        pct = 100.0 * total / 1000.0 / float(top["supply"])
+        good = pct <= limit_pct
+        passed &= good
+        print(f"chip      {net:4}  top at partition pins {at_pins:7.2f} mV + partition "
+              f"{float(partition['worst']):7.2f} mV = {total:7.2f} mV ({pct:.2f}%, "
+              f"limit {limit_pct}%)  {'pass' if good else 'FAIL'}")
+
+    if not density:
+        raise Unreadable("no current density figures")
+    for item in density:
+        ratio = float(item["ratio"])
+        good = ratio <= 1.0
+        passed &= good
+        print(f"{item['level']:9} {item['net']:4}  {item['layer']:9} worst current "
+              f"{float(item['current']):8.3f} mA of {float(item['limit']):8.3f} mA "
+              f"({100.0 * ratio:.1f}%) at {item['place']}  {'pass' if good else 'FAIL'}")
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("check", choices=["flat", "idle", "ir"])
+    parser.add_argument("files", nargs="+")
+    parser.add_argument("--limit", type=float)
+    args = parser.parse_args()
+    title = {"flat": "FLAT TIMING", "idle": "IDLE POWER", "ir": "IR DROP"}[args.check]
+    if args.check != "flat" and args.limit is None:
+        parser.error("--limit is needed")
+
+    try:
+        if args.check == "flat":
+            passed = flat_timing(args.files)
+        elif args.check == "idle":
+            passed = idle_power(args.files, args.limit)
+        else:
+            passed = ir_drop(args.files, args.limit)
+    except Unreadable as error:
+        print(f"error: {error}")
+        passed = False
+
+    print(f"{title} {'PASS' if passed else 'FAIL'}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
