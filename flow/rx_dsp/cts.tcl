@@ -14,12 +14,15 @@ set sram_clocks [detach_macro_clocks $sram_masters A_CLK]
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most 7 registers and leave a place for an SRAM clock pin.
+# most 7 registers and leave a place for an SRAM clock pin. Buffers every
+# 100 um gave the deepest branches 13 levels and 3.3 ns of insertion delay,
+# which the top must match in its own tree and which costs the top's root
+# gate its enable margin; every 200 um halves the distance buffers.
 clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 7 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 200 \
   -apply_ndr none \
   -repair_clock_nets
 attach_macro_clocks $sram_clocks 8
