@@ -1,9 +1,9 @@
 source flow/mahlab_rx/setup.tcl
 source flow/lib/backend.tcl
 
-read_corners {slow fast}
+read_corners {slow}
 set ::clock_tree_built 1
-load_stage cts
+load_stage hold
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer
@@ -64,7 +64,7 @@ report_worst_slack -min
 # REPAIR ON ROUTED WIRES
 repair_global_route [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]]
 report_stage route_global
-report_corner_slack route_global
+report_loaded_corner_slack route_global
 set metrics [open $build/reports/route_global.metrics a]
 puts $metrics "overflow 0"
 close $metrics

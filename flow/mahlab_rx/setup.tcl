@@ -74,3 +74,17 @@ set forwarded_clocks {
 # ROUTING
 set min_layer Metal2
 set max_layer TopMetal2
+
+# Stage figures for the corners that the session has loaded: the top's
+# clock tree and routing stages load one corner each.
+proc report_loaded_corner_slack {name} {
+  global build
+  set metrics [open $build/reports/$name.metrics a]
+  foreach corner_name [sta::scenes] {
+    puts $metrics "setup_wns_${corner_name}_ns [format %.3f [sta::worst_slack -max -corner $corner_name]]"
+    puts $metrics "hold_wns_${corner_name}_ns [format %.3f [sta::worst_slack -min -corner $corner_name]]"
+  }
+  close $metrics
+  report_clock_skew > $build/reports/$name.skew.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$name.electrical.rpt
+}

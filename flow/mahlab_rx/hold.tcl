@@ -1,0 +1,32 @@
+source flow/mahlab_rx/setup.tcl
+source flow/lib/backend.tcl
+
+# The fast corner alone, for the reason given in the clock tree stage
+read_corners {fast}
+set ::clock_tree_built 1
+load_stage cts
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_layer-$max_layer
+estimate_parasitics -placement
+report_worst_slack -min
+
+# HOLD REPAIR
+unset_case_analysis [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
+global_connect
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# LEGAL PLACEMENT
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+check_placement
+
+estimate_parasitics -placement
+save_stage hold
+report_stage hold
+set metrics [open $build/reports/hold.metrics a]
+puts $metrics "hold_wns_fast_ns [format %.3f [sta::worst_slack -min]]"
+close $metrics
