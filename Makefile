@@ -11,6 +11,9 @@ include mk/flow.mk
 include mk/backend.mk
 include mk/ci.mk
 include mk/checks.mk
+include mk/power.mk
+include mk/scan.mk
+include mk/signoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

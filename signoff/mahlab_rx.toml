@@ -116,3 +116,8 @@ reason = "the read word settles within about 30 core cycles of the command toggl
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the top's scan flops and chain segments are stitched after placement, with scan_en low in function"
+
+[[allow]]
+what = "latch"
+names = ["scan_*_lockup_*", "scan_*_handover"]
+reason = "lockup latches where a scan chain changes clock within the top and where each chain passes into the partition, whose registers are clocked later; transparent while the clock is low"

@@ -67,3 +67,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; scan_out is tied low and scan_in unread until then"
+
+[[allow]]
+what = "latch"
+names = ["scan_*_lockup_*"]
+reason = "lockup latches where a scan chain passes from one unit's gated clock to another's; transparent while the clock is low, they hold shift data for half a period"
