@@ -1,7 +1,9 @@
 source flow/mahlab_rx/setup.tcl
 source flow/lib/backend.tcl
 
-read_corners {slow fast}
+# The slow corner alone, for the reason given in the clock tree stage; the
+# fast corner's figures come from sign-off, one corner a session.
+read_corners {slow}
 set ::clock_tree_built 1
 load_stage route
 set_propagated_clock [all_clocks]
@@ -21,11 +23,9 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/$design.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/$design.spef
-}
+read_spef $build/$design.spef
 report_stage finish
-report_corner_slack finish
+report_loaded_corner_slack finish
 
 set box [[ord::get_db_block] getDieArea]
 set metrics [open $build/reports/finish.metrics a]
