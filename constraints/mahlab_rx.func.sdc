@@ -69,12 +69,11 @@ set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 
 # SCAN DATA ACROSS DOMAINS
-# The chains join the front-end, SPI and framer domains to one another only through scan
-# data inputs, which scan_en = 0 leaves unselected in this mode; no functional path joins
-# these domains. They keep the crossings' bound of one core period.
-set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks {clk_spi clk_fr_q clk_fr}]
-set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks {clk_fe clk_fr_q clk_fr}]
-set_max_delay 7.512 -ignore_clock_latency -from [get_clocks {clk_fr_q clk_fr}] -to [get_clocks {clk_fe clk_spi}]
-set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks {clk_spi clk_fr_q clk_fr}]
-set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks {clk_fe clk_fr_q clk_fr}]
-set_false_path -hold -from [get_clocks {clk_fr_q clk_fr}] -to [get_clocks {clk_fe clk_spi}]
+# The chains pass from the front-end domain into the SPI domain and from the SPI domain into
+# the framer domain, through scan data inputs that scan_en = 0 leaves unselected in this
+# mode; no functional path joins these domains. They keep the crossings' bound of one core
+# period.
+set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_spi]
+set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_spi]
+set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_fr_q]
+set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_fr_q]
