@@ -2,10 +2,10 @@ include = "signoff/mahlab_rx.limits.toml"
 design = "design.json"
 
 # FLOW OUTPUTS
-# the placed database until the routed one lands
 [files]
 synth = "build/mahlab_rx/synth.v"
-odb = "build/mahlab_rx/place_detail.odb"
+odb = "build/mahlab_rx/finish.odb"
+gds = "build/mahlab_rx/mahlab_rx.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -13,11 +13,12 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# the hardened partition: its abstract and a timing model for each corner,
-# each written in a session of its own; its GDS follows from its routed run
+# the hardened partition: its abstract, its GDS and a timing model for each
+# corner, each written from the routed partition in a session of its own
 [[macro]]
 name = "rx_dsp"
 lef = "build/rx_dsp/rx_dsp.lef"
+gds = "build/rx_dsp/rx_dsp.gds"
 lib = { slow = "build/rx_dsp/rx_dsp_slow.lib", typical = "build/rx_dsp/rx_dsp_typ.lib", fast = "build/rx_dsp/rx_dsp_fast.lib" }
 
 # CORNERS
