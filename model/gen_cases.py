@@ -48,6 +48,13 @@ EDGE_CASES = ("edges",)
 EDGE_PRED = (0x7F7F, 0x8181, 0x7F81, 0x817F)
 CASES += (("edges", 107, 64, 0xF, 300.0),)
 
+# The diverge case sets an LMS step of 2^-2, far too large, so the equalizer
+# diverges. Its coefficients, outputs and whitened samples then saturate at
+# both ends, and a whitened sample lands just above a slicer's top level.
+DIVERGE_CASES = ("diverge",)
+DIVERGE_LMS_SHIFT = 2
+CASES += (("diverge", 108, 64, 0xF, 150.0),)
+
 
 def payload(generator, symbols, edges=False):
     if edges:
@@ -107,8 +114,8 @@ def stream(samples, lost=()):
     return beats
 
 
-def setup_writes(lanes, pair_enable, adapt_enable, pred=SETUP_PRED):
-    writes = [(model.LMS_SHIFT, SETUP_LMS_SHIFT), (model.SNR_SHIFT, SETUP_SNR_SHIFT)]
+def setup_writes(lanes, pair_enable, adapt_enable, pred=SETUP_PRED, lms_shift=SETUP_LMS_SHIFT):
+    writes = [(model.LMS_SHIFT, lms_shift), (model.SNR_SHIFT, SETUP_SNR_SHIFT)]
     writes += [(model.PRED0 + pair, pred[pair]) for pair in range(PAIRS)]
     writes.append((model.ADAPT_EN, adapt_enable))
 
@@ -153,12 +160,13 @@ def regenerate_note():
 
 
 # FULL CASES
-def build_case(lanes, seed, symbols, pair_enable, sigma=NOISE_SIGMA, lost=None, edges=False):
+def build_case(lanes, seed, symbols, pair_enable, sigma=NOISE_SIGMA, lost=None, edges=False, diverge=False):
     generator = random.Random(seed)
     bits = [payload(generator, symbols, edges) for _ in range(PAIRS)]
     samples = [channel(generator, transmit(bits[pair]), sigma) for pair in range(PAIRS)]
     beats = stream(samples, lost or ())
-    writes = setup_writes(lanes, pair_enable, 0xF, EDGE_PRED if edges else SETUP_PRED)
+    writes = setup_writes(lanes, pair_enable, 0xF, EDGE_PRED if edges or diverge else SETUP_PRED,
+                          DIVERGE_LMS_SHIFT if diverge else SETUP_LMS_SHIFT)
 
     receiver = model.Receiver(lanes)
     for address, data in writes:
@@ -170,7 +178,7 @@ def build_case(lanes, seed, symbols, pair_enable, sigma=NOISE_SIGMA, lost=None, 
 
 def write_case(root, lanes, name, seed, symbols, pair_enable, sigma):
     bits, beats, writes, receiver = build_case(lanes, seed, symbols, pair_enable, sigma, LOST_WORDS.get(name),
-                                               name in EDGE_CASES)
+                                               name in EDGE_CASES, name in DIVERGE_CASES)
     folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
 

@@ -20,6 +20,7 @@ module mahlab_rx_tb;
   localparam logic [6:0] COEF_HI     = 7'h32;
   localparam logic [6:0] WINDOW_CMD  = 7'h33;
   localparam logic [6:0] SMP_SEL     = 7'h34;
+  localparam logic [6:0] SMP_DATA    = 7'h35;
 
   localparam logic [15:0] CHIP_ID_VALUE = 16'h4D52;
 
@@ -225,11 +226,11 @@ module mahlab_rx_tb;
 
   // A transfer of 24 clocks (write) or 32 clocks (read), mode 0, MSB first. A nonzero cut_after raises
   // spi_cs_n after that many clocks. A tight end raises spi_cs_n 10 ns after the last rising edge,
-  // with SCLK still high. A held transfer waits for spi_release before its last rising edge, which
-  // places the moment the command takes effect.
+  // with SCLK still high. A nonzero hold_edge waits for spi_release before that rising edge (24 for a
+  // write, 8 for a read's command), which places the moment the command reaches the core.
   task automatic spi_transfer(input bit read, input logic [6:0] address, input logic [15:0] write_data,
                               output logic [15:0] read_data, input int cut_after, input bit tight_end,
-                              input bit hold_last);
+                              input int hold_edge);
     logic [31:0] frame;
     int          clocks;
 
@@ -249,7 +250,7 @@ module mahlab_rx_tb;
         return;
       end
 
-      if (hold_last && i == clocks - 1) begin
+      if (hold_edge != 0 && i == hold_edge - 1) begin
         wait (spi_release);
         spi_release = 1'b0;
       end
@@ -279,13 +280,35 @@ module mahlab_rx_tb;
     #(core_period * 4.0 + 1.0);
   endtask
 
+  // SPI SELECT TIMING
+  // The func constraints time spi_cs_n's recovery to the first falling SCLK edge. That holds only
+  // while SCLK is low when spi_cs_n falls and its first edge is a rising one half a period later.
+  realtime select_time = 0.0;
+  bit      select_edge_seen = 1'b1;
+
+  always @(negedge spi_cs_n) begin
+    select_time = $realtime;
+    select_edge_seen = 1'b0;
+    assert (spi_sclk === 1'b0)
+      else fail($sformatf("spi_sclk is %b when spi_cs_n falls", spi_sclk));
+  end
+
+  always @(spi_sclk) begin
+    if (spi_cs_n === 1'b0 && !select_edge_seen) begin
+      select_edge_seen = 1'b1;
+      assert (spi_sclk === 1'b1 && $realtime - select_time > SPI_HALF - 0.001)
+        else fail($sformatf("first SCLK edge after spi_cs_n fell goes to %b after %0.3f ns", spi_sclk,
+                            $realtime - select_time));
+    end
+  end
+
   task automatic reg_write(input logic [6:0] address, input logic [15:0] data);
     logic [15:0] unused;
-    spi_transfer(1'b0, address, data, unused, 0, 1'b0, 1'b0);
+    spi_transfer(1'b0, address, data, unused, 0, 1'b0, 0);
   endtask
 
   task automatic reg_read(input logic [6:0] address, output logic [15:0] data);
-    spi_transfer(1'b1, address, 16'h0000, data, 0, 1'b0, 1'b0);
+    spi_transfer(1'b1, address, 16'h0000, data, 0, 1'b0, 0);
   endtask
 
   task automatic reg_expect(input logic [6:0] address, input logic [15:0] mask, input logic [15:0] value,
@@ -317,7 +340,7 @@ module mahlab_rx_tb;
     trigger_byte = byte_index;
     trigger_delay = delay;
     trigger_armed = 1'b1;
-    spi_transfer(1'b0, address, data, unused, 0, 1'b0, 1'b1);
+    spi_transfer(1'b0, address, data, unused, 0, 1'b0, 24);
   endtask
 
   task automatic poll_status(input logic [6:0] address, input int bit_index, input logic value,
@@ -645,6 +668,77 @@ module mahlab_rx_tb;
           check_coef_word(p, t);
   endtask
 
+  // The case's words pair by pair, assembled as fe_rx does from each strobe on
+  logic [13:0] case_samples [4][0:2047];
+  int          case_sample_count [4];
+
+  task automatic collect_case_samples();
+    bit         started;
+    bit         second;
+    logic [7:0] high;
+    int         pair;
+
+    started = 1'b0;
+    second = 1'b0;
+    high = '0;
+    for (int p = 0; p < 4; p++)
+      case_sample_count[p] = 0;
+    for (int i = 0; i < fe_count; i++) begin
+      if (fe_lines[i][8] === 1'b1) begin
+        started = 1'b1;
+        second = 1'b0;
+      end
+      if (!started)
+        continue;
+      if (!second) begin
+        high = fe_lines[i][7:0];
+        second = 1'b1;
+      end else begin
+        pair = int'(high[7:6]);
+        if (case_sample_count[pair] < 2048)
+          case_samples[pair][case_sample_count[pair]] = {high[5:0], fe_lines[i][7:0]};
+        case_sample_count[pair]++;
+        second = 1'b0;
+      end
+    end
+  endtask
+
+  // After a stream from cleared delay lines, with every pair enabled throughout. Lane l's sample
+  // at delay d is the pair's sample 8l + d before its newest, and sits in word (wp - 1 - d) mod 16,
+  // where wp is the pair's sample count mod 16.
+  task automatic check_delay_lines();
+    logic [15:0] data;
+    logic [15:0] expected;
+    int          count;
+    int          delay;
+    int          index;
+
+    collect_case_samples();
+    for (int p = 0; p < 4; p++) begin
+      count = case_sample_count[p];
+      for (int w = 0; w < 16; w++) begin
+        reg_write(SMP_SEL, {7'h00, 2'(p), 4'(w), 3'd0});
+        reg_write(WINDOW_CMD, 16'h0004);
+        poll_status(DSP_STATUS, WINDOW_BUSY, 1'b0, 5000.0, "sample fetch");
+        delay = ((count - 1 - w) % 16 + 16) % 16;
+        for (int l = 0; l < lanes; l++) begin
+          if (l != 0)
+            reg_write(SMP_SEL, {7'h00, 2'(p), 4'(w), 3'(l)});
+          reg_read(SMP_DATA, data);
+          index = count - 1 - 8 * l - delay;
+          expected = (index >= 0) ? {{2{case_samples[p][index][13]}}, case_samples[p][index]} : 16'h0000;
+          if (data !== expected)
+            fail($sformatf("pair %0d word %0d lane %0d sample 0x%04h, expected 0x%04h", p, w, l, data,
+                           expected));
+        end
+      end
+    end
+
+    // lanes from LANES up read zero
+    reg_write(SMP_SEL, {7'h00, 2'd3, 4'd15, 3'd7});
+    reg_expect(SMP_DATA, 16'hFFFF, 16'h0000, "sample of an absent lane");
+  endtask
+
   task automatic check_clean_status(input string what);
     reg_expect(STATUS, 16'h0003, 16'h0000, {what, ": FIFO_OVERFLOW and SLIP"});
     reg_expect(SLIP_COUNT, 16'hFFFF, 16'h0000, {what, ": SLIP_COUNT"});
@@ -777,11 +871,20 @@ module mahlab_rx_tb;
     pad_bist(core_period * 0.25 + 0.1, 1'b0);
   endtask
 
+  task automatic bist_by_spi(input string what);
+    reg_write(CONTROL, 16'h0002);
+    poll_status(STATUS, BIST_BUSY, 1'b1, 5000.0, what);
+    if (bist_done !== 1'b0)
+      fail($sformatf("%s: bist_done is %b while BIST runs", what, bist_done));
+  endtask
+
   task automatic test_bist_spi();
     logic [15:0] data;
     realtime     requested;
     bit          seen_busy;
     realtime     deadline;
+    logic [23:0] staged [8];
+    logic [23:0] value;
 
     start_run(1'b0);
     load_case("short");
@@ -833,6 +936,55 @@ module mahlab_rx_tb;
     reg_write(STATUS, 16'h0020);
     reg_expect(STATUS, 16'h0020, 16'h0000, "BIST_REFUSED after write 1 to clear");
     reg_write(PAIR_EN, 16'h0000);
+
+    // A commit waits for the end of BIST, and so does a later write to the staging word, which
+    // therefore misses the commit. Other partition writes go through at once.
+    for (int l = 0; l < lanes; l++) begin
+      staged[l] = 24'($urandom);
+      reg_write(COEF_SEL, {8'h00, 2'd1, 3'd2, 3'(l)});
+      reg_write(COEF_LO, staged[l][15:0]);
+      reg_write(COEF_HI, {8'h00, staged[l][23:16]});
+    end
+    reg_write(ADAPT_EN, 16'h0009);
+    bist_by_spi("BIST with a commit");
+    reg_write(WINDOW_CMD, 16'h0002);
+    reg_expect(DSP_STATUS, 16'h0004, 16'h0004, "WINDOW_BUSY of a commit during BIST");
+    reg_write(7'h36, 16'hFFFF);
+    reg_expect(ADAPT_EN, 16'h000F, 16'h0009, "ADAPT_EN after a write to an unassigned address during BIST");
+    reg_expect(STATUS, 16'h0010, 16'h0010, "BIST_BUSY after the window command");
+
+    // Every command after this write waits as well, so the pins tell the end of BIST.
+    reg_write(COEF_LO, ~staged[lanes - 1][15:0]);
+    wait (bist_done === 1'b1);
+    poll_status(DSP_STATUS, WINDOW_BUSY, 1'b0, 5000.0, "commit after BIST");
+    coef_fetch(1, 2);
+    for (int l = 0; l < lanes; l++) begin
+      coef_read_lane(1, 2, l, value);
+      if (value !== staged[l])
+        fail($sformatf("lane %0d committed during BIST reads back 0x%06h, expected 0x%06h", l, value,
+                       staged[l]));
+    end
+    reg_expect(BIST_RESULT, 16'h013F, 16'h0100, "BIST_RESULT after BIST with a commit");
+
+    // A soft reset queued behind a write that waits for BIST. The partition write and read right
+    // behind it run while it does, so the write is dropped and the read returns zero.
+    bist_by_spi("BIST with a soft reset queued");
+    reg_write(WINDOW_CMD, 16'h0001);
+    reg_write(COEF_SEL, {8'h00, 2'd1, 3'd2, 3'd0});
+    reg_write(CONTROL, 16'h0001);
+    reg_write(ADAPT_EN, 16'h0006);
+    fork
+      spi_transfer(1'b1, LMS_SHIFT, 16'h0000, data, 0, 1'b0, 8);
+      begin
+        wait (bist_done === 1'b1);
+        spi_release = 1'b1;
+      end
+    join
+    if (data !== 16'h0000)
+      fail($sformatf("LMS_SHIFT read during a soft reset returned 0x%04h", data));
+    poll_status(CONTROL, 0, 1'b0, 5000.0, "soft reset after BIST");
+    reg_expect(ADAPT_EN, 16'h000F, 16'h0000, "ADAPT_EN written during a soft reset");
+    reg_expect(LMS_SHIFT, 16'h001F, 16'd16, "LMS_SHIFT after a soft reset");
 
     // Traffic after BIST needs a soft reset, which clears the macros' test patterns.
     soft_reset();
@@ -904,9 +1056,9 @@ module mahlab_rx_tb;
     monitor_arm(1'b1);
     fe_play_case(0.0);
     #10000.0;
-    spi_transfer(1'b0, PAIR_EN, 16'h0000, data, 23, 1'b0, 1'b0);
+    spi_transfer(1'b0, PAIR_EN, 16'h0000, data, 23, 1'b0, 0);
     reg_expect(CHIP_ID, 16'hFFFF, CHIP_ID_VALUE, "first transfer after a cut write");
-    spi_transfer(1'b1, DSP_STATUS, 16'h0000, data, 20, 1'b0, 1'b0);
+    spi_transfer(1'b1, DSP_STATUS, 16'h0000, data, 20, 1'b0, 0);
     reg_expect(PAIR_EN, 16'h000F, 16'h000F, "PAIR_EN after a cut write");
     wait_for_bytes(real'(symbols) * 400.0 + 40000.0);
     check_noise(4'hF);
@@ -922,7 +1074,7 @@ module mahlab_rx_tb;
     fork
       begin
         reg_write(CONTROL, 16'h0001);
-        spi_transfer(1'b0, ADAPT_EN, 16'h000F, data, 3, 1'b0, 1'b0);
+        spi_transfer(1'b0, ADAPT_EN, 16'h000F, data, 3, 1'b0, 0);
       end
       begin
         wait (spi_cs_n === 1'b0);
@@ -968,18 +1120,24 @@ module mahlab_rx_tb;
   endtask
 
   // FRONT-END CLOCK OFFSET
-  // Each run then plays a stressed case, compared as exactly as the clean
-  // streams: the slow one the noisy case with its decision errors, the fast
-  // one the edges case, whose outermost levels drive the slicer clamps.
+  // Each run then plays stressed cases, compared as exactly as the clean
+  // streams: the slow one the noisy case with its decision errors and the
+  // diverge case, whose LMS step saturates coefficients, equalizer outputs and
+  // whitened samples, the fast one the edges case, whose outermost levels
+  // drive the slicer clamps.
   task automatic test_ppm(input real ppm);
     start_run(1'b0);
     run_case("workload", ppm, 1);
     soft_reset();
     clear_status();
-    if (ppm < 0.0)
+    if (ppm < 0.0) begin
       run_case("noisy", ppm, 1);
-    else
+      soft_reset();
+      clear_status();
+      run_case("diverge", ppm, 2);
+    end else begin
       run_case("edges", ppm, 1);
+    end
   endtask
 
   // OVERFLOW
@@ -1233,6 +1391,22 @@ module mahlab_rx_tb;
     reg_expect(7'h45, 16'hFFFF, 16'h0000, "unmapped address 0x45");
     reg_expect(7'h7F, 16'hFFFF, 16'h0000, "unmapped address 0x7F");
 
+    // Unassigned partition addresses and read-only registers
+    reg_write(7'h2E, 16'hFFFF);
+    reg_write(7'h36, 16'hFFFF);
+    reg_write(7'h3F, 16'hFFFF);
+    reg_expect(7'h2E, 16'hFFFF, 16'h0000, "unassigned partition address 0x2E");
+    reg_expect(7'h36, 16'hFFFF, 16'h0000, "unassigned partition address 0x36");
+    reg_expect(7'h3F, 16'hFFFF, 16'h0000, "unassigned partition address 0x3F");
+    reg_write(CHIP_ID, 16'h0000);
+    reg_write(BIST_RESULT, 16'h013F);
+    reg_write(SNR_NOISE0 + 7'd1, 16'hFFFF);
+    reg_write(SLIP_COUNT, 16'hFFFF);
+    reg_expect(CHIP_ID, 16'hFFFF, CHIP_ID_VALUE, "CHIP_ID after a write");
+    reg_expect(BIST_RESULT, 16'hFFFF, 16'h0000, "BIST_RESULT after a write");
+    reg_expect(SNR_NOISE0 + 7'd1, 16'hFFFF, 16'h0000, "SNR_NOISE1 after a write");
+    reg_expect(SLIP_COUNT, 16'hFFFF, 16'h0000, "SLIP_COUNT after a write");
+
     // Every writable register, with two complementary patterns, all pairs idle
     for (int round = 0; round < 2; round++) begin
       for (int r = 0; r < 13; r++) begin
@@ -1262,6 +1436,16 @@ module mahlab_rx_tb;
       reg_expect(COEF_HI, 16'h00FF, {8'h00, staged[l][23:16]}, $sformatf("staged lane %0d high", l));
     end
 
+    // Lanes from LANES up read zero and ignore writes; the commit below shows that the present
+    // lanes kept their values.
+    for (int l = lanes; l < 8; l++) begin
+      reg_write(COEF_SEL, {8'h00, 2'd2, 3'd5, 3'(l)});
+      reg_write(COEF_LO, 16'hFFFF);
+      reg_write(COEF_HI, 16'h00FF);
+      reg_expect(COEF_LO, 16'hFFFF, 16'h0000, $sformatf("absent lane %0d low", l));
+      reg_expect(COEF_HI, 16'hFFFF, 16'h0000, $sformatf("absent lane %0d high", l));
+    end
+
     // Commit and fetch back with all pairs idle
     reg_write(WINDOW_CMD, 16'h0002);
     for (int l = 0; l < lanes; l++) begin
@@ -1281,21 +1465,21 @@ module mahlab_rx_tb;
     for (int k = 0; k < 8; k++) begin
       @(posedge core_clk);
       #(real'(k) * core_period / 8.0 + 0.1);
-      spi_transfer(1'b0, ADAPT_EN, 16'(k + 1), data, 0, 1'b1, 1'b0);
+      spi_transfer(1'b0, ADAPT_EN, 16'(k + 1), data, 0, 1'b1, 0);
       reg_expect(ADAPT_EN, 16'h000F, 16'(k + 1), $sformatf("tight write at phase %0d", k));
       @(posedge core_clk);
       #(real'(k) * core_period / 8.0 + 0.1);
-      spi_transfer(1'b0, CONTROL, 16'(((k % 2) == 0) ? 4 : 0), data, 0, 1'b1, 1'b0);
+      spi_transfer(1'b0, CONTROL, 16'(((k % 2) == 0) ? 4 : 0), data, 0, 1'b1, 0);
       reg_expect(CONTROL, 16'h0004, 16'(((k % 2) == 0) ? 4 : 0), $sformatf("tight chip write at phase %0d", k));
     end
 
     // Cut transfers are ignored and the next one right after is executed
     reg_write(PAIR_EN, 16'h0000);
-    spi_transfer(1'b0, PAIR_EN, 16'h0005, data, 23, 1'b0, 1'b0);
+    spi_transfer(1'b0, PAIR_EN, 16'h0005, data, 23, 1'b0, 0);
     reg_expect(PAIR_EN, 16'h000F, 16'h0000, "PAIR_EN after a cut write");
-    spi_transfer(1'b1, CHIP_ID, 16'h0000, data, 9, 1'b0, 1'b0);
+    spi_transfer(1'b1, CHIP_ID, 16'h0000, data, 9, 1'b0, 0);
     reg_expect(CHIP_ID, 16'hFFFF, CHIP_ID_VALUE, "CHIP_ID after a cut read");
-    spi_transfer(1'b0, LMS_SHIFT, 16'h0003, data, 1, 1'b0, 1'b0);
+    spi_transfer(1'b0, LMS_SHIFT, 16'h0003, data, 1, 1'b0, 0);
     reg_write(LMS_SHIFT, 16'h0007);
     reg_expect(LMS_SHIFT, 16'h001F, 16'h0007, "write right after a one-clock transfer");
 
@@ -1312,7 +1496,7 @@ module mahlab_rx_tb;
 
     // rst_n in the middle of a transfer loses it
     fork
-      spi_transfer(1'b0, ADAPT_EN, 16'h000A, data, 0, 1'b0, 1'b0);
+      spi_transfer(1'b0, ADAPT_EN, 16'h000A, data, 0, 1'b0, 0);
       begin
         #(SPI_HALF * 2.0 * 12.0);
         fe_start(FE_QUIET, 0.0);
@@ -1324,8 +1508,9 @@ module mahlab_rx_tb;
     reg_expect(ADAPT_EN, 16'h000F, 16'h0006, "write after a transfer cut by rst_n");
     fe_stop();
 
-    // A short stream closes the run.
+    // A short stream closes the run, and the delay lines then hold its last samples.
     run_case("short", 0.0, 0);
+    check_delay_lines();
   endtask
 
   // COEFFICIENT RACE
