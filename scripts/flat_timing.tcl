@@ -1,33 +1,13 @@
-source flow/lib/libraries.tcl
+source scripts/idle_power.common.tcl
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/mahlab_rx.$mode.sdc"}]
-set top_dir build/mahlab_rx
-set partition_dir build/rx_dsp
+set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/mahlab_rx.$mode.sdc"}]
 
-# An input that is missing or reads with errors stops the session, so its
-# result file never appears and the summary fails.
-foreach file [list $top_dir/finish.v $top_dir/mahlab_rx.spef $partition_dir/finish.v $partition_dir/rx_dsp.spef $sdc_file] {
-  if {![file readable $file]} {
-    error "missing input $file"
-  }
+if {![file readable $sdc_file]} {
+  error "missing input $sdc_file"
 }
-
-# LIBRARIES
-foreach lib [liberty_files $corner 1] {
-  read_liberty $lib
-}
-
-# NETLISTS
-# The partition's netlist defines rx_dsp, so the top links flat through it.
-read_verilog $partition_dir/finish.v
-read_verilog $top_dir/finish.v
-link_design mahlab_rx
-
-# PARASITICS
-read_spef $top_dir/mahlab_rx.spef
-read_spef -path u_rx_dsp $partition_dir/rx_dsp.spef
+read_flat_chip $corner
 
 # A driver without parasitics is a fault unless it is a chip port, a pad's
 # outside pin or the output of a clock tree's dummy load, which has no net.
@@ -67,46 +47,6 @@ foreach line [split $annotation \n] {
 }
 
 # CONSTRAINTS
-# The SDCs match the top's flattened names with ? for the hierarchy divider,
-# which the database network keeps bare. The Verilog reader keeps it escaped
-# as \/, two characters, so here each ? is also tried as \/.
-proc divider_variants {pattern} {
-  set variants {{}}
-  foreach char [split $pattern {}] {
-    set next {}
-    foreach variant $variants {
-      lappend next $variant$char
-      if {$char eq "?"} {
-        lappend next "$variant\\/"
-      }
-    }
-    set variants $next
-  }
-  return $variants
-}
-
-proc get_pins_across_divider {args} {
-  set patterns [lindex $args end]
-  if {[string first ? $patterns] < 0 || [string index $patterns 0] eq "-"} {
-    return [sta::get_pins_by_name {*}$args]
-  }
-  set expanded {}
-  foreach pattern $patterns {
-    lappend expanded {*}[divider_variants $pattern]
-  }
-  # get_pins takes its patterns as a string and undoes one level of backslashes.
-  set found [sta::get_pins_by_name -quiet {*}[lrange $args 0 end-1] [join $expanded]]
-  if {$found eq {}} {
-    return [sta::get_pins_by_name {*}$args]
-  }
-  return $found
-}
-
-rename ::get_pins {}
-rename ::sta::get_pins ::sta::get_pins_by_name
-interp alias {} ::sta::get_pins {} get_pins_across_divider
-interp alias {} ::get_pins {} get_pins_across_divider
-
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1

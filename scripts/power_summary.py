@@ -1,6 +1,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 
@@ -95,33 +96,55 @@ def idle_power(files, limit_pct):
 
 
 # IR DROP
+LEVEL_LINE = r"(?P<level>\w+) power_mw (?P<power>[\d.eE+-]+) nets (?P<nets>\d+) annotated (?P<annotated>\d+)"
 DROP_LINE = (r"(?P<level>\w+) (?P<net>\w+) worst_mv (?P<worst>[\d.eE+-]+) "
              r"at_partition_mv (?P<at_pins>[\d.eE+-]+|none) supply_v (?P<supply>[\d.]+) "
              r"current_ma (?P<current>[\d.eE+-]+) sources (?P<sources>\d+)")
 DENSITY_LINE = (r"(?P<level>\w+) (?P<net>\w+) layer (?P<layer>\w+) ratio (?P<ratio>[\d.eE+-]+) "
                 r"current_ma (?P<current>[\d.eE+-]+) limit_ma (?P<limit>[\d.eE+-]+) "
                 r"at (?P<place>\S+)")
+SEGMENTS_LINE = (r"(?P<level>\w+) (?P<net>\w+) segments unmatched (?P<unmatched>\d+) "
+                 r"in_cell_pins (?P<in_cells>\d+) in_cell_pins_max_ma (?P<in_cells_ma>[\d.eE+-]+)")
+
+
+def level_limits(files):
+    total = 0.0
+    for path in files:
+        with open(path, "rb") as stream:
+            limits = tomllib.load(stream)
+        try:
+            total += float(limits["limits"]["ir_drop_pct"])
+        except KeyError as missing:
+            raise Unreadable(f"{path}: no ir_drop_pct") from missing
+    return total
 
 
 def ir_drop(files, limit_pct):
     drops = {}
     density = []
+    segments = []
+    passed = True
     for path in files:
         for line in result_lines(path):
-            if " layer " in line:
+            if " power_mw " in line:
+                item = parse(LEVEL_LINE, line, path)
+                nets = int(item["nets"])
+                print(f"{item['level']:9}       power {float(item['power']):8.3f} mW at full load, "
+                      f"nets with activity from the trace {item['annotated']} of {nets}")
+            elif " layer " in line:
                 density.append(parse(DENSITY_LINE, line, path))
-                continue
-            item = parse(DROP_LINE, line, path)
-            if int(item["sources"]) == 0:
-                raise Unreadable(f"{path}: {item['level']} {item['net']} has no supply source")
-            drops[(item["level"], item["net"])] = item
+            elif " segments " in line:
+                segments.append(parse(SEGMENTS_LINE, line, path))
+            else:
+                item = parse(DROP_LINE, line, path)
+                if int(item["sources"]) == 0:
+                    raise Unreadable(f"{path}: {item['level']} {item['net']} has no supply source")
+                drops[(item["level"], item["net"])] = item
 
-    passed = True
-    supply = None
     for (level, net), item in sorted(drops.items()):
         supply = float(item["supply"])
-        print(f"{level:9} {net:4}  worst drop {float(item['worst']):7.2f} mV "
-              f"({100.0 * float(item['worst']) / 1000.0 / supply:.2f}%)  "
+        print(f"{level:9} {net:4}  worst drop {float(item['worst']):7.3f} mV "
+              f"({100.0 * float(item['worst']) / 1000.0 / supply:.3f}%) from {item['sources']} sources, "
               f"current {float(item['current']):7.2f} mA")
 
     for net in ("VDD", "VSS"):
@@ -136,19 +159,25 @@ def ir_drop(files, limit_pct):
         pct = 100.0 * total / 1000.0 / float(top["supply"])
         good = pct <= limit_pct
         passed &= good
-        print(f"chip      {net:4}  top at partition pins {at_pins:7.2f} mV + partition "
-              f"{float(partition['worst']):7.2f} mV = {total:7.2f} mV ({pct:.2f}%, "
-              f"limit {limit_pct}%)  {'pass' if good else 'FAIL'}")
+        print(f"chip      {net:4}  top at the partition's pins {at_pins:7.3f} mV + partition "
+              f"{float(partition['worst']):7.3f} mV = {total:7.3f} mV ({pct:.3f}%, "
+              f"limit {limit_pct:g}%)  {'pass' if good else 'FAIL'}")
 
-    if not density:
+    if not density or not segments:
         raise Unreadable("no current density figures")
     for item in density:
         ratio = float(item["ratio"])
         good = ratio <= 1.0
         passed &= good
         print(f"{item['level']:9} {item['net']:4}  {item['layer']:9} worst current "
-              f"{float(item['current']):8.3f} mA of {float(item['limit']):8.3f} mA "
+              f"{float(item['current']):8.4f} mA of {float(item['limit']):8.4f} mA "
               f"({100.0 * ratio:.1f}%) at {item['place']}  {'pass' if good else 'FAIL'}")
+    for item in segments:
+        good = int(item["unmatched"]) == 0
+        passed &= good
+        print(f"{item['level']:9} {item['net']:4}  solver segments on no grid shape {item['unmatched']}, "
+              f"inside standard cells' own pins {item['in_cells']} (largest "
+              f"{float(item['in_cells_ma']):.4f} mA, left to the cell library)  {'pass' if good else 'FAIL'}")
     return passed
 
 
@@ -157,10 +186,13 @@ def main():
     parser.add_argument("check", choices=["flat", "idle", "ir"])
     parser.add_argument("files", nargs="+")
     parser.add_argument("--limit", type=float)
+    parser.add_argument("--limits", nargs="+", help="limits files whose ir_drop_pct shares add up to the limit")
     args = parser.parse_args()
     title = {"flat": "FLAT TIMING", "idle": "IDLE POWER", "ir": "IR DROP"}[args.check]
-    if args.check != "flat" and args.limit is None:
+    if args.check == "idle" and args.limit is None:
         parser.error("--limit is needed")
+    if args.check == "ir" and (args.limit is None) == (args.limits is None):
+        parser.error("give --limit or --limits")
 
     try:
         if args.check == "flat":
@@ -168,8 +200,9 @@ def main():
         elif args.check == "idle":
             passed = idle_power(args.files, args.limit)
         else:
-            passed = ir_drop(args.files, args.limit)
-    except Unreadable as error:
+            limit = args.limit if args.limit is not None else level_limits(args.limits)
+            passed = ir_drop(args.files, limit)
+    except (Unreadable, OSError, tomllib.TOMLDecodeError) as error:
         print(f"error: {error}")
         passed = False
 
