@@ -25,8 +25,11 @@ set_max_delay 7.512 -ignore_clock_latency -to [get_ports spi_miso]
 set_false_path -hold -to [get_ports spi_miso]
 
 # FRAMER PADS
-# fr_clk, fr_valid and fr_pair are held low in test mode, and fr_data carries the partition's
-# scan outputs, which stay low until the chains are stitched. A bound on them would match no
-# path, so they get the floor budget and no output is left without a delay.
-set_output_delay -clock clk_core -max 2.0 [get_ports {fr_clk fr_valid fr_pair* fr_data*}]
-set_output_delay -clock clk_core -min 0.0 [get_ports {fr_clk fr_valid fr_pair* fr_data*}]
+# fr_clk, fr_valid and fr_pair are held low in test mode, so a bound on them would match no
+# path; they get the floor budget and no output is left without a delay. fr_data carries the
+# chains' scan outputs, which the tester does not read during BIST, so it is bounded like
+# the level outputs.
+set_output_delay -clock clk_core -max 2.0 [get_ports {fr_clk fr_valid fr_pair*}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {fr_clk fr_valid fr_pair*}]
+set_max_delay 7.512 -ignore_clock_latency -to [get_ports fr_data*]
+set_false_path -hold -to [get_ports fr_data*]

@@ -1,0 +1,3 @@
+set mode bist
+set previous_stage shift
+source flow/mahlab_rx/test_mode.tcl
