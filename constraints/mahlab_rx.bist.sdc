@@ -25,10 +25,10 @@ set_max_delay 7.512 -ignore_clock_latency -to [get_ports spi_miso]
 set_false_path -hold -to [get_ports spi_miso]
 
 # FRAMER PADS
-# fr_clk, fr_valid and fr_pair are held low in test mode, so a bound on them would match no
-# path; they get the floor budget and no output is left without a delay. fr_data carries the
-# chains' scan outputs, which the tester strobes only in shift mode, where they are timed;
-# during BIST it reads bist_done and bist_fail alone.
-set_output_delay -clock clk_core -max 2.0 [get_ports {fr_clk fr_valid fr_pair*}]
-set_output_delay -clock clk_core -min 0.0 [get_ports {fr_clk fr_valid fr_pair*}]
+# fr_clk, fr_valid and fr_pair are held low in test mode; they get the floor budget so that
+# no output is left without a delay. fr_data carries the chains' scan outputs, which the
+# tester strobes only in shift mode, where they are timed; during BIST it reads bist_done
+# and bist_fail alone, so fr_data keeps the floor budget and is not timed.
+set_output_delay -clock clk_core -max 2.0 [get_ports {fr_clk fr_valid fr_pair* fr_data*}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {fr_clk fr_valid fr_pair* fr_data*}]
 set_false_path -to [get_ports fr_data*]

@@ -122,3 +122,8 @@ reason = "the top's scan flops and chain segments are stitched after placement, 
 what = "latch"
 names = ["scan_*_lockup_*", "scan_*_handover"]
 reason = "lockup latches where a scan chain changes clock within the top and where each chain passes into the partition, whose registers are clocked later; transparent while the clock is low"
+
+# BOARD LOADS
+[[timing.macro_pin]]
+name = ["u_pad_ring/u_pad_fr_*/pad", "u_pad_ring/u_pad_bist_*/pad", "u_pad_ring/u_pad_irq_n/pad", "u_pad_ring/u_pad_spi_miso/pad"]
+reason = "the output pads' Liberty limits (0.7 to 2.6 pF, 1.2 ns) lie below the board's 10 pF, though their tables reach 30 pF; the pads drive the board as their tables give"
