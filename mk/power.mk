@@ -109,12 +109,12 @@ ir-drop: $(IR_DIR)/rx_dsp.txt $(IR_DIR)/mahlab_rx.txt
 # judgement, not for want of a result.
 SELFTEST_DIR = $(POWER_BUILD)/selftest
 
-# name, command
+# name, the summary line that must fail, command
 define power_failure_case
-	@$(2) > $(SELFTEST_DIR)/$(1).log 2>&1; \
+	@$(3) > $(SELFTEST_DIR)/$(1).log 2>&1; \
 	status=$$?; \
-	if [ $$status -ne 0 ] && tail -n 1 $(SELFTEST_DIR)/$(1).log | grep -q ' FAIL$$' && ! grep -q '^error:' $(SELFTEST_DIR)/$(1).log; then \
-	  echo "ok   $(1): $$(grep -m 1 ' FAIL$$' $(SELFTEST_DIR)/$(1).log)"; \
+	if [ $$status -ne 0 ] && grep -q '$(2).* FAIL$$' $(SELFTEST_DIR)/$(1).log && ! grep -q '^error:' $(SELFTEST_DIR)/$(1).log; then \
+	  echo "ok   $(1): $$(grep -m 1 '$(2).* FAIL$$' $(SELFTEST_DIR)/$(1).log)"; \
 	else \
 	  echo "BAD  $(1): exit $$status, expected a failed judgement (see $(SELFTEST_DIR)/$(1).log)"; \
 	  exit 1; \
@@ -130,9 +130,9 @@ power-selftest: $(SELFTEST_DIR)/clock_1ns.sdc
 	@rm -f $(SELFTEST_DIR)/func_slow.txt
 	-MODE=func CORNER=slow FLAT_SDC=$< RESULT=$(SELFTEST_DIR)/func_slow.txt \
 	  $(POWER_STA) scripts/flat_timing.tcl > $(SELFTEST_DIR)/func_slow.log 2>&1
-	$(call power_failure_case,flat_timing_1ns,$(POWER_SUMMARY) flat $(SELFTEST_DIR)/func_slow.txt)
+	$(call power_failure_case,flat_timing_1ns,^func  *slow  *setup,$(POWER_SUMMARY) flat $(SELFTEST_DIR)/func_slow.txt)
 	@$(MAKE) --no-print-directory -j $(POWER_JOBS) idle-power-sessions
-	$(call power_failure_case,idle_power_0.1pct,$(POWER_SUMMARY) idle $(IDLE_RESULTS) --limit 0.1)
+	$(call power_failure_case,idle_power_0.1pct,^chip ,$(POWER_SUMMARY) idle $(IDLE_RESULTS) --limit 0.1)
 	@$(MAKE) --no-print-directory $(IR_DIR)/mahlab_rx.txt
-	$(call power_failure_case,ir_drop_0.001pct,$(POWER_SUMMARY) ir $(IR_DIR)/rx_dsp.txt $(IR_DIR)/mahlab_rx.txt --limit 0.001)
+	$(call power_failure_case,ir_drop_0.001pct,^chip  *VDD ,$(POWER_SUMMARY) ir $(IR_DIR)/rx_dsp.txt $(IR_DIR)/mahlab_rx.txt --limit 0.001)
 	@echo "PASS power-selftest"

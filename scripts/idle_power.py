@@ -6,7 +6,7 @@ import sys
 # Each bit's toggles and time high over the dump, which covers exactly one
 # window. The values dumped at the start set the initial state and count as
 # no toggle.
-VAR_LINE = re.compile(r"\$var\s+\S+\s+(\d+)\s+(\S+)\s+(\S+)(?:\s+\[(\d+)(?::(\d+))?\])?\s+\$end")
+VAR_LINE = re.compile(r"\$var\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)(?:\s+\[(\d+)(?::(\d+))?\])?\s+\$end")
 
 
 class Bit:
@@ -48,9 +48,9 @@ def read_vcd(path, scope):
                     match = VAR_LINE.match(line.strip())
                     if not match:
                         raise ValueError(f"{path}: unparsed variable: {line.strip()}")
-                    width, code, name, msb, lsb = match.groups()
+                    kind, width, code, name, msb, lsb = match.groups()
                     full = ".".join(scopes + [name])
-                    if not full.startswith(scope + "."):
+                    if not full.startswith(scope + ".") or kind in ("real", "realtime", "event"):
                         continue
                     full = full[len(scope) + 1:]
                     width = int(width)
