@@ -21,7 +21,7 @@ proc divider_variants {pattern} {
 
 proc get_pins_across_divider {args} {
   set patterns [lindex $args end]
-  if {[string first ? $patterns] < 0 || [string index $patterns 0] eq "-"} {
+  if {[string first ? $patterns] < 0} {
     return [sta::get_pins_by_name {*}$args]
   }
   set expanded {}

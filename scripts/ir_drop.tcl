@@ -243,7 +243,8 @@ proc point_inside {index layer x y} {
   return 0
 }
 
-# Cuts of the via array nearest to a via resistor's ends
+# Cuts of the via array nearest to a via resistor's ends. The solver puts
+# those ends on its own nodes, up to half a strap's width from the array.
 proc segment_cuts {layer x0 y0 x1 y1} {
   global shapes bin
   set best 0
