@@ -12,8 +12,10 @@ estimate_parasitics -placement
 report_worst_slack -min
 
 # HOLD REPAIR
+# The partition's inputs missed hold by up to 0.2 ns at the fast corner once
+# routed, against its views, so the margin here is 0.2 ns.
 unset_case_analysis [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
+repair_timing -hold -hold_margin 0.2 -max_buffer_percent 15
 global_connect
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -16,6 +16,79 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# TEST CLOCK BALANCE
+# The test clock muxes take core_clk from the early branch that feeds the
+# partition's root gate, while the core registers sit behind the buffers that
+# balance them against the partition, so the SPI and front-end registers ran
+# 1.3 ns ahead of the core's in test mode. Buffers go in series ahead of each
+# mux's core input until its registers' mean arrival meets the core's.
+if {$mode eq "shift"} {
+  source /opt/signoff/sdc.tcl
+
+  proc clocked_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend found {*}[clocked_registers [$output getNet]]
+          }
+        }
+      } elseif {[regexp {^sg13g2_(s?df|dl)} $master]} {
+        lappend found "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      }
+    }
+    return $found
+  }
+
+  # Mean slow-corner arrival of the group's registers minus the others'
+  proc group_lag {group} {
+    set sums {0.0 0.0}
+    set counts {0 0}
+    dict for {pin corners} [lindex [::clock_arrival::measure clk_core] 1] {
+      set index [expr {[get_full_name $pin] in $group}]
+      lset sums $index [expr {[lindex $sums $index] + [dict get $corners slow]}]
+      lset counts $index [expr {[lindex $counts $index] + 1}]
+    }
+    if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
+      error "no registers to compare for the test clock balance"
+    }
+    return [expr {([lindex $sums 1] / [lindex $counts 1] - [lindex $sums 0] / [lindex $counts 0]) * 1e9}]
+  }
+
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+  foreach mux {u_fe_clock_mux u_spi_clock_mux u_framer_clock_mux} {
+    set inst [$block findInst u_test_ctrl/$mux.u_cell]
+    set group [clocked_registers [[$inst findITerm X] getNet]]
+    lassign [$inst getLocation] mux_x mux_y
+    set added 0
+    while {$added < 40} {
+      set lead [expr {-[group_lag $group]}]
+      if {$lead < 0.1} break
+      set input [$inst findITerm A1]
+      set source_net [$input getNet]
+      set delay [odb::dbInst_create $block $delay_master test_clock_balance_${mux}_$added]
+      set delayed_net [odb::dbNet_create $block test_clock_balance_${mux}_$added]
+      $delayed_net setSigType CLOCK
+      $input disconnect
+      [$delay findITerm A] connect $source_net
+      [$delay findITerm X] connect $delayed_net
+      $input connect $delayed_net
+      $delay setLocation $mux_x $mux_y
+      $delay setPlacementStatus PLACED
+      incr added
+      estimate_parasitics -placement
+    }
+    puts [format "Test clock balance, %s: %d buffers for %d registers, %.3f ns ahead" $mux $added [llength $group] $lead]
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
 # REPAIR
 if {$mode eq "bist"} {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
