@@ -9,9 +9,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer
 
 # DETAILED ROUTE
-# A run that has not converged by iteration 10 is stopped there, and the
-# markers that remain are counted.
-set route_arguments [list -output_drc $build/reports/route.drc.rpt -droute_end_iter 10 -verbose 1]
+# The markers fell to about 1,020 by iteration 4 and stayed there, while
+# iteration 10 ran for over a quarter of an hour, so the router stops after
+# iteration 5 and the markers that remain are counted.
+set route_arguments [list -output_drc $build/reports/route.drc.rpt -droute_end_iter 5 -verbose 1]
 detailed_route {*}$route_arguments
 
 # A second round repairs the antennas that detailed routing left. The filler
