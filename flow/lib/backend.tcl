@@ -107,6 +107,42 @@ proc report_corner_slack {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/$name.electrical.rpt
 }
 
+# Setup repair on routed wires can string dozens of rebuffer cells on one
+# path, which legalization then spreads into nanoseconds of delay. Chains of
+# at least min_length such cells are taken out again; returns their count.
+proc remove_buffer_chains {min_length} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]]} continue
+    set chain [list $inst]
+    set current $inst
+    while {1} {
+      set loads {}
+      foreach iterm [[[$current findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} break
+      set current [[lindex $loads 0] getInst]
+      if {![string match *rebuffer* [$current getName]]} break
+      lappend chain $current
+    }
+    if {[llength $chain] >= $min_length} {
+      foreach member $chain {
+        lappend names [$member getName]
+      }
+    }
+  }
+  puts "Buffer chains: [llength $names] rebuffer cells removed"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+
 # Repair slew, setup and hold on the global route's parasitics, then route
 # the changed nets again. The scan enable is left free meanwhile, so that its
 # tree and the shift paths are repaired too, and the SDC holds it again after.
@@ -116,6 +152,9 @@ proc repair_global_route {scan_enable} {
   unset_case_analysis $scan_enable
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
+  if {[remove_buffer_chains 4] > 0} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -skip_buffering
+  }
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
