@@ -87,7 +87,7 @@ while {$lead > 0.05 && $delay_buffers < 80} {
   set root_input [$tree_root findITerm A]
   set source_net [$root_input getNet]
   set delay [odb::dbInst_create $block $delay_master clock_balance_$delay_buffers]
-  set delayed_net [odb::dbNet_create $block clock_balance_$delay_buffers]
+  set delayed_net [odb::dbNet_create $block clock_balance_${delay_buffers}_out]
   $delayed_net setSigType CLOCK
   $root_input disconnect
   [$delay findITerm A] connect $source_net

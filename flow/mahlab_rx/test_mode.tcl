@@ -72,7 +72,7 @@ if {$mode eq "shift"} {
       set input [$inst findITerm A1]
       set source_net [$input getNet]
       set delay [odb::dbInst_create $block $delay_master test_clock_balance_${mux}_$added]
-      set delayed_net [odb::dbNet_create $block test_clock_balance_${mux}_$added]
+      set delayed_net [odb::dbNet_create $block test_clock_balance_${mux}_${added}_out]
       $delayed_net setSigType CLOCK
       $input disconnect
       [$delay findITerm A] connect $source_net
