@@ -3,7 +3,7 @@
 # through global placement with the floorplan checks, and the checks' own
 # failure cases. The three groups run side by side.
 SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function-top ci-function-dsp ci-early ci-model
 
