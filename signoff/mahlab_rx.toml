@@ -112,6 +112,13 @@ scheme = "other"
 from = ["*read_data"]
 reason = "the read word settles within about 30 core cycles of the command toggle, and the SPI side loads it eight SCLK periods (320 ns) after the command byte"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_*_handover"]
+to = ["u_rx_dsp.scan_in"]
+modes = ["func"]
+reason = "lockup latches at the end of a chain's top segment; in function scan_en is 0, so the partition's scan inputs are never selected, and in the test modes every register runs on core_clk"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
