@@ -15,3 +15,12 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,rx_dsp,r4,route_global,-3.921,-495.315,-0.657,0,,1091870,no overflow; routed slews of buf_1 fanout trees cost 3.7 ns; no repair at this stage
 2026-12-24,rx_dsp,r4,route,,,,,1000,1093045,"stopped at iteration 10; markers over the back-to-back SRAM pairs, mostly Metal4 shorts with VSS"
 2026-12-24,rx_dsp,r4,finish,-4.566,-347.943,-0.284,,,1093045,"metal fill, OpenRCX; setup misses as at global route, hold -0.077 ns at the fast corner"
+2026-12-24,rx_dsp,r5,place_detail,-0.339,-12.582,-0.669,0,,1000086,"scan chains stitched, scan enable buffered"
+2026-12-24,rx_dsp,r5,cts,-0.477,-29.724,0.047,,,,"buffers every 200 um, 9 levels at most"
+2026-12-24,rx_dsp,r5,route_global,-1.513,-133.799,-0.026,0,,,"repair on global-route parasitics, 209 rebuffer cells removed"
+2026-12-24,rx_dsp,r5,route,,,,,2108,,"stopped after iteration 5 and an antenna round; markers over the back-to-back SRAM pairs"
+2026-12-24,rx_dsp,r5,finish,-2.261,-101.904,-0.084,,,1107107,"metal fill, OpenRCX; sign-off setup -2.773 ns"
+2026-12-25,mahlab_rx,r5,cts,-0.784,-1.072,-0.079,,,,"slow corner alone; top register tree balanced to the partition with 10 buffers"
+2026-12-25,mahlab_rx,r5,route_global,-0.064,-0.094,0.445,0,,,"slow corner alone, after fast, shift and BIST repair stages"
+2026-12-25,mahlab_rx,r5,route,,,,,0,,"2 antenna nets left"
+2026-12-25,mahlab_rx,r5,finish,-0.248,-0.248,0.190,,,,"slow corner alone; sign-off setup -0.482 ns"

@@ -9,7 +9,7 @@ the framer bus. An SPI port reaches the registers. The core runs at
 interface logic; the hardened partition `rx_dsp` holds the datapath, six
 SRAMs and the memory BIST.
 
-![placed top level](runs/mahlab_rx_placed.png)
+![routed chip, run r5](runs/mahlab_rx_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
@@ -18,33 +18,43 @@ integration notes (pad list with pin order, scan and BIST) are in
 
 ## Status
 
-The design is not signed off. It has been synthesized and placed at both
-levels within the placement target, and taken once through clock tree,
-routing, fill and GDS (run r4), which is far from closed. Every figure
-below names the run that made it; run records are in `runs/`.
+The design is not signed off. Both levels have been taken once to GDS with
+the scan chains stitched, and `signoff` has run whole at both levels (run
+r5, `runs/r5_first_full_pass.rst`), which is far from closed. RTL freeze is
+not declared: gate-level simulation from random starts and the partition's
+RTL comparison still fail. Every figure below names the run that made it;
+run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.2 Mb/s | bench `+test=workload` in sign-off `--only bench` |
-| BIST, pad start to `bist_done` | under 50,000 cycles | 11,531 cycles | bench `+test=bist_pads` |
-| bench runs | all pass | 12 of 12 pass | sign-off `--only bench` at `mahlab_rx` |
-| mutants caught, all modules | at least 85% | 80% (24 of 30) at `mahlab_rx` | sign-off `--only bench,mutants` |
-| mutants caught, control logic | at least 70% | passed at both levels | sign-off `--only bench,mutants` |
+| payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.2 Mb/s | r5, sign-off bench |
+| BIST, pad start to `bist_done` | under 50,000 cycles | 11,531 cycles | r5, bench `+test=bist_pads` |
+| bench runs | all pass | 12 of 12 pass | r5, sign-off bench at both levels |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off `--only coverage` after r5 |
+| mutants caught, all modules | at least 85% | 26 of 30 (top), 27 of 30 (`rx_dsp`) | sign-off `--only mutants` after r5 |
+| mutants caught, control logic | at least 70% | 19 of 20 (top), 17 of 20 (`rx_dsp`) | same |
+| gate-level simulation | all runs pass | 12 of 24 at `rx_dsp` | r5 sign-off |
 | size, both levels | about 33,000 cells | 63,072 logic cells (LANES = 4) | `runs/first_synthesis.rst`, r2 |
-| setup at placement, `rx_dsp`, slow corner | no worse than -0.38 ns | -0.273 ns | r2 place_detail |
-| setup at placement, `mahlab_rx`, slow corner | no worse than -0.38 ns | +1.196 ns | r3 place_detail |
+| setup, `rx_dsp`, func, slow corner | clean | -2.773 ns, 269 endpoints | r5 sign-off |
+| hold, `rx_dsp` | clean | -0.062 ns (slow), -0.052 ns (fast) | r5 sign-off |
+| setup, `mahlab_rx`, slow corner | clean | -0.482 ns at a scan hand-over latch | r5 sign-off |
+| router markers, `rx_dsp` / `mahlab_rx` | none | 2,108 / 0 | r5 route |
+| DRC, `rx_dsp` | clean | 203 (TM1.b 176) | r5 sign-off |
+| power on the workload, `rx_dsp`, typical | | 23.6 mW | r5 sign-off |
+| static IR drop per rail, both levels added | at most 3% | VDD 2.09%, VSS 1.30% (estimate) | r5 own script |
+| idle-power ratio | at most 15% | 8.19% (estimate) | r5 own script |
+| scan chains | eight, within 10% | 962 to 964 flops; flush fails | r5 flow, own script |
+| TopMetal2 spacing, four-state reset | as specified | pass | r5 own scripts |
+| flat timing, clock slew | clean | fail | r5 own scripts |
 | die | sized from the core at 52% | 2,418 um square; `rx_dsp` 1,552 x 1,554 um | r2 floorplan |
-| global-route overflow at placement | none | 0 at both levels | r2, r3 |
-| core utilization at the floorplan | 52% | 51.9% (`rx_dsp`) | r2 floorplan |
-| setup after routing, `rx_dsp`, func, slow corner | clean | -4.566 ns, 1,000 router markers left | r4 finish (first pass) |
-| setup after routing, `mahlab_rx`, func, slow corner | clean | -4.270 ns, hold -7.908 ns | r4 finish (first pass) |
-| sign-off timing, `rx_dsp` | PASS | FAIL (setup -5.716 ns, recovery -3.445 ns, hold -0.262 ns) | r4, `signoff --only timing` |
-| static IR drop per rail, idle power ratio, scan chains, DRC, LVS | as specified | not yet run | |
 
 The size target is missed by a factor of two. The decoder alone takes about
 32,000 cells, which its specification sets (16 predictor multipliers, 16
 branch-metric squarers and 1,436 context flops for four pairs); the details
-are in `runs/first_synthesis.rst`.
+are in `runs/first_synthesis.rst`. The IR and idle-power figures are
+estimates: the own scripts take only a tenth of the nets' activity from the
+bench and propagate the rest, and they find about seven times sign-off's
+simulated power.
 
 ## Tools
 
@@ -58,7 +68,7 @@ SG13G2 kit under `$PDK_ROOT` with the OpenROAD flow's platform files under
 
     make ci
 
-This runs, side by side: `signoff run --only lock,design,bench,mutants` at
+This runs, side by side: `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, the model's self-checks, the partition's flow through global
 placement with the floorplan and constraint checks, the self-test that
 shows each of those checks failing on a damaged copy, and `signoff run
@@ -66,7 +76,15 @@ shows each of those checks failing on a damaged copy, and `signoff run
 
 Other targets: `make cases` regenerates the model's test cases,
 `make bench` runs the bench locally, `make place` runs both levels through
-detailed placement, `make images` draws the placed layouts.
+detailed placement, `make gds` to GDS, and `make images` draws the placed
+layouts. `make signoff` builds both levels to GDS and the hand-off views
+(GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff`), runs
+`signoff` whole on `rx_dsp` and then on `mahlab_rx`, and then the own
+checks: `make checks` (four-state reset, TopMetal2 spacing, clock slew),
+`flat-timing`, `idle-power`, `ir-drop` and `scan-flush`. Each own check has
+a self-test that shows it failing on a bad input (`checks-selftest`,
+`power-selftest`, `scan-selftest`); these need the routed databases and are
+not part of CI.
 
 ## Open items
 
