@@ -240,10 +240,13 @@ Own checks
 Not done or not checked
 =======================
 
-- The six gatesim failures point at state that reset does not set, most
-  likely the sample delay line, which no step clears before a pair starts.
-  Together with the ``rtl`` mismatch in ``u_tcm_dec`` they call for RTL
-  work, so RTL freeze is not declared.
+- The six gatesim failures point at state that reset does not set. The
+  FFE macros are cleared after reset, as the specification says, so the
+  candidates are the decoder's registers without a reset (``history1``,
+  ``history2``, ``path_metric``, ``y_stage``, the traceback queue) and the
+  traceback SRAM, which nothing clears. Together with the ``rtl`` mismatch
+  in ``u_tcm_dec.y_stage`` they call for RTL work, so RTL freeze is not
+  declared.
 - The scan flush failure is not yet traced to the netlist, the chain or the
   flush bench.
 - Detailed routing of the partition is not closed, and no ECO stage exists
