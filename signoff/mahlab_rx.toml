@@ -122,6 +122,7 @@ reason = "lockup latches at the end of a chain's top segment; in function scan_e
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
+ports = ["u_rx_dsp/scan_in*"]
 stage = "layout"
 reason = "the top's scan flops and chain segments are stitched after placement, with scan_en low in function"
 
