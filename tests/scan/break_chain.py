@@ -11,20 +11,24 @@ args = parser.parse_args()
 
 text = open(args.netlist).read()
 
-# Scan flop instances with their SCD and Q connections
-flop_pattern = re.compile(r"^ *sg13g2_sdf\w+ +(\\\S+ |\S+) *\((.*?)\);", re.M | re.S)
+# Scan flops, and the buffers that repair and hold fixing put on their paths
+instance_pattern = re.compile(r"^ *(sg13g2_\w+) +(\\\S+ |\S+) *\((.*?)\);", re.M | re.S)
 flops = []
-for match in flop_pattern.finditer(text):
-    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(2)))
-    flops.append((match, pins))
-
-
-def connection(pins, pin):
-    return pins.get(pin, "").strip()
+buffers = []
+for match in instance_pattern.finditer(text):
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
+    if match.group(1).startswith("sg13g2_sdf"):
+        flops.append((match, pins))
+    elif re.match(r"sg13g2_(buf|dlygate)", match.group(1)):
+        buffers.append(pins)
 
 
 def follower(net):
-    found = [(match, pins) for match, pins in flops if connection(pins, "SCD") == net]
+    nets = {net}
+    found = []
+    while nets:
+        found += [(match, pins) for match, pins in flops if pins.get("SCD") in nets]
+        nets = {pins["X"] for pins in buffers if pins.get("A") in nets}
     if len(found) != 1:
         sys.exit(f"expected one scan flop after {net}, found {len(found)}")
     return found[0]
@@ -32,19 +36,24 @@ def follower(net):
 
 head = f"scan_in[{args.chain}]"
 first, first_pins = follower(head)
-second, second_pins = follower(connection(first_pins, "Q"))
+second, second_pins = follower(first_pins["Q"])
 
 # A cut ties the first flop's scan input low. A skip feeds the second flop
-# from the chain's input, which leaves the chain intact and one flop shorter.
+# from the first one's scan input, which leaves the chain intact and one
+# flop shorter.
 if args.action == "cut":
     target, new_net = first, "1'b0"
 else:
-    target, new_net = second, head
-old_body = target.group(2)
-new_body = re.sub(r"\.SCD\([^()]*\)", f".SCD({new_net})", old_body)
+    target, new_net = second, first_pins["SCD"]
+
+# An escaped name ends at white space.
+if new_net.startswith("\\"):
+    new_net += " "
+old_body = target.group(3)
+new_body = re.sub(r"\.SCD\([^()]*\)", lambda _: f".SCD({new_net})", old_body)
 if new_body == old_body:
     sys.exit("no SCD connection changed")
 
-start, end = target.span(2)
+start, end = target.span(3)
 open(args.output, "w").write(text[:start] + new_body + text[end:])
-print(f"{args.action} chain {args.chain} at {target.group(1).strip()}")
+print(f"{args.action} chain {args.chain} at {target.group(2).strip()}")

@@ -35,6 +35,18 @@ report() {
   fi
 }
 
+# Write a damaged copy of the partition's netlist; a copy that cannot be
+# written fails the self-test rather than leaving an older copy in place.
+damage() {
+  local action=$1 chain=$2 output=$3
+  rm -f $output
+  if ! python3 tests/scan/break_chain.py $action $chain $partition_netlist $output > /dev/null; then
+    echo "BAD  $action chain $chain: no damaged copy written"
+    echo "SCAN SELFTEST FAIL"
+    exit 1
+  fi
+}
+
 length() {
   sed -n "s/^chain $2: \([0-9]*\) cycles.*/\1/p" $1
 }
@@ -50,7 +62,7 @@ if [ $clean -ne 0 ]; then
 fi
 
 # CUT CHAIN
-python3 tests/scan/break_chain.py cut 3 $partition_netlist $work/cut.v > /dev/null
+damage cut 3 $work/cut.v
 flush cut 10 $work/cut.v
 status=$?
 failed=$(grep -c '^chain .*FAIL$' $work/cut.out)
@@ -65,7 +77,7 @@ for i in 1 2 3 4 5 6 7; do
     shortest=$i
   fi
 done
-python3 tests/scan/break_chain.py skip $shortest $partition_netlist $work/skip.v > /dev/null
+damage skip $shortest $work/skip.v
 flush skip 10 $work/skip.v
 status=$?
 before=$(length $work/clean.out $shortest)
