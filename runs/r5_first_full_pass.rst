@@ -181,31 +181,54 @@ drop 0.058% (0.70 mV) fed at the partition's own pins; mean clock latency
 Sign-off of ``mahlab_rx``
 =========================
 
-``signoff run signoff/mahlab_rx.toml -j 4``: see the table in the README for
-its verdict. Its timing group, read early in this run:
+``signoff run signoff/mahlab_rx.toml -j 4``, 95 minutes, on the partition's
+r5 views and GDS: SIGNOFF FAIL. It passed lock, size, design, structure,
+placement, grid, routing, parasitics, corners, macros, constrained, sdc,
+exceptions, power, bench, ir, coverage, mutants and goals.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
+   * - gatesim
+     - 1 of 24: every run fails from random start 1 on the assertion at
+       ``tcm_dec.sv:328`` in the partition's RTL, which has no disable
+       during reset and so judges the random state before reset acts
+   * - equiv, rtl
+     - the partition's 8 scan inputs, rewired through the hand-over latches,
+       were compared; they are listed as rewired since this run
    * - slack
      - setup -0.482 ns, ``scan_3_handover`` to ``u_rx_dsp/scan_in[3]`` (func
        and bist, slow); hold -0.783 ns in bist, ``fe_data[1]`` to a scan data
        input of ``u_fmt_out``
    * - electrical
-     - slew 3.5 ns at the ``test_mode`` pad's core pin, capacitance at test
-       mux outputs up to 567 fF in shift
+     - slew 3.5 ns at the ``test_mode`` pad's core pin and 3.6 ns at scan data
+       inputs; test mux outputs up to 567 fF in shift
+   * - clocks
+     - clock pin slew 171 ps at typical at ``u_fe_rx/ready_copy``
    * - crossings
      - the three hand-over latches clocked by ``fe_clock`` were unlisted;
        they are listed since this run
    * - antenna
      - 2 nets: ``core_rst_n`` (ratio 291) and one net in ``u_test_ctrl``
        (1,043)
+   * - drc
+     - no chip fill yet, so the global Activ, GatPoly, Metal1 and Metal2
+       densities and the 800 um window coverage of Metal1 to Metal5 are under
+       their minimums; M2.b 2,587 and M5.b 15 at the top; TM1.b 169 inside
+       the partition
    * - lvs
-     - error: the partition's GDS is not yet signed off at its own level
-   * - grid, routing, placement, parasitics, corners, macros
-     - pass
+     - error: the partition's GDS has not passed its own run
+   * - levels
+     - fail: the partition's run is not a pass
+   * - record
+     - no row yet in ``runs/signoff.csv``
+
+Figures: power 16.3 mW on the workload at the typical corner for the top's
+own cells and pads (4.5 mW pads); static drop 0.17% (2.1 mV) fed at the
+supply pads; mean clock latency 5.20 ns, clock skew 1.61 ns, port skew 1.05
+ns.
 
 Own checks
 ==========

@@ -33,14 +33,16 @@ run records are in `runs/`.
 | line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off `--only coverage` after r5 |
 | mutants caught, all modules | at least 85% | 26 of 30 (top), 27 of 30 (`rx_dsp`) | sign-off `--only mutants` after r5 |
 | mutants caught, control logic | at least 70% | 19 of 20 (top), 17 of 20 (`rx_dsp`) | same |
-| gate-level simulation | all runs pass | 12 of 24 at `rx_dsp` | r5 sign-off |
+| gate-level simulation | all runs pass | 12 of 24 at `rx_dsp`, 1 of 24 at the top | r5 sign-off |
 | size, both levels | about 33,000 cells | 63,072 logic cells (LANES = 4) | `runs/first_synthesis.rst`, r2 |
 | setup, `rx_dsp`, func, slow corner | clean | -2.773 ns, 269 endpoints | r5 sign-off |
 | hold, `rx_dsp` | clean | -0.062 ns (slow), -0.052 ns (fast) | r5 sign-off |
 | setup, `mahlab_rx`, slow corner | clean | -0.482 ns at a scan hand-over latch | r5 sign-off |
+| hold, `mahlab_rx` | clean | -0.783 ns in BIST at scan data inputs | r5 sign-off |
+| sign-off verdict | SIGNOFF PASS | FAIL at both levels, 19 checks passed at each | r5 |
 | router markers, `rx_dsp` / `mahlab_rx` | none | 2,108 / 0 | r5 route |
-| DRC, `rx_dsp` | clean | 203 (TM1.b 176) | r5 sign-off |
-| power on the workload, `rx_dsp`, typical | | 23.6 mW | r5 sign-off |
+| DRC | clean | `rx_dsp` 203 (TM1.b 176); chip without fill, M2.b 2,587 | r5 sign-off |
+| power on the workload, typical corner | | `rx_dsp` 23.6 mW, top's own 16.3 mW | r5 sign-off |
 | static IR drop per rail, both levels added | at most 3% | VDD 2.09%, VSS 1.30% (estimate) | r5 own script |
 | idle-power ratio | at most 15% | 8.19% (estimate) | r5 own script |
 | scan chains | eight, within 10% | 962 to 964 flops; flush fails | r5 flow, own script |
