@@ -270,7 +270,10 @@ Not done or not checked
   traceback SRAM, which nothing clears. Together with the ``rtl`` mismatch
   in ``u_tcm_dec.y_stage`` they call for RTL work, so RTL freeze is not
   declared.
-- The scan flush failure is not yet traced to the netlist, the chain or the
-  flush bench.
+- The scan flush failure is not yet traced. A structural trace of the two
+  final netlists, run by hand and not kept, follows every chain from the
+  test mux through 132 or 133 top flops and the hand-over latch, and through
+  830 or 831 partition flops; so the stitching holds, and the fault more
+  likely lies in the flush's simulation model or bench.
 - Detailed routing of the partition is not closed, and no ECO stage exists
   yet.
