@@ -135,6 +135,29 @@ in the chip top followed by a segment in the partition. ``scan_en`` selects
 shift. Only ``rst_n`` resets anything in test mode, and it must stay high
 during shift. The reset synchronizers are not in the chains.
 
+As stitched in run r5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - flops per chain
+     - lockup latches
+   * - chip top
+     - 132 or 133
+     - one at each change of clock net, and one at the hand-over into the
+       partition
+   * - ``rx_dsp``
+     - 830 or 831
+     - 5 in all, where a chain passes to another unit's gated clock
+   * - whole chain
+     - 962 to 964
+     -
+
+The lockup latches are transparent while their clock is low and add no
+shift cycle, so each chain is as long in cycles as it has flops. The
+project's flush script does not yet confirm this (see the r5 run record).
+
 Memory BIST
 -----------
 
