@@ -1622,6 +1622,14 @@ module mahlab_rx_tb;
 
   // RUNS
   initial begin
+    // Power-on: rst_n and the SPI transfer reset start high, so that their
+    // fall is an edge. An asynchronous clear acts only on an edge, and from
+    // a random start a reset that begins low would leave state unset.
+    rst_n = 1'b1;
+    test_mode = 1'b1;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b1;
+    #0.001;
     rst_n = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
