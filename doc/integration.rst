@@ -135,7 +135,7 @@ in the chip top followed by a segment in the partition. ``scan_en`` selects
 shift. Only ``rst_n`` resets anything in test mode, and it must stay high
 during shift. The reset synchronizers are not in the chains.
 
-As stitched in run r5:
+As stitched in runs r5 and r6:
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,9 @@ As stitched in run r5:
 
 The lockup latches are transparent while their clock is low and add no
 shift cycle, so each chain is as long in cycles as it has flops. The
-project's flush script does not yet confirm this (see the r5 run record).
+project's flush script shifts 962 to 964 cycles through the chains of run
+r6. Registers that drive a reset, the partition's ``rst_n`` among them, stay
+out of the chains with the reset synchronizers.
 
 Memory BIST
 -----------

@@ -260,20 +260,35 @@ Own checks
    * - scan flush
      - fail: every chain's output stays constant; cause not yet found
 
+After r5: reset register out of the chains and bench power-on (r6)
+==================================================================
+
+Two faults found behind r5's failures were mended, and the affected
+checks run again. The whole sign-off runs were not repeated.
+
+- **Scan flush.** The top's partition reset register ``dsp_rst_n`` had been
+  scan-replaced and stitched into a top chain, so during shift the chain's
+  data reset the partition, and every chain's output stayed constant. The
+  floorplan stage now keeps every register that drives a reset pin or the
+  partition's ``rst_n`` out of the chains, besides the reset synchronizers.
+  The top was rebuilt to GDS on the same partition (r6): setup +0.072 ns and
+  hold +0.454 ns at the slow corner in the flow, no router marker, no
+  antenna net. ``make scan-flush`` then passes: all eight chains shift the
+  0011 and the random pattern intact, 962 to 964 cycles long.
+- **Gate-level simulation.** From a random start the bench's ``rst_n`` could
+  begin low, so it never fell and the asynchronous clears never acted; the
+  SPI transfer reset likewise. The bench now starts both high. ``signoff run
+  signoff/rx_dsp.toml --only gatesim`` then passes every run on both
+  netlists, from three random starts and from all ones (24 of 24; the one
+  failed item was the pending row that no longer had a failure under it).
+  The decoder's unreset registers, suspected above, are not the cause.
+
 Not done or not checked
 =======================
 
-- The six gatesim failures point at state that reset does not set. The
-  FFE macros are cleared after reset, as the specification says, so the
-  candidates are the decoder's registers without a reset (``history1``,
-  ``history2``, ``path_metric``, ``y_stage``, the traceback queue) and the
-  traceback SRAM, which nothing clears. Together with the ``rtl`` mismatch
-  in ``u_tcm_dec.y_stage`` they call for RTL work, so RTL freeze is not
-  declared.
-- The scan flush failure is not yet traced. A structural trace of the two
-  final netlists, run by hand and not kept, follows every chain from the
-  test mux through 132 or 133 top flops and the hand-over latch, and through
-  830 or 831 partition flops; so the stitching holds, and the fault more
-  likely lies in the flush's simulation model or bench.
+- The ``rtl`` mismatch in ``u_tcm_dec.y_stage`` at the partition is not
+  explained, so RTL freeze is not declared.
+- The top's whole sign-off and the own checks other than the flush were not
+  run again on the r6 top.
 - Detailed routing of the partition is not closed, and no ECO stage exists
   yet.

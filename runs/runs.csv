@@ -24,3 +24,7 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,mahlab_rx,r5,route_global,-0.064,-0.094,0.445,0,,,"slow corner alone, after fast, shift and BIST repair stages"
 2026-12-25,mahlab_rx,r5,route,,,,,0,,"2 antenna nets left"
 2026-12-25,mahlab_rx,r5,finish,-0.248,-0.248,0.190,,,,"slow corner alone; sign-off setup -0.482 ns"
+2026-12-25,mahlab_rx,r6,cts,-0.845,-0.876,0.093,,,,"reset registers out of the chains; otherwise as r5"
+2026-12-25,mahlab_rx,r6,route_global,0.054,0.000,0.395,0,,,"slow corner alone"
+2026-12-25,mahlab_rx,r6,route,,,,,0,,"no antenna net"
+2026-12-25,mahlab_rx,r6,finish,0.072,0.000,0.454,,,,"slow corner alone; scan flush passes, 962 to 964 cycles"

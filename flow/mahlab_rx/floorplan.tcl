@@ -38,6 +38,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Registers that drive a reset stay out as well. The partition's reset
+# register in a chain reset the partition with the chain's data in shift.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  set q [$inst findITerm Q]
+  if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+  foreach load [[$q getNet] getITerms] {
+    set pin [[$load getMTerm] getName]
+    if {$pin eq "RESET_B" || ($pin eq "rst_n" && [[[$load getInst] getMaster] isBlock])} {
+      lappend synchronizers [$inst getName]
+      break
+    }
+  }
+}
+set synchronizers [lsort -unique $synchronizers]
 puts "Kept out of scan: $synchronizers"
 set_dont_touch [get_cells $synchronizers]
 set scan_enable [[[find_inst u_pad_scan_en] findITerm p2c] getNet]

@@ -20,9 +20,10 @@ integration notes (pad list with pin order, scan and BIST) are in
 
 The design is not signed off. Both levels have been taken once to GDS with
 the scan chains stitched, and `signoff` has run whole at both levels (run
-r5, `runs/r5_first_full_pass.rst`), which is far from closed. RTL freeze is
-not declared: gate-level simulation from random starts and the partition's
-RTL comparison still fail. Every figure below names the run that made it;
+r5, `runs/r5_first_full_pass.rst`), which is far from closed. Run r6 rebuilt
+the top with the partition's reset register out of the scan chains. RTL freeze is
+not declared: the partition's RTL comparison still fails, and the top's
+whole sign-off has not been run again since the fixes of r6. Every figure below names the run that made it;
 run records are in `runs/`.
 
 | target | limit | measured | run |
@@ -33,7 +34,7 @@ run records are in `runs/`.
 | line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off `--only coverage` after r5 |
 | mutants caught, all modules | at least 85% | 26 of 30 (top), 27 of 30 (`rx_dsp`) | sign-off `--only mutants` after r5 |
 | mutants caught, control logic | at least 70% | 19 of 20 (top), 17 of 20 (`rx_dsp`) | same |
-| gate-level simulation | all runs pass | 12 of 24 at `rx_dsp`, 1 of 24 at the top | r5 sign-off |
+| gate-level simulation | all runs pass | 24 of 24 at `rx_dsp` after the bench's power-on fix (r6); 1 of 24 at the top in r5 | `--only gatesim` after r5 |
 | size, both levels | about 33,000 cells | 63,072 logic cells (LANES = 4) | `runs/first_synthesis.rst`, r2 |
 | setup, `rx_dsp`, func, slow corner | clean | -2.773 ns, 269 endpoints | r5 sign-off |
 | hold, `rx_dsp` | clean | -0.062 ns (slow), -0.052 ns (fast) | r5 sign-off |
@@ -45,7 +46,7 @@ run records are in `runs/`.
 | power on the workload, typical corner | | `rx_dsp` 23.6 mW, top's own 16.3 mW | r5 sign-off |
 | static IR drop per rail, both levels added | at most 3% | VDD 2.09%, VSS 1.30% (estimate) | r5 own script |
 | idle-power ratio | at most 15% | 8.19% (estimate) | r5 own script |
-| scan chains | eight, within 10% | 962 to 964 flops; flush fails | r5 flow, own script |
+| scan chains | eight, within 10% | 962 to 964 cycles, 0011 and random patterns intact | r6 top, own flush script |
 | TopMetal2 spacing, four-state reset | as specified | pass | r5 own scripts |
 | flat timing, clock slew | clean | fail | r5 own scripts |
 | die | sized from the core at 52% | 2,418 um square; `rx_dsp` 1,552 x 1,554 um | r2 floorplan |
