@@ -117,8 +117,9 @@ Resets
 core and front-end domains through two-flop synchronizers clocked by their
 own clock (``core_clk`` in test mode). The synchronizers are never bypassed,
 so a release of ``rst_n`` in BIST mode reaches the logic on a clock edge.
-The synchronizer flops are kept out of the scan chains. With ``rst_n`` held
-high their outputs stay high through scan shift.
+The synchronizer flops, and every register that drives a reset such as the
+partition's ``rst_n`` register, are kept out of the scan chains. With
+``rst_n`` held high their outputs stay high through scan shift.
 
 .. list-table::
    :header-rows: 1
