@@ -34,7 +34,7 @@ run records are in `runs/`.
 | line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off `--only coverage` after r5 |
 | mutants caught, all modules | at least 85% | 26 of 30 (top), 27 of 30 (`rx_dsp`) | sign-off `--only mutants` after r5 |
 | mutants caught, control logic | at least 70% | 19 of 20 (top), 17 of 20 (`rx_dsp`) | same |
-| gate-level simulation | all runs pass | 24 of 24 at `rx_dsp` after the bench's power-on fix (r6); 1 of 24 at the top in r5 | `--only gatesim` after r5 |
+| gate-level simulation | all runs pass | 24 of 24 at `rx_dsp` and 12 of 24 at the top after the bench's power-on fix (r5 had 12 and 1) | `--only gatesim` after r5 |
 | size, both levels | about 33,000 cells | 63,072 logic cells (LANES = 4) | `runs/first_synthesis.rst`, r2 |
 | setup, `rx_dsp`, func, slow corner | clean | -2.773 ns, 269 endpoints | r5 sign-off |
 | hold, `rx_dsp` | clean | -0.062 ns (slow), -0.052 ns (fast) | r5 sign-off |
