@@ -54,7 +54,9 @@ module tcm_dec (
   end
 
   // INPUT AND SAMPLE DELAY
-  logic signed [15:0] y_stage [ACS_STAGE+1];
+  // A packed array, since synthesis maps an unpacked shift register as a
+  // memory and names its flops out of stage order.
+  logic [ACS_STAGE:0][15:0] y_stage;
 
   always_ff @(posedge clk) begin
     if (y_valid)
@@ -161,7 +163,7 @@ module tcm_dec (
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       level_scale[s] = {1'b0, survivor_word[6*s +: 6], 1'b0} - 8'd63;
-      noise_wide[s] = y_stage[ACS_STAGE] - (17'(level_scale[s]) <<< 7);
+      noise_wide[s] = $signed(y_stage[ACS_STAGE]) - (17'(level_scale[s]) <<< 7);
       if (noise_wide[s] > 17'sd2047)
         noise[s] = 12'sd2047;
       else if (noise_wide[s] < -17'sd2048)
@@ -321,11 +323,13 @@ module tcm_dec (
   // ASSERTIONS
   // The noise history is written from stage ACS_STAGE and read by the next
   // step of the pair in its input stage, so that step must not arrive while
-  // the one before it is still short of ACS_STAGE.
+  // the one before it is still short of ACS_STAGE. The check rests during
+  // reset: a reset that is low from power-up gives no edge, so the stage
+  // registers hold their power-up state until the first clock clears them.
   initial assert (ACS_STAGE <= STEP_CYCLES_MAX);
 
   for (genvar k = 0; k < ACS_STAGE; k++) begin : g_spacing
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
       !(y_valid && stage_valid[k] && stage_pair[k] == y_pair));
   end
 
