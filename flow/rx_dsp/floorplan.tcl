@@ -43,7 +43,10 @@ initialize_floorplan -site CoreSite \
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
-make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+# TopMetal1 takes the technology LEF's pitch of 3.28 um. On the platform's
+# 2.28 um tracks, wires on neighbouring tracks break TM1.b, and the global
+# router counts 44% more tracks than can be used.
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal $min_layer-$max_layer
 
