@@ -144,11 +144,12 @@ proc remove_buffer_chains {min_length} {
 }
 
 # Repair slew, setup and hold on the global route's parasitics, then route
-# the changed nets again. The scan enable is left free meanwhile, so that its
-# tree and the shift paths are repaired too, and the SDC holds it again after.
+# again. The scan enable is left free meanwhile, so that its tree and the
+# shift paths are repaired too, and the SDC holds it again after.
+# The incremental router stopped at its end with GRT-0228 (an edge usage of
+# 65535, a count gone below zero), so every net is routed again instead.
 proc repair_global_route {scan_enable} {
   global build
-  global_route -start_incremental
   unset_case_analysis $scan_enable
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
@@ -163,6 +164,7 @@ proc repair_global_route {scan_enable} {
   detailed_placement
   set_placement_padding -global -left 0 -right 0
   check_placement
-  global_route -end_incremental -congestion_report_file $build/reports/route_global.congestion.rpt
+  global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $build/reports/route_global.congestion.rpt
   estimate_parasitics -global_routing
 }
