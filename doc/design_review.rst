@@ -46,7 +46,7 @@ run that produced it.
        are masked by ``test_mode``. Reset synchronizers are kept out of the
        chains (and, after R4, not bypassed).
      - scan flush of all eight chains on the final netlist
-     - open: chains not stitched yet, flush not run
+     - pass: all eight chains shift 0011 and random patterns intact, 962 to 964 cycles each (r6 top, own flush script)
    * - 4
      - The partition's root clock gate cannot wake for BIST, so a BIST start
        is lost or fires later during traffic.
