@@ -24,7 +24,8 @@ endef
 $(eval $(call backend_stage,rx_dsp,cts,$(BUILD)/rx_dsp/place_detail.odb,$(SDC_FILES_rx_dsp)))
 $(eval $(call backend_stage,rx_dsp,route_global,$(BUILD)/rx_dsp/cts.odb,$(SDC_FILES_rx_dsp)))
 $(eval $(call backend_stage,rx_dsp,route,$(BUILD)/rx_dsp/route_global.odb,$(SDC_FILES_rx_dsp)))
-$(eval $(call backend_stage,rx_dsp,finish,$(BUILD)/rx_dsp/route.odb,$(SDC_FILES_rx_dsp)))
+$(eval $(call backend_stage,rx_dsp,eco,$(BUILD)/rx_dsp/route.odb,$(SDC_FILES_rx_dsp)))
+$(eval $(call backend_stage,rx_dsp,finish,$(BUILD)/rx_dsp/eco.odb,$(SDC_FILES_rx_dsp)))
 
 # TOP
 $(eval $(call backend_stage,mahlab_rx,cts,$(BUILD)/mahlab_rx/place_detail.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib))

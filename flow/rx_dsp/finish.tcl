@@ -3,7 +3,7 @@ source flow/lib/backend.tcl
 
 read_corners {slow fast}
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 
 # METAL FILL
