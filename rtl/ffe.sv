@@ -226,12 +226,14 @@ module ffe #(
 
   // LMS SAMPLES
   // Read in cycles 8 and 9 for the next enabled pair, tagged with that pair.
+  // The second sample moves into the first register after the first multiply.
 
   logic [2:0]         lms_read_first;
   logic [2:0]         lms_read_second;
   logic signed [15:0] lms_sample [2][LANES];
   logic [1:0]         lms_tag_pair;
   logic               lms_tag_valid;
+  logic [4:0]         lms_stage;        // cycles 5 to 9 of a slot with an update
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,6 +260,8 @@ module ffe #(
       end else begin
         if (lms_read_first[2]) begin
           lms_sample[0][l] <= sample_word[l];
+        end else if (lms_stage[0]) begin
+          lms_sample[0][l] <= lms_sample[1][l];
         end
         if (lms_read_second[2]) begin
           lms_sample[1][l] <= sample_word[l];
@@ -278,7 +282,6 @@ module ffe #(
   logic               writeback_second; // cycle 10 of a slot with an update
   logic signed [12:0] lms_error;
   logic signed [11:0] stored_error;
-  logic [3:0]         lms_stage;        // cycles 5 to 8 of a slot with an update
 
   assign stored_error = err_store[slot_pair][lms_index[2]];
 
@@ -299,10 +302,10 @@ module ffe #(
       end
 
       // Registered cycle flags keep the slot counter's decode out of the
-      // write-back adder's cycle.
+      // write-back cycle.
       writeback_first  <= at_cycle[8] && lms_go;
       writeback_second <= at_cycle[9] && lms_go;
-      lms_stage <= {lms_stage[2:0], at_cycle[4] && adapt_enable[slot_pair]};
+      lms_stage <= {lms_stage[3:0], at_cycle[4] && adapt_enable[slot_pair]};
     end
   end
 
@@ -311,12 +314,18 @@ module ffe #(
   // An increment beyond 25 bits saturates the sum exactly as the full one
   // would, because a coefficient never exceeds 24 bits.
   function automatic logic signed [24:0] increment_limit(input logic signed [28:0] value);
-    if (value > 29'sd16777215) begin
-      return 25'sh0ffffff;
-    end else if (value < -29'sd16777216) begin
-      return {1'b1, 24'd0};
-    end else begin
+    if (value[28:24] == {5{value[28]}}) begin
       return value[24:0];
+    end else begin
+      return {value[28], {24{!value[28]}}};
+    end
+  endfunction
+
+  function automatic logic signed [23:0] coef_saturate(input logic signed [25:0] value);
+    if (value[25:23] == {3{value[25]}}) begin
+      return value[23:0];
+    end else begin
+      return {value[25], {23{!value[25]}}};
     end
   endfunction
 
@@ -327,11 +336,12 @@ module ffe #(
     logic signed [28:0] product;
     logic signed [24:0] increment [2];
     logic signed [23:0] held [2];
-    logic signed [23:0] coef_old;
+    logic signed [25:0] held_sum;
+    logic signed [23:0] held_new;
     logic signed [25:0] coef_sum;
     logic signed [28:0] shifted;
 
-    assign operand = lms_stage[0] ? lms_sample[0][l] : lms_sample[1][l];
+    assign operand = lms_sample[0][l];
     assign shifted = product >>> lms_shift;
 
     // Two-stage multiply of -e by the sample, split at the sample's low byte
@@ -351,21 +361,24 @@ module ffe #(
       end
     end
 
+    // Increment of the write-back in progress in increment[0]
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         increment[0] <= '0;
         increment[1] <= '0;
       end else begin
-        if (lms_stage[2]) begin
-          increment[0] <= increment_limit(shifted);
-        end
-        if (lms_stage[3]) begin
+        if (lms_stage[2] || lms_stage[3]) begin
           increment[1] <= increment_limit(shifted);
+        end
+        if (lms_stage[3] || lms_stage[4]) begin
+          increment[0] <= increment[1];
         end
       end
     end
 
-    // Coefficients of the two updated taps, taken as the convolution reads them
+    // Coefficients of the two updated taps, taken as the convolution reads
+    // them. The second tap moves into held[0] in cycle 8, straight from the
+    // read register in phase 1, where tap 5 arrives in that cycle.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         held[0] <= '0;
@@ -373,6 +386,8 @@ module ffe #(
       end else begin
         if (slot_active && slot_cycle == 4'd3 + 4'(update_tap_first)) begin
           held[0] <= coef_word[l];
+        end else if (lms_stage[3]) begin
+          held[0] <= (update_tap_first == 3'd4) ? coef_word[l] : held[1];
         end
         if (slot_active && slot_cycle == 4'd4 + 4'(update_tap_first)) begin
           held[1] <= coef_word[l];
@@ -380,26 +395,18 @@ module ffe #(
       end
     end
 
-    // In phase 0 taps 6 and 7 arrive in the write-back cycles themselves.
-    always_comb begin
-      if (phase_zero) begin
-        coef_old = coef_word[l];
-      end else if (writeback_first) begin
-        coef_old = held[0];
-      end else begin
-        coef_old = held[1];
-      end
-    end
+    // Held taps are updated a cycle before their write-back, as soon as the
+    // increment is ready. In phase 0 taps 6 and 7 arrive in the write-back
+    // cycles themselves, so only the read word meets an adder there.
+    assign held_sum  = 26'(held[0]) + 26'(increment[1]);
+    assign coef_sum  = 26'(coef_word[l]) + 26'(increment[0]);
+    assign lms_new[l] = phase_zero ? coef_saturate(coef_sum) : held_new;
 
-    assign coef_sum = 26'(coef_old) + 26'(writeback_first ? increment[0] : increment[1]);
-
-    always_comb begin
-      if (coef_sum > 26'sd8388607) begin
-        lms_new[l] = 24'sh7fffff;
-      end else if (coef_sum < -26'sd8388608) begin
-        lms_new[l] = -24'sh800000;
-      end else begin
-        lms_new[l] = coef_sum[23:0];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_new <= '0;
+      end else if (lms_stage[3] || lms_stage[4]) begin
+        held_new <= coef_saturate(held_sum);
       end
     end
   end
@@ -409,13 +416,11 @@ module ffe #(
   logic        coef_issue;
   logic        coef_issue_write;
   logic [5:0]  coef_issue_addr;
-  logic        coef_write_lms;
 
   always_comb begin
     coef_issue       = 1'b0;
     coef_issue_write = 1'b0;
     coef_issue_addr  = '0;
-    coef_write_lms   = 1'b0;
 
     if (init_active) begin
       coef_issue       = 1'b1;
@@ -427,12 +432,10 @@ module ffe #(
     end else if (writeback_first) begin
       coef_issue       = 1'b1;
       coef_issue_write = 1'b1;
-      coef_write_lms   = 1'b1;
       coef_issue_addr  = {1'b0, slot_pair, update_tap_first};
     end else if (writeback_second) begin
       coef_issue       = 1'b1;
       coef_issue_write = 1'b1;
-      coef_write_lms   = 1'b1;
       coef_issue_addr  = {1'b0, slot_pair, update_tap_first + 3'd1};
     end else if (window_grant && window_operation == WINDOW_FETCH) begin
       coef_issue      = 1'b1;
@@ -467,7 +470,7 @@ module ffe #(
       coef_hi_wdata  <= '0;
     end else if (coef_issue_write) begin
       for (int l = 0; l < LANES; l++) begin
-        if (coef_write_lms) begin
+        if (writeback_first || writeback_second) begin
           coef_lo_wdata[8*l +: 8]  <= lms_new[l][7:0];
           coef_mid_wdata[8*l +: 8] <= lms_new[l][15:8];
           coef_hi_wdata[8*l +: 8]  <= lms_new[l][23:16];
@@ -524,31 +527,69 @@ module ffe #(
 
   logic signed [22:0] lane_sum [LANES];
 
-  for (genvar l = 0; l < LANES; l++) begin : g_mac
-    logic signed [24:0] part_low;
-    logic signed [23:0] part_high;
-    logic signed [19:0] scaled;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [31:0] full_product;   // bits 11..0 are dropped by the floor
-    /* verilator lint_on UNUSEDSIGNAL */
+  // We build the product by hand, because synthesis maps the final adder of
+  // a multiply as a ripple carry that took most of the cycle. The first stage
+  // reduces it to a carry-save pair and keeps only the carry out of bits
+  // 11..0, so the carry-propagate add moves to the second stage.
+  function automatic logic [63:0] carry_save(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        part_low  <= '0;
-        part_high <= '0;
-      end else if (mac_valid) begin
-        part_low  <= sample_word[l] * $signed({1'b0, coef_word[l][15:8]});
-        part_high <= sample_word[l] * $signed(coef_word[l][23:16]);
+  for (genvar l = 0; l < LANES; l++) begin : g_mac
+    logic [31:0]        row [7][17];
+    logic               low_carry;
+    logic [31:12]       product_sum;
+    logic [31:12]       product_carry;
+    logic               product_round;
+    logic signed [19:0] scaled;
+
+    always_comb begin
+      int count;
+
+      // Baugh-Wooley rows: the bits that hold one sign bit enter inverted,
+      // and row 16 adds the constant 2^31 + 2^16 that makes up for them.
+      row[0] = '{default: '0};
+      for (int j = 0; j < 16; j++) begin
+        for (int i = 0; i < 16; i++) begin
+          row[0][j][i + j] = (sample_word[l][i] && coef_word[l][j + 8]) ^ ((i == 15) != (j == 15));
+        end
+      end
+      row[0][16] = 32'h8001_0000;
+
+      // Six levels of full adders take the 17 rows to two
+      count = 17;
+      for (int level = 1; level < 7; level++) begin
+        row[level] = '{default: '0};
+        for (int group = 0; group < count / 3; group++) begin
+          {row[level][2 * group + 1], row[level][2 * group]} =
+            carry_save(row[level - 1][3 * group], row[level - 1][3 * group + 1], row[level - 1][3 * group + 2]);
+        end
+        for (int rest = 3 * (count / 3); rest < count; rest++) begin
+          row[level][rest - count / 3] = row[level - 1][rest];
+        end
+        count = 2 * (count / 3) + count % 3;
       end
     end
 
-    assign full_product = (32'(part_high) <<< 8) + 32'(part_low);
+    assign low_carry = 1'((13'(row[6][0][11:0]) + 13'(row[6][1][11:0])) >> 12);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        product_sum   <= '0;
+        product_carry <= '0;
+        product_round <= 1'b0;
+      end else if (mac_valid) begin
+        product_sum   <= row[6][0][31:12];
+        product_carry <= row[6][1][31:12];
+        product_round <= low_carry;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         scaled <= '0;
       end else if (product_valid[0]) begin
-        scaled <= full_product[31:12];
+        scaled <= product_sum + product_carry + 20'(product_round);
       end
     end
 
