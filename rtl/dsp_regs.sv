@@ -7,7 +7,7 @@ module dsp_regs #(
 
   input  logic                  reg_req,
   input  logic                  reg_we,
-  input  logic [6:0]            reg_addr,
+  input  logic [21:0]           reg_select,     // one bit for each address from 0x20
   input  logic [15:0]           reg_wdata,
   output logic [15:0]           reg_rdata,
   output logic                  reg_ack,
@@ -35,20 +35,22 @@ module dsp_regs #(
   output logic                  window_busy
 );
 
-  localparam logic [6:0] ADDR_PAIR_EN     = 7'h20;
-  localparam logic [6:0] ADDR_ADAPT_EN    = 7'h21;
-  localparam logic [6:0] ADDR_LMS_SHIFT   = 7'h22;
-  localparam logic [6:0] ADDR_SNR_SHIFT   = 7'h23;
-  localparam logic [6:0] ADDR_PRED        = 7'h24;
-  localparam logic [6:0] ADDR_SNR_NOISE   = 7'h28;
-  localparam logic [6:0] ADDR_SLIP_COUNT  = 7'h2c;
-  localparam logic [6:0] ADDR_DSP_STATUS  = 7'h2d;
-  localparam logic [6:0] ADDR_COEF_SEL    = 7'h30;
-  localparam logic [6:0] ADDR_COEF_LO     = 7'h31;
-  localparam logic [6:0] ADDR_COEF_HI     = 7'h32;
-  localparam logic [6:0] ADDR_WINDOW_CMD  = 7'h33;
-  localparam logic [6:0] ADDR_SMP_SEL     = 7'h34;
-  localparam logic [6:0] ADDR_SMP_DATA    = 7'h35;
+  localparam int ADDR_PAIR_EN    = 'h20;
+  localparam int ADDR_ADAPT_EN   = 'h21;
+  localparam int ADDR_LMS_SHIFT  = 'h22;
+  localparam int ADDR_SNR_SHIFT  = 'h23;
+  localparam int ADDR_PRED       = 'h24;
+  localparam int ADDR_SNR_NOISE  = 'h28;
+  localparam int ADDR_SLIP_COUNT = 'h2c;
+  localparam int ADDR_DSP_STATUS = 'h2d;
+  localparam int ADDR_COEF_SEL   = 'h30;
+  localparam int ADDR_COEF_LO    = 'h31;
+  localparam int ADDR_COEF_HI    = 'h32;
+  localparam int ADDR_WINDOW_CMD = 'h33;
+  localparam int ADDR_SMP_SEL    = 'h34;
+  localparam int ADDR_SMP_DATA   = 'h35;
+
+  localparam int LANE_BITS = $clog2(LANES);
 
   localparam logic [1:0] WINDOW_FETCH  = 2'd0;
   localparam logic [1:0] WINDOW_COMMIT = 2'd1;
@@ -58,11 +60,13 @@ module dsp_regs #(
   // Writes that touch the staging word or the window wait for every earlier
   // window command, so firmware can never change what a command uses.
 
-  logic window_register;
-  logic access;
-  logic write;
+  logic [ADDR_SMP_DATA:ADDR_PAIR_EN] selected;
+  logic                              window_register;
+  logic                              access;
+  logic                              write;
 
-  assign window_register = (reg_addr >= ADDR_COEF_SEL) && (reg_addr <= ADDR_SMP_SEL);
+  assign selected        = reg_select;
+  assign window_register = |selected[ADDR_SMP_SEL:ADDR_COEF_SEL];
   assign access          = reg_req && !reg_ack && !(reg_we && window_register && window_busy);
   assign write           = access && reg_we;
 
@@ -95,24 +99,26 @@ module dsp_regs #(
       pred         <= '0;
       slip_clear   <= 1'b0;
     end else begin
-      slip_clear <= write && (reg_addr == ADDR_DSP_STATUS) && reg_wdata[0];
+      slip_clear <= write && selected[ADDR_DSP_STATUS] && reg_wdata[0];
 
-      if (write) begin
-        case (reg_addr)
-          ADDR_PAIR_EN:   pair_enable  <= reg_wdata[3:0];
-          ADDR_ADAPT_EN:  adapt_enable <= reg_wdata[3:0];
-          ADDR_LMS_SHIFT: lms_shift    <= reg_wdata[4:0];
-          ADDR_SNR_SHIFT: snr_shift    <= reg_wdata[3:0];
-          default: begin
-            // Constant slices only: Yosys dropped the writes to PRED1 to
-            // PRED3 through a variable part-select on this register.
-            for (int p = 0; p < 4; p++) begin
-              if (reg_addr[6:2] == ADDR_PRED[6:2] && reg_addr[1:0] == 2'(p)) begin
-                pred[16*p +: 16] <= reg_wdata;
-              end
-            end
-          end
-        endcase
+      if (write && selected[ADDR_PAIR_EN]) begin
+        pair_enable <= reg_wdata[3:0];
+      end
+      if (write && selected[ADDR_ADAPT_EN]) begin
+        adapt_enable <= reg_wdata[3:0];
+      end
+      if (write && selected[ADDR_LMS_SHIFT]) begin
+        lms_shift <= reg_wdata[4:0];
+      end
+      if (write && selected[ADDR_SNR_SHIFT]) begin
+        snr_shift <= reg_wdata[3:0];
+      end
+      // Constant slices only: Yosys dropped the writes to PRED1 to PRED3
+      // through a variable part-select on this register.
+      for (int p = 0; p < 4; p++) begin
+        if (write && selected[ADDR_PRED + p]) begin
+          pred[16*p +: 16] <= reg_wdata;
+        end
       end
     end
   end
@@ -140,10 +146,10 @@ module dsp_regs #(
       coef_select   <= '0;
       sample_select <= '0;
     end else if (write) begin
-      if (reg_addr == ADDR_COEF_SEL) begin
+      if (selected[ADDR_COEF_SEL]) begin
         coef_select <= reg_wdata[7:0];
       end
-      if (reg_addr == ADDR_SMP_SEL) begin
+      if (selected[ADDR_SMP_SEL]) begin
         sample_select <= reg_wdata[8:0];
       end
     end
@@ -157,9 +163,9 @@ module dsp_regs #(
       end else begin
         if (read_capture && !read_sample) begin
           staging[l] <= coef_rdata[24*l +: 24];
-        end else if (write && coef_lane == 3'(l) && reg_addr == ADDR_COEF_LO) begin
+        end else if (write && coef_lane == 3'(l) && selected[ADDR_COEF_LO]) begin
           staging[l][15:0] <= reg_wdata;
-        end else if (write && coef_lane == 3'(l) && reg_addr == ADDR_COEF_HI) begin
+        end else if (write && coef_lane == 3'(l) && selected[ADDR_COEF_HI]) begin
           staging[l][23:16] <= reg_wdata[7:0];
         end
 
@@ -199,7 +205,7 @@ module dsp_regs #(
       read_countdown <= '0;
       read_sample    <= 1'b0;
     end else begin
-      if (write && reg_addr == ADDR_WINDOW_CMD) begin
+      if (write && selected[ADDR_WINDOW_CMD]) begin
         window_pending <= reg_wdata[2:0];
       end else if (window_grant) begin
         window_pending[window_operation] <= 1'b0;
@@ -217,32 +223,33 @@ module dsp_regs #(
   assign window_busy = (window_pending != 3'd0) || (read_countdown != 2'd0);
 
   // READ DATA
+  // An OR of the selected registers, since at most one select is high
+
+  logic [15:0] coef_lane_value;
+  logic [15:0] coef_lane_high;
+  logic [15:0] sample_lane_value;
+
+  assign coef_lane_value   = coef_lane_present ? staging[coef_lane[LANE_BITS-1:0]][15:0] : 16'd0;
+  assign coef_lane_high    = coef_lane_present ? {8'd0, staging[coef_lane[LANE_BITS-1:0]][23:16]} : 16'd0;
+  assign sample_lane_value = sample_lane_present ? sample_copy[sample_lane[LANE_BITS-1:0]] : 16'd0;
 
   always_comb begin
     read_value = '0;
-    case (reg_addr)
-      ADDR_PAIR_EN:    read_value = {12'd0, pair_enable};
-      ADDR_ADAPT_EN:   read_value = {12'd0, adapt_enable};
-      ADDR_LMS_SHIFT:  read_value = {11'd0, lms_shift};
-      ADDR_SNR_SHIFT:  read_value = {12'd0, snr_shift};
-      ADDR_SLIP_COUNT: read_value = slip_count;
-      ADDR_DSP_STATUS: read_value = {13'd0, window_busy, init_active, slip_sticky};
-      ADDR_COEF_SEL:   read_value = {8'd0, coef_select};
-      ADDR_COEF_LO:    read_value = coef_lane_present ? staging[coef_lane][15:0] : 16'd0;
-      ADDR_COEF_HI:    read_value = coef_lane_present ? {8'd0, staging[coef_lane][23:16]} : 16'd0;
-      ADDR_SMP_SEL:    read_value = {7'd0, sample_select};
-      ADDR_SMP_DATA:   read_value = sample_lane_present ? sample_copy[sample_lane] : 16'd0;
-      default: begin
-        for (int p = 0; p < 4; p++) begin
-          if (reg_addr[6:2] == ADDR_PRED[6:2] && reg_addr[1:0] == 2'(p)) begin
-            read_value = pred[16*p +: 16];
-          end
-          if (reg_addr[6:2] == ADDR_SNR_NOISE[6:2] && reg_addr[1:0] == 2'(p)) begin
-            read_value = noise[16*p +: 16];
-          end
-        end
-      end
-    endcase
+    read_value |= {16{selected[ADDR_PAIR_EN]}}    & {12'd0, pair_enable};
+    read_value |= {16{selected[ADDR_ADAPT_EN]}}   & {12'd0, adapt_enable};
+    read_value |= {16{selected[ADDR_LMS_SHIFT]}}  & {11'd0, lms_shift};
+    read_value |= {16{selected[ADDR_SNR_SHIFT]}}  & {12'd0, snr_shift};
+    read_value |= {16{selected[ADDR_SLIP_COUNT]}} & slip_count;
+    read_value |= {16{selected[ADDR_DSP_STATUS]}} & {13'd0, window_busy, init_active, slip_sticky};
+    read_value |= {16{selected[ADDR_COEF_SEL]}}   & {8'd0, coef_select};
+    read_value |= {16{selected[ADDR_COEF_LO]}}    & coef_lane_value;
+    read_value |= {16{selected[ADDR_COEF_HI]}}    & coef_lane_high;
+    read_value |= {16{selected[ADDR_SMP_SEL]}}    & {7'd0, sample_select};
+    read_value |= {16{selected[ADDR_SMP_DATA]}}   & sample_lane_value;
+    for (int p = 0; p < 4; p++) begin
+      read_value |= {16{selected[ADDR_PRED + p]}}      & pred[16*p +: 16];
+      read_value |= {16{selected[ADDR_SNR_NOISE + p]}} & noise[16*p +: 16];
+    end
   end
 
 endmodule

@@ -46,9 +46,18 @@ module rx_dsp #(
   logic [13:0] smp_data_q;
   logic        reg_req_q;
   logic        reg_we_q;
-  logic [6:0]  reg_addr_q;
+  logic [21:0] reg_select_q;
   logic [15:0] reg_wdata_q;
   logic        bist_start_q;
+
+  // The register address is decoded before its port register, one bit for
+  // each of 0x20 to 0x35, so that the read mux across the partition starts
+  // from registered selects.
+  logic [21:0] reg_select;
+
+  for (genvar k = 0; k < 22; k++) begin : g_reg_select
+    assign reg_select[k] = (reg_addr == 7'(32 + k));
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,7 +67,7 @@ module rx_dsp #(
       smp_data_q   <= '0;
       reg_req_q    <= 1'b0;
       reg_we_q     <= 1'b0;
-      reg_addr_q   <= '0;
+      reg_select_q <= '0;
       reg_wdata_q  <= '0;
       bist_start_q <= 1'b0;
     end else begin
@@ -68,7 +77,7 @@ module rx_dsp #(
       smp_data_q   <= smp_data;
       reg_req_q    <= reg_req;
       reg_we_q     <= reg_we;
-      reg_addr_q   <= reg_addr;
+      reg_select_q <= reg_select;
       reg_wdata_q  <= reg_wdata;
       bist_start_q <= bist_start;
     end
@@ -442,7 +451,7 @@ module rx_dsp #(
     .rst_n                 (rst_n),
     .reg_req               (reg_req_q),
     .reg_we                (reg_we_q),
-    .reg_addr              (reg_addr_q),
+    .reg_select            (reg_select_q),
     .reg_wdata             (reg_wdata_q),
     .reg_rdata             (reg_rdata),
     .reg_ack               (reg_ack),
