@@ -64,9 +64,15 @@ $(BUILD)/mahlab_rx/sealring.gds: $(BUILD)/mahlab_rx/finish.odb
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
 	  -rd width=$$DIE -rd height=$$DIE -rd output=$@ -r $(KIT_SCRIPTS)/sealring.py > $(@D)/logs/sealring.log 2>&1
 
-$(BUILD)/mahlab_rx/mahlab_rx.gds: $(BUILD)/mahlab_rx/finish.odb $(BUILD)/mahlab_rx/klayout.lyt $(BUILD)/mahlab_rx/sealring.gds $(BUILD)/rx_dsp/rx_dsp.gds
+$(BUILD)/mahlab_rx/mahlab_rx_unfilled.gds: $(BUILD)/mahlab_rx/finish.odb $(BUILD)/mahlab_rx/klayout.lyt $(BUILD)/mahlab_rx/sealring.gds $(BUILD)/rx_dsp/rx_dsp.gds
 	$(call stream,mahlab_rx,$(KIT_GDS)/sg13g2_stdcell.gds $(KIT_GDS)/sg13g2_io.gds $(KIT_GDS)/bondpad_70x70.gds $(BUILD)/rx_dsp/rx_dsp.gds,$(BUILD)/mahlab_rx/sealring.gds) \
 	  > $(@D)/logs/gds.log 2>&1 || (tail $(@D)/logs/gds.log; exit 1)
+
+# CHIP FILL
+# The chip's fill lives in its GDS alone. The partition keeps its own fill
+# below TopMetal2, so its outline is a keep-out on those layers.
+$(BUILD)/mahlab_rx/mahlab_rx.gds: $(BUILD)/mahlab_rx/mahlab_rx_unfilled.gds scripts/chip_fill.py
+	$(PYTHON_EXE) scripts/chip_fill.py $< $@ --block rx_dsp > $(@D)/logs/fill.log 2>&1 || (tail $(@D)/logs/fill.log; exit 1)
 
 # PICTURES
 $(BUILD)/rx_dsp/route.png: $(BUILD)/rx_dsp/finish.odb scripts/layout_image.py

@@ -8,9 +8,8 @@ set ::clock_tree_built 1
 load_stage route
 set_propagated_clock [all_clocks]
 
-# METAL FILL
-density_fill -rules $platform/fill.json
-global_connect
+# The chip's fill is drawn into its GDS after streaming, by
+# scripts/chip_fill.py, so the database and the parasitics hold none.
 
 # VIEWS
 # The database and the DEF are written ahead of extraction, which drops the
