@@ -445,3 +445,64 @@ macro in turn, through the macro's BIST port, one operation a cycle.
 the order ``u_smp_lo``, ``u_smp_hi``, ``u_coef_lo``, ``u_coef_mid``,
 ``u_coef_hi``, ``u_tb``. After BIST the macros hold test patterns, so
 firmware issues a soft reset before traffic.
+
+Floorplan
+=========
+
+Both cores are square and sized for 52% utilization at the first
+floorplan from the synthesized cell area. The partition sits in the middle
+of the chip's core with a band of at least 60 um for the top's logic on
+every side, and its pins face the top's units: ``smp_`` west, ``dec_``
+east, ``reg_`` and ``clk`` north (``clk`` under ``core_clk``), ``bist_``,
+``scan_`` and ``test_mode`` south.
+
+Inside the partition the six macros stay unrotated (R0 or MX), so that the
+Metal5 straps cross their upright supply pins, and are stacked from south
+to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macro
+     - orientation
+     - pins face
+   * - south edge
+     - ``u_smp_lo``
+     - MX
+     - band A
+   * - above band A
+     - ``u_smp_hi``
+     - R0
+     - band A
+   * - 1 um above it
+     - ``u_coef_mid``
+     - MX
+     - band B
+   * - above band B
+     - ``u_coef_hi``
+     - R0
+     - band B
+   * - 1 um above it
+     - ``u_coef_lo``
+     - MX
+     - band C
+   * - north edge
+     - ``u_tb``
+     - R0
+     - band C
+
+Bands A, B and C share the height that the macros leave in the ratio 25 :
+45 : 30. The 64x64 macros are 784 um wide, about half the core.
+
+Two changes came from the first routed runs:
+
+- The stack stands in the middle of the core's width, not against the
+  west edge. Over a macro only TopMetal1 runs north to south, and at the
+  west edge the first global route (run r7) sent wires between bands
+  around the stack's east end, up to 1.5 mm out of their way. Centred, the
+  stack lets wires pass on either side: global-route setup went from -1.44
+  ns to -0.89 ns with the same netlist.
+- Back-to-back macros stand 1 um apart. Abutted, the tap cells' Metal2 at
+  their edges broke M2.b, and NWell and Metal4 reaching the edges need at
+  least 0.62 um.

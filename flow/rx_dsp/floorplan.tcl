@@ -65,13 +65,20 @@ set stack_height 0.0
 foreach {name orient} $macro_plan {
   set stack_height [expr {$stack_height + [ord::dbu_to_microns [[[find_macro $name] getMaster] getHeight]]}]
 }
-set band_total [expr {$core_height - $stack_height}]
+# Back-to-back macros stand 1 um apart. Abutted, the tap cells' Metal2 at
+# their edges lies 0.05 um apart against the 0.21 um of M2.b, and NWell and
+# Metal4 reach the edges too, which need 0.62 um.
+set pair_gap 1.0
+set pair_lower {u_smp_hi u_coef_hi}
+set band_total [expr {$core_height - $stack_height - [llength $pair_lower] * $pair_gap}]
 set band_height {}
 foreach share $band_share {
   lappend band_height [expr {floor($share * $band_total / $row_height) * $row_height}]
 }
 
-set x $core_margin_x
+# The stack stands in the middle of the core's width, so that wires between
+# the bands pass around it on either side.
+set x [expr {$core_margin_x + floor(($core_width - [ord::dbu_to_microns [[[find_macro u_smp_lo] getMaster] getWidth]]) / 2 / $site_width) * $site_width}]
 set y $core_margin_y
 set gap_after {u_smp_lo 0 u_coef_mid 1 u_coef_lo 2}
 foreach {name orient} $macro_plan {
@@ -83,6 +90,9 @@ foreach {name orient} $macro_plan {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   set y [expr {$y + $height}]
+  if {$name in $pair_lower} {
+    set y [expr {$y + $pair_gap}]
+  }
   if {[dict exists $gap_after $name]} {
     set y [expr {$y + [lindex $band_height [dict get $gap_after $name]]}]
   }
@@ -103,7 +113,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
 # West edge at band A, east edge, and the north and south edges east of the stack
-set stack_east [expr {$core_margin_x + [ord::dbu_to_microns [[[find_macro u_smp_lo] getMaster] getWidth]] + $pin_side_halo}]
+set stack_east [expr {[ord::dbu_to_microns [[[find_macro u_smp_lo] getBBox] xMax]] + $pin_side_halo}]
 set band_a_bottom [expr {[ord::dbu_to_microns [[[find_macro u_smp_lo] getBBox] yMax]] + $pin_side_halo}]
 set band_a_top [expr {[ord::dbu_to_microns [[[find_macro u_smp_hi] getBBox] yMin]] - $pin_side_halo}]
 set clock_x [expr {$clock_pin_fraction * $die_width}]
