@@ -28,3 +28,9 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,mahlab_rx,r6,route_global,0.054,0.000,0.395,0,,,"slow corner alone"
 2026-12-25,mahlab_rx,r6,route,,,,,0,,"no antenna net"
 2026-12-25,mahlab_rx,r6,finish,0.072,0.000,0.454,,,,"slow corner alone; scan flush passes, 962 to 964 cycles"
+2026-12-25,rx_dsp,r7,place_detail,-0.067,-0.297,-0.653,0,,995824,"packed y_stage; TopMetal1 tracks at 3.28 um"
+2026-12-25,rx_dsp,r7,cts,-0.266,-9.278,0.037,,,1084187,
+2026-12-25,rx_dsp,r7,route_global,-1.437,-121.682,-0.020,0,,1100089,"every net routed again after repair; 12 congestion iterations"
+2026-12-25,rx_dsp,r7,route,,,,,2,,"two Metal2 shorts with the supplies; no antenna net"
+2026-12-25,rx_dsp,r7,finish,-4.391,-304.448,-0.293,,,1100824,"wires between bands detour around the stack's east end"
+2026-12-25,rx_dsp,r7c,route_global,-0.891,-54.912,-0.045,0,,1098278,"scratch build: r7 netlist with the stack centred"

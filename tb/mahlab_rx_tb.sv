@@ -601,6 +601,8 @@ module mahlab_rx_tb;
     for (int i = 0; i < setup_count; i++)
       reg_write(setup_lines[i][22:16], setup_lines[i][15:0]);
     reg_expect(PAIR_EN, 16'h000F, {12'h000, case_pairs}, "PAIR_EN after setup");
+    reg_write(7'h36, {12'h000, ~case_pairs});
+    reg_expect(PAIR_EN, 16'h000F, {12'h000, case_pairs}, "PAIR_EN after a write to an unassigned address");
   endtask
 
   task automatic wait_for_bytes(input real timeout);
