@@ -22,10 +22,30 @@ clock_tree_synthesis \
   -repair_clock_nets
 global_connect
 
+# CLOCK INVERTERS
+# Synthesis clocks the SPI's falling-edge flops through an inv_1 on SCLK,
+# which then drove the root of their subtree. On top of the pad's slower
+# falling edge that put MISO's register 1.29 ns after SCLK's mean port
+# register arrival in r6, over the 1.2 ns allowed, so each such inverter is
+# sized up.
+set block [ord::get_db_block]
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_inv_1"} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  foreach load [$output getITerms] {
+    if {[string match clkbuf_* [[$load getInst] getName]]} {
+      $inst swapMaster $inverter_master
+      puts "Clock inverter [$inst getName] sized to sg13g2_inv_4"
+      break
+    }
+  }
+}
+
 # PARTITION CLOCK PIN
 # The root gate alone gave the partition's 0.24 pF clock pin 1.5 ns of slew,
 # so a buffer drives the pin from just north of it.
-set block [ord::get_db_block]
 set clock_pin [[$block findInst u_rx_dsp] findITerm clk]
 set gated_net [$clock_pin getNet]
 set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] dsp_clock_buffer]
@@ -76,31 +96,64 @@ proc partition_lead {insertion} {
   return [expr {($pin - $top) * 1e9 + $insertion}]
 }
 
+# One buf_2 in series ahead of a clock input, placed on its cell
+proc delay_clock_input {inst pin_name name} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm $pin_name]
+  set source_net [$input getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set delayed_net [odb::dbNet_create $block ${name}_out]
+  $delayed_net setSigType CLOCK
+  $input disconnect
+  [$delay findITerm A] connect $source_net
+  [$delay findITerm X] connect $delayed_net
+  $input connect $delayed_net
+  lassign [$inst getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
 set insertion [view_insertion [lindex $extra_libs 0]]
 set tree_root [[[$block findNet core_clk_from_pad_regs] getFirstOutput] getInst]
-lassign [$tree_root getLocation] root_x root_y
-set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
 set lead [partition_lead $insertion]
 puts [format "Partition registers %.3f ns after the top's" $lead]
 set delay_buffers 0
 while {$lead > 0.05 && $delay_buffers < 80} {
-  set root_input [$tree_root findITerm A]
-  set source_net [$root_input getNet]
-  set delay [odb::dbInst_create $block $delay_master clock_balance_$delay_buffers]
-  set delayed_net [odb::dbNet_create $block clock_balance_${delay_buffers}_out]
-  $delayed_net setSigType CLOCK
-  $root_input disconnect
-  [$delay findITerm A] connect $source_net
-  [$delay findITerm X] connect $delayed_net
-  $root_input connect $delayed_net
-  $delay setLocation $root_x $root_y
-  $delay setPlacementStatus PLACED
+  delay_clock_input $tree_root A clock_balance_$delay_buffers
   incr delay_buffers
-  estimate_parasitics -placement
   set lead [partition_lead $insertion]
 }
 global_connect
 puts [format "Balance: %d buffers, partition registers %.3f ns after the top's" $delay_buffers $lead]
+
+# FRONT-END BALANCE
+# In the test modes the front-end registers run on core_clk, balanced against
+# the core registers, and fe_data is timed at the pads against core_clk with
+# no minimum input delay. Its paths into those registers therefore need
+# delay of about the core tree's insertion to meet hold. In function the same
+# paths met setup by only 0.03 ns against the fe_clk tree's 1.4 ns, and the
+# route stage's setup repair took that delay out again (BIST hold -0.29 ns
+# in r6). Buffers go in series ahead of the fe_clk input of the front-end
+# clock mux until the front-end registers' mean arrival in function meets
+# the core registers' at the slow corner, which moves the capture window
+# within the front end's 6 ns setup and 3 ns hold at the pins.
+proc mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means slow] * 1e9}]
+}
+
+set fe_mux [$block findInst u_test_ctrl/u_fe_clock_mux.u_cell]
+set fe_lag [expr {[mean_arrival clk_core] - [mean_arrival clk_fe]}]
+puts [format "Front-end registers %.3f ns ahead of the core's" $fe_lag]
+set fe_buffers 0
+while {$fe_lag > 0.05 && $fe_buffers < 40} {
+  delay_clock_input $fe_mux A0 fe_clock_balance_$fe_buffers
+  incr fe_buffers
+  set fe_lag [expr {[mean_arrival clk_core] - [mean_arrival clk_fe]}]
+}
+global_connect
+puts [format "Front-end balance: %d buffers, front-end registers %.3f ns ahead of the core's" $fe_buffers $fe_lag]
 report_worst_slack -max
 report_worst_slack -min
 

@@ -5,6 +5,21 @@ load_stage place_global
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 
+# HAND-OVER LATCHES
+# Each chain's lockup latch into the partition is moved from its last top
+# flop to just below its scan_in pin on the partition's south edge, and the
+# tie repair below puts its RESET_B tie beside it. Left at the flop, its weak
+# output drove up to 1.5 mm of wire in the half period from the latch's
+# opening to the partition's clock edge.
+set block [ord::get_db_block]
+set partition [$block findInst u_rx_dsp]
+set pin_offset [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
+foreach latch [$block getInsts] {
+  if {![regexp {^scan_(\d+)_handover$} [$latch getName] -> chain]} continue
+  lassign [[$partition findITerm "scan_in\[$chain\]"] getAvgXY] found pin_x pin_y
+  $latch setLocation $pin_x [expr {$pin_y - $pin_offset}]
+}
+
 # ELECTRICAL REPAIR
 # Every flop has a reset pin, so a flop without a reset ties it high; each
 # such pin gets a tie cell of its own beside it.
@@ -14,12 +29,13 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
-# SCAN ENABLE
-# The func SDC holds scan_en at 0 at the port and at its pad's output, which
-# leaves every scan enable pin on the pad's net. The hold is lifted while
-# repair_design builds its buffer tree, and the SDC is read again after.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins u_pad_ring?u_pad_scan_en/p2c]
+# TEST PADS
+# The func SDC holds scan_en and test_mode at 0 at the ports and at their
+# pads' outputs, so repair_design skips both nets and every scan data gate
+# that test_mode closes. In r6 the test_mode pad alone drove 29 pins across
+# the core at 3.5 ns of slew. The holds are lifted while repair_design builds
+# the trees, and the SDC is read again after.
+unset_case_analysis [test_pads]
 repair_design
 read_sdc $::env(SDC_FILE)
 global_connect

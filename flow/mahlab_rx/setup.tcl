@@ -71,6 +71,11 @@ set forwarded_clocks {
   clk_fr_q u_test_ctrl/u_framer_clock_mux.u_cell/A0
 }
 
+# Ports and pad outputs that the SDCs hold by case analysis in every mode
+proc test_pads {} {
+  concat [get_ports {scan_en test_mode}] [get_pins {u_pad_ring?u_pad_scan_en/p2c u_pad_ring?u_pad_test_mode/p2c}]
+}
+
 # ROUTING
 set min_layer Metal2
 set max_layer TopMetal2
