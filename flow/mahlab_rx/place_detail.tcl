@@ -29,14 +29,18 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
-# TEST PADS
+# TEST PADS AND LONG WIRES
 # The func SDC holds scan_en and test_mode at 0 at the ports and at their
 # pads' outputs, so repair_design skips both nets and every scan data gate
 # that test_mode closes. In r6 the test_mode pad alone drove 29 pins across
 # the core at 3.5 ns of slew. The holds are lifted while repair_design builds
 # the trees, and the SDC is read again after.
+#
+# Nets are also split every 500 um. Wire estimates gave the nets that cross
+# the core under half the load that extraction found (300 against 760 fF on
+# a bist_fail_q branch), so they passed every repair and failed at sign-off.
 unset_case_analysis [test_pads]
-repair_design
+repair_design -max_wire_length 500
 read_sdc $::env(SDC_FILE)
 global_connect
 

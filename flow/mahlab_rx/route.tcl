@@ -61,16 +61,16 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# TEST PADS ON ROUTED WIRES
+# TEST PADS AND LONG WIRES ON ROUTED WIRES
 # As in placement, the test pads' nets and the scan data gates behind
-# test_mode are repaired with the test pads free; the rest of the repair
-# keeps test_mode held, since the front-end and SPI registers would
-# otherwise take core_clk through the test clock muxes in function. The
-# margins are wider than the general repair's: with 10%, bist_fail_q's
-# buffers drove 660 fF against 600 fF once extracted in r6.
+# test_mode are repaired with the test pads free, and long nets are split;
+# the rest of the repair keeps test_mode held, since the front-end and SPI
+# registers would otherwise take core_clk through the test clock muxes in
+# function. The margins are wider than the general repair's: with 10%,
+# bist_fail_q's buffers drove 660 fF against 600 fF once extracted in r6.
 global_route -start_incremental
 unset_case_analysis [test_pads]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 global_connect

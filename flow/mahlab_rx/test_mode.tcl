@@ -90,7 +90,21 @@ if {$mode eq "shift"} {
 }
 
 # REPAIR
+# BIST holds the fe_data pads' paths to the registers' full clock insertion.
+# Those scan data nets cross the core, and on placement estimates they were
+# up to 0.7 ns slower at the slow corner than once routed, so a repair that
+# passed there missed by that much at sign-off. In this mode setup and hold
+# are repaired on a trial global route, whose guides the routing stage
+# replaces.
 if {$mode eq "bist"} {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-$max_layer 0.15
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  global_route -start_incremental
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
   global_connect
 }
@@ -102,6 +116,11 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement
+if {$mode eq "bist"} {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  report_worst_slack -min
+}
 
 estimate_parasitics -placement
 save_stage $mode
