@@ -43,6 +43,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# DISTANT CLOCK PINS
+# A few clock pins hang far from the buffer that drives them: the hand-over
+# latches at the partition's scan pins, where the framer clock's small tree
+# reached chain 7's latch over 1 mm of wire, and registers that the tree
+# builder left on a branch buffer. Their slew reached 186 to 218 ps at the
+# typical corner, so each register or latch more than 300 um from its
+# driver gets a buffer halfway along.
+set reach_buffers 0
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst findITerm GATE_N]
+  }
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set clock_net [$clock_pin getNet]
+  if {[$clock_net getFirstOutput] eq "NULL"} continue
+  lassign [[$clock_net getFirstOutput] getAvgXY] found driver_x driver_y
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+  if {$distance <= [ord::microns_to_dbu 300]} continue
+  set name clock_reach_[incr reach_buffers]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set buffered_net [odb::dbNet_create $block ${name}_out]
+  $buffered_net setSigType CLOCK
+  $clock_pin disconnect
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm X] connect $buffered_net
+  $clock_pin connect $buffered_net
+  $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: clock buffer halfway along %.0f um" [$inst getName] [ord::dbu_to_microns $distance]]
+}
+global_connect
+
 # PARTITION CLOCK PIN
 # The root gate alone gave the partition's 0.24 pF clock pin 1.5 ns of slew,
 # so a buffer drives the pin from just north of it.

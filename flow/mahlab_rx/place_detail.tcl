@@ -20,6 +20,29 @@ foreach latch [$block getInsts] {
   $latch setLocation $pin_x [expr {$pin_y - $pin_offset}]
 }
 
+# BIST RESULT REGISTERS
+# bist_done and bist_fail are bounded to one core period, of which their
+# pads take 4.5 ns into the board's 10 pF. Their registers sat with the
+# chip registers on the north side, 1.6 mm from the south pads, and missed
+# by 0.03 ns once extracted, so each moves to the core edge beside its pad
+# with the buffers that placement put between them.
+set core [$block getCoreArea]
+foreach pad {u_pad_bist_done u_pad_bist_fail} {
+  set pad_input [[$block findInst u_pad_ring/$pad] findITerm c2p]
+  lassign [$pad_input getAvgXY] found pad_x pad_y
+  set x [expr {min(max($pad_x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($pad_y, [$core yMin]), [$core yMax])}]
+  set driver [[[$pad_input getNet] getFirstOutput] getInst]
+  while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    $driver setLocation $x $y
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![string match sg13g2_*df* [[$driver getMaster] getName]]} {
+    error "$pad is driven by [$driver getName], not by a register"
+  }
+  $driver setLocation $x $y
+}
+
 # ELECTRICAL REPAIR
 # Every flop has a reset pin, so a flop without a reset ties it high; each
 # such pin gets a tie cell of its own beside it.

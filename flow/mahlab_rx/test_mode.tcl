@@ -12,7 +12,23 @@ load_stage $previous_stage
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer
-estimate_parasitics -placement
+
+# TRIAL GLOBAL ROUTE
+# The test clocks are balanced and BIST is repaired on a trial global route,
+# whose guides the routing stage replaces. On placement estimates the front-
+# end registers balanced in test mode came out up to 0.6 ns early once
+# extracted, their port registers beyond the 0.5 ns allowed from the port
+# registers' mean in BIST, and the BIST hold repair of the fe_data pads'
+# scan data nets, which cross the core, passed and then missed by up to
+# 0.7 ns at sign-off.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$max_layer 0.15
+global_route -allow_congestion
+if {$mode eq "bist"} {
+  global_route -start_incremental
+}
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
@@ -81,34 +97,31 @@ if {$mode eq "shift"} {
       $delay setLocation $mux_x $mux_y
       $delay setPlacementStatus PLACED
       incr added
-      estimate_parasitics -placement
+      estimate_parasitics -global_routing
     }
     puts [format "Test clock balance, %s: %d buffers for %d registers, %.3f ns ahead" $mux $added [llength $group] $lead]
   }
   global_connect
+
+  # Shift is repaired on placement estimates. The global router cannot
+  # follow the buffers made here in the database, and the resizer then
+  # stops on inconsistent parasitics (EST-0104); BIST's repair on the
+  # trial route also covers the scan data inputs.
   estimate_parasitics -placement
 }
 
 # REPAIR
-# BIST holds the fe_data pads' paths to the registers' full clock insertion.
-# Those scan data nets cross the core, and on placement estimates they were
-# up to 0.7 ns slower at the slow corner than once routed, so a repair that
-# passed there missed by that much at sign-off. In this mode setup and hold
-# are repaired on a trial global route, whose guides the routing stage
-# replaces.
+# The trial route read spi_mosi's BIST hold 0.055 ns better than extraction
+# did, so BIST keeps 0.1 ns of hold margin. The fe_data scan paths must
+# also meet setup from a 2 ns input delay across the core, and that margin
+# alone left one 0.2 ns short, so the hold repair keeps 0.2 ns of setup.
 if {$mode eq "bist"} {
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-$max_layer 0.15
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-  report_worst_slack -max
-  report_worst_slack -min
-  global_route -start_incremental
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
   global_connect
+  repair_timing -hold -hold_margin 0.1 -setup_margin 0.2 -max_buffer_percent 15
+} else {
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
 }
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
 global_connect
 
 # LEGAL PLACEMENT
@@ -119,10 +132,10 @@ check_placement
 if {$mode eq "bist"} {
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
-  report_worst_slack -min
+} else {
+  estimate_parasitics -placement
 }
 
-estimate_parasitics -placement
 save_stage $mode
 report_stage $mode
 report_loaded_corner_slack $mode
