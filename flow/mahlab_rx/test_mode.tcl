@@ -113,12 +113,13 @@ if {$mode eq "shift"} {
 # REPAIR
 # The trial route read spi_mosi's BIST hold 0.055 ns better than extraction
 # did, so BIST keeps 0.1 ns of hold margin. The fe_data scan paths must
-# also meet setup from a 2 ns input delay across the core, and that margin
-# alone left one 0.2 ns short, so the hold repair keeps 0.2 ns of setup.
+# also meet setup from a 2 ns input delay across the core, and the hold
+# repair keeps 0.4 ns of setup for them: with none, fe_data[4] into the
+# chain head read_data[12] missed setup by 0.2 ns once extracted.
 if {$mode eq "bist"} {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
   global_connect
-  repair_timing -hold -hold_margin 0.1 -setup_margin 0.2 -max_buffer_percent 15
+  repair_timing -hold -hold_margin 0.1 -setup_margin 0.4 -max_buffer_percent 15
 } else {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
 }
