@@ -5,6 +5,44 @@ load_stage place_global
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 
+# HAND-OVER LATCHES
+# Each chain's lockup latch into the partition is moved from its last top
+# flop to just below its scan_in pin on the partition's south edge, and the
+# tie repair below puts its RESET_B tie beside it. Left at the flop, its weak
+# output drove up to 1.5 mm of wire in the half period from the latch's
+# opening to the partition's clock edge.
+set block [ord::get_db_block]
+set partition [$block findInst u_rx_dsp]
+set pin_offset [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
+foreach latch [$block getInsts] {
+  if {![regexp {^scan_(\d+)_handover$} [$latch getName] -> chain]} continue
+  lassign [[$partition findITerm "scan_in\[$chain\]"] getAvgXY] found pin_x pin_y
+  $latch setLocation $pin_x [expr {$pin_y - $pin_offset}]
+}
+
+# BIST RESULT REGISTERS
+# bist_done and bist_fail are bounded to one core period, of which their
+# pads take 4.5 ns into the board's 10 pF. Their registers sat with the
+# chip registers on the north side, 1.6 mm from the south pads, and missed
+# by 0.03 ns once extracted, so each moves to the core edge beside its pad
+# with the buffers that placement put between them.
+set core [$block getCoreArea]
+foreach pad {u_pad_bist_done u_pad_bist_fail} {
+  set pad_input [[$block findInst u_pad_ring/$pad] findITerm c2p]
+  lassign [$pad_input getAvgXY] found pad_x pad_y
+  set x [expr {min(max($pad_x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($pad_y, [$core yMin]), [$core yMax])}]
+  set driver [[[$pad_input getNet] getFirstOutput] getInst]
+  while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    $driver setLocation $x $y
+    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  }
+  if {![string match sg13g2_*df* [[$driver getMaster] getName]]} {
+    error "$pad is driven by [$driver getName], not by a register"
+  }
+  $driver setLocation $x $y
+}
+
 # ELECTRICAL REPAIR
 # Every flop has a reset pin, so a flop without a reset ties it high; each
 # such pin gets a tie cell of its own beside it.
@@ -14,13 +52,18 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
-# SCAN ENABLE
-# The func SDC holds scan_en at 0 at the port and at its pad's output, which
-# leaves every scan enable pin on the pad's net. The hold is lifted while
-# repair_design builds its buffer tree, and the SDC is read again after.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_pins u_pad_ring?u_pad_scan_en/p2c]
-repair_design
+# TEST PADS AND LONG WIRES
+# The func SDC holds scan_en and test_mode at 0 at the ports and at their
+# pads' outputs, so repair_design skips both nets and every scan data gate
+# that test_mode closes. In r6 the test_mode pad alone drove 29 pins across
+# the core at 3.5 ns of slew. The holds are lifted while repair_design builds
+# the trees, and the SDC is read again after.
+#
+# Nets are also split every 500 um. Wire estimates gave the nets that cross
+# the core under half the load that extraction found (300 against 760 fF on
+# a bist_fail_q branch), so they passed every repair and failed at sign-off.
+unset_case_analysis [test_pads]
+repair_design -max_wire_length 500
 read_sdc $::env(SDC_FILE)
 global_connect
 
