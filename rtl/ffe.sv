@@ -548,7 +548,9 @@ module ffe #(
 
       // Baugh-Wooley rows: the bits that hold one sign bit enter inverted,
       // and row 16 adds the constant 2^31 + 2^16 that makes up for them.
-      row[0] = '{default: '0};
+      for (int k = 0; k < 17; k++) begin
+        row[0][k] = '0;
+      end
       for (int j = 0; j < 16; j++) begin
         for (int i = 0; i < 16; i++) begin
           row[0][j][i + j] = (sample_word[l][i] && coef_word[l][j + 8]) ^ ((i == 15) != (j == 15));
@@ -559,13 +561,19 @@ module ffe #(
       // Six levels of full adders take the 17 rows to two
       count = 17;
       for (int level = 1; level < 7; level++) begin
-        row[level] = '{default: '0};
-        for (int group = 0; group < count / 3; group++) begin
-          {row[level][2 * group + 1], row[level][2 * group]} =
-            carry_save(row[level - 1][3 * group], row[level - 1][3 * group + 1], row[level - 1][3 * group + 2]);
+        for (int k = 0; k < 17; k++) begin
+          row[level][k] = '0;
         end
-        for (int rest = 3 * (count / 3); rest < count; rest++) begin
-          row[level][rest - count / 3] = row[level - 1][rest];
+        for (int group = 0; group < 5; group++) begin
+          if (group < count / 3) begin
+            {row[level][2 * group + 1], row[level][2 * group]} =
+              carry_save(row[level - 1][3 * group], row[level - 1][3 * group + 1], row[level - 1][3 * group + 2]);
+          end
+        end
+        for (int rest = 0; rest < 17; rest++) begin
+          if (rest >= 3 * (count / 3) && rest < count) begin
+            row[level][rest - count / 3] = row[level - 1][rest];
+          end
         end
         count = 2 * (count / 3) + count % 3;
       end
