@@ -121,10 +121,9 @@ reason = "lockup latches at the end of a chain's top segment; in function scan_e
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["u_rx_dsp/scan_in*"]
+hold = { scan_en = 0, "u_rx_dsp/scan_in*" = 0 }
 stage = "layout"
-reason = "the top's scan flops and chain segments are stitched after placement, with scan_en low in function"
+reason = "the top's scan flops and chain segments are stitched after placement, with scan_en low in function; the partition's scan inputs, fed by the hand-over latches in the layout, carry no function with scan_en low"
 
 [[allow]]
 what = "latch"
