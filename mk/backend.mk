@@ -24,7 +24,13 @@ endef
 $(eval $(call backend_stage,rx_dsp,cts,$(BUILD)/rx_dsp/place_detail.odb,$(SDC_FILES_rx_dsp)))
 $(eval $(call backend_stage,rx_dsp,route_global,$(BUILD)/rx_dsp/cts.odb,$(SDC_FILES_rx_dsp)))
 $(eval $(call backend_stage,rx_dsp,route,$(BUILD)/rx_dsp/route_global.odb,$(SDC_FILES_rx_dsp)))
-$(eval $(call backend_stage,rx_dsp,eco,$(BUILD)/rx_dsp/route.odb,$(SDC_FILES_rx_dsp)))
+$(eval $(call backend_stage,rx_dsp,eco,$(BUILD)/rx_dsp/route.odb,$(SDC_FILES_rx_dsp) $(BUILD)/rx_dsp/route.spef))
+
+# The routed block is extracted in a session that saves no database, since
+# the router cannot read back wires that extraction has ordered anew.
+$(BUILD)/rx_dsp/route.spef: $(BUILD)/rx_dsp/route.odb flow/rx_dsp/route_spef.tcl
+	SDC_FILE=$(SDC_rx_dsp) $(OPENROAD_BACKEND) -log $(@D)/logs/route_spef.log flow/rx_dsp/route_spef.tcl
+
 $(eval $(call backend_stage,rx_dsp,finish,$(BUILD)/rx_dsp/eco.odb,$(SDC_FILES_rx_dsp)))
 
 # TOP

@@ -9,18 +9,16 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $build/eco.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.spef
+  read_spef -corner $corner $build/route.spef
 }
 report_worst_slack -max
 report_worst_slack -min
 
-# CELLS BEFORE REPAIR
-# Each cell's master and place are kept, so that only new and resized cells
-# move when the rows are legalised again.
+# CELLS AND NETS BEFORE REPAIR
+# Each cell's master and place and each net's pins are kept, so that only
+# new and resized cells move and only the nets that the repair touches lose
+# their wires.
 proc cell_places {} {
   set places [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -30,8 +28,23 @@ proc cell_places {} {
   return $places
 }
 
+proc net_pins {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $names]
+}
+
 remove_fillers
 set places_before [cell_places]
+set pins_before [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+global_route -start_incremental
 
 # REPAIR
 # Slews, loads and hold are repaired in full. Setup is repaired by sizing
@@ -64,31 +77,58 @@ foreach inst $locked {
 }
 check_placement
 
-# CHANGED CELLS
-set changed 0
+# TOUCHED NETS
+set changed_cells [dict create]
 dict for {name state} [cell_places] {
   if {![dict exists $places_before $name] || [dict get $places_before $name] ne $state} {
-    incr changed
+    dict set changed_cells $name 1
+  }
+}
+set changed [dict size $changed_cells]
+
+proc reroute {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    incr rerouted [reroute $net]
   }
 }
 
-# SIGNAL WIRES
-# After extraction in the same session the router could not read the wires
-# back (DRT-1010, non-orthogonal wires at SRAM and port pins), so every signal
-# wire is taken out and the block is routed again from new guides.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+# The nets of the router's markers are routed again as well.
+set report [open $build/reports/route.drc.rpt]
+foreach name [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]] {
+  set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    incr rerouted [reroute $net]
+  }
 }
+close $report
 puts "ECO: $changed cells new, resized or moved; $rerouted nets routed again"
 
 # ROUTING
+# The incremental router has stopped with GRT-0228 on this design; every
+# net is then routed globally again, and the untouched wires stay.
+if {[catch {global_route -end_incremental} message]} {
+  puts "Incremental global route stopped: $message"
+  global_route -congestion_iterations 30
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
-global_route -congestion_iterations 30
 set route_arguments [list -output_drc $build/reports/eco.drc.rpt -droute_end_iter 10 -verbose 1]
 detailed_route {*}$route_arguments
 
