@@ -99,7 +99,10 @@ run that produced it.
      - Every SRAM output is registered before any logic.
      - setup in bist and func modes at the slow corner; March C- in netlist
        simulation
-     - open: routed timing and netlist BIST simulation not run
+     - partly: March C- passes in netlist simulation (gatesim 24 of 24 at
+       ``rx_dsp``, r8); at the slow corner 7 SRAM read registers still miss
+       setup from ``A_DOUT`` by up to 0.330 ns (``coef_lo_rdata``, r8
+       sign-off), and the partition misses setup elsewhere too
    * - 10
      - ``u_tb`` does not fit in the east part beside the FFE stack.
      - medium
@@ -147,7 +150,7 @@ run that produced it.
        synchronized release and shift keeps their outputs high.
      - bench run ``bist_pads`` at several release phases; crossings check
        in every mode
-     - pass: bench run ``bist_pads`` at four release phases; the crossings check in every mode is not run yet
+     - pass: bench run ``bist_pads`` at four release phases; crossings passes in every mode at both levels (r8 sign-off)
    * - R5
      - With a pair disabled, the LMS samples read for the next pair belong
        to the wrong pair, and two equalizers adapt on an unrelated

@@ -34,3 +34,12 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,rx_dsp,r7,route,,,,,2,,"two Metal2 shorts with the supplies; no antenna net"
 2026-12-25,rx_dsp,r7,finish,-4.391,-304.448,-0.293,,,1100824,"wires between bands detour around the stack's east end"
 2026-12-25,rx_dsp,r7c,route_global,-0.891,-54.912,-0.045,0,,1098278,"scratch build: r7 netlist with the stack centred"
+2026-12-25,rx_dsp,r8,place_detail,-0.010,-0.010,-0.632,0,,996456,"new FFE and register RTL; stack centred, back-to-back macros 1 um apart"
+2026-12-25,rx_dsp,r8,cts,-0.173,-3.395,0.032,,,1082108,
+2026-12-25,rx_dsp,r8,route_global,-0.972,-21.508,-0.008,0,,1088883,
+2026-12-25,rx_dsp,r8,route,,,,,2,1089607,"2 antenna nets"
+2026-12-25,rx_dsp,r8,eco,,,,,0,1091360,"every signal net routed again; 2 antenna nets"
+2026-12-25,rx_dsp,r8,finish,-2.055,-46.009,-0.056,,,1091360,"sign-off setup -2.725 ns; weak cells on the ECO's new long nets"
+2026-12-25,mahlab_rx,r8,finish,0.716,0.000,0.283,,0,,"slow corner alone; sign-off setup and hold met in every mode and corner"
+2026-12-25,rx_dsp,r8e,eco,,,,,0,1090641,"scratch build: ECO on r8's route with parasitics from a separate extraction, 227 nets routed again, 0 antenna nets"
+2026-12-25,rx_dsp,r8e,finish,-0.901,-24.700,-0.145,,,1090641,"scratch build; hold is removal at rst_n"

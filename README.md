@@ -9,7 +9,7 @@ the framer bus. An SPI port reaches the registers. The core runs at
 interface logic; the hardened partition `rx_dsp` holds the datapath, six
 SRAMs and the memory BIST.
 
-![routed chip, run r5](runs/mahlab_rx_routed.png)
+![routed chip, run r8](runs/mahlab_rx_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the review table is `doc/design_review.rst` and the
@@ -18,46 +18,53 @@ integration notes (pad list with pin order, scan and BIST) are in
 
 ## Status
 
-The design is not signed off. Both levels have been taken once to GDS with
-the scan chains stitched, and `signoff` has run whole at both levels (run
-r5, `runs/r5_first_full_pass.rst`), which is far from closed. Run r6 rebuilt
-the top with the partition's reset register out of the scan chains. RTL freeze is
-not declared: the partition's RTL comparison still fails, and the top's
-whole sign-off has not been run again since the fixes of r6. Every figure below names the run that made it;
-run records are in `runs/`.
+The design is not signed off. Both levels have been taken to GDS twice with
+the scan chains stitched, and `signoff` has run whole at both levels each
+time; the latest pass is run r8 (`runs/r8_second_full_pass.rst`). The chip
+top meets timing in every mode and corner; the partition misses setup by
+2.7 ns at the slow corner.
+
+**RTL freeze** is declared at commit 60a2651 (run r8). Later RTL changes
+need a reason from a report, a review or a failing test, named in their
+commit.
+
+Every figure below names the run that made it; run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.2 Mb/s | r5, sign-off bench |
-| BIST, pad start to `bist_done` | under 50,000 cycles | 11,531 cycles | r5, bench `+test=bist_pads` |
-| bench runs | all pass | 12 of 12 pass | r5, sign-off bench at both levels |
-| line and branch coverage | at least 90% | 100% and 100% at both levels | sign-off `--only coverage` after r5 |
-| mutants caught, all modules | at least 85% | 26 of 30 (top), 27 of 30 (`rx_dsp`) | sign-off `--only mutants` after r5 |
-| mutants caught, control logic | at least 70% | 19 of 20 (top), 17 of 20 (`rx_dsp`) | same |
-| gate-level simulation | all runs pass | 24 of 24 at `rx_dsp` and 12 of 24 at the top after the bench's power-on fix (r5 had 12 and 1) | `--only gatesim` after r5 |
-| size, both levels | about 33,000 cells | 63,072 logic cells (LANES = 4) | `runs/first_synthesis.rst`, r2 |
-| setup, `rx_dsp`, func, slow corner | clean | -2.773 ns, 269 endpoints | r5 sign-off |
-| hold, `rx_dsp` | clean | -0.062 ns (slow), -0.052 ns (fast) | r5 sign-off |
-| setup, `mahlab_rx`, slow corner | clean | -0.482 ns at a scan hand-over latch | r5 sign-off |
-| hold, `mahlab_rx` | clean | -0.783 ns in BIST at scan data inputs | r5 sign-off |
-| sign-off verdict | SIGNOFF PASS | FAIL at both levels, 19 checks passed at each | r5 |
-| router markers, `rx_dsp` / `mahlab_rx` | none | 2,108 / 0 | r5 route |
-| DRC | clean | `rx_dsp` 203 (TM1.b 176); chip without fill, M2.b 2,587 | r5 sign-off |
-| power on the workload, typical corner | | `rx_dsp` 23.6 mW, top's own 16.3 mW | r5 sign-off |
-| static IR drop per rail, both levels added | at most 3% | VDD 2.09%, VSS 1.30% (estimate) | r5 own script |
-| idle-power ratio | at most 15% | 8.19% (estimate) | r5 own script |
-| scan chains | eight, within 10% | 962 to 964 cycles, 0011 and random patterns intact | r6 top, own flush script |
-| TopMetal2 spacing, four-state reset | as specified | pass | r5 own scripts |
-| flat timing, clock slew | clean | fail | r5 own scripts |
-| die | sized from the core at 52% | 2,418 um square; `rx_dsp` 1,552 x 1,554 um | r2 floorplan |
+| payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.22 Mb/s | r8, sign-off bench |
+| BIST, pad start to `bist_done` | under 50,000 cycles | 11,531 cycles | r8, bench `+test=bist_pads` |
+| bench runs | all pass | all pass (15 at `rx_dsp`, 17 at the top) | r8 sign-off |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | r8 sign-off |
+| mutants caught, all modules | at least 85% | 28 of 30 (top), 27 of 30 (`rx_dsp`) | sign-off `--only mutants` on 60a2651 |
+| mutants caught, control logic | at least 70% | 18 of 20 (top), 17 of 20 (`rx_dsp`) | same |
+| gate-level simulation | all runs pass | 24 of 24 at each level | r8 sign-off |
+| netlist against RTL (`equiv`, `rtl`) | proved | pass at both levels | r8 sign-off |
+| size, both levels | about 33,000 cells | 59,338 logic cells in `rx_dsp` alone (LANES = 6) | r8 sign-off |
+| setup, `rx_dsp`, slow corner | clean | -2.725 ns, 919 endpoints (func and bist) | r8 sign-off |
+| hold, `rx_dsp`, fast corner | clean | -0.044 ns, 11 endpoints | r8 sign-off |
+| setup and hold, `mahlab_rx` | clean | met in every mode and corner | r8 sign-off |
+| sign-off verdict | SIGNOFF PASS | `rx_dsp` FAIL (20 checks pass, and `rtl`, `routing` and `lvs` fail only on stale pending rows); `mahlab_rx` FAIL (26 checks pass; `clocks` fails on one pin at 157 ps; `drc`, `lvs`, `levels` and `record` open) | r8 |
+| router markers, `rx_dsp` / `mahlab_rx` | none | 0 / 0 | r8 sign-off |
+| DRC | clean | `rx_dsp`: NW.b1 520 between back-to-back macros; chip: 22 windows of 800 um under 25% metal coverage over the partition, and 5,888 off-grid Metal1 pin shapes in the kit's SRAM views | r8 sign-off |
+| LVS | clean | `rx_dsp` pass; the top waits for the partition's sign-off | r8 sign-off |
+| power on the workload, typical corner | | `rx_dsp` 23.7 mW (13.4 mW of it clock), top's own 14.8 mW | r8 sign-off |
+| static IR drop per rail, both levels added | at most 3% | VDD 0.92%, VSS 0.80% (estimate) | r8 own script |
+| idle-power ratio | at most 15% | 8.90% (estimate) | r8 own script |
+| scan chains | eight, within 10% | 976 to 978 cycles, 0011 and random patterns intact | r8 own flush script |
+| TopMetal2 spacing, four-state reset | as specified | pass | r8 own scripts |
+| flat timing | clean | setup -1.973 ns, hold -0.056 ns, inside the partition | r8 own script |
+| clock slew | 150 ps | fail: 545 ps in the partition, 729 ps at the top | r8 own script |
+| die | sized from the core at 52% | 2,425 um square; `rx_dsp` 1,560 x 1,561 um | r8 floorplan |
 
 The size target is missed by a factor of two. The decoder alone takes about
 32,000 cells, which its specification sets (16 predictor multipliers, 16
 branch-metric squarers and 1,436 context flops for four pairs); the details
 are in `runs/first_synthesis.rst`. The IR and idle-power figures are
 estimates: the own scripts take only a tenth of the nets' activity from the
-bench and propagate the rest, and they find about seven times sign-off's
-simulated power.
+bench and propagate the rest, and they find about three and a half times sign-off's
+simulated power (131 mW against 23.7 mW in the partition and 14.8 mW in the
+top, r8).
 
 ## Tools
 
