@@ -167,6 +167,49 @@ mode and corner. Power on the workload is 14.8 mW at the typical corner,
    * - record
      - no row in ``runs/signoff.csv``
 
+After r8: ECO with a separate extraction (r8e)
+=============================================
+
+In a scratch build from r8's routed partition, the ECO took its parasitics
+from an extraction in a session of its own, kept the untouched wires and
+routed again only the 227 nets that its repair touched (the stage as now
+committed). It took seven minutes, left 0 router markers, and its antenna
+round cleared both antenna nets with 20 diodes. The flow's extracted setup
+went from -2.055 to -0.901 ns.
+
+``signoff run signoff/rx_dsp.toml -j 4`` on that build, 48 minutes:
+SIGNOFF FAIL, with the same checks passing as r8 and ``antenna`` passing
+too (its pending row, like those of ``rtl``, ``routing`` and ``lvs``, no
+longer had a failure under it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r8
+     - r8e
+   * - setup, slow
+     - -2.725 ns, 919 endpoints
+     - -1.439 ns, 733 endpoints (``pair_clear`` to the decoder's clock
+       gate enable)
+   * - hold, fast and slow
+     - -0.044 ns, 11 endpoints
+     - -0.046 ns, 2 endpoints (SRAM address)
+   * - recovery, slow
+     - -0.126 ns, 31 endpoints
+     - -0.253 ns, 106 endpoints
+   * - slew and load misses, slow
+     - 54 and 13 pins
+     - 66 and 17 pins
+   * - antenna nets
+     - 2
+     - 0
+   * - DRC
+     - NW.b1 520
+     - NW.b1 520
+
+The chip top was not rebuilt on r8e's views, so r8e is not a full pass.
+
 Own checks
 ==========
 
@@ -212,7 +255,7 @@ Next
 ====
 
 - Back-to-back macros need 1.8 um between them or more (NW.b1).
-- The ECO's second repair on its own route, then the partition's setup,
-  slews and loads.
-- The two antenna nets of the partition, and the clock slews at both
-  levels.
+- The partition from the committed ECO (r8e's figures), then its setup,
+  slews, loads and the reset's recovery.
+- The clock slews at both levels, and the 800 um windows of metal
+  coverage over the partition.

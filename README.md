@@ -22,7 +22,9 @@ The design is not signed off. Both levels have been taken to GDS twice with
 the scan chains stitched, and `signoff` has run whole at both levels each
 time; the latest pass is run r8 (`runs/r8_second_full_pass.rst`). The chip
 top meets timing in every mode and corner; the partition misses setup by
-2.7 ns at the slow corner.
+2.7 ns at the slow corner. On r8's routed partition, the ECO stage as now
+committed brings that to -1.44 ns at sign-off (scratch run r8e, not a full
+pass).
 
 **RTL freeze** is declared at commit 60a2651 (run r8). Later RTL changes
 need a reason from a report, a review or a failing test, named in their
