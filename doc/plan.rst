@@ -503,6 +503,6 @@ Two changes came from the first routed runs:
   around the stack's east end, up to 1.5 mm out of their way. Centred, the
   stack lets wires pass on either side: global-route setup went from -1.44
   ns to -0.89 ns with the same netlist.
-- Back-to-back macros stand 1 um apart. Abutted, the tap cells' Metal2 at
-  their edges broke M2.b, and NWell and Metal4 reaching the edges need at
-  least 0.62 um.
+- Back-to-back macros stand 2 um apart. Abutted, the tap cells' Metal2 at
+  their edges broke M2.b (r5); 1 um apart, the NWells at their edges left
+  too little PWell between them for NW.b1, which wants 1.8 um (r8).

@@ -65,10 +65,11 @@ set stack_height 0.0
 foreach {name orient} $macro_plan {
   set stack_height [expr {$stack_height + [ord::dbu_to_microns [[[find_macro $name] getMaster] getHeight]]}]
 }
-# Back-to-back macros stand 1 um apart. Abutted, the tap cells' Metal2 at
-# their edges lies 0.05 um apart against the 0.21 um of M2.b, and NWell and
-# Metal4 reach the edges too, which need 0.62 um.
-set pair_gap 1.0
+# Back-to-back macros stand 2 um apart. Abutted, the tap cells' Metal2 at
+# their edges lies 0.05 um apart against the 0.21 um of M2.b; 1 um apart,
+# the NWells at their edges left too little PWell between them for NW.b1,
+# which wants 1.8 um between NWells of different nets.
+set pair_gap 2.0
 set pair_lower {u_smp_hi u_coef_hi}
 set band_total [expr {$core_height - $stack_height - [llength $pair_lower] * $pair_gap}]
 set band_height {}
