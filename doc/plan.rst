@@ -475,7 +475,7 @@ to north:
      - ``u_smp_hi``
      - R0
      - band A
-   * - 1 um above it
+   * - 2 um above it
      - ``u_coef_mid``
      - MX
      - band B
@@ -483,7 +483,7 @@ to north:
      - ``u_coef_hi``
      - R0
      - band B
-   * - 1 um above it
+   * - 2 um above it
      - ``u_coef_lo``
      - MX
      - band C
