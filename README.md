@@ -42,7 +42,7 @@ Every figure below names the run that made it; run records are in `runs/`.
 | mutants caught, control logic | at least 70% | 18 of 20 (top), 17 of 20 (`rx_dsp`) | same |
 | gate-level simulation | all runs pass | 24 of 24 at each level | r8 sign-off |
 | netlist against RTL (`equiv`, `rtl`) | proved | pass at both levels | r8 sign-off |
-| size, both levels | about 33,000 cells | 59,338 logic cells in `rx_dsp` alone (LANES = 6) | r8 sign-off |
+| size, both levels | about 33,000 cells | 59,338 logic cells in `rx_dsp` alone (LANES = 4) | r8 sign-off |
 | setup, `rx_dsp`, slow corner | clean | -2.725 ns, 919 endpoints (func and bist) | r8 sign-off |
 | hold, `rx_dsp`, fast corner | clean | -0.044 ns, 11 endpoints | r8 sign-off |
 | setup and hold, `mahlab_rx` | clean | met in every mode and corner | r8 sign-off |
