@@ -449,8 +449,31 @@ firmware issues a soft reset before traffic.
 Floorplan
 =========
 
-Both cores are square and sized for 52% utilization at the first
-floorplan from the synthesized cell area. The partition sits in the middle
+The outline is fixed at its size at RTL freeze, and both floorplan scripts
+take it as set figures, so that a closure change to the netlist no longer
+moves the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - die (um)
+     - derivation
+   * - ``rx_dsp``
+     - 1,544.16 x 1,546.02
+     - 1,559.52 x 1,561.14
+     - 916,027 um2 of cells and 323,296 um2 of macros at 52% give a
+       1,543.8 um square, rounded up to whole sites (0.48 um) and rows
+       (3.78 um), with 7.68 and 7.56 um margins
+   * - ``mahlab_rx``
+     - 1,701.60 x 1,704.78
+     - 2,425 x 2,425
+     - the top's 101,256 um2 of cells at 52% around the partition, on whole
+       sites and rows, with the 360 um pad ring on every side
+
+The sign-off limits hold both outlines as goals on the die area: at most
+2,450,000 um2 for ``rx_dsp`` and 5,900,000 um2 for ``mahlab_rx``. The partition sits in the middle
 of the chip's core with a band of at least 60 um for the top's logic on
 every side, and its pins face the top's units: ``smp_`` west, ``dec_``
 east, ``reg_`` and ``clk`` north (``clk`` under ``core_clk``), ``bist_``,

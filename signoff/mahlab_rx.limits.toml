@@ -124,3 +124,9 @@ min = 51.0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 50000
+
+# OUTLINE
+# the partition's outline, a 60 um band for the top's logic and the pad ring on every side: 2,425 um square at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 5900000

@@ -20,3 +20,9 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# OUTLINE
+# square core at 52% of the cells and macros at RTL freeze, 1,560 um a side with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 2450000

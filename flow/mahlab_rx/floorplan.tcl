@@ -61,31 +61,17 @@ insert_scan_flops [$scan_enable getName]
 unset_dont_touch [get_cells $synchronizers]
 
 # CORE SIZE
-# The partition's area already holds its own cells at 52%, so the top adds
-# its cells at 52% around it, and never less than the band on every side.
+# The outline is fixed at its size at RTL freeze, and the partition must fit
+# inside it with the band on every side.
 set partition [find_inst u_rx_dsp]
 set partition_width [ord::dbu_to_microns [[$partition getMaster] getWidth]]
 set partition_height [ord::dbu_to_microns [[$partition getMaster] getHeight]]
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE"} {
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
+set least_side [expr {max($partition_width, $partition_height) + 2 * ($partition_band + $macro_halo)}]
+if {min($core_width, $core_height) < $least_side} {
+  error "the partition needs a core of $least_side um a side"
 }
 set row_height 3.78
 set site_width 0.48
-set side [expr {sqrt($partition_width * $partition_height + $cell_area / $utilization)}]
-set least_side [expr {max($partition_width, $partition_height) + 2 * ($partition_band + $macro_halo)}]
-set side [expr {max($side, $least_side)}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-puts [format "Core %.2f x %.2f um for %.0f um2 of cells around a %.2f x %.2f um partition" \
-  $core_width $core_height $cell_area $partition_width $partition_height]
-
-# The die is the core plus the pad ring on every side, on a 1 um grid.
-set ring [expr {$io_offset + $io_length + $pads_to_core}]
-set die_side [expr {ceil(max($core_width, $core_height) + 2 * $ring)}]
 set core_x [expr {ceil(($die_side - $core_width) / 2 / $site_width) * $site_width}]
 set core_y [expr {ceil(($die_side - $core_height) / 2 / $row_height) * $row_height}]
 initialize_floorplan -site CoreSite \

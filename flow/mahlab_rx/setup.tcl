@@ -9,7 +9,12 @@ set extra_lefs {build/rx_dsp/rx_dsp.lef}
 set extra_libs {build/rx_dsp/rx_dsp_slow.lib}
 
 # FLOORPLAN
-set utilization 0.52
+# Outline frozen at RTL freeze: the top's 101,256 um2 of cells at 52% around
+# the 1,559.52 x 1,561.14 um partition give a core of 1,701.60 x 1,704.78 um
+# on whole sites and rows, and the 360 um pad ring on every side a 2,425 um die.
+set die_side 2425.0
+set core_width 1701.60
+set core_height 1704.78
 set partition_band 60.0
 set macro_plan {u_rx_dsp R0}
 set macro_halo 10.0

@@ -14,6 +14,7 @@ remove_buffers
 insert_scan_flops scan_en
 
 # CORE SIZE
+# The outline is fixed at its size at RTL freeze; only the utilization moves.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -28,12 +29,10 @@ foreach inst [$block getInsts] {
 }
 set row_height 3.78
 set site_width 0.48
-set side [expr {sqrt(($macro_area + $cell_area) / $utilization)}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "Core %.2f x %.2f um for %.0f um2 of cells and %.0f um2 of macros" $core_width $core_height $cell_area $macro_area]
+puts [format "Core %.2f x %.2f um, %.1f%% used by %.0f um2 of cells and %.0f um2 of macros" \
+  $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $cell_area $macro_area]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -8,7 +8,10 @@ set extra_lefs {}
 set extra_libs {}
 
 # FLOORPLAN
-set utilization 0.52
+# Outline frozen at RTL freeze: 916,027 um2 of cells and 323,296 um2 of
+# macros at 52% give a 1,543.8 um square, rounded up to whole sites and rows.
+set core_width 1544.16
+set core_height 1546.02
 set core_margin_x 7.68
 set core_margin_y 7.56
 
