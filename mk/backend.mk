@@ -24,14 +24,27 @@ endef
 $(eval $(call backend_stage,rx_dsp,cts,$(BUILD)/rx_dsp/place_detail.odb,$(SDC_FILES_rx_dsp)))
 $(eval $(call backend_stage,rx_dsp,route_global,$(BUILD)/rx_dsp/cts.odb,$(SDC_FILES_rx_dsp)))
 $(eval $(call backend_stage,rx_dsp,route,$(BUILD)/rx_dsp/route_global.odb,$(SDC_FILES_rx_dsp)))
-$(eval $(call backend_stage,rx_dsp,eco,$(BUILD)/rx_dsp/route.odb,$(SDC_FILES_rx_dsp) $(BUILD)/rx_dsp/route.spef))
-
 # The routed block is extracted in a session that saves no database, since
 # the router cannot read back wires that extraction has ordered anew.
-$(BUILD)/rx_dsp/route.spef: $(BUILD)/rx_dsp/route.odb flow/rx_dsp/route_spef.tcl
-	SDC_FILE=$(SDC_rx_dsp) $(OPENROAD_BACKEND) -log $(@D)/logs/route_spef.log flow/rx_dsp/route_spef.tcl
+$(BUILD)/rx_dsp/%.spef: $(BUILD)/rx_dsp/%.odb flow/rx_dsp/route_spef.tcl $(BACKEND_LIB)
+	STAGE=$* SDC_FILE=$(SDC_rx_dsp) $(OPENROAD_BACKEND) -log $(@D)/logs/$*_spef.log flow/rx_dsp/route_spef.tcl
 
-$(eval $(call backend_stage,rx_dsp,finish,$(BUILD)/rx_dsp/eco.odb,$(SDC_FILES_rx_dsp)))
+# ECO PASSES
+# Each pass repairs on the parasitics extracted from the one before, routes
+# again only what it touched, and is extracted for the next.
+ECO_PASSES = 2
+define eco_pass
+$(BUILD)/rx_dsp/eco_$(1).stamp: $(BUILD)/rx_dsp/$(2).odb $(BUILD)/rx_dsp/$(2).spef flow/rx_dsp/setup.tcl flow/rx_dsp/eco.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
+	$$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
+
+$(BUILD)/rx_dsp/eco_$(1).odb: $(BUILD)/rx_dsp/eco_$(1).stamp
+	ECO_INPUT=$(2) ECO_OUTPUT=eco_$(1) SDC_FILE=$(SDC_rx_dsp) $$(OPENROAD_BACKEND) -log $$(@D)/logs/eco_$(1).log flow/rx_dsp/eco.tcl
+endef
+$(eval $(call eco_pass,1,route))
+$(eval $(call eco_pass,2,eco_1))
+ECO_LAST = $(BUILD)/rx_dsp/eco_$(ECO_PASSES).odb
+
+$(eval $(call backend_stage,rx_dsp,finish,$(ECO_LAST),$(SDC_FILES_rx_dsp)))
 
 # TOP
 $(eval $(call backend_stage,mahlab_rx,cts,$(BUILD)/mahlab_rx/place_detail.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib))

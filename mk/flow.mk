@@ -25,7 +25,7 @@ $(BUILD)/kit/%.lib: $(KIT_LIB)/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : "0.064"/' $< > $@
 	grep -q 'max_capacitance : "0.064"' $@
 
-FLOW_LIB = flow/lib/libraries.tcl flow/lib/stage.tcl $(SRAM_LIBS)
+FLOW_LIB = flow/lib/libraries.tcl flow/lib/stage.tcl flow/lib/place.tcl $(SRAM_LIBS)
 
 .PHONY: FORCE synth floorplan pdn place_global place_detail place views images ci-flow check-flow check-selftest
 

@@ -22,7 +22,7 @@ proc fail {message} {
 
 # INPUTS
 set sdc_file constraints/$level.$mode.sdc
-set spef_file build/$level/$level.spef
+set spef_file build/$level/${level}_$corner.spef
 foreach path [list flow/$level/setup.tcl build/$level/finish.odb $spef_file $sdc_file] {
   if {![file exists $path]} {
     fail "missing input $path"

@@ -39,7 +39,7 @@ proc get_pins_across_divider {args} {
 # Read both final netlists and their SPEF, linked flat under mahlab_rx, with
 # one corner's Liberty. An input that is missing stops the session.
 proc read_flat_chip {corner} {
-  set files {build/mahlab_rx/finish.v build/mahlab_rx/mahlab_rx.spef build/rx_dsp/finish.v build/rx_dsp/rx_dsp.spef}
+  set files [list build/mahlab_rx/finish.v build/mahlab_rx/mahlab_rx_$corner.spef build/rx_dsp/finish.v build/rx_dsp/rx_dsp_$corner.spef]
   foreach file $files {
     if {![file readable $file]} {
       error "missing input $file"
@@ -55,8 +55,8 @@ proc read_flat_chip {corner} {
   read_verilog build/mahlab_rx/finish.v
   link_design mahlab_rx
 
-  read_spef build/mahlab_rx/mahlab_rx.spef
-  read_spef -path u_rx_dsp build/rx_dsp/rx_dsp.spef
+  read_spef build/mahlab_rx/mahlab_rx_$corner.spef
+  read_spef -path u_rx_dsp build/rx_dsp/rx_dsp_$corner.spef
 
   rename ::get_pins {}
   rename ::sta::get_pins ::sta::get_pins_by_name

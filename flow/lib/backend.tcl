@@ -6,6 +6,7 @@ source [file dirname [info script]]/stage.tcl
 proc read_corners {corners} {
   global with_pads extra_libs
   define_corners {*}$corners
+  set ::timing_corners $corners
   foreach corner $corners {
     foreach lib [liberty_files $corner $with_pads] {
       read_liberty -corner $corner $lib
@@ -69,9 +70,12 @@ proc tree_leaves {net} {
 }
 
 # Hang each detached clock pin on the nearest leaf of its old net's tree
-# that still has room under the fanout limit.
-proc attach_macro_clocks {detached max_fanout} {
+# that still has room under the fanout limit, through a buffer of its own
+# beside the pin: an SRAM's clock pin and its wire on a leaf net slowed the
+# leaf's registers to 332 ps of clock slew (run r8).
+proc attach_macro_clocks {detached max_fanout buffer_master} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
   foreach item $detached {
     lassign $item inst_name pin_name net_name
     set pin [[$block findInst $inst_name] findITerm $pin_name]
@@ -90,10 +94,87 @@ proc attach_macro_clocks {detached max_fanout} {
     if {$best eq ""} {
       error "no leaf of $net_name with room for $inst_name/$pin_name"
     }
-    $pin connect $best
-    puts [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
-      [ord::dbu_to_microns $best_distance]]
+    set name [string map {. _ / _} $inst_name]_clock
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $output
+    $pin connect $output
+    puts [format "%s/%s on %s through %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+      [$buffer getName] [ord::dbu_to_microns $best_distance]]
   }
+}
+
+# Split the loads of every tree buffer that drives more than max_fanout
+# among new buffers of the given master, by location.
+proc split_clock_fanout {max_fanout buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list $iterm $x $y]
+      }
+    }
+    if {[llength $items] <= $max_fanout} continue
+    foreach group [split_groups $items $max_fanout] {
+      set x 0
+      set y 0
+      foreach item $group {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+      }
+      set name [$inst getName]_split_$count
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $buffer setLocation [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
+      $buffer setPlacementStatus PLACED
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $output
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      incr count
+    }
+    puts "[$inst getName]: [llength $items] loads split"
+  }
+  return $count
+}
+
+# A strong buffer beside a clock's source, a port or a pad's core pin, so
+# that the source's own net is short and the tree starts with a clean edge.
+proc buffer_clock_source {net box name buffer_master} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [ord::microns_to_dbu 3.78], ([$box yMin] + [$box yMax]) / 2))}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${name}_root_buffer]
+  set output [odb::dbNet_create $block ${name}_root]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "$name: root buffer [$buffer getName] beside the source"
+}
+
+proc buffer_clock_pin {port_name buffer_master} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  buffer_clock_source [$bterm getNet] [$bterm getBBox] $port_name $buffer_master
 }
 
 # Add setup at the slow corner and hold at the fast corner to a stage's figures.
@@ -152,9 +233,9 @@ proc repair_global_route {scan_enable} {
   global build
   unset_case_analysis $scan_enable
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20
   if {[remove_buffer_chains 4] > 0} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 20 -skip_buffering
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20 -skip_buffering
   }
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
   read_sdc $::env(SDC_FILE)

@@ -27,6 +27,8 @@ proc liberty_files {corner {with_pads 0}} {
 # and extra views (a hardened block's abstract) that the level's setup names
 proc read_libraries {corner} {
   global platform sram_masters with_pads extra_lefs extra_libs
+  set ::timing_corners {}
+  set ::library_corner $corner
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
   foreach master $sram_masters {
@@ -51,5 +53,70 @@ proc avoid_cells {} {
   set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
   if {$with_pads} {
     set_dont_use [get_lib_cells sg13g2_IOPad*]
+  }
+}
+
+# PARASITICS
+# Sign-off extracts once and scales the capacitance by 1.12 at the slow
+# corner and by 0.88 at the fast one, its max and min RC. Estimates and
+# extracted parasitics here take the same scale, or repair works to a
+# kinder slack than sign-off's (0.67 ns kinder on run r8's partition).
+array set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
+set timing_corners {}
+set library_corner slow
+
+# Corners loaded in this session: several from read_corners, or the one
+# corner of read_libraries, which then has no name of its own.
+proc loaded_corners {} {
+  if {[llength $::timing_corners] > 0} {
+    return $::timing_corners
+  }
+  return [list $::library_corner]
+}
+
+proc set_corner_rc {} {
+  global platform capacitance_scale
+  set source [open $platform/setRC.tcl]
+  set lines [split [read $source] \n]
+  close $source
+  foreach corner [loaded_corners] {
+    foreach line $lines {
+      if {![regexp {^set_(layer|wire)_rc\s} $line]} continue
+      set words [regexp -all -inline {\S+} $line]
+      set index [lsearch -exact $words -capacitance]
+      if {$index >= 0} {
+        incr index
+        lset words $index [expr {[lindex $words $index] * $capacitance_scale($corner)}]
+      }
+      if {[llength $::timing_corners] > 0} {
+        lappend words -corner $corner
+      }
+      {*}$words
+    }
+  }
+}
+
+# Each corner's copy of an extracted SPEF differs from it only in the
+# capacitance unit.
+proc write_corner_spefs {spef} {
+  global capacitance_scale
+  foreach corner {slow typ fast} {
+    set copy [file rootname $spef]_$corner.spef
+    set unit [format %.2f $capacitance_scale($corner)]
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $unit PF/" $spef > $copy
+    if {[catch {exec grep -c "^\\*C_UNIT $unit PF\$" $copy}]} {
+      error "$copy has no capacitance unit of $unit PF"
+    }
+  }
+}
+
+proc read_corner_spefs {spef} {
+  foreach corner [loaded_corners] {
+    set copy [file rootname $spef]_$corner.spef
+    if {[llength $::timing_corners] > 0} {
+      read_spef -corner $corner $copy
+    } else {
+      read_spef $copy
+    }
   }
 }

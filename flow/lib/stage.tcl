@@ -1,4 +1,5 @@
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/place.tcl
 
 # Stage databases and reports live under build/<level>/
 proc load_stage {name} {

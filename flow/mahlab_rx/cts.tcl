@@ -7,7 +7,7 @@ source flow/lib/backend.tcl
 # alone, and the fast corner's hold is repaired in a stage of its own.
 read_corners {slow}
 load_stage place_detail
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_layer-$max_layer
 
 # CLOCK TREE
@@ -77,6 +77,17 @@ foreach inst [$block getInsts] {
   $buffer setPlacementStatus PLACED
   puts [format "%s: clock buffer halfway along %.0f um" [$inst getName] [ord::dbu_to_microns $distance]]
 }
+global_connect
+
+# CLOCK PAD
+# The core_clk pad's core pin drove the tree's first wires at 729 ps of
+# slew at the slow corner (run r8); a strong buffer now stands beside it.
+foreach inst [$block getInsts] {
+  if {[regexp {(^|/)u_pad_core_clk$} [$inst getName]] && [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    set clock_pad_pin [$inst findITerm p2c]
+  }
+}
+buffer_clock_source [$clock_pad_pin getNet] [$clock_pad_pin getBBox] core_clk_pad sg13g2_buf_16
 global_connect
 
 # PARTITION CLOCK PIN

@@ -22,7 +22,8 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/$design.spef
-read_spef $build/$design.spef
+write_corner_spefs $build/$design.spef
+read_corner_spefs $build/$design.spef
 report_stage finish
 report_loaded_corner_slack finish
 

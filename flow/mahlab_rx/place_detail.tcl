@@ -2,7 +2,7 @@ source flow/mahlab_rx/setup.tcl
 
 read_libraries slow
 load_stage place_global
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_layer-$max_layer
 
 # HAND-OVER LATCHES

@@ -3,7 +3,7 @@ source flow/lib/scan.tcl
 
 read_libraries slow
 load_stage pdn
-source $platform/setRC.tcl
+set_corner_rc
 
 # ROUTING RESOURCES
 set_routing_layers -signal $min_layer-$max_layer

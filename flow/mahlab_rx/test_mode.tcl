@@ -9,7 +9,7 @@ set ::env(SDC_FILE) constraints/mahlab_rx.$mode.sdc
 read_corners {slow fast}
 set ::clock_tree_built 1
 load_stage $previous_stage
-source $platform/setRC.tcl
+set_corner_rc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer
 

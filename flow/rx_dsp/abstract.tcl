@@ -10,9 +10,9 @@ set stage $::env(ABSTRACT_STAGE)
 read_libraries $corner
 set ::clock_tree_built 1
 load_stage $stage
-source $platform/setRC.tcl
+set_corner_rc
 if {$stage eq "finish"} {
-  read_spef $build/$design.spef
+  read_corner_spefs $build/$design.spef
 } else {
   estimate_parasitics -placement
 }

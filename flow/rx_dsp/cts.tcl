@@ -3,7 +3,7 @@ source flow/lib/backend.tcl
 
 read_corners {slow fast}
 load_stage place_detail
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_layer-$max_layer
 
 # SRAM CLOCKS
@@ -25,7 +25,14 @@ clock_tree_synthesis \
   -distance_between_buffers 200 \
   -apply_ndr none \
   -repair_clock_nets
-attach_macro_clocks $sram_clocks 8
+attach_macro_clocks $sram_clocks 8 sg13g2_buf_8
+
+# ROOT AND FANOUT
+# The clock pin's net reached the root buffers 1 mm away, 545 ps of slew at
+# the slow corner (run r8); a strong buffer now stands at the pin. A tree
+# buffer over Liberty's fanout limit hands its loads to new buffers.
+buffer_clock_pin clk sg13g2_buf_16
+split_clock_fanout 8 sg13g2_buf_16
 global_connect
 
 # The SDC is read again with the tree built, so that the port budgets count
@@ -41,9 +48,10 @@ report_worst_slack -min
 # scan_en is left free while repairing, so that the shift paths between
 # neighbouring flops get their hold buffers too; the SDC holds it again for
 # the figures. Hold is repaired with 0.05 ns to spare, since 0.03 ns has
-# left nothing at sign-off.
+# left nothing at sign-off. Setup is repaired with 0.3 ns to spare, about
+# what the route cost beyond the estimates with sign-off's capacitance.
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 20
 global_connect
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
 global_connect

@@ -1,17 +1,19 @@
 source flow/rx_dsp/setup.tcl
 source flow/lib/backend.tcl
 
-read_corners {slow fast}
+# The typical corner is loaded as well, since some SRAM pins have a tighter
+# slew limit there than at the slow corner.
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_corners {slow typ fast}
 set ::clock_tree_built 1
-load_stage route
-source $platform/setRC.tcl
+load_stage $input
+set_corner_rc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer
 
 # EXTRACTED PARASITICS
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
-}
+read_corner_spefs $build/$input.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -47,16 +49,20 @@ foreach net [[ord::get_db_block] getNets] {
 global_route -start_incremental
 
 # REPAIR
-# Slews, loads and hold are repaired in full. Setup is repaired by sizing
-# alone, since new buffers on the long FFE paths gain little and each one
-# is another net to route.
+# Long nets on weak cells are buffered as well as sized. Rebuffer chains
+# that setup repair strings along one path are taken out again.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -skip_buffering -max_passes 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+if {[remove_buffer_chains 4] > 0} {
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_connect
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
 
 # LEGAL PLACEMENT
 # Cells that the repair left alone are locked, so that only new and resized
@@ -109,14 +115,16 @@ foreach net [$block getNets] {
 }
 
 # The nets of the router's markers are routed again as well.
-set report [open $build/reports/route.drc.rpt]
-foreach name [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]] {
-  set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
-  if {$net ne "NULL" && ![$net isSpecial]} {
-    incr rerouted [reroute $net]
+if {[file exists $build/reports/$input.drc.rpt]} {
+  set report [open $build/reports/$input.drc.rpt]
+  foreach name [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]] {
+    set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      incr rerouted [reroute $net]
+    }
   }
+  close $report
 }
-close $report
 puts "ECO: $changed cells new, resized or moved; $rerouted nets routed again"
 
 # ROUTING
@@ -129,11 +137,11 @@ if {[catch {global_route -end_incremental} message]} {
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
-set route_arguments [list -output_drc $build/reports/eco.drc.rpt -droute_end_iter 10 -verbose 1]
+set route_arguments [list -output_drc $build/reports/$output.drc.rpt -droute_end_iter 10 -verbose 1]
 detailed_route {*}$route_arguments
 
 # ANTENNAS
-if {[check_antennas -report_file $build/reports/eco.antenna.rpt] > 0} {
+if {[check_antennas -report_file $build/reports/$output.antenna.rpt] > 0} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -141,20 +149,20 @@ if {[check_antennas -report_file $build/reports/eco.antenna.rpt] > 0} {
   check_placement
   detailed_route {*}$route_arguments
 }
-set antenna_violations [check_antennas -report_file $build/reports/eco.antenna.rpt]
+set antenna_violations [check_antennas -report_file $build/reports/$output.antenna.rpt]
 
-save_stage eco
+save_stage $output
 
 # FIGURES
 # Timing waits for extraction in the finishing stage.
-report_stage eco 0
+report_stage $output 0
 set markers 0
-if {[file exists $build/reports/eco.drc.rpt]} {
-  set report [open $build/reports/eco.drc.rpt]
+if {[file exists $build/reports/$output.drc.rpt]} {
+  set report [open $build/reports/$output.drc.rpt]
   set markers [regexp -all -line {violation type:} [read $report]]
   close $report
 }
-set metrics [open $build/reports/eco.metrics a]
+set metrics [open $build/reports/$output.metrics a]
 puts $metrics "cells_changed $changed"
 puts $metrics "nets_rerouted $rerouted"
 puts $metrics "drc $markers"

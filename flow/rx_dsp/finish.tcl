@@ -3,7 +3,7 @@ source flow/lib/backend.tcl
 
 read_corners {slow fast}
 set ::clock_tree_built 1
-load_stage eco
+load_stage eco_2
 set_propagated_clock [all_clocks]
 
 # METAL FILL
@@ -28,9 +28,8 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $build/$design.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/$design.spef
-}
+write_corner_spefs $build/$design.spef
+read_corner_spefs $build/$design.spef
 report_stage finish
 report_corner_slack finish
 

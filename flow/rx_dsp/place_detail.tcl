@@ -2,7 +2,7 @@ source flow/rx_dsp/setup.tcl
 
 read_libraries slow
 load_stage place_global
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $min_layer-$max_layer
 
 # ELECTRICAL REPAIR
@@ -10,6 +10,14 @@ set_routing_layers -signal $min_layer-$max_layer
 # such pin gets a tie cell of its own beside it.
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+
+# RESET TREE
+# The reset reaches every register through a tree of its own, built by
+# place: generic repair gave it chains of the weakest buffers, eight deep,
+# and recovery at the decoder missed by 0.13 ns (run r8).
+build_fanout_tree rst_n {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16} 8 reset_tree
+global_connect
+
 estimate_parasitics -placement
 repair_design
 global_connect

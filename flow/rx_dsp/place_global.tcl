@@ -3,7 +3,7 @@ source flow/lib/scan.tcl
 
 read_libraries slow
 load_stage pdn
-source $platform/setRC.tcl
+set_corner_rc
 
 # ROUTING RESOURCES
 set_routing_layers -signal $min_layer-$max_layer
@@ -12,6 +12,12 @@ set_global_routing_layer_adjustment Metal3-$max_layer 0.15
 
 global_placement -density $place_density -timing_driven
 global_connect
+
+# SRAM READ REGISTERS
+# Each read register stands at its macro's output pin, with the pin as its
+# only load: placed freely, the output pins drove up to 73 fF of wire
+# against a 64 fF limit, and seven read paths missed setup (run r8).
+place_output_registers $sram_masters A_DOUT [expr {$pin_side_halo + 1.0}]
 
 # SCAN CHAINS
 # Stitched once the flops have places, so that each chain runs through its

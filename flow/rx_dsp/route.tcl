@@ -4,7 +4,7 @@ source flow/lib/backend.tcl
 read_corners {slow fast}
 set ::clock_tree_built 1
 load_stage route_global
-source $platform/setRC.tcl
+set_corner_rc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_layer-$max_layer
 
