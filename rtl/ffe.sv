@@ -8,6 +8,7 @@ module ffe #(
   input  logic                  slot_active,
   input  logic [3:0]            slot_cycle,
   input  logic [1:0]            slot_pair,
+  input  logic [1:0]            slot_pair_lms,     // a copy of slot_pair
   input  logic [13:0]           slot_even,
   input  logic [13:0]           slot_odd,
 
@@ -127,7 +128,7 @@ module ffe #(
   logic [2:0] update_tap_first;
 
   assign pointer          = write_pointer[slot_pair];
-  assign lms_index        = slot_count[slot_pair] - 3'd2;
+  assign lms_index        = slot_count[slot_pair_lms] - 3'd2;
   assign lms_phase        = lms_index[1:0];
   assign update_tap_first = 3'd6 - {lms_phase, 1'b0};
 
@@ -283,7 +284,7 @@ module ffe #(
   logic signed [12:0] lms_error;
   logic signed [11:0] stored_error;
 
-  assign stored_error = err_store[slot_pair][lms_index[2]];
+  assign stored_error = err_store[slot_pair_lms][lms_index[2]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -295,8 +296,8 @@ module ffe #(
       lms_stage        <= '0;
     end else begin
       if (at_cycle[4]) begin
-        lms_go     <= adapt_enable[slot_pair] && slot_count_ge2[slot_pair]
-                   && lms_tag_valid && (lms_tag_pair == slot_pair);
+        lms_go     <= adapt_enable[slot_pair_lms] && slot_count_ge2[slot_pair_lms]
+                   && lms_tag_valid && (lms_tag_pair == slot_pair_lms);
         phase_zero <= (lms_phase == 2'd0);
         lms_error  <= -13'(stored_error);
       end
@@ -305,7 +306,7 @@ module ffe #(
       // write-back cycle.
       writeback_first  <= at_cycle[8] && lms_go;
       writeback_second <= at_cycle[9] && lms_go;
-      lms_stage <= {lms_stage[3:0], at_cycle[4] && adapt_enable[slot_pair]};
+      lms_stage <= {lms_stage[3:0], at_cycle[4] && adapt_enable[slot_pair_lms]};
     end
   end
 

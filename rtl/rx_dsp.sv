@@ -100,10 +100,13 @@ module rx_dsp #(
   logic [63:0] pred;
   logic [63:0] noise;
   logic [3:0]  pair_clear;
+  logic [3:0]  pair_clear_dec;
+  logic [3:0]  pair_clear_snr;
 
   logic        slot_active;
   logic [3:0]  slot_cycle;
   logic [1:0]  slot_pair;
+  logic [1:0]  slot_pair_lms;
   logic [13:0] slot_even;
   logic [13:0] slot_odd;
   logic        slot_busy;
@@ -306,14 +309,14 @@ module rx_dsp #(
 
   clk_gate u_gate_dec (
     .clk         (clk),
-    .enable      (in_reset || y_valid || (|pair_clear) || dec_busy || dec_valid_unit || err_valid),
+    .enable      (in_reset || y_valid || (|pair_clear_dec) || dec_busy || dec_valid_unit || err_valid),
     .test_enable (test_mode),
     .gated_clk   (dec_clk)
   );
 
   clk_gate u_gate_snr (
     .clk         (clk),
-    .enable      (in_reset || err_valid || (|pair_clear) || snr_busy),
+    .enable      (in_reset || err_valid || (|pair_clear_snr) || snr_busy),
     .test_enable (test_mode),
     .gated_clk   (snr_clk)
   );
@@ -345,9 +348,12 @@ module rx_dsp #(
     .pair_enable      (pair_enable),
     .bist_busy        (bist_busy),
     .pair_clear       (pair_clear),
+    .pair_clear_dec   (pair_clear_dec),
+    .pair_clear_snr   (pair_clear_snr),
     .slot_active      (slot_active),
     .slot_cycle       (slot_cycle),
     .slot_pair        (slot_pair),
+    .slot_pair_lms    (slot_pair_lms),
     .slot_even        (slot_even),
     .slot_odd         (slot_odd),
     .init_active      (init_active),
@@ -369,6 +375,7 @@ module rx_dsp #(
     .slot_active           (slot_active),
     .slot_cycle            (slot_cycle),
     .slot_pair             (slot_pair),
+    .slot_pair_lms         (slot_pair_lms),
     .slot_even             (slot_even),
     .slot_odd              (slot_odd),
     .pair_enable           (pair_enable),
@@ -415,7 +422,7 @@ module rx_dsp #(
     .y_valid    (y_valid),
     .y_pair     (y_pair),
     .y          (y),
-    .pair_clear (pair_clear),
+    .pair_clear (pair_clear_dec),
     .pred       (pred),
     .err_valid  (err_valid),
     .err_pair   (err_pair),
@@ -438,7 +445,7 @@ module rx_dsp #(
     .err_valid  (err_valid),
     .err_pair   (err_pair),
     .err        (err),
-    .pair_clear (pair_clear),
+    .pair_clear (pair_clear_snr),
     .snr_shift  (snr_shift),
     .noise      (noise),
     .busy       (snr_busy)

@@ -12,10 +12,13 @@ module slot_ctrl (
   input  logic [3:0]  pair_enable,
   input  logic        bist_busy,
   output logic [3:0]  pair_clear,
+  output logic [3:0]  pair_clear_dec,
+  output logic [3:0]  pair_clear_snr,
 
   output logic        slot_active,
   output logic [3:0]  slot_cycle,
   output logic [1:0]  slot_pair,
+  output logic [1:0]  slot_pair_lms,
   output logic [13:0] slot_even,
   output logic [13:0] slot_odd,
 
@@ -79,13 +82,30 @@ module slot_ctrl (
 
   logic [3:0] pair_enable_last;
 
+  // Copies for distant units
+  // The decoder and the SNR estimator take copies of pair_clear, and the
+  // FFE's LMS logic a copy of slot_pair, each placed beside its loads: one
+  // register across the macro stack missed setup by 2.7 ns (run r8). The
+  // keep attribute stops synthesis from merging them back.
+  (* keep *) logic [3:0] pair_clear_dec_copy;
+  (* keep *) logic [3:0] pair_clear_snr_copy;
+  (* keep *) logic [1:0] slot_pair_lms_copy;
+
+  assign pair_clear_dec = pair_clear_dec_copy;
+  assign pair_clear_snr = pair_clear_snr_copy;
+  assign slot_pair_lms  = slot_pair_lms_copy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_enable_last <= '0;
-      pair_clear       <= '0;
+      pair_enable_last    <= '0;
+      pair_clear          <= '0;
+      pair_clear_dec_copy <= '0;
+      pair_clear_snr_copy <= '0;
     end else begin
-      pair_enable_last <= pair_enable;
-      pair_clear       <= pair_enable & ~pair_enable_last;
+      pair_enable_last    <= pair_enable;
+      pair_clear          <= pair_enable & ~pair_enable_last;
+      pair_clear_dec_copy <= pair_enable & ~pair_enable_last;
+      pair_clear_snr_copy <= pair_enable & ~pair_enable_last;
     end
   end
 
@@ -230,16 +250,18 @@ module slot_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_active <= 1'b0;
-      slot_cycle  <= '0;
-      slot_pair   <= '0;
-      slot_even   <= '0;
-      slot_odd    <= '0;
+      slot_active        <= 1'b0;
+      slot_cycle         <= '0;
+      slot_pair          <= '0;
+      slot_pair_lms_copy <= '0;
+      slot_even          <= '0;
+      slot_odd           <= '0;
     end else begin
       if (slot_start) begin
-        slot_active <= 1'b1;
-        slot_cycle  <= '0;
-        slot_pair   <= head;
+        slot_active        <= 1'b1;
+        slot_cycle         <= '0;
+        slot_pair          <= head;
+        slot_pair_lms_copy <= head;
         slot_even   <= buffer_even[head];
         slot_odd    <= buffer_odd[head];
       end else if (slot_last) begin

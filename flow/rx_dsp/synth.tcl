@@ -12,6 +12,11 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
 read_slang -D SYNTHESIS --top $design --keep-hierarchy --ignore-assertions {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# Registers on wires marked keep are copies placed beside distant loads;
+# kept, synthesis does not merge them back into one.
+proc
+setattr -set keep 1 a:keep w:* %i %ci1 t:*dff* %i
+
 keep_units {slot_ctrl ffe tcm_dec snr_est dsp_regs mbist}
 map_cells $design
 
