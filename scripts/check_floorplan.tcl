@@ -35,10 +35,16 @@ if {[llength $macros] != [llength $macro_plan] / 2} {
 }
 
 # UTILIZATION
-# Buffers and resized cells come after the floorplan, so the check counts
-# the cells that the floorplan was sized for.
-if {$utilization != 0.52} {
-  fail "utilization setting $utilization, target 0.52"
+# The outline is frozen at the size that the RTL freeze's netlist gave at
+# 52%, so the core must have the set figures, and the cells that it was sized
+# for must still fill about 52% of it. Buffers and resized cells come after
+# the floorplan and are not counted.
+set starting_utilization 0.52
+if {abs([microns [$core dx]] - $core_width) > 0.01 || abs([microns [$core dy]] - $core_height) > 0.01} {
+  fail "core [microns [$core dx]] x [microns [$core dy]] um, frozen at $core_width x $core_height um"
+}
+if {[info exists die_side] && (abs([microns [$die dx]] - $die_side) > 0.01 || abs([microns [$die dy]] - $die_side) > 0.01)} {
+  fail "die [microns [$die dx]] x [microns [$die dy]] um, frozen at $die_side um square"
 }
 set sized_area 0.0
 foreach inst [$block getInsts] {
@@ -56,19 +62,19 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set sized_utilization [expr {($sized_area + $macro_area) / $core_area}]
 puts [format "Utilization without buffers: %.3f" $sized_utilization]
 if {![info exists partition_band]} {
-  if {abs($sized_utilization - $utilization) > 0.03} {
-    fail [format "utilization %.3f is not about %.2f" $sized_utilization $utilization]
+  if {abs($sized_utilization - $starting_utilization) > 0.03} {
+    fail [format "utilization %.3f is not about %.2f" $sized_utilization $starting_utilization]
   }
 } else {
-  # The top's core holds the partition and its own cells at the target
-  # utilization, and is never narrower than the partition and its bands.
+  # The top's core holds the partition and its own cells at 52%, and is never
+  # narrower than the partition and its bands.
   set partition_side 0.0
   foreach inst $macros {
     set partition_side [expr {max($partition_side, [microns [[$inst getBBox] getDX]], [microns [[$inst getBBox] getDY]])}]
   }
-  set side [expr {max(sqrt($macro_area + $sized_area / $utilization), $partition_side + 2 * ($partition_band + $macro_halo))}]
+  set side [expr {max(sqrt($macro_area + $sized_area / $starting_utilization), $partition_side + 2 * ($partition_band + $macro_halo))}]
   if {abs([microns [$core dx]] - $side) > 0.03 * $side} {
-    fail [format "core side %.1f um, planned %.1f um" [microns [$core dx]] $side]
+    fail [format "core side %.1f um, while the cells at %.2f need %.1f um" [microns [$core dx]] $starting_utilization $side]
   }
 }
 if {abs([microns [$core dx]] - [microns [$core dy]]) > 4.0} {
