@@ -196,6 +196,79 @@ dict for {side patterns} $pin_sides {
 }
 puts "Pins and pads checked: $placed_pins"
 
+# PAD ORDER
+# The pad cells in package order, named by the port on their pad pin or by
+# their supply, against the pad list of the integration notes. Positions run
+# counter-clockwise from the north-west corner.
+proc pad_list {file} {
+  set rows {}
+  set in_section 0
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "Pad list and pin order"} {
+      set in_section 1
+    } elseif {$in_section && [regexp {^=+$} $line] && [llength $rows] > 0} {
+      break
+    } elseif {$in_section && [regexp {^   \* - (.*)$} $line -> cell]} {
+      lappend rows [list [string map {`` {}} $cell]]
+    } elseif {$in_section && [regexp {^     - (.*)$} $line -> cell] && [llength $rows] > 0} {
+      lset rows end [concat [lindex $rows end] [list [string map {`` {}} $cell]]]
+    }
+  }
+  close $channel
+  set sides [dict create]
+  set header [lindex $rows 0]
+  foreach row [lrange $rows 1 end] {
+    foreach side [lrange $header 1 end] name [lrange $row 1 end] {
+      dict lappend sides $side $name
+    }
+  }
+  return $sides
+}
+
+if {[info exists pad_cells]} {
+  set supply_masters {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
+  set placed [dict create west {} south {} east {} north {}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ni {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER}} continue
+    set box [$inst getBBox]
+    if {[dict exists $supply_masters [$master getName]]} {
+      set name [dict get $supply_masters [$master getName]]
+    } elseif {[$inst findITerm pad] ne "NULL" && [[$inst findITerm pad] getNet] ne "NULL" \
+              && [llength [[[$inst findITerm pad] getNet] getBTerms]] == 1} {
+      set name [[lindex [[[$inst findITerm pad] getNet] getBTerms] 0] getName]
+    } else {
+      fail "pad [$inst getName] ([$master getName]) has no port on its pad pin and is no supply pad"
+      continue
+    }
+    set side [side_of $box]
+    set along [expr {$side in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+    dict lappend placed $side [list $along $name]
+  }
+  set documented [pad_list doc/integration.rst]
+  foreach {side order} {west -decreasing south -increasing east -increasing north -decreasing} {
+    set layout {}
+    foreach pad [lsort -integer $order -index 0 [dict get $placed $side]] {
+      lappend layout [lindex $pad 1]
+    }
+    if {![dict exists $documented $side]} {
+      fail "the pad list in doc/integration.rst has no $side side"
+      continue
+    }
+    set listed [dict get $documented $side]
+    if {[llength $layout] != [llength $listed]} {
+      fail "$side side holds [llength $layout] pads, the pad list [llength $listed]"
+    }
+    for {set position 0} {$position < max([llength $layout], [llength $listed])} {incr position} {
+      if {[lindex $layout $position] ne [lindex $listed $position]} {
+        fail "$side side, position [expr {$position + 1}]: [lindex $layout $position] in the layout, [lindex $listed $position] in the pad list"
+      }
+    }
+  }
+  puts "Pads against the pad list: [llength [concat {*}[dict values $documented]]] listed"
+}
+
 # PARTITION BAND
 if {[info exists partition_band]} {
   foreach inst $macros {

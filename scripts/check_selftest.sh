@@ -1,23 +1,29 @@
 #!/bin/bash
-# Usage: check_selftest.sh PLACED_ODB
+# Usage: check_selftest.sh PLACED_ODB, or check_selftest.sh --pads PLACED_TOP_ODB
 set -u
 
+level=rx_dsp
+if [ "$1" = --pads ]; then
+  level=mahlab_rx
+  shift
+fi
 placed=$1
-sdc=constraints/rx_dsp.func.sdc
+sdc=constraints/$level.func.sdc
 work=build/flow/selftest
 mkdir -p $work
 openroad="openroad -exit -no_init -threads ${THREADS:-4}"
 failures=0
 
-# Run one check on a database and an SDC; expect the given outcome.
+# Run one check on a database and an SDC; expect the given outcome, and for
+# a failure a FAIL line that matches the pattern given.
 run_check() {
-  local name=$1 script=$2 db=$3 constraints=$4 expected=$5
-  LEVEL=rx_dsp DB=$db SDC_FILE=$constraints $openroad -log $work/$name.log scripts/$script.tcl > /dev/null 2>&1
+  local name=$1 script=$2 db=$3 constraints=$4 expected=$5 pattern=${6:-}
+  LEVEL=$level DB=$db SDC_FILE=$constraints $openroad -log $work/$name.log scripts/$script.tcl > /dev/null 2>&1
   local status=$?
   if [ $expected = pass ] && [ $status -eq 0 ]; then
     echo "ok   $name: $script passes"
-  elif [ $expected = fail ] && [ $status -ne 0 ] && grep -q '^FAIL' $work/$name.log; then
-    echo "ok   $name: $script fails: $(grep -m1 '^FAIL' $work/$name.log)"
+  elif [ $expected = fail ] && [ $status -ne 0 ] && grep -q "^FAIL.*$pattern" $work/$name.log; then
+    echo "ok   $name: $script fails: $(grep -m1 "^FAIL.*$pattern" $work/$name.log)"
   else
     echo "BAD  $name: $script exit $status, expected $expected"
     failures=$((failures + 1))
@@ -28,7 +34,7 @@ run_check() {
 damage() {
   local name=$1 edit=$2
   cat > $work/$name.tcl <<EOF
-source flow/rx_dsp/setup.tcl
+source flow/$level/setup.tcl
 read_libraries slow
 read_db $placed
 set block [ord::get_db_block]
@@ -47,6 +53,26 @@ write_db $work/$name.odb
 EOF
   $openroad -log $work/$name.damage.log $work/$name.tcl > /dev/null 2>&1 || { echo "BAD  $name: damage script failed"; failures=$((failures + 1)); }
 }
+
+# PAD ORDER
+# Two neighbouring pads swapped on the west side: each stays on its planned
+# side, so only the comparison with the pad list can find it.
+if [ $level = mahlab_rx ]; then
+  run_check pads_baseline check_floorplan $placed $sdc pass
+  damage pads_swapped '
+set first [$block findInst u_pad_ring/u_pad_fe_data_6]
+set second [$block findInst u_pad_ring/u_pad_fe_data_7]
+lassign [$first getLocation] x y
+move $first {*}[$second getLocation]
+move $second $x $y'
+  run_check pads_swapped check_floorplan $work/pads_swapped.odb $sdc fail 'in the pad list'
+  if [ $failures -gt 0 ]; then
+    echo "check_selftest: $failures pad cases went wrong"
+    exit 1
+  fi
+  echo "check_selftest: pad cases pass"
+  exit 0
+fi
 
 # BASELINE
 run_check baseline_floorplan check_floorplan $placed $sdc pass
