@@ -28,17 +28,54 @@ signoff: handoff
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
 
 # HAND-OFF VIEWS
-# What chip integration takes: each level's GDS, netlist, parasitics and
-# constraints, and the partition's abstract and timing views.
+# What chip integration takes: the filled chip with its seal ring, the
+# partition's layout, abstract and timing views, both netlists, parasitics
+# at each corner, every mode's constraints with the common file written in,
+# and the scan chains in shift order. Views are copied from the build as it
+# stands. The floorplan check holds the final layout's pads to the pad list,
+# and the last check fails on any view that is missing.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift bist
 
-handoff: gds $(RX_DSP_VIEWS) $(BUILD)/rx_dsp/rx_dsp.spef
+.PHONY: handoff-views handoff-selftest pad-selftest
+
+handoff: gds $(RX_DSP_VIEWS)
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rx_dsp $(HANDOFF)/mahlab_rx
-	cp $(BUILD)/rx_dsp/rx_dsp.gds $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp.spef $(HANDOFF)/rx_dsp/
-	cp $(foreach corner,slow typ fast,$(BUILD)/rx_dsp/rx_dsp_$(corner).lib) $(HANDOFF)/rx_dsp/
-	cp $(BUILD)/rx_dsp/finish.v $(HANDOFF)/rx_dsp/rx_dsp.v
-	cp $(SDC_FILES_rx_dsp) $(HANDOFF)/rx_dsp/
-	cp $(BUILD)/mahlab_rx/mahlab_rx.gds $(BUILD)/mahlab_rx/mahlab_rx.spef $(HANDOFF)/mahlab_rx/
-	cp $(BUILD)/mahlab_rx/finish.v $(HANDOFF)/mahlab_rx/mahlab_rx.v
-	cp $(SDC_FILES_mahlab_rx) $(HANDOFF)/mahlab_rx/
+	-cp $(BUILD)/mahlab_rx/mahlab_rx.gds $(HANDOFF)/mahlab_rx/
+	-cp $(BUILD)/rx_dsp/rx_dsp.gds $(BUILD)/rx_dsp/rx_dsp.lef $(HANDOFF)/rx_dsp/
+	-cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/rx_dsp/rx_dsp_$(corner).lib) $(HANDOFF)/rx_dsp/
+	-cp $(BUILD)/rx_dsp/finish.v $(HANDOFF)/rx_dsp/rx_dsp.v
+	-cp $(BUILD)/mahlab_rx/finish.v $(HANDOFF)/mahlab_rx/mahlab_rx.v
+	-cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/rx_dsp/rx_dsp_$(corner).spef) $(HANDOFF)/rx_dsp/
+	-cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/mahlab_rx/mahlab_rx_$(corner).spef) $(HANDOFF)/mahlab_rx/
+	for level in rx_dsp mahlab_rx; do \
+	  for mode in $(HANDOFF_MODES); do \
+	    sed -e "/^source constraints\/$$level.common.sdc/{r constraints/$$level.common.sdc" -e 'd}' \
+	      constraints/$$level.$$mode.sdc > $(HANDOFF)/$$level/$$level.$$mode.sdc; \
+	  done; \
+	done
+	LEVEL=rx_dsp DB=$(BUILD)/rx_dsp/finish.odb OUT=$(HANDOFF)/rx_dsp/rx_dsp.scan_chains \
+	  $(OPENROAD) -log $(BUILD)/rx_dsp/logs/scan_chains.log scripts/handoff_scan_chains.tcl
+	LEVEL=mahlab_rx DB=$(BUILD)/mahlab_rx/finish.odb PARTITION_CHAINS=$(HANDOFF)/rx_dsp/rx_dsp.scan_chains \
+	  OUT=$(HANDOFF)/mahlab_rx/mahlab_rx.scan_chains \
+	  $(OPENROAD) -log $(BUILD)/mahlab_rx/logs/scan_chains.log scripts/handoff_scan_chains.tcl
+	LEVEL=mahlab_rx DB=$(BUILD)/mahlab_rx/finish.odb \
+	  $(OPENROAD) -log $(BUILD)/mahlab_rx/logs/check_floorplan_finish.log scripts/check_floorplan.tcl
+	$(PYTHON_EXE) scripts/handoff_check.py $(HANDOFF)
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# The check must pass on the hand-off and fail on copies of it with a view
+# left out, the seal ring taken out, a mode's SDC that still sources the
+# common file, and the slow and fast parasitics swapped.
+handoff-selftest:
+	scripts/handoff_selftest.sh $(HANDOFF) $(BUILD)/handoff_selftest
+
+# The pad list of the integration notes against the placed top, and the
+# floorplan check failing on a copy with two pads swapped
+pad-selftest: $(BUILD)/mahlab_rx/place_detail.odb
+	THREADS=$(THREADS) scripts/check_selftest.sh --pads $<
