@@ -14,6 +14,7 @@ include mk/checks.mk
 include mk/power.mk
 include mk/scan.mk
 include mk/signoff.mk
+include mk/size.mk
 
 clean:
 	rm -rf $(BUILD)/*
