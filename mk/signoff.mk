@@ -20,9 +20,9 @@ own-checks: gds
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-signoff: handoff
+signoff: gds
 	@failed=""; \
-	for step in signoff-rx_dsp signoff-mahlab_rx own-checks; do \
+	for step in handoff signoff-rx_dsp signoff-mahlab_rx own-checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
