@@ -190,6 +190,12 @@ disabled. A third word of a pair within one frame, or a half-filled
 pair discarded at a frame start, counts as a slip (per-pair slip counter
 and the sticky status bit ``SLIP`` with the interrupt).
 
+``slot_ctrl`` drives ``pair_clear`` to the FFE and to copies of it for the
+decoder and the SNR estimator, and ``slot_pair`` to the FFE with a copy for
+the FFE's LMS logic. Each copy is a register of its own, loaded alike, so
+that it can stand beside its loads: a single register across the macro
+stack missed setup by 2.7 ns in run r8.
+
 A slot for pair p starts when both of p's samples are held and the previous
 slot has ended. Slots run in the order in which the pairs' second samples
 arrive. A slot takes 13 cycles. When the next slot's samples are already

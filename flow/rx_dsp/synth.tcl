@@ -14,7 +14,7 @@ hierarchy -check -top $design
 
 # Registers on wires marked keep are copies placed beside distant loads;
 # kept, synthesis does not merge them back into one.
-proc
+yosys proc
 setattr -set keep 1 a:keep w:* %i %ci1 t:*dff* %i
 
 keep_units {slot_ctrl ffe tcm_dec snr_est dsp_regs mbist}
