@@ -69,17 +69,22 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# Hang each detached clock pin on the nearest leaf of its old net's tree
-# that still has room under the fanout limit, through a buffer of its own
-# beside the pin: an SRAM's clock pin and its wire on a leaf net slowed the
-# leaf's registers to 332 ps of clock slew (run r8).
+# Hang each macro's detached clock pins on the nearest leaf of their old
+# net's tree that still has room under the fanout limit, through a buffer of
+# the macro's own beside its first pin: an SRAM's clock pin and its wire on a
+# leaf net slowed the leaf's registers to 332 ps of clock slew (run r8).
 proc attach_macro_clocks {detached max_fanout buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
+  set pins [dict create]
   foreach item $detached {
     lassign $item inst_name pin_name net_name
-    set pin [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [$pin getAvgXY] found x y
+    dict lappend pins [list $inst_name $net_name] $pin_name
+  }
+  dict for {key pin_names} $pins {
+    lassign $key inst_name net_name
+    set inst [$block findInst $inst_name]
+    lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found x y
     set best ""
     set best_distance 0
     foreach leaf [tree_leaves [$block findNet $net_name]] {
@@ -92,17 +97,20 @@ proc attach_macro_clocks {detached max_fanout buffer_master} {
       }
     }
     if {$best eq ""} {
-      error "no leaf of $net_name with room for $inst_name/$pin_name"
+      error "no leaf of $net_name with room for $inst_name"
     }
     set name [string map {. _ / _} $inst_name]_clock
     set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $best
     [$buffer findITerm X] connect $output
-    $pin connect $output
-    puts [format "%s/%s on %s through %s, %.1f um from its driver" $inst_name $pin_name [$best getName] \
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect $output
+    }
+    puts [format "%s %s on %s through %s, %.1f um from its driver" $inst_name $pin_names [$best getName] \
       [$buffer getName] [ord::dbu_to_microns $best_distance]]
   }
 }
@@ -224,6 +232,15 @@ proc remove_buffer_chains {min_length} {
   return [llength $names]
 }
 
+# Repair works to a slew of 1 ns at most, well inside Liberty's 2.5 ns at
+# the slow corner: a read register at its SRAM drove 0.2 pF of wire to its
+# loads at 1.3 ns of slew, within the limit and 1.2 ns slower than a
+# buffered net (r9's first global route). The limit is the flow's own and
+# stays out of the SDC.
+proc set_repair_slew {} {
+  set_max_transition 1.0 [current_design]
+}
+
 # Repair slew, setup and hold on the global route's parasitics, then route
 # again. The scan enable is left free meanwhile, so that its tree and the
 # shift paths are repaired too, and the SDC holds it again after.
@@ -232,6 +249,7 @@ proc remove_buffer_chains {min_length} {
 proc repair_global_route {scan_enable} {
   global build
   unset_case_analysis $scan_enable
+  set_repair_slew
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20
   if {[remove_buffer_chains 4] > 0} {

@@ -10,7 +10,10 @@ set_routing_layers -signal $min_layer-$max_layer
 # The tree builder gives macros a tree of their own, which clocks them apart
 # from the registers that feed and sample them. Their clock pins leave the
 # net here and join the nearest register leaf once the tree stands.
-set sram_clocks [detach_macro_clocks $sram_masters A_CLK]
+# The BIST clock pins, on the same net, leave with them: left on, they gave
+# the tree a macro branch of its own, and the register branch six delay
+# buffers to match it (r9's first clock tree).
+set sram_clocks [concat [detach_macro_clocks $sram_masters A_CLK] [detach_macro_clocks $sram_masters A_BIST_CLK]]
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
@@ -51,6 +54,8 @@ report_worst_slack -min
 # left nothing at sign-off. Setup is repaired with 0.3 ns to spare, about
 # what the route cost beyond the estimates with sign-off's capacitance.
 unset_case_analysis [get_ports scan_en]
+set_repair_slew
+repair_design
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_passes 20
 global_connect
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15

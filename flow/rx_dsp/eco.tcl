@@ -52,6 +52,7 @@ global_route -start_incremental
 # Long nets on weak cells are buffered as well as sized. Rebuffer chains
 # that setup repair strings along one path are taken out again.
 unset_case_analysis [get_ports scan_en]
+set_repair_slew
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 if {[remove_buffer_chains 4] > 0} {
