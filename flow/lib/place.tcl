@@ -116,9 +116,11 @@ proc build_fanout_tree {net_name masters fanout prefix} {
 
 # Move the register behind each macro output pin, with the cell between
 # them, to the pin's edge beyond the keep-out; detailed placement then makes
-# them legal. Returns the number of registers moved.
-proc place_output_registers {masters pin_prefix clearance} {
+# them legal. Each register then drives its loads through a buffer of the
+# given master beside it. Returns the number of registers moved.
+proc place_output_registers {masters pin_prefix clearance buffer_master} {
   set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster $buffer_master]
   set moved 0
   set clearance [ord::microns_to_dbu $clearance]
   foreach inst [$block getInsts] {
@@ -150,10 +152,31 @@ proc place_output_registers {masters pin_prefix clearance} {
       set y [expr {$north ? [$box yMax] + $clearance : [$box yMin] - $clearance}]
       foreach cell $cells {
         set height [[$cell getMaster] getHeight]
-        $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [expr {$north ? $y : $y - $height}]
-        if {[string match sg13g2_*df* [[$cell getMaster] getName]]} {
-          incr moved
+        set cell_y [expr {$north ? $y : $y - $height}]
+        $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $cell_y
+        if {![string match sg13g2_*df* [[$cell getMaster] getName]]} continue
+        incr moved
+
+        # Output buffer
+        set q [$cell findITerm Q]
+        set q_net [$q getNet]
+        if {$q_net eq "NULL"} continue
+        set name [string map {. _ / _ \\ {} [ _ ] _ $ _} [$cell getName]]_out
+        set driver [odb::dbInst_create $block $buffer ${name}_buffer]
+        set driven [odb::dbNet_create $block $name]
+        foreach load [$q_net getITerms] {
+          if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $driven
+          }
         }
+        foreach port [$q_net getBTerms] {
+          $port connect $driven
+        }
+        [$driver findITerm A] connect $q_net
+        [$driver findITerm X] connect $driven
+        $driver setLocation $x $cell_y
+        $driver setPlacementStatus PLACED
       }
     }
   }

@@ -17,7 +17,10 @@ global_connect
 # Each read register stands at its macro's output pin, with the pin as its
 # only load: placed freely, the output pins drove up to 73 fF of wire
 # against a 64 fF limit, and seven read paths missed setup (run r8).
-place_output_registers $sram_masters A_DOUT [expr {$pin_side_halo + 1.0}]
+# Each then drives its loads, 0.25 pF of wire across the bands to the FFE,
+# the registers and the BIST, through a strong buffer: on its own it took
+# 2.5 ns there (r9's second global route).
+place_output_registers $sram_masters A_DOUT [expr {$pin_side_halo + 1.0}] sg13g2_buf_16
 
 # SCAN CHAINS
 # Stitched once the flops have places, so that each chain runs through its
