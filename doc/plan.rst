@@ -110,6 +110,26 @@ valid and pair change one core cycle (7.512 ns) after each rising edge of
 In test mode (``test_mode`` high) the front-end and SPI domains are clocked
 from ``core_clk`` through ``clk_mux``, and every ``clk_gate`` is open.
 
+The partition's clock tree starts at a ``sg13g2_buf_16`` beside its ``clk``
+pin. Its insertion delay, from the pin to the registers, is what the top's
+tree matches; the partition's timing views of run r9 give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - least (ns)
+     - most (ns)
+   * - slow
+     - 1.986
+     - 3.024
+   * - typical
+     - 1.304
+     - 2.107
+   * - fast
+     - 0.917
+     - 1.550
+
 Resets
 ======
 

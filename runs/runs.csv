@@ -43,3 +43,11 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,mahlab_rx,r8,finish,0.716,0.000,0.283,,0,,"slow corner alone; sign-off setup and hold met in every mode and corner"
 2026-12-25,rx_dsp,r8e,eco,,,,,0,1090641,"scratch build: ECO on r8's route with parasitics from a separate extraction, 227 nets routed again, 0 antenna nets"
 2026-12-25,rx_dsp,r8e,finish,-0.901,-24.700,-0.145,,,1090641,"scratch build; hold is removal at rst_n"
+2026-12-25,rx_dsp,r9b,route_global,-1.482,-166.022,-0.110,0,,1103872,"clock tree and global route only; sign-off's capacitance scale in every estimate; read registers at their SRAM pins without output buffers: coef_lo_rdata to the LMS write data, 2.5 ns in two weak stages"
+2026-12-25,rx_dsp,r9,place_global,-0.723,-5.457,-0.629,,,980972,"control register copies, read registers at SRAM pins with buf_16 output buffers, sign-off's capacitance scale"
+2026-12-25,rx_dsp,r9,place_detail,-0.315,-4.831,-0.632,0,,1016637,"own reset tree, 585 buffers in three levels and a root at the pin"
+2026-12-25,rx_dsp,r9,cts,-0.899,-34.597,0.007,,,1105946,"SRAM clock and BIST clock pins buffered, root buffer at the clock pin, setup margin 0.3 ns"
+2026-12-25,rx_dsp,r9,route_global,-2.123,-401.766,-0.067,0,,1123173,decoder ACS paths -2.12 ns; slot_ctrl paths no longer worst
+2026-12-25,rx_dsp,r9,eco_1,,,,,0,1129021,"routed slack -3.25 ns before, -3.29 ns after (extracted); the ECO's estimate of -2.15 ns did not hold once routed"
+2026-12-25,rx_dsp,r9,eco_2,,,,,0,1129576,-3.29 ns before; estimate -2.36 ns
+2026-12-25,rx_dsp,r9,finish,-2.997,-434.951,0.050,,,1129576,slow corner with sign-off's capacitance scale; hold met at the fast corner; worst paths inside the decoder's ACS
