@@ -58,6 +58,11 @@ proc read_flat_chip {corner} {
   read_spef build/mahlab_rx/mahlab_rx_$corner.spef
   read_spef -path u_rx_dsp build/rx_dsp/rx_dsp_$corner.spef
 
+  use_divider_patterns
+}
+
+# Let the SDCs' ? patterns match the Verilog reader's escaped names
+proc use_divider_patterns {} {
   rename ::get_pins {}
   rename ::sta::get_pins ::sta::get_pins_by_name
   interp alias {} ::sta::get_pins {} get_pins_across_divider
@@ -65,13 +70,10 @@ proc read_flat_chip {corner} {
 }
 
 # ACTIVITY
-# The table holds one line for each bit of the chip's RTL signals, named from
-# the chip top with dots: name, toggles per ns, fraction of time high. Flops
-# keep their RTL register names in the netlists, so a flop's outputs take the
-# activity of its register bit. Kit cells that the RTL instantiates (clock
-# gates, clock muxes, pads, SRAMs) keep instance and pin names. Every other
-# net is left to OpenSTA's propagation from these and the inputs.
-proc read_activity_table {file} {
+# The table holds one line for each pin of a netlist's cells, as the
+# gate-level run of the workload dumped it: level, instance, pin, toggles
+# per ns and fraction of time high. Only the lines of one level are read.
+proc read_activity_table {file level} {
   set activity [dict create]
   set stream [open $file]
   gets $stream header
@@ -79,70 +81,85 @@ proc read_activity_table {file} {
     error "$file: no window line"
   }
   while {[gets $stream line] >= 0} {
-    if {[llength $line] != 3} {
+    set fields [split $line \t]
+    if {[llength $fields] != 5} {
       error "$file: unparsed line: $line"
     }
-    dict set activity {*}$line
+    lassign $fields table_level instance pin density duty
+    if {$table_level eq $level} {
+      dict set activity $instance/$pin [list $density $duty]
+    }
   }
   close $stream
   if {[dict size $activity] == 0} {
-    error "$file: empty"
+    error "$file: no pins of $level"
   }
   return $activity
 }
 
-proc activity_name {name} {
-  set name [string map {\\ {}} $name]
-  regsub {\$_[A-Z0-9_]*$} $name {} name
-  return [string map {/ .} $name]
-}
-
-proc annotate_pin {pin density duty} {
-  sta::set_power_pin_activity $pin [expr {$density / [sta::time_ui_sta 1.0]}] $duty
-}
-
-# Annotate the leaf cells' output pins and the input ports of the linked
-# design, whose instances are named below prefix in the table. Returns the
-# count of annotated nets and of all nets with a driver.
-proc annotate_activity {activity prefix} {
+# Annotate every signal pin of the leaf cells. The count of pins follows
+# sign-off's bar, every connected signal pin of a cell with a Liberty view,
+# clock pins included. Returns the annotated and all such pins.
+proc annotate_activity {activity} {
   set annotated 0
-  set drivers 0
-
-  foreach port [get_ports -quiet *] {
-    if {[get_property $port direction] ne "input"} {
+  set pins 0
+  set time_unit [sta::time_ui_sta 1.0]
+  foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical] || [$cell liberty_cell] eq "NULL"} {
       continue
     }
-    incr drivers
-    set key [activity_name $prefix[get_full_name $port]]
-    if {[dict exists $activity $key] && ![sta::is_clock_src [sta::get_port_pin $port]]} {
+    set instance [string map {\\ {}} [get_full_name $cell]]
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} {
+        continue
+      }
+      incr pins
+      set key $instance/[get_property $pin lib_pin_name]
+      if {![dict exists $activity $key]} {
+        continue
+      }
       lassign [dict get $activity $key] density duty
-      sta::set_power_input_port_activity $port [expr {$density / [sta::time_ui_sta 1.0]}] $duty
+      sta::set_power_pin_activity $pin [expr {$density / $time_unit}] $duty
       incr annotated
     }
   }
+  return [list $annotated $pins]
+}
 
+# CLOCKS
+# With clocks defined, OpenSTA gives every pin of a clock network its clock's
+# activity, whatever was annotated, so a gated or stopped clock would count
+# as running. The clock network's cells are listed first and the clocks then
+# removed; the SDC's loads, drivers and case analysis stay.
+proc remove_clocks {} {
+  set network [dict create]
   foreach cell [get_cells -hierarchical *] {
     if {[get_property $cell is_hierarchical]} {
       continue
     }
-    set instance [activity_name $prefix[get_full_name $cell]]
-    set register [dict exists $activity $instance]
     foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
-      incr drivers
-      set port [get_property $pin lib_pin_name]
-      if {$register && $port eq "Q"} {
-        lassign [dict get $activity $instance] density duty
-      } elseif {$register && $port eq "Q_N"} {
-        lassign [dict get $activity $instance] density duty
-        set duty [expr {1.0 - $duty}]
-      } elseif {[dict exists $activity $instance.$port]} {
-        lassign [dict get $activity $instance.$port] density duty
-      } else {
-        continue
+      if {[sta::is_clock $pin]} {
+        dict set network [get_full_name $cell] $cell
+        break
       }
-      annotate_pin $pin $density $duty
-      incr annotated
     }
   }
-  return [list $annotated $drivers]
+  foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+      delete_generated_clock $clock
+    }
+  }
+  foreach clock [all_clocks] {
+    delete_clock $clock
+  }
+  return [dict values $network]
+}
+
+# Total power of some instances, in watts
+proc instances_power {cells} {
+  set total 0.0
+  foreach cell $cells {
+    set total [expr {$total + [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]}]
+  }
+  return $total
 }

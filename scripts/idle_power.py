@@ -2,261 +2,150 @@ import argparse
 import re
 import sys
 
-# VCD READING
-# Each bit's toggles and time high over the dump, which covers exactly one
-# window. The values dumped at the start set the initial state and count as
-# no toggle.
-VAR_LINE = re.compile(r"\$var\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)(?:\s+\[(\d+)(?::(\d+))?\])?\s+\$end")
+# SAIF READING
+# The simulator writes one NET line for each bit of each signal, inside
+# INSTANCE blocks. Its counts start when the dump is opened, and its
+# DURATION runs from time zero, so densities and duties are taken over the
+# window given here.
+INSTANCE = re.compile(r"\(INSTANCE\s+(\S+)$")
+BIT = re.compile(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)$")
+HEADER = re.compile(r'\((SAIFILE|SAIFVERSION "[^"]*"|DIRECTION "[^"]*"|PROGRAM_NAME "[^"]*"|DIVIDER \S* ?)\)?$')
 
 
-class Bit:
-    __slots__ = ("toggles", "high", "rose", "value")
-
-    def __init__(self):
-        self.toggles = 0
-        self.high = 0
-        self.rose = 0
-        self.value = 0
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
 
 
-def read_vcd(path, scope):
-    scopes = []
-    variables = {}
+def read_saif(path, scope):
     timescale_ps = None
-    in_timescale = False
-    header = True
-    start = None
-    now = 0
-    initial = True
-
-    with open(path) as vcd:
-        for line in vcd:
-            if header:
-                words = line.split()
-                if not words:
-                    continue
-                if in_timescale or words[0] == "$timescale":
-                    in_timescale = "$end" not in words
-                    text = " ".join(word for word in words if word not in ("$timescale", "$end"))
-                    if text:
-                        timescale_ps = timescale(text)
-                elif words[0] == "$scope":
-                    scopes.append(words[2])
-                elif words[0] == "$upscope":
+    duration = None
+    scopes = []
+    in_net = False
+    bits = {}
+    with open(path) as saif:
+        for line in saif:
+            text = line.strip()
+            if not text or text.startswith("//"):
+                continue
+            match = INSTANCE.match(text)
+            if match:
+                scopes.append(unescape(match.group(1)))
+                continue
+            if text == "(NET":
+                in_net = True
+                continue
+            if text == ")":
+                if in_net:
+                    in_net = False
+                elif scopes:
                     scopes.pop()
-                elif words[0] == "$var":
-                    match = VAR_LINE.match(line.strip())
-                    if not match:
-                        raise ValueError(f"{path}: unparsed variable: {line.strip()}")
-                    kind, width, code, name, msb, lsb = match.groups()
-                    full = ".".join(scopes + [name])
-                    if not full.startswith(scope + ".") or kind in ("real", "realtime", "event"):
-                        continue
-                    full = full[len(scope) + 1:]
-                    width = int(width)
-                    if msb is None:
-                        indices = [None] if width == 1 else list(range(width - 1, -1, -1))
-                    elif lsb is None:
-                        indices = [int(msb)]
-                    else:
-                        step = -1 if int(msb) >= int(lsb) else 1
-                        indices = list(range(int(msb), int(lsb) + step, step))
-                    if len(indices) != width:
-                        raise ValueError(f"{path}: width and range differ: {line.strip()}")
-                    entry = variables.setdefault(code, {"names": [], "bits": [Bit() for _ in range(width)]})
-                    entry["names"].append((full, indices))
-                elif words[0] == "$enddefinitions":
-                    header = False
-                    if timescale_ps is None:
-                        raise ValueError(f"{path}: no timescale")
-                    if not variables:
-                        raise ValueError(f"{path}: no variable under {scope}")
                 continue
-
-            if line[0] == "#":
-                now = int(line[1:])
-                if start is None:
-                    start = now
-                elif now > start:
-                    initial = False
+            if in_net:
+                match = BIT.match(text)
+                if not match:
+                    raise ValueError(f"{path}: unparsed line: {text}")
+                if scopes[:len(scope)] == scope:
+                    name = ".".join(scopes[len(scope):] + [unescape(match.group(1))])
+                    bits[name] = (int(match.group(3)), int(match.group(7)))
                 continue
-            kind = line[0]
-            if kind in "01xzXZ":
-                change(variables, line[1:].strip(), kind, now, initial)
-            elif kind in "bB":
-                value, code = line[1:].split()
-                change(variables, code, value, now, initial)
-            elif kind in "rR":
+            match = re.fullmatch(r"\(TIMESCALE\s+(\d+)\s*(s|ms|us|ns|ps|fs)\)", text)
+            if match:
+                timescale_ps = int(match.group(1)) * {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3,
+                                                       "ps": 1.0, "fs": 1e-3}[match.group(2)]
                 continue
-            elif line.startswith("$"):
+            match = re.fullmatch(r"\(DURATION\s+(\d+)\)", text)
+            if match:
+                duration = int(match.group(1))
                 continue
-            elif line.strip():
-                raise ValueError(f"{path}: unparsed line: {line.strip()}")
-
-    if start is None or now <= start:
-        raise ValueError(f"{path}: no time passes in the dump")
-    for entry in variables.values():
-        for bit in entry["bits"]:
-            if bit.value:
-                bit.high += now - bit.rose
-    return variables, (now - start) * timescale_ps / 1000.0, timescale_ps
-
-
-def timescale(text):
-    match = re.fullmatch(r"(\d+)\s*(s|ms|us|ns|ps|fs)", text.strip())
-    if not match:
-        raise ValueError(f"unparsed timescale: {text}")
-    scale = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}[match.group(2)]
-    return int(match.group(1)) * scale
-
-
-def change(variables, code, value, now, initial):
-    entry = variables.get(code)
-    if entry is None:
-        return
-    bits = entry["bits"]
-    value = value.lower().replace("x", "0").replace("z", "0")
-    value = value.rjust(len(bits), "0")[-len(bits):]
-    for position, character in enumerate(value):
-        level = 1 if character == "1" else 0
-        bit = bits[position]
-        if level == bit.value and not initial:
-            continue
-        if initial:
-            bit.value = level
-            bit.rose = now
-            continue
-        bit.toggles += 1
-        if level:
-            bit.rose = now
-        else:
-            bit.high += now - bit.rose
-        bit.value = level
-
-
-# NAMES
-# Synthesis names a register array's flops in one of several ways: by word
-# and bit, as one flat vector with element 0 at the top, as that vector
-# under word 0, or, for two dimensions, by first index with the rest flat.
-# Each array takes the naming under which the netlists hold the most of its
-# flops. Element indices come last in the dumped name.
-ELEMENT = re.compile(r"^(.*?)((?:\[\d+\])+)$")
-REGISTER = re.compile(r"^\s*\w+\s+(\\\S+|\w+)\s*\(")
-
-
-def netlist_registers(netlists):
-    registers = set()
-    for item in netlists:
-        prefix, _, path = item.rpartition("=")
-        with open(path) as netlist:
-            for line in netlist:
-                match = REGISTER.match(line)
-                if not match or "$_" not in match.group(1):
-                    continue
-                name = match.group(1).lstrip("\\").split("$_")[0]
-                registers.add(prefix + name.replace("/", "."))
-    if not registers:
-        raise ValueError("no registers in the netlists")
-    return registers
-
-
-def array_forms(base, elements, sizes, width, index):
-    count = 1
-    linear = 0
-    for element, size in zip(elements, sizes):
-        count *= size
-        linear = linear * size + element
-    flat = (count - 1 - linear) * width + index
-    forms = {
-        "natural": base + "".join(f"[{element}]" for element in elements) + f"[{index}]",
-        "flat": f"{base}[{flat}]",
-        "word": f"{base}[0][{flat}]",
-    }
-    if len(sizes) == 2:
-        forms["rows"] = f"{base}[{elements[0]}][{(sizes[1] - 1 - elements[1]) * width + index}]"
-    return forms
-
-
-def array_dimensions(variables):
-    sizes = {}
-    for entry in variables.values():
-        for full, _ in entry["names"]:
-            match = ELEMENT.match(full)
-            if not match:
+            if HEADER.fullmatch(text):
                 continue
-            elements = [int(value) for value in re.findall(r"\[(\d+)\]", match.group(2))]
-            known = sizes.setdefault(match.group(1), [0] * len(elements))
-            if len(known) != len(elements):
+            raise ValueError(f"{path}: unparsed line: {text}")
+    if timescale_ps is None or duration is None:
+        raise ValueError(f"{path}: no TIMESCALE or DURATION")
+    if not bits:
+        raise ValueError(f"{path}: no signal under {'/'.join(scope)}")
+    return bits, duration * timescale_ps / 1000.0, timescale_ps
+
+
+# NETLISTS
+# The flattened chip names each cell pin's wire INSTANCE.PIN under the
+# instance path of its level, so a dumped name is split at its last dot and
+# kept when the instance is one of that level's netlist. A port of a lower
+# level is a pin of its instance at the level above.
+CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+PORT = re.compile(r"^\s*(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|\w+)\s*;")
+
+
+def read_netlist(path):
+    instances = set()
+    ports = set()
+    with open(path) as netlist:
+        for line in netlist:
+            match = PORT.match(line)
+            if match:
+                msb, lsb, name = match.groups()
+                name = name.lstrip("\\")
+                if msb is None:
+                    ports.add(name)
+                else:
+                    low, high = sorted((int(msb), int(lsb)))
+                    ports.update(f"{name}[{bit}]" for bit in range(low, high + 1))
                 continue
-            for position, element in enumerate(elements):
-                known[position] = max(known[position], element + 1)
-    return sizes
-
-
-def activity_names(variables, registers):
-    dimensions = array_dimensions(variables)
-    plain = []
-    arrays = {}
-    for entry in variables.values():
-        for full, indices in entry["names"]:
-            match = ELEMENT.match(full)
-            base = match.group(1) if match else None
-            for index, bit in zip(indices, entry["bits"]):
-                if base in dimensions and index is not None:
-                    elements = [int(value) for value in re.findall(r"\[(\d+)\]", match.group(2))]
-                    if len(elements) == len(dimensions[base]):
-                        forms = array_forms(base, elements, dimensions[base], len(indices), index)
-                        arrays.setdefault(base, []).append((forms, bit))
-                        continue
-                plain.append((full if index is None else f"{full}[{index}]", bit))
-
-    for base, bits in arrays.items():
-        scores = {}
-        for form in bits[0][0]:
-            scores[form] = sum(1 for forms, _ in bits if forms.get(form) in registers)
-        best = max(scores, key=lambda form: (scores[form], form == "natural"))
-        plain.extend((forms[best], bit) for forms, bit in bits)
-    return plain
+            match = CELL.match(line)
+            if match and match.group(1) not in ("module", "wire", "assign"):
+                instances.add(match.group(2).lstrip("\\"))
+    if not instances or not ports:
+        raise ValueError(f"{path}: no instances or no ports")
+    return instances, ports
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("vcd")
+    parser.add_argument("saif")
     parser.add_argument("table")
-    parser.add_argument("--scope", required=True)
-    parser.add_argument("--window-ns", type=float, required=True)
+    parser.add_argument("--scope", required=True, help="SAIF instance path of the chip, with / between levels")
+    parser.add_argument("--start-ns", type=float, required=True)
+    parser.add_argument("--end-ns", type=float, required=True)
     parser.add_argument("--netlist", action="append", required=True,
-                        help="PREFIX=FILE, the instance path of the netlist's top in the chip and its file")
+                        help="LEVEL=PREFIX=FILE: a level, its instance path in the chip and its netlist")
     args = parser.parse_args()
 
+    window_ns = args.end_ns - args.start_ns
     try:
-        variables, duration_ns, timescale_ps = read_vcd(args.vcd, args.scope)
+        if window_ns <= 0.0:
+            raise ValueError(f"empty window {args.start_ns} to {args.end_ns} ns")
+        bits, duration_ns, timescale_ps = read_saif(args.saif, args.scope.split("/"))
+        if abs(duration_ns - args.end_ns) > 1.0:
+            raise ValueError(f"{args.saif}: the dump ends at {duration_ns:.1f} ns, not at {args.end_ns:.1f} ns")
+        levels = []
+        for item in args.netlist:
+            level, prefix, path = item.split("=", 2)
+            levels.append((level, prefix, *read_netlist(path)))
     except (OSError, ValueError) as error:
         print(f"error: {error}")
         return 1
-    if abs(duration_ns - args.window_ns) > 1.0:
-        print(f"error: the dump covers {duration_ns:.1f} ns, the window {args.window_ns:.1f} ns")
-        return 1
+    ports_at = {prefix: ports for _, prefix, _, ports in levels if prefix}
 
-    try:
-        registers = netlist_registers(args.netlist)
-    except (OSError, ValueError) as error:
-        print(f"error: {error}")
-        return 1
-    names = activity_names(variables, registers)
-    known = {name for name, _ in names}
-    traced = sum(1 for register in registers if register in known)
-
-    written = 0
+    written = {level: 0 for level, _, _, _ in levels}
+    window_ps = window_ns * 1000.0 / timescale_ps
     with open(args.table, "w") as table:
-        table.write(f"window_ns {duration_ns:.3f}\n")
-        for name, bit in names:
-            density = bit.toggles / duration_ns
-            duty = bit.high * timescale_ps / 1000.0 / duration_ns
-            table.write(f"{name} {density:.6g} {duty:.6g}\n")
-            written += 1
-    print(f"{args.table}: {written} names over {duration_ns:.1f} ns, "
-          f"{traced} of {len(registers)} netlist registers among them")
+        table.write(f"window_ns {window_ns:.3f}\n")
+        for name, (high, toggles) in bits.items():
+            if high > window_ps * 1.000001:
+                print(f"error: {name} is high for longer than the window")
+                return 1
+            head, _, pin = name.rpartition(".")
+            for level, prefix, instances, _ in levels:
+                if prefix and not head.startswith(prefix + "."):
+                    continue
+                instance = head[len(prefix) + 1:] if prefix else head
+                if instance in ports_at and pin not in ports_at[instance]:
+                    continue
+                if instance in instances:
+                    table.write(f"{level}\t{instance}\t{pin}\t{toggles / window_ns:.6g}\t{high / window_ps:.6g}\n")
+                    written[level] += 1
+    for level, count in written.items():
+        print(f"{args.table}: {level} {count} pins over {window_ns:.1f} ns")
     return 0
 
 

@@ -1,26 +1,29 @@
-// Bench wrapper that dumps the chip's signals over one window of a run.
+// Bench wrapper that writes each change of the chip's pins, with its time, to a file.
 `timescale 1ns / 1ps
 
-module idle_power_trace;
+module idle_power_record;
 
   mahlab_rx_tb bench ();
 
-  real   start_ns;
-  real   end_ns;
-  string file;
+  wire [17:0] inputs = {bench.core_clk, bench.rst_n, bench.fe_clk, bench.fe_strobe, bench.fe_data, bench.spi_sclk,
+                        bench.spi_cs_n, bench.spi_mosi, bench.scan_en, bench.test_mode, bench.spare_in};
+  wire [15:0] outputs = {bench.fr_clk, bench.fr_valid, bench.fr_pair, bench.fr_data, bench.spi_miso, bench.irq_n,
+                         bench.bist_done, bench.bist_fail};
+
+  integer file = 0;
+  string  path;
 
   initial begin
-    if ($value$plusargs("trace_start_ns=%f", start_ns) && $value$plusargs("trace_end_ns=%f", end_ns)) begin
-      if (!$value$plusargs("trace_file=%s", file))
-        file = "trace.vcd";
-      #(start_ns);
-      $dumpfile(file);
-      $dumpvars(0, bench.dut);
-      #(end_ns - start_ns);
-      $dumpflush;
-      $display("TRACE %0.1f %0.1f", start_ns, $realtime);
-      $finish;
-    end
+    if (!$value$plusargs("pins_file=%s", path))
+      path = "pins.txt";
+    file = $fopen(path, "w");
   end
+
+  always @(inputs, outputs)
+    if (file != 0)
+      $fwrite(file, "%0.3f %b %b\n", $realtime, inputs, outputs);
+
+  final
+    $fclose(file);
 
 endmodule

@@ -8,7 +8,8 @@ file mkdir $work
 set supply(VDD) 1.2
 set supply(VSS) 0.0
 
-foreach file [list build/$level/finish.odb build/$level/$level.spef constraints/$level.func.sdc $::env(ACTIVITY)] {
+set spef build/$level/${level}_typ.spef
+foreach file [list build/$level/finish.odb $spef constraints/$level.func.sdc $::env(ACTIVITY)] {
   if {![file readable $file]} {
     error "missing input $file"
   }
@@ -23,16 +24,16 @@ if {$level eq "mahlab_rx"} {
   read_liberty build/rx_dsp/rx_dsp_typ.lib
 }
 read_db build/$level/finish.odb
-read_spef build/$level/$level.spef
+read_spef $spef
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
+remove_clocks
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # ACTIVITY
-# Full load, from the bench's workload window, named from the chip top
-set prefix [expr {$level eq "rx_dsp" ? "u_rx_dsp." : ""}]
-lassign [annotate_activity [read_activity_table $::env(ACTIVITY)] $prefix] annotated drivers
+# Full load, from the gate-level run's dump of the bench's load window
+lassign [annotate_activity [read_activity_table $::env(ACTIVITY) $level]] annotated pins
 
 # POWER
 # Groups of design_power: total, sequential, combinational, clock, macro and
@@ -64,7 +65,7 @@ if {$level eq "mahlab_rx"} {
 }
 
 set result [open $::env(RESULT).new w]
-puts $result [format "%s power_mw %.4f nets %d annotated %d" $level [expr {$level_power * 1000.0}] $drivers $annotated]
+puts $result [format "%s power_mw %.4f pins %d annotated %d" $level [expr {$level_power * 1000.0}] $pins $annotated]
 
 # SOURCES
 # The top is fed at its bond pads, the supply pins of its nets. The partition

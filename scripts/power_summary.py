@@ -59,44 +59,56 @@ def flat_timing(files):
 
 
 # IDLE POWER
-POWER_LINE = (r"(?P<window>load|idle) (?P<level>\w+) cells (?P<cells>\d+) nets (?P<nets>\d+) "
-              r"annotated (?P<annotated>\d+) power_mw (?P<power>[\d.eE+-]+)")
+# Sign-off's bar for the share of cell pins whose activity the simulation gives
+ANNOTATED_MIN_PCT = 95.0
+
+POWER_LINE = (r"(?P<window>run|load|idle) (?P<level>\w+) cells (?P<cells>\d+) pins (?P<pins>\d+) "
+              r"annotated (?P<annotated>\d+) cell_mw (?P<cell>[\d.eE+-]+) clock_mw (?P<clock>[\d.eE+-]+) "
+              r"macro_mw (?P<macro>[\d.eE+-]+) pad_mw (?P<pad>[\d.eE+-]+)")
+WINDOW_NAMES = {"run": "whole workload run", "load": "full load", "idle": "idle"}
 
 
 def idle_power(files, limit_pct):
     power = {}
+    passed = True
     for path in files:
         for line in result_lines(path):
             item = parse(POWER_LINE, line, path)
             key = (item["window"], item["level"])
             if key in power:
                 raise Unreadable(f"{path}: {item['window']} {item['level']} given twice")
-            power[key] = float(item["power"])
-            nets = int(item["nets"])
-            annotated = int(item["annotated"])
-            if nets == 0 or int(item["cells"]) == 0:
-                raise Unreadable(f"{path}: no cells or nets in {item['level']}")
-            print(f"{item['window']:4} {item['level']:9}  standard cells {int(item['cells']):6}  "
-                  f"power {float(item['power']):8.3f} mW  "
-                  f"nets with activity from the trace {annotated} of {nets} "
-                  f"({100.0 * annotated / nets:.1f}%)")
+            pins = int(item["pins"])
+            if pins == 0 or int(item["cells"]) == 0:
+                raise Unreadable(f"{path}: no cells or pins in {item['level']}")
+            power[key] = float(item["cell"])
+            annotated_pct = 100.0 * int(item["annotated"]) / pins
+            good = annotated_pct >= ANNOTATED_MIN_PCT
+            passed &= good
+            total = float(item["cell"]) + float(item["macro"]) + float(item["pad"])
+            print(f"{item['window']:4} {item['level']:9}  standard cells {float(item['cell']):8.3f} mW "
+                  f"(clock {float(item['clock']):7.3f})  macros {float(item['macro']):6.3f}  "
+                  f"pads {float(item['pad']):6.3f}  all {total:8.3f} mW  "
+                  f"pins annotated {item['annotated']} of {pins} ({annotated_pct:.2f}%, at least "
+                  f"{ANNOTATED_MIN_PCT:g}%)  {'pass' if good else 'FAIL'}")
 
-    for window in ("load", "idle"):
-        if not any(key[0] == window for key in power):
-            raise Unreadable(f"no {window} power")
+    for window in WINDOW_NAMES:
+        for level in {key[1] for key in power}:
+            if (window, level) not in power:
+                raise Unreadable(f"no {WINDOW_NAMES[window]} power of {level}")
     load = sum(value for key, value in power.items() if key[0] == "load")
     idle = sum(value for key, value in power.items() if key[0] == "idle")
     if load <= 0.0:
         raise Unreadable("full-load power is not positive")
     ratio = 100.0 * idle / load
-    passed = ratio <= limit_pct
-    print(f"chip       load {load:.3f} mW  idle {idle:.3f} mW  ratio {ratio:.2f}% "
-          f"(limit {limit_pct}%)  {'pass' if passed else 'FAIL'}")
+    good = ratio <= limit_pct
+    passed &= good
+    print(f"chip       standard cells, full load {load:.3f} mW, idle {idle:.3f} mW, ratio {ratio:.2f}% "
+          f"(limit {limit_pct:g}%)  {'pass' if good else 'FAIL'}")
     return passed
 
 
 # IR DROP
-LEVEL_LINE = r"(?P<level>\w+) power_mw (?P<power>[\d.eE+-]+) nets (?P<nets>\d+) annotated (?P<annotated>\d+)"
+LEVEL_LINE = r"(?P<level>\w+) power_mw (?P<power>[\d.eE+-]+) pins (?P<pins>\d+) annotated (?P<annotated>\d+)"
 DROP_LINE = (r"(?P<level>\w+) (?P<net>\w+) worst_mv (?P<worst>[\d.eE+-]+) "
              r"at_partition_mv (?P<at_pins>[\d.eE+-]+|none) supply_v (?P<supply>[\d.]+) "
              r"current_ma (?P<current>[\d.eE+-]+) sources (?P<sources>\d+)")
@@ -128,9 +140,15 @@ def ir_drop(files, limit_pct):
         for line in result_lines(path):
             if " power_mw " in line:
                 item = parse(LEVEL_LINE, line, path)
-                nets = int(item["nets"])
+                pins = int(item["pins"])
+                if pins == 0:
+                    raise Unreadable(f"{path}: no cell pins in {item['level']}")
+                annotated_pct = 100.0 * int(item["annotated"]) / pins
+                good = annotated_pct >= ANNOTATED_MIN_PCT
+                passed &= good
                 print(f"{item['level']:9}       power {float(item['power']):8.3f} mW at full load, "
-                      f"nets with activity from the trace {item['annotated']} of {nets}")
+                      f"pins annotated {item['annotated']} of {pins} ({annotated_pct:.2f}%, at least "
+                      f"{ANNOTATED_MIN_PCT:g}%)  {'pass' if good else 'FAIL'}")
             elif " layer " in line:
                 density.append(parse(DENSITY_LINE, line, path))
             elif " segments " in line:
