@@ -51,8 +51,9 @@ Every figure below names the run that made it; run records are in `runs/`.
 | DRC | clean | `rx_dsp`: NW.b1 520 between back-to-back macros; chip: 22 windows of 800 um under 25% metal coverage over the partition, and 5,888 off-grid Metal1 pin shapes in the kit's SRAM views | r8 sign-off |
 | LVS | clean | `rx_dsp` pass; the top waits for the partition's sign-off | r8 sign-off |
 | power on the workload, typical corner | | `rx_dsp` 23.7 mW (13.4 mW of it clock), top's own 14.8 mW | r8 sign-off |
-| static IR drop per rail, both levels added | at most 3% | VDD 0.92%, VSS 0.80% (estimate) | r8 own script |
-| idle-power ratio | at most 15% | 8.90% (estimate) | r8 own script |
+| power at full load, typical corner | | `rx_dsp` 101.8 mW (83.7 mW standard cells, 18.1 mW SRAMs); top's own cells 11.5 mW, pads 6.1 mW | r8p own script |
+| static IR drop per rail, both levels added | at most 3% | VDD 0.73%, VSS 0.47%; grid currents at most 40.5% of the LEF's limits | r8p own script |
+| idle-power ratio | at most 15% | 12.37% (11.8 of 95.2 mW of standard cells) | r8p own script |
 | scan chains | eight, within 10% | 976 to 978 cycles, 0011 and random patterns intact | r8 own flush script |
 | TopMetal2 spacing, four-state reset | as specified | pass | r8 own scripts |
 | flat timing | clean | setup -1.973 ns, hold -0.056 ns, inside the partition | r8 own script |
@@ -64,11 +65,14 @@ now the count at RTL freeze, with its breakdown by unit and kind in the
 specification's size section. The decoder alone takes about
 32,000 cells, which its specification sets (16 predictor multipliers, 16
 branch-metric squarers and 1,436 context flops for four pairs); the details
-are in the specification's size section and `runs/first_synthesis.rst`. The IR and idle-power figures are
-estimates: the own scripts take only a tenth of the nets' activity from the
-bench and propagate the rest, and they find about three and a half times sign-off's
-simulated power (131 mW against 23.7 mW in the partition and 14.8 mW in the
-top, r8).
+are in the specification's size section and `runs/first_synthesis.rst`.
+The power, idle-power and IR figures of r8p come from a gate-level replay
+of the bench's workload on r8's final netlists, which gives the activity of
+every cell pin. Over the whole workload run they agree with sign-off's
+power within 0.2% (23.64 against 23.67 mW in the partition, 14.77 against
+14.78 mW at the top). Sign-off averages the whole 706 us run, of which the
+full-load window is 75 us, so the full-load figure is about four times its
+figure. The record of run r8p gives the method and the figures.
 
 ## Tools
 
