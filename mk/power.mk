@@ -38,6 +38,9 @@ flat-timing:
 # Verilator with an internal error (V3Localize) on one of its forks.
 IDLE_DIR = $(POWER_BUILD)/idle
 IDLE_JOBS ?= 2
+
+# The two builds verilate side by side on one core each. The gate-level
+# one, which ends last, compiles on IDLE_JOBS cores.
 IDLE_FLAGS = --binary --timing -j 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --output-split-cfuncs 1000 --output-groups 4
