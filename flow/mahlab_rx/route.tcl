@@ -78,7 +78,12 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement
-global_route -end_incremental -congestion_report_file $build/reports/route_global.congestion.rpt
+# The incremental router stopped with GRT-0232 at 7% usage on r9's views;
+# every net is then routed globally again.
+if {[catch {global_route -end_incremental -congestion_report_file $build/reports/route_global.congestion.rpt} message]} {
+  puts "Incremental global route stopped: $message"
+  global_route -congestion_iterations 30 -congestion_report_file $build/reports/route_global.congestion.rpt
+}
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
