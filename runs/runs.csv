@@ -51,3 +51,5 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,rx_dsp,r9,eco_1,,,,,0,1129021,"routed slack -3.25 ns before, -3.29 ns after (extracted); the ECO's estimate of -2.15 ns did not hold once routed"
 2026-12-25,rx_dsp,r9,eco_2,,,,,0,1129576,-3.29 ns before; estimate -2.36 ns
 2026-12-25,rx_dsp,r9,finish,-2.997,-434.951,0.050,,,1129576,slow corner with sign-off's capacitance scale; hold met at the fast corner; worst paths inside the decoder's ACS
+2026-12-25,rx_dsp,r10x,cts,-1.759,-62.494,0.039,,,1116756,"scratch, not kept: a buffer beside each of the 690 SRAM input pins, port buffers, and repair without buffer removal"
+2026-12-25,rx_dsp,r10x,route_global,-6.071,-929.114,-0.243,0,,1133913,"scratch, not kept: decoder branch-metric paths at -6.07 ns; the flow changes were dropped"
