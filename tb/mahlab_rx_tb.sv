@@ -715,7 +715,6 @@ module mahlab_rx_tb;
     int          delay;
     int          index;
 
-    collect_case_samples();
     for (int p = 0; p < 4; p++) begin
       count = case_sample_count[p];
       for (int w = 0; w < 16; w++) begin
@@ -871,6 +870,15 @@ module mahlab_rx_tb;
     pad_bist(core_period * 0.5, 1'b0);
     pad_bist(core_period - 0.3, 1'b0);
     pad_bist(core_period * 0.25 + 0.1, 1'b0);
+
+    // The SPI port runs on core_clk in test mode, so the result registers are read once
+    // test_mode is low again, with rst_n held high throughout.
+    test_mode = 1'b0;
+    core_wait(8);
+    reg_expect(STATUS, 16'h001C, 16'h0004, "STATUS after a pad-started BIST");
+    reg_expect(BIST_RESULT, 16'h013F, 16'h0100, "BIST_RESULT after a pad-started BIST");
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      fail($sformatf("pads bist_done %b bist_fail %b after the SPI reads", bist_done, bist_fail));
   endtask
 
   task automatic bist_by_spi(input string what);
@@ -893,7 +901,23 @@ module mahlab_rx_tb;
     reg_expect(STATUS, 16'h003D, 16'h0000, "STATUS after reset");
     reg_expect(BIST_RESULT, 16'h013F, 16'h0000, "BIST_RESULT after reset");
 
-    // BIST by SPI with every pair idle
+    // BIST by SPI with every pair idle, timed on the pins from the end of the request
+    fork
+      begin
+        int unsigned start;
+        int unsigned cycles;
+        wait (spi_cs_n === 1'b0);
+        wait (spi_cs_n === 1'b1);
+        start = core_cycles;
+        while (bist_done !== 1'b1 && core_cycles - start < 60000)
+          @(posedge core_clk);
+        cycles = core_cycles - start;
+        $display("FIGURE bist_cycles %0d", cycles);
+        if (cycles < MARCH_CYCLES || cycles >= 50000)
+          fail($sformatf("BIST by SPI took %0d cycles to bist_done, expected %0d to 49999", cycles,
+                         MARCH_CYCLES));
+      end
+    join_none
     reg_write(CONTROL, 16'h0002);
     requested = $realtime;
     seen_busy = 1'b0;
@@ -1252,6 +1276,98 @@ module mahlab_rx_tb;
     check_coefficients(1'b0);
     reg_expect(SLIP_COUNT, 16'hFFFF, 16'h02FF, "slip case: SLIP_COUNT");
     reg_expect(STATUS, 16'h0003, 16'h0002, "slip case: FIFO_OVERFLOW and SLIP");
+
+    check_framing();
+  endtask
+
+  // FRAMING
+  // Random frames with every pair enabled and three faults of the front end: a frame sent without
+  // its strobe, a lost odd word of pair 3, and a lost odd word of pair 0 after which the strobe
+  // moves to pair 2's even word for good. The samples that the slot rules keep are worked out word
+  // by word, and the delay lines and slip counts must show exactly those.
+  localparam int FRAMING_FRAMES   = 24;
+  localparam int NO_STROBE_FRAME  = 6;
+  localparam int LOST_PAIR3_FRAME = 10;
+  localparam int MOVED_FRAME      = 14;
+
+  task automatic check_framing();
+    logic [13:0] sample;
+    logic [13:0] even_held [4];
+    bit          half_filled [4];
+    int          frame_words [4];
+    int          slips [4];
+    bit          first;
+    int          beat;
+
+    soft_reset();
+    clear_status();
+    load_case("short");
+    reg_write(PAIR_EN, 16'h000F);
+
+    for (int p = 0; p < 4; p++) begin
+      case_sample_count[p] = 0;
+      half_filled[p] = 1'b0;
+      frame_words[p] = 0;
+      slips[p] = 0;
+    end
+
+    beat = 0;
+    for (int f = 0; f < FRAMING_FRAMES; f++) begin
+      for (int w = 0; w < 8; w++) begin
+        int pair;
+        pair = w / 2;
+        if ((f == LOST_PAIR3_FRAME && w == 7) || (f == MOVED_FRAME && w == 1))
+          continue;
+        if (f < MOVED_FRAME)
+          first = (w == 0) && (f != NO_STROBE_FRAME);
+        else
+          first = (w == 0 && f == MOVED_FRAME) || w == 4;
+        sample = 14'($urandom);
+        fe_lines[beat] = {first, 2'(pair), sample[13:8]};
+        fe_lines[beat + 1] = {1'b0, sample[7:0]};
+        beat += 2;
+
+        // A frame start drops every half-filled pair; a third word of a pair in a frame is dropped.
+        if (first) begin
+          for (int p = 0; p < 4; p++) begin
+            if (half_filled[p])
+              slips[p]++;
+            half_filled[p] = 1'b0;
+            frame_words[p] = 0;
+          end
+        end
+        if (frame_words[pair] == 2) begin
+          slips[pair]++;
+          continue;
+        end
+        frame_words[pair]++;
+        if (!half_filled[pair]) begin
+          even_held[pair] = sample;
+          half_filled[pair] = 1'b1;
+        end else begin
+          case_samples[pair][case_sample_count[pair]] = even_held[pair];
+          case_samples[pair][case_sample_count[pair] + 1] = sample;
+          case_sample_count[pair] += 2;
+          half_filled[pair] = 1'b0;
+        end
+      end
+    end
+
+    // Strobe beats at the end complete no word and clock the last one through.
+    for (int i = 0; i < 4; i++)
+      fe_lines[beat + i] = 9'h100;
+    fe_count = beat + 4;
+    fe_tail = 0;
+
+    monitor_arm(1'b0);
+    fe_play_case(0.0);
+    wait (fe_done);
+    #3000.0;
+
+    reg_expect(SLIP_COUNT, 16'hFFFF, {4'(slips[3]), 4'(slips[2]), 4'(slips[1]), 4'(slips[0])},
+               "framing faults: SLIP_COUNT");
+    reg_expect(STATUS, 16'h0003, 16'h0002, "framing faults: FIFO_OVERFLOW and SLIP");
+    check_delay_lines();
   endtask
 
   // SOFT RESET
@@ -1368,9 +1484,10 @@ module mahlab_rx_tb;
     join
     fe_stop();
 
-    // Reset values
+    // Reset values. No partition register has been touched yet, so the memory initialization
+    // must have ended with nothing but its own work holding the partition's clock.
     reg_expect(CONTROL, 16'h0007, 16'h0000, "CONTROL reset value");
-    reg_expect(STATUS, 16'h007F, 16'h0040, "STATUS reset value with the strap high");
+    reg_expect(STATUS, 16'h00FF, 16'h0040, "STATUS reset value with the strap high");
     reg_expect(PAIR_EN, 16'h000F, 16'h0000, "PAIR_EN reset value");
     reg_expect(ADAPT_EN, 16'h000F, 16'h0000, "ADAPT_EN reset value");
     reg_expect(LMS_SHIFT, 16'h001F, 16'd16, "LMS_SHIFT reset value");
@@ -1490,6 +1607,7 @@ module mahlab_rx_tb;
     reg_write(CONTROL, 16'h0004);
     reg_write(CONTROL, 16'h0005);
     poll_status(CONTROL, 0, 1'b0, 5000.0, "soft reset end");
+    reg_expect(STATUS, 16'h0080, 16'h0000, "STATUS.INIT_BUSY after a soft reset, no partition access since");
     reg_write(SNR_SHIFT, 16'h0009);
     reg_expect(SNR_SHIFT, 16'h000F, 16'h0009, "first write after a soft reset");
     reg_expect(LMS_SHIFT, 16'h001F, 16'd16, "LMS_SHIFT cleared by the soft reset");
@@ -1512,6 +1630,7 @@ module mahlab_rx_tb;
 
     // A short stream closes the run, and the delay lines then hold its last samples.
     run_case("short", 0.0, 0);
+    collect_case_samples();
     check_delay_lines();
   endtask
 
@@ -1610,6 +1729,47 @@ module mahlab_rx_tb;
         fail($sformatf("pair %0d sent %0d bytes, expected %0d up to the end of the burst it was disabled in", p,
                        received_count[p], expected_count[p]));
     reg_expect(STATUS, 16'h0001, 16'h0000, "FIFO_OVERFLOW after the disables");
+
+    disable_all_in_traceback();
+  endtask
+
+  // Every pair disabled at eight points of a traceback period, with frames still arriving. A
+  // traceback requested before the write, and its burst, must finish on the partition's own
+  // clock, so register accesses afterwards release no further byte.
+  task automatic disable_all_in_traceback();
+    int      settled [4];
+    realtime first_burst;
+
+    reg_write(PAIR_EN, 16'h0000);
+    monitor_arm(1'b0);
+    fe_random_samples = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      for (int p = 0; p < 4; p++)
+        log_count[p] = 0;
+      reg_write(PAIR_EN, 16'h000F);
+      fe_start(FE_FRAMES, 0.0);
+      wait (log_count[0] > 0);
+      first_burst = log_time[0][0];
+      #(first_burst + 16.0 * 390.625 * real'(k) / 8.0 + 2000.0 - $realtime);
+      reg_write(PAIR_EN, 16'h0000);
+      #5000.0;
+
+      for (int p = 0; p < 4; p++) begin
+        settled[p] = log_count[p];
+        if (settled[p] % 10 != 0)
+          fail($sformatf("disable %0d: pair %0d stopped after %0d bytes, not a whole burst", k, p, settled[p]));
+      end
+      for (int i = 0; i < 12; i++) begin
+        logic [15:0] data;
+        reg_read(ADAPT_EN, data);
+      end
+      #3000.0;
+      for (int p = 0; p < 4; p++)
+        if (log_count[p] != settled[p])
+          fail($sformatf("disable %0d: pair %0d sent %0d more bytes after later register accesses", k, p,
+                         log_count[p] - settled[p]));
+      fe_stop();
+    end
   endtask
 
   // WATCHDOG
