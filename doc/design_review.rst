@@ -82,7 +82,12 @@ run that produced it.
        before and write-backs in cycles 9 and 10.
      - bench run ``workload`` (coefficient trajectory against the model);
        access-order assertion in the partition
-     - pass: bench run ``workload`` (coefficients against the model); the access-order check runs only in the partition's unit bench, not as an RTL assertion
+     - pass: bench run ``workload`` (coefficients against the model). The
+       one-access-per-macro check watches every kit SRAM's pins in ``make
+       bench`` on the RTL, and fails in ``bist_pads``: the memory
+       initialization writes the FFE's macros while the pad-started BIST
+       holds them (listed in ``signoff/pending``). It has not run at gate
+       level, since sign-off's bench may not reach inside the design.
    * - 8
      - An SPI coefficient write ahead of the LMS write-back of the same word
        is overwritten, and whole-word writes undo the other lanes' step.
