@@ -6,8 +6,7 @@
 # density_fill takes a shape's width as its y extent and its height as its x.
 # Metal4 and Metal5 take five small shapes, and Metal5 keeps 1.2 um between
 # them: with the full set the chip's overall density nears its 60% maximum.
-# Fill keeps 1 um inside the outline, clear of the top's wires along the edge,
-# and stays off TopMetal2, where the top's straps cross the partition.
+# No TopMetal2 fill: the top's straps cross the partition on that layer.
 set fill_started [clock milliseconds]
 density_fill -rules [file dirname [info script]]/fill.json
 set fill_seconds [expr {([clock milliseconds] - $fill_started) / 1000.0}]
