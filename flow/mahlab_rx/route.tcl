@@ -68,7 +68,6 @@ report_worst_slack -min
 # registers would otherwise take core_clk through the test clock muxes in
 # function. The margins are wider than the general repair's: with 10%,
 # bist_fail_q's buffers drove 660 fF against 600 fF once extracted in r6.
-global_route -start_incremental
 unset_case_analysis [test_pads]
 repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
 read_sdc $::env(SDC_FILE)
@@ -78,12 +77,10 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement
-# The incremental router stopped with GRT-0232 at 7% usage on r9's views;
-# every net is then routed globally again.
-if {[catch {global_route -end_incremental -congestion_report_file $build/reports/route_global.congestion.rpt} message]} {
-  puts "Incremental global route stopped: $message"
-  global_route -congestion_iterations 30 -congestion_report_file $build/reports/route_global.congestion.rpt
-}
+# Every net is routed globally again after the repair: on r9's partition
+# views the incremental router ran for over 20 minutes and then stopped
+# with GRT-0232 at 7% usage.
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/route_global.congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
