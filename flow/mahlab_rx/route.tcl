@@ -79,11 +79,35 @@ set_placement_padding -global -left 0 -right 0
 check_placement
 # Every net is routed globally again after the repair: on r9's partition
 # views the incremental router ran for over 20 minutes and then stopped
-# with GRT-0232 at 7% usage.
-global_route -congestion_iterations 30 -congestion_report_file $build/reports/route_global.congestion.rpt
+# with GRT-0232 at 7% usage. The east band between the partition and the
+# framer's pads keeps about 1,300 gcells of overflow after the repair's
+# buffers (r9), which detailed routing is left to clear.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/route_global.congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
+# As the shared repair, with congestion allowed in its last global route.
+proc repair_global_route {scan_enable} {
+  global build
+  unset_case_analysis $scan_enable
+  set_repair_slew
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20
+  if {[remove_buffer_chains 4] > 0} {
+    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20 -skip_buffering
+  }
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  global_connect
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  check_placement
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $build/reports/route_global.congestion.rpt
+  estimate_parasitics -global_routing
+}
 repair_global_route [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]]
 report_stage route_global
 report_loaded_corner_slack route_global
