@@ -1,0 +1,19 @@
+name,figure,value
+rx_dsp,bench_bist_cycles,11531
+rx_dsp,bench_idle_end_ns,703492
+rx_dsp,bench_idle_start_ns,693492
+rx_dsp,bench_load_end_ns,137036
+rx_dsp,bench_load_start_ns,62466
+rx_dsp,bench_payload_mbps,51.221
+rx_dsp,cell_area_um2,1.12958e+06
+rx_dsp,core_area_um2,2.3873e+06
+rx_dsp,die_area_um2,2.43463e+06
+rx_dsp,excepted_endpoints,0
+rx_dsp,exceptions,6
+rx_dsp,hold_slack_ns,0.039677
+rx_dsp,period_ns,7.512
+rx_dsp,power_mw,23.1387
+rx_dsp,setup_slack_ns,-2.99676
+rx_dsp,synth_cells,64881
+rx_dsp,timed_endpoints,54906
+rx_dsp,wire_length_um,4.01372e+06
