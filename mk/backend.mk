@@ -44,7 +44,7 @@ $(eval $(call eco_pass,1,route))
 $(eval $(call eco_pass,2,eco_1))
 ECO_LAST = $(BUILD)/rx_dsp/eco_$(ECO_PASSES).odb
 
-$(eval $(call backend_stage,rx_dsp,finish,$(ECO_LAST),$(SDC_FILES_rx_dsp)))
+$(eval $(call backend_stage,rx_dsp,finish,$(ECO_LAST),$(SDC_FILES_rx_dsp) flow/rx_dsp/fill.tcl flow/rx_dsp/fill.json))
 
 # TOP
 $(eval $(call backend_stage,mahlab_rx,cts,$(BUILD)/mahlab_rx/place_detail.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib))

@@ -7,14 +7,7 @@ load_stage eco_2
 set_propagated_clock [all_clocks]
 
 # METAL FILL
-# The partition has no TopMetal2 of its own, and the top's straps cross it
-# there, so its TopMetal2 fill is taken out again; the chip's fill covers it.
-density_fill -rules $platform/fill.json
-foreach fill [[ord::get_db_block] getFills] {
-  if {[[$fill getTechLayer] getName] eq "TopMetal2"} {
-    odb::dbFill_destroy $fill
-  }
-}
+source flow/rx_dsp/fill.tcl
 global_connect
 
 # VIEWS
