@@ -6,7 +6,7 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,mahlab_rx,r2,place_global,-1.220,-12.717,-1.628,,,106068,partition from r2 by its abstract and slow timing model
 2026-12-24,mahlab_rx,r2,place_detail,-1.138,-11.884,-1.630,0,,111087,"only the framer pins miss, against an ideal forwarded clock; internal worst +0.188 ns"
 2026-12-24,mahlab_rx,r3,place_global,1.188,0.000,-0.173,,,105985,"framer clocks with the latency of their divider, gates and pad; partition by its slow view without driving cell"
-2026-12-24,mahlab_rx,r3,place_detail,1.196,0.000,-0.896,0,,110987,"framer bus +3.230 ns against fr_clk; worst path bist_done at +1.196 ns"
+2026-12-24,mahlab_rx,r3,place_detail,1.196,0.000,-0.896,0,,110987,framer bus +3.230 ns against fr_clk; worst path bist_done at +1.196 ns
 2026-12-24,mahlab_rx,r4,cts,-3.953,-137.511,-7.448,,,136399,"partition by its placed views; root gate drives the 2.25 pF clk pin of the partition's model, 11.96 ns to the pin; 764 hold cells"
 2026-12-24,mahlab_rx,r4,route_global,-4.056,-144.025,-7.535,0,,136944,"Metal2 0.65, Metal3 0.5, above 0.15; 100 diodes at the partition's edge"
 2026-12-24,mahlab_rx,r4,route,,,,,0,137074,"routed in 5 iterations, one antenna round; no markers"
@@ -18,31 +18,31 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-24,rx_dsp,r5,place_detail,-0.339,-12.582,-0.669,0,,1000086,"scan chains stitched, scan enable buffered"
 2026-12-24,rx_dsp,r5,cts,-0.477,-29.724,0.047,,,,"buffers every 200 um, 9 levels at most"
 2026-12-24,rx_dsp,r5,route_global,-1.513,-133.799,-0.026,0,,,"repair on global-route parasitics, 209 rebuffer cells removed"
-2026-12-24,rx_dsp,r5,route,,,,,2108,,"stopped after iteration 5 and an antenna round; markers over the back-to-back SRAM pairs"
+2026-12-24,rx_dsp,r5,route,,,,,2108,,stopped after iteration 5 and an antenna round; markers over the back-to-back SRAM pairs
 2026-12-24,rx_dsp,r5,finish,-2.261,-101.904,-0.084,,,1107107,"metal fill, OpenRCX; sign-off setup -2.773 ns"
-2026-12-25,mahlab_rx,r5,cts,-0.784,-1.072,-0.079,,,,"slow corner alone; top register tree balanced to the partition with 10 buffers"
+2026-12-25,mahlab_rx,r5,cts,-0.784,-1.072,-0.079,,,,slow corner alone; top register tree balanced to the partition with 10 buffers
 2026-12-25,mahlab_rx,r5,route_global,-0.064,-0.094,0.445,0,,,"slow corner alone, after fast, shift and BIST repair stages"
-2026-12-25,mahlab_rx,r5,route,,,,,0,,"2 antenna nets left"
-2026-12-25,mahlab_rx,r5,finish,-0.248,-0.248,0.190,,,,"slow corner alone; sign-off setup -0.482 ns"
-2026-12-25,mahlab_rx,r6,cts,-0.845,-0.876,0.093,,,,"reset registers out of the chains; otherwise as r5"
-2026-12-25,mahlab_rx,r6,route_global,0.054,0.000,0.395,0,,,"slow corner alone"
-2026-12-25,mahlab_rx,r6,route,,,,,0,,"no antenna net"
+2026-12-25,mahlab_rx,r5,route,,,,,0,,2 antenna nets left
+2026-12-25,mahlab_rx,r5,finish,-0.248,-0.248,0.190,,,,slow corner alone; sign-off setup -0.482 ns
+2026-12-25,mahlab_rx,r6,cts,-0.845,-0.876,0.093,,,,reset registers out of the chains; otherwise as r5
+2026-12-25,mahlab_rx,r6,route_global,0.054,0.000,0.395,0,,,slow corner alone
+2026-12-25,mahlab_rx,r6,route,,,,,0,,no antenna net
 2026-12-25,mahlab_rx,r6,finish,0.072,0.000,0.454,,,,"slow corner alone; scan flush passes, 962 to 964 cycles"
-2026-12-25,rx_dsp,r7,place_detail,-0.067,-0.297,-0.653,0,,995824,"packed y_stage; TopMetal1 tracks at 3.28 um"
+2026-12-25,rx_dsp,r7,place_detail,-0.067,-0.297,-0.653,0,,995824,packed y_stage; TopMetal1 tracks at 3.28 um
 2026-12-25,rx_dsp,r7,cts,-0.266,-9.278,0.037,,,1084187,
-2026-12-25,rx_dsp,r7,route_global,-1.437,-121.682,-0.020,0,,1100089,"every net routed again after repair; 12 congestion iterations"
-2026-12-25,rx_dsp,r7,route,,,,,2,,"two Metal2 shorts with the supplies; no antenna net"
-2026-12-25,rx_dsp,r7,finish,-4.391,-304.448,-0.293,,,1100824,"wires between bands detour around the stack's east end"
-2026-12-25,rx_dsp,r7c,route_global,-0.891,-54.912,-0.045,0,,1098278,"scratch build: r7 netlist with the stack centred"
+2026-12-25,rx_dsp,r7,route_global,-1.437,-121.682,-0.020,0,,1100089,every net routed again after repair; 12 congestion iterations
+2026-12-25,rx_dsp,r7,route,,,,,2,,two Metal2 shorts with the supplies; no antenna net
+2026-12-25,rx_dsp,r7,finish,-4.391,-304.448,-0.293,,,1100824,wires between bands detour around the stack's east end
+2026-12-25,rx_dsp,r7c,route_global,-0.891,-54.912,-0.045,0,,1098278,scratch build: r7 netlist with the stack centred
 2026-12-25,rx_dsp,r8,place_detail,-0.010,-0.010,-0.632,0,,996456,"new FFE and register RTL; stack centred, back-to-back macros 1 um apart"
 2026-12-25,rx_dsp,r8,cts,-0.173,-3.395,0.032,,,1082108,
 2026-12-25,rx_dsp,r8,route_global,-0.972,-21.508,-0.008,0,,1088883,
-2026-12-25,rx_dsp,r8,route,,,,,2,1089607,"2 antenna nets"
-2026-12-25,rx_dsp,r8,eco,,,,,0,1091360,"every signal net routed again; 2 antenna nets"
-2026-12-25,rx_dsp,r8,finish,-2.055,-46.009,-0.056,,,1091360,"sign-off setup -2.725 ns; weak cells on the ECO's new long nets"
-2026-12-25,mahlab_rx,r8,finish,0.716,0.000,0.283,,0,,"slow corner alone; sign-off setup and hold met in every mode and corner"
+2026-12-25,rx_dsp,r8,route,,,,,2,1089607,2 antenna nets
+2026-12-25,rx_dsp,r8,eco,,,,,0,1091360,every signal net routed again; 2 antenna nets
+2026-12-25,rx_dsp,r8,finish,-2.055,-46.009,-0.056,,,1091360,sign-off setup -2.725 ns; weak cells on the ECO's new long nets
+2026-12-25,mahlab_rx,r8,finish,0.716,0.000,0.283,,0,,slow corner alone; sign-off setup and hold met in every mode and corner
 2026-12-25,rx_dsp,r8e,eco,,,,,0,1090641,"scratch build: ECO on r8's route with parasitics from a separate extraction, 227 nets routed again, 0 antenna nets"
-2026-12-25,rx_dsp,r8e,finish,-0.901,-24.700,-0.145,,,1090641,"scratch build; hold is removal at rst_n"
+2026-12-25,rx_dsp,r8e,finish,-0.901,-24.700,-0.145,,,1090641,scratch build; hold is removal at rst_n
 2026-12-25,rx_dsp,r9b,route_global,-1.482,-166.022,-0.110,0,,1103872,"clock tree and global route only; sign-off's capacitance scale in every estimate; read registers at their SRAM pins without output buffers: coef_lo_rdata to the LMS write data, 2.5 ns in two weak stages"
 2026-12-25,rx_dsp,r9,place_global,-0.723,-5.457,-0.629,,,980972,"control register copies, read registers at SRAM pins with buf_16 output buffers, sign-off's capacitance scale"
 2026-12-25,rx_dsp,r9,place_detail,-0.315,-4.831,-0.632,0,,1016637,"own reset tree, 585 buffers in three levels and a root at the pin"
@@ -53,3 +53,5 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,rx_dsp,r9,finish,-2.997,-434.951,0.050,,,1129576,slow corner with sign-off's capacitance scale; hold met at the fast corner; worst paths inside the decoder's ACS
 2026-12-25,rx_dsp,r10x,cts,-1.759,-62.494,0.039,,,1116756,"scratch, not kept: a buffer beside each of the 690 SRAM input pins, port buffers, and repair without buffer removal"
 2026-12-25,rx_dsp,r10x,route_global,-6.071,-929.114,-0.243,0,,1133913,"scratch, not kept: decoder branch-metric paths at -6.07 ns; the flow changes were dropped"
+2026-12-25,mahlab_rx,r9,bist,-0.498,-0.892,0.101,,,156303,on r9's partition views; slow corner alone
+2026-12-25,mahlab_rx,r9,route_global,-1.250,-26.925,-1.627,1287,,162989,"not finished: the incremental global route stopped with GRT-0232 after 17 minutes, and after repair about 1,300 gcells of overflow stayed in the east band between the partition and the framer pads; u_fmt_out paths at -1.25 ns; stopped before detailed routing"

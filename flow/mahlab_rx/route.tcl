@@ -111,8 +111,13 @@ proc repair_global_route {scan_enable} {
 repair_global_route [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]]
 report_stage route_global
 report_loaded_corner_slack route_global
+# Overflow counts the congestion report's entries, since the last global
+# route allows congestion.
+set report [open $build/reports/route_global.congestion.rpt]
+set overflow [regexp -all -line {^violation type:} [read $report]]
+close $report
 set metrics [open $build/reports/route_global.metrics a]
-puts $metrics "overflow 0"
+puts $metrics "overflow $overflow"
 close $metrics
 
 # ANTENNAS
