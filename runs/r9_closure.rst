@@ -241,3 +241,73 @@ SRAM input pins, buffered every port, and ran repair without buffer
 removal. It reached -1.76 ns at the clock tree and -6.07 ns at global
 route, on the decoder's branch-metric multipliers, and the changes were
 dropped.
+
+Chip top on r9's views
+======================
+
+The top was rebuilt from its floorplan on r9's partition views, with a
+``buf_16`` beside the ``core_clk`` pad's core pin. It met setup and hold
+through the clock tree and the test-mode stages (bist stage: setup -0.498
+ns at slow before routing). At the route stage the incremental global
+route ran 17 minutes and stopped with GRT-0232; routed globally in full
+after the repair, about 1,300 gcells stayed congested in the east band
+between the partition and the framer's pads (x 1,900 to 2,250 um, y 300 to
+1,100 um), and ``u_fmt_out`` paths missed by 1.25 ns there. The run was
+stopped before detailed routing, so the chip's sign-off stays at r8.
+
+Own checks
+==========
+
+Only the partition's clock slew ran on r9 (``make clock-slew
+CLOCK_SLEW_LEVELS=rx_dsp``): FAIL in all six runs, 563 ps at the slow
+corner at ``clkbuf_1_0_1_dec_clk/A``, 100 of 10,790 tree pins over 150 ps.
+The clock pin itself is at 54 ps behind its new root buffer (r8: 545 ps at
+the root buffer's input). The worst pins are on the decoder tree, whose
+buffers stand 200 um apart. Flat timing, scan flush, four-state reset,
+TopMetal2 spacing, idle power and IR need a matching top and did not run on
+r9.
+
+Status by class
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - r9
+     - attempts so far
+   * - correlation
+     - closed: flow and sign-off agree to 1 ps on r9's routed partition
+     - capacitance scale per corner in estimates and extraction (r9)
+   * - partition setup
+     - open: -2.997 ns, 243 endpoints, decoder ACS
+     - r8e sizing-only ECO (-1.439 ns on r8); control register copies,
+       which removed the ``u_slot_ctrl`` classes (r9); two buffering ECO
+       passes, which did not hold once routed (r9)
+   * - electrical
+     - open: SRAM input pins over their own limits, 65 ports unbuffered
+     - 1 ns repair slew target (r9: logic slews and loads clean); a buffer
+       at each SRAM input pin (r10x, dropped at global route)
+   * - SRAM outputs
+     - closed in the partition: no read path or ``A_DOUT`` load fails
+     - read registers at the pins with output buffers (r9)
+   * - reset
+     - closed: recovery and removal met in every mode and corner
+     - own reset tree (r9)
+   * - hold
+     - closed at the partition: +0.040 ns at fast
+     - ECO hold repair on the fast corner's scaled extraction (r9)
+   * - clocks
+     - open: port skew 0.722 ns, pin slew 239 ps on 2 pins; own check
+       563 ps inside the decoder tree
+     - root buffer at the pin (r9); SRAM clock buffers (r9)
+   * - DRC
+     - partition closed (NW.b1); chip open: coverage (new fill not yet in a
+       full pass) and the kit's off-grid SRAM pins
+     - 2 um macro gap (r9); own fill rules (measured on r8's chip)
+   * - antennas
+     - closed at the partition
+     - ECO antenna rounds (r8e, r9)
+   * - top
+     - open: east band congestion on r9's views
+     - full global route in place of the incremental one (r9)

@@ -18,47 +18,67 @@ integration notes (pad list with pin order, scan and BIST) are in
 
 ## Status
 
-The design is not signed off. Both levels have been taken to GDS twice with
-the scan chains stitched, and `signoff` has run whole at both levels each
-time; the latest pass is run r8 (`runs/r8_second_full_pass.rst`). The chip
-top meets timing in every mode and corner; the partition misses setup by
-2.7 ns at the slow corner. On r8's routed partition, the ECO stage as now
-committed brings that to -1.44 ns at sign-off (scratch run r8e, not a full
-pass).
+The design is not signed off. The latest partition pass is run r9
+(`runs/r9_closure.rst`, figures from commit 2a99515's flow on the
+netlist of c9402b2): `rx_dsp` was rebuilt from synthesis to GDS and `signoff`
+ran whole on it, 26 checks passing. Its setup misses by 3.0 ns at the slow
+corner on 243 endpoints, all but two of them in the decoder's
+add-compare-select. The chip top could not be rebuilt on r9's views in this
+pass: its global route kept about 1,300 congested gcells in the east band
+between the partition and the framer pads, and the run was stopped before
+detailed routing. The chip-level figures below are therefore still those
+of run r8 (`runs/r8_second_full_pass.rst`), on r8's partition.
 
-**RTL freeze** is declared at commit 60a2651 (run r8). Later RTL changes
-need a reason from a report, a review or a failing test, named in their
-commit.
+The flow now times what sign-off times: both take the capacitance scale of
+sign-off's extraction (1.12 slow, 0.88 fast), and on r9's routed partition
+the flow's slack and sign-off's agree to the picosecond (-2.997 ns).
+
+**RTL freeze** is declared at commit 60a2651 (run r8). One RTL change came
+after it, with its reason in the commit: copies of `pair_clear` and
+`slot_pair` beside their distant loads (c9402b2, from r8's sign-off setup
+report).
 
 Every figure below names the run that made it; run records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.22 Mb/s | r8, sign-off bench |
-| BIST, pad start to `bist_done` | under 50,000 cycles | 11,531 cycles | r8, bench `+test=bist_pads` |
-| bench runs | all pass | all pass (15 at `rx_dsp`, 17 at the top) | r8 sign-off |
-| line and branch coverage | at least 90% | 100% and 100% at both levels | r8 sign-off |
-| mutants caught, all modules | at least 85% | 28 of 30 (top), 27 of 30 (`rx_dsp`) | sign-off `--only mutants` on 60a2651 |
-| mutants caught, control logic | at least 70% | 18 of 20 (top), 17 of 20 (`rx_dsp`) | same |
-| gate-level simulation | all runs pass | 24 of 24 at each level | r8 sign-off |
-| netlist against RTL (`equiv`, `rtl`) | proved | pass at both levels | r8 sign-off |
+| payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.22 Mb/s | r9 partition sign-off bench |
+| BIST, pad start to `bist_done` | under 50,000 cycles | 11,531 cycles, both SPI and pin results checked | r9 partition sign-off bench; the bench on 2a99515's tree |
+| BIST in netlist simulation | passes at 133.12 MHz | `FIGURE bist_cycles 11531` in all four starts on the final netlist | r9 partition sign-off `gatesim` (r8 at the top) |
+| bench runs | all pass | all pass (15 at `rx_dsp`, 17 at the top) | r9 partition sign-off; top r8 |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | r9 partition sign-off; top r8 |
+| mutants caught, all modules | at least 85% | 29 of 30 (top), 28 of 30 (`rx_dsp`) | `ci-function-*` on the bench of 1c37f5b |
+| mutants caught, control logic | at least 70% | 19 of 20 (top), 18 of 20 (`rx_dsp`) | same |
+| gate-level simulation | all runs pass | pass at `rx_dsp` (r9); 24 of 24 at the top (r8) | sign-off `gatesim` |
+| netlist against RTL (`equiv`, `rtl`) | proved | pass at `rx_dsp` (r9); top pass (r8) | sign-off |
+| trellis step, FFE output to registered path metrics | at most 8 cycles | 8 cycles (RTL bench only) | `make bench`, `FIGURE trellis_step_cycles` |
+| add-compare-select in one cycle, slow corner, no exception | met | not met: -3.0 ns on the ACS paths into `u_tcm_dec/path_metric` | r9 partition sign-off |
 | size, both levels | about 33,000 cells (the requirements' estimate); 64,299 planned at RTL freeze | 64,299 logic cells: 59,338 in `rx_dsp` and 4,961 at the top (LANES = 4) | r8 sign-off, `make size-breakdown` on 60a2651 |
-| setup, `rx_dsp`, slow corner | clean | -2.725 ns, 919 endpoints (func and bist) | r8 sign-off |
-| hold, `rx_dsp`, fast corner | clean | -0.044 ns, 11 endpoints | r8 sign-off |
-| setup and hold, `mahlab_rx` | clean | met in every mode and corner | r8 sign-off |
-| sign-off verdict | SIGNOFF PASS | `rx_dsp` FAIL (20 checks pass, and `rtl`, `routing` and `lvs` fail only on stale pending rows); `mahlab_rx` FAIL (26 checks pass; `clocks` fails on one pin at 157 ps; `drc`, `lvs`, `levels` and `record` open) | r8 |
-| router markers, `rx_dsp` / `mahlab_rx` | none | 0 / 0 | r8 sign-off |
-| DRC | clean | `rx_dsp`: NW.b1 520 between back-to-back macros; chip: 22 windows of 800 um under 25% metal coverage over the partition, and 5,888 off-grid Metal1 pin shapes in the kit's SRAM views | r8 sign-off |
-| LVS | clean | `rx_dsp` pass; the top waits for the partition's sign-off | r8 sign-off |
-| power on the workload, typical corner | | `rx_dsp` 23.7 mW (13.4 mW of it clock), top's own 14.8 mW | r8 sign-off |
+| setup, `rx_dsp`, slow corner | clean | -2.997 ns, 243 endpoints (func and bist) | r9 sign-off |
+| hold and recovery, `rx_dsp` | clean | met (hold +0.040 ns at fast) | r9 sign-off |
+| setup and hold, `mahlab_rx` | clean | met in every mode and corner on r8's partition | r8 sign-off |
+| sign-off verdict | SIGNOFF PASS | `rx_dsp` FAIL (26 checks pass; `slack`, `clocks`, `electrical` open); `mahlab_rx` FAIL (26 checks pass on r8; `clocks`, `drc`, `lvs`, `levels`, `record` open) | r9 partition, r8 top |
+| router markers, `rx_dsp` / `mahlab_rx` | none | 0 / 0 | r9 / r8 |
+| DRC | clean | `rx_dsp` clean (r9: NW.b1 cleared by the 2 um macro gap). Chip (r8): 22 windows of 800 um under 25% metal coverage over the partition, and 5,888 off-grid Metal1 pin markers, all in the kit's SRAM views as delivered | r9 / r8 sign-off |
+| antennas | none | none at `rx_dsp` | r9 sign-off |
+| LVS | clean | `rx_dsp` pass; the top waits for a passing partition | r9 / r8 sign-off |
+| power on the workload, typical corner | | `rx_dsp` 23.1 mW; top's own 14.8 mW | r9 / r8 sign-off |
 | power at full load, typical corner | | `rx_dsp` 101.8 mW (83.7 mW standard cells, 18.1 mW SRAMs); top's own cells 11.5 mW, pads 6.1 mW | r8p own script |
 | static IR drop per rail, both levels added | at most 3% | VDD 0.73%, VSS 0.47%; grid currents at most 40.5% of the LEF's limits | r8p own script |
 | idle-power ratio | at most 15% | 12.37% (11.8 of 95.2 mW of standard cells) | r8p own script |
 | scan chains | eight, within 10% | 976 to 978 cycles, 0011 and random patterns intact | r8 own flush script |
 | TopMetal2 spacing, four-state reset | as specified | pass | r8 own scripts |
 | flat timing | clean | setup -1.973 ns, hold -0.056 ns, inside the partition | r8 own script |
-| clock slew | 150 ps | fail: 545 ps in the partition, 729 ps at the top | r8 own script |
-| die | sized from the core at 52% | 2,425 um square; `rx_dsp` 1,560 x 1,561 um | r8 floorplan |
+| clock slew | 150 ps | fail: 563 ps inside the partition's decoder tree (r9); 729 ps at the top's clock pad (r8) | own script |
+| die | frozen at RTL freeze | 2,425 um square; `rx_dsp` 1,559.52 x 1,561.14 um | r9 floorplan |
+
+The DRC row's off-grid markers come from one Metal1 pin box of the kit's
+bit-line driver cell, 1 nm off the 5 nm grid, 256 times in each 64x64 SRAM
+view and 192 times in the 256x48, four corners each; the kit's deck finds
+the same count on each view alone. No project file draws or changes them,
+and the deck takes no waiver, so the chip is not DRC-clean for this reason
+even once every other marker is gone. The partition's own run checks the
+SRAMs as black boxes and does not see them.
 
 The requirements' size is an estimate; the specification's planned size is
 now the count at RTL freeze, with its breakdown by unit and kind in the
