@@ -43,11 +43,11 @@ Every figure below names the run that made it; run records are in `runs/`.
 | target | limit | measured | run |
 |---|---|---|---|
 | payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.22 Mb/s | r9 partition sign-off bench |
-| BIST, pad start to `bist_done` | under 50,000 cycles | 11,531 cycles, both SPI and pin results checked | r9 partition sign-off bench; the bench on 2a99515's tree |
+| BIST, pad start to `bist_done` | under 50,000 cycles | 11,531 cycles, with the result checked on `bist_done`, `bist_fail` and over SPI | r9 partition sign-off bench; `make ci` on 2a99515 |
 | BIST in netlist simulation | passes at 133.12 MHz | `FIGURE bist_cycles 11531` in all four starts on the final netlist | r9 partition sign-off `gatesim` (r8 at the top) |
 | bench runs | all pass | all pass (15 at `rx_dsp`, 17 at the top) | r9 partition sign-off; top r8 |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | r9 partition sign-off; top r8 |
-| mutants caught, all modules | at least 85% | 29 of 30 (top), 28 of 30 (`rx_dsp`) | `ci-function-*` on the bench of 1c37f5b |
+| mutants caught, all modules | at least 85% | 29 of 30 (top), 28 of 30 (`rx_dsp`) | `make ci` on 2a99515, clean checkout |
 | mutants caught, control logic | at least 70% | 19 of 20 (top), 18 of 20 (`rx_dsp`) | same |
 | gate-level simulation | all runs pass | pass at `rx_dsp` (r9); 24 of 24 at the top (r8) | sign-off `gatesim` |
 | netlist against RTL (`equiv`, `rtl`) | proved | pass at `rx_dsp` (r9); top pass (r8) | sign-off |
@@ -113,7 +113,11 @@ shows each of those checks failing on a damaged copy, and `signoff run
 --early` at both levels. `.ci/run` installs what it needs and calls it.
 
 Other targets: `make cases` regenerates the model's test cases,
-`make bench` runs the bench locally, `make place` runs both levels through
+`make bench` runs the bench locally with the probes that sign-off's bench
+may not hold (one access per macro a cycle on every SRAM's pins, the
+partition's clock stopped when idle, the gates' test enables, and the
+trellis step figure; `bench-selftest` shows each failing on a forced
+fault), `make size-breakdown` writes the specification's size tables, `make place` runs both levels through
 detailed placement, `make gds` to GDS, and `make images` draws the placed
 layouts. `make signoff` builds both levels to GDS and the hand-off views
 (GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff`), runs
@@ -121,8 +125,8 @@ layouts. `make signoff` builds both levels to GDS and the hand-off views
 checks: `make checks` (four-state reset, TopMetal2 spacing, clock slew),
 `flat-timing`, `idle-power`, `ir-drop` and `scan-flush`. Each own check has
 a self-test that shows it failing on a bad input (`checks-selftest`,
-`power-selftest`, `scan-selftest`); these need the routed databases and are
-not part of CI.
+`power-selftest`, `scan-selftest`, `handoff-selftest`, `pad-selftest`);
+these need the routed databases and are not part of CI.
 
 ## Open items
 
