@@ -246,7 +246,8 @@ proc set_repair_slew {} {
 # shift paths are repaired too, and the SDC holds it again after.
 # The incremental router stopped at its end with GRT-0228 (an edge usage of
 # 65535, a count gone below zero), so every net is routed again instead.
-proc repair_global_route {scan_enable} {
+# route_options go to that last global route.
+proc repair_global_route {scan_enable {route_options {}}} {
   global build
   unset_case_analysis $scan_enable
   set_repair_slew
@@ -263,7 +264,7 @@ proc repair_global_route {scan_enable} {
   detailed_placement
   set_placement_padding -global -left 0 -right 0
   check_placement
-  global_route -congestion_iterations 30 -verbose \
+  global_route -congestion_iterations 30 -verbose {*}$route_options \
     -congestion_report_file $build/reports/route_global.congestion.rpt
   estimate_parasitics -global_routing
 }

@@ -86,29 +86,7 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
-# As the shared repair, with congestion allowed in its last global route.
-proc repair_global_route {scan_enable} {
-  global build
-  unset_case_analysis $scan_enable
-  set_repair_slew
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20
-  if {[remove_buffer_chains 4] > 0} {
-    repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_passes 20 -skip_buffering
-  }
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
-  global_connect
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  check_placement
-  global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $build/reports/route_global.congestion.rpt
-  estimate_parasitics -global_routing
-}
-repair_global_route [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]]
+repair_global_route [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]] -allow_congestion
 report_stage route_global
 report_loaded_corner_slack route_global
 # Overflow counts the congestion report's entries, since the last global
