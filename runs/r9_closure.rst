@@ -5,7 +5,8 @@ Closure pass on the frozen outline (r9)
 Run r9 rebuilt the partition from synthesis to GDS on the outline frozen at
 RTL freeze, with the fixes below, wrote its views one corner a session, and
 rebuilt the chip top on them. ``signoff`` ran whole at both levels. All flow
-stages ran with eight threads (``THREADS=8 BACKEND_THREADS=8``). Two starts
+stages ran with eight threads (``THREADS=8 BACKEND_THREADS=8``), with the
+flow of commit 19b4e6d on the RTL of commit c9402b2. Two starts
 of r9 were stopped and restarted from an earlier stage (r9a after the clock
 tree, r9b after global route); their figures are in ``runs/runs.csv``.
 

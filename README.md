@@ -19,7 +19,7 @@ integration notes (pad list with pin order, scan and BIST) are in
 ## Status
 
 The design is not signed off. The latest partition pass is run r9
-(`runs/r9_closure.rst`, figures from commit 2a99515's flow on the
+(`runs/r9_closure.rst`, the flow of commit 19b4e6d on the
 netlist of c9402b2): `rx_dsp` was rebuilt from synthesis to GDS and `signoff`
 ran whole on it, 26 checks passing. Its setup misses by 3.0 ns at the slow
 corner on 243 endpoints, all but two of them in the decoder's
