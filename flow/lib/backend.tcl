@@ -247,7 +247,7 @@ proc set_repair_slew {} {
 # The incremental router stopped at its end with GRT-0228 (an edge usage of
 # 65535, a count gone below zero), so every net is routed again instead.
 # route_options go to that last global route.
-proc repair_global_route {scan_enable {route_options {}}} {
+proc repair_global_route {scan_enable {route_options {}} {padding 1}} {
   global build
   unset_case_analysis $scan_enable
   set_repair_slew
@@ -260,7 +260,7 @@ proc repair_global_route {scan_enable {route_options {}}} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   global_connect
-  set_placement_padding -global -left 1 -right 1
+  set_placement_padding -global -left $padding -right $padding
   detailed_placement
   set_placement_padding -global -left 0 -right 0
   check_placement

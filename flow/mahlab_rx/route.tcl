@@ -73,20 +73,23 @@ repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 20
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 global_connect
-set_placement_padding -global -left 1 -right 1
+
+# The repair's buffers are legalized without placement padding. With a site
+# of padding on each side, legalization moved every cell by 5.3 um on
+# average and the east band between the partition and the framer's pads
+# ran out of vertical tracks: 1,287 congested gcells on r9's views, against
+# none without padding on the same database.
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 check_placement
+
 # Every net is routed globally again after the repair: on r9's partition
 # views the incremental router ran for over 20 minutes and then stopped
-# with GRT-0232 at 7% usage. The east band between the partition and the
-# framer's pads keeps about 1,300 gcells of overflow after the repair's
-# buffers (r9), which detailed routing is left to clear.
+# with GRT-0232 at 7% usage.
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/route_global.congestion.rpt
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
-repair_global_route [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]] -allow_congestion
+repair_global_route [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]] -allow_congestion 0
 report_stage route_global
 report_loaded_corner_slack route_global
 # Overflow counts the congestion report's entries, since the last global
