@@ -97,11 +97,12 @@ proc set_corner_rc {} {
 }
 
 # Each corner's copy of an extracted SPEF differs from it only in the
-# capacitance unit. The date line goes first, so that an extraction of an
-# unchanged database gives the same file and the stages after it stay.
+# capacitance unit. The date takes a fixed value, so that an extraction of
+# an unchanged database gives the same file and the stages after it stay;
+# the line itself stays, since the SPEF header requires it.
 proc write_corner_spefs {spef} {
   global capacitance_scale
-  exec sed -i {/^\*DATE /d} $spef
+  exec sed -i {s/^\*DATE .*$/*DATE "none"/} $spef
   foreach corner {slow typ fast} {
     set copy [file rootname $spef]_$corner.spef
     set unit [format %.2f $capacitance_scale($corner)]
