@@ -78,10 +78,22 @@ module tcm_state_unit #(
 
   // ADD-COMPARE-SELECT
   // The metrics wrap at 2^20, and their spread stays below 2^19, so the sign
-  // of the 20-bit difference orders them. The difference is formed from the
-  // four operands directly, so it becomes one carry-save sum beside the two
-  // candidate adders instead of a subtraction after them.
+  // of the 20-bit difference orders them. The difference's four operands go
+  // through two carry-save rows written out here, and one two-operand adder
+  // gives the sign. Written as one four-operand sum, synthesis mapped its
+  // carry as a ripple chain of about 4.5 ns at the slow corner.
+  function automatic logic [39:0] carry_save(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
+    logic [19:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    // The carry row's free low bit adds the one of a negated operand.
+    return {a ^ b ^ c, majority[18:0], 1'b1};
+  endfunction
+
   logic [19:0] candidate [2][2];
+  logic [19:0] partial_sum [2];
+  logic [19:0] partial_carry [2];
+  logic [19:0] reduced_sum [2];
+  logic [19:0] reduced_carry [2];
   logic [19:0] difference [2];
 
   for (genvar u = 0; u < 2; u++) begin : g_select
@@ -91,7 +103,9 @@ module tcm_state_unit #(
     always_comb begin
       candidate[0][u] = path_metric[0] + 20'(metric[0][u]);
       candidate[1][u] = path_metric[1] + 20'(metric[1][u]);
-      difference[u] = (path_metric[1] - path_metric[0]) + (20'(metric[1][u]) - 20'(metric[0][u]));
+      {partial_sum[u], partial_carry[u]} = carry_save(path_metric[1], ~path_metric[0], 20'(metric[1][u]));
+      {reduced_sum[u], reduced_carry[u]} = carry_save(partial_sum[u], partial_carry[u], ~20'(metric[0][u]));
+      difference[u] = reduced_sum[u] + reduced_carry[u];
       winner[u] = difference[u][19];
       if (winner[u]) begin
         next_metric[u] = candidate[1][u];
