@@ -65,6 +65,48 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# SRAM INPUT SLEWS
+# The SRAMs' input pins allow 0.595 ns of slew at the slow corner, and some
+# 0.476 ns at the typical one. repair_design holds the slew at each driver,
+# not the slew that a long wire adds at its far end: 1.22 ns at u_coef_lo's
+# A_MEN in r9. Each SRAM input pin over 0.5 ns gets a buffer of its own,
+# beside the pin and outside the macro's halo.
+proc buffer_slow_macro_inputs {masters max_slew clearance buffer_master} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster $buffer_master]
+  set clearance [ord::microns_to_dbu $clearance]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set box [$inst getBBox]
+    set north [expr {[$inst getOrient] eq "MX"}]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $max_slew} continue
+
+      set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_input
+      set driver [odb::dbInst_create $block $buffer ${name}_buffer]
+      set driven [odb::dbNet_create $block $name]
+      $iterm disconnect
+      $iterm connect $driven
+      [$driver findITerm A] connect $net
+      [$driver findITerm X] connect $driven
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {$north ? [$box yMax] + $clearance : [$box yMin] - $clearance - [$buffer getHeight]}]
+      $driver setLocation [expr {$x - [$buffer getWidth] / 2}] $y
+      $driver setPlacementStatus PLACED
+      incr buffered
+    }
+  }
+  puts "SRAM input pins buffered: $buffered"
+  return $buffered
+}
+
+buffer_slow_macro_inputs $sram_masters 0.5 [expr {$pin_side_halo + 1.0}] sg13g2_buf_4
+
 # LEGAL PLACEMENT
 # Cells that the repair left alone are locked, so that only new and resized
 # cells move.
