@@ -107,6 +107,54 @@ proc buffer_slow_macro_inputs {masters max_slew clearance buffer_master} {
 
 buffer_slow_macro_inputs $sram_masters 0.5 [expr {$pin_side_halo + 1.0}] sg13g2_buf_4
 
+# PORT BUFFERS
+# Every port meets a buffer before any logic, so that the top sees one known
+# cell at each pin (sign-off counted 65 bare ports in r9). Each port whose
+# net reaches anything but buffers gets one beside its pin.
+proc buffer_bare_ports {input_master output_master} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set buffered 0
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+
+    set input [expr {[$port getIoType] eq "INPUT"}]
+    set buffer [[ord::get_db] findMaster [expr {$input ? $input_master : $output_master}]]
+    set name [string map {[ _ ] {}} [$port getName]]_port
+    set driver [odb::dbInst_create $block $buffer ${name}_buffer]
+    set driven [odb::dbNet_create $block $name]
+    if {$input} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $driven
+      }
+    } else {
+      $port connect $driven
+    }
+    [$driver findITerm A] connect $net
+    [$driver findITerm X] connect $driven
+
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer getHeight])}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    incr buffered
+  }
+  puts "Ports buffered: $buffered"
+  return $buffered
+}
+
+buffer_bare_ports sg13g2_buf_4 sg13g2_buf_8
+
 # LEGAL PLACEMENT
 # Cells that the repair left alone are locked, so that only new and resized
 # cells move.
