@@ -2,16 +2,18 @@
 # make signoff builds both levels to GDS, runs the partition's whole
 # sign-off and then the top's, and then the project's own checks. Every step
 # runs even when one before it fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 OWN_CHECKS = checks flat-timing idle-power ir-drop scan-flush
 
 .PHONY: signoff signoff-rx_dsp signoff-mahlab_rx own-checks handoff
 
 signoff-rx_dsp: gds
-	signoff run signoff/rx_dsp.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rx_dsp
+	signoff run signoff/rx_dsp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rx_dsp
 
 signoff-mahlab_rx: gds
-	signoff run signoff/mahlab_rx.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/mahlab_rx
+	signoff run signoff/mahlab_rx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mahlab_rx
 
 own-checks: gds
 	@failed=""; \
