@@ -26,21 +26,57 @@ foreach latch [$block getInsts] {
 # chip registers on the north side, 1.6 mm from the south pads, and missed
 # by 0.03 ns once extracted, so each moves to the core edge beside its pad
 # with the buffers that placement put between them.
+#
+# The gates of each register's next state, two levels deep, move with it,
+# since its own output feeds them. Left with the chip registers, the loop
+# crossed the core twice and missed setup by 0.68 ns (r9's partition under
+# the top of 4021e20).
+proc move_driver_chain {iterm x y} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return NULL
+  }
+  set driver [[$net getFirstOutput] getInst]
+  while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    $driver setLocation $x $y
+    set net [[$driver findITerm A] getNet]
+    if {[$net getFirstOutput] eq "NULL"} {
+      return NULL
+    }
+    set driver [[$net getFirstOutput] getInst]
+  }
+  return $driver
+}
+
 set core [$block getCoreArea]
 foreach pad {u_pad_bist_done u_pad_bist_fail} {
   set pad_input [[$block findInst u_pad_ring/$pad] findITerm c2p]
   lassign [$pad_input getAvgXY] found pad_x pad_y
   set x [expr {min(max($pad_x, [$core xMin]), [$core xMax])}]
   set y [expr {min(max($pad_y, [$core yMin]), [$core yMax])}]
-  set driver [[[$pad_input getNet] getFirstOutput] getInst]
-  while {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    $driver setLocation $x $y
-    set driver [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  set register [move_driver_chain $pad_input $x $y]
+  if {$register eq "NULL" || ![string match sg13g2_*df* [[$register getMaster] getName]]} {
+    error "$pad is not driven by a register"
   }
-  if {![string match sg13g2_*df* [[$driver getMaster] getName]]} {
-    error "$pad is driven by [$driver getName], not by a register"
+  $register setLocation $x $y
+
+  set inputs [list [$register findITerm D]]
+  for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    foreach input $inputs {
+      set gate [move_driver_chain $input $x $y]
+      if {$gate eq "NULL" || [[$gate getMaster] getType] ne "CORE"
+          || [string match sg13g2_*df* [[$gate getMaster] getName]]} continue
+      $gate setLocation $x $y
+      puts "[$register getName]: next-state gate [$gate getName] moved beside the register"
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next $iterm
+        }
+      }
+    }
+    set inputs $next
   }
-  $driver setLocation $x $y
 }
 
 # ELECTRICAL REPAIR

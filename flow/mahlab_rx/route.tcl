@@ -55,8 +55,10 @@ set_global_routing_layer_adjustment Metal4-$max_layer 0.15
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on overflow, which ends the
 # stage before detailed routing.
+set congestion_report $build/reports/route_global.congestion.rpt
+file delete -force $congestion_report
 global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $build/reports/route_global.congestion.rpt
+  -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -85,21 +87,35 @@ check_placement
 # Every net is routed globally again after the repair: on r9's partition
 # views the incremental router ran for over 20 minutes and then stopped
 # with GRT-0232 at 7% usage.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/route_global.congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 
 # REPAIR ON ROUTED WIRES
+# Setup is first repaired to a margin of 0.5 ns: on r9's partition views
+# the framer's queue read lost 0.37 ns between the global route's estimate
+# and extraction, which the shared repair's 0.15 ns did not cover.
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -max_passes 20
+file delete -force $congestion_report
 repair_global_route [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_en/p2c]] -allow_congestion 0
 report_stage route_global
 report_loaded_corner_slack route_global
 # Overflow counts the congestion report's entries, since the last global
-# route allows congestion.
-set report [open $build/reports/route_global.congestion.rpt]
-set overflow [regexp -all -line {^violation type:} [read $report]]
-close $report
+# route allows congestion. The router writes the report only when
+# congestion is left, so a report from an earlier run goes before each
+# route and a missing one counts none.
+set overflow 0
+if {[file exists $congestion_report]} {
+  set report [open $congestion_report]
+  set overflow [regexp -all -line {^violation type:} [read $report]]
+  close $report
+}
 set metrics [open $build/reports/route_global.metrics a]
 puts $metrics "overflow $overflow"
 close $metrics
+if {$overflow > 0} {
+  error "global route left $overflow congested gcells, so detailed routing does not start"
+}
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 3
