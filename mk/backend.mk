@@ -47,12 +47,12 @@ ECO_LAST = $(BUILD)/rx_dsp/eco_$(ECO_PASSES).odb
 $(eval $(call backend_stage,rx_dsp,finish,$(ECO_LAST),$(SDC_FILES_rx_dsp) flow/rx_dsp/fill.tcl flow/rx_dsp/fill.json))
 
 # TOP
-$(eval $(call backend_stage,mahlab_rx,cts,$(BUILD)/mahlab_rx/place_detail.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib))
-$(eval $(call backend_stage,mahlab_rx,hold,$(BUILD)/mahlab_rx/cts.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib))
-$(eval $(call backend_stage,mahlab_rx,shift,$(BUILD)/mahlab_rx/hold.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib))
-$(eval $(call backend_stage,mahlab_rx,bist,$(BUILD)/mahlab_rx/shift.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib))
-$(eval $(call backend_stage,mahlab_rx,route,$(BUILD)/mahlab_rx/bist.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib))
-$(eval $(call backend_stage,mahlab_rx,finish,$(BUILD)/mahlab_rx/route.odb,$(SDC_FILES_mahlab_rx) $(BUILD)/rx_dsp/rx_dsp.lef $(BUILD)/rx_dsp/rx_dsp_slow.lib))
+$(eval $(call backend_stage,mahlab_rx,cts,$(BUILD)/mahlab_rx/place_detail.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
+$(eval $(call backend_stage,mahlab_rx,hold,$(BUILD)/mahlab_rx/cts.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
+$(eval $(call backend_stage,mahlab_rx,shift,$(BUILD)/mahlab_rx/hold.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl $(RX_DSP_VIEWS)))
+$(eval $(call backend_stage,mahlab_rx,bist,$(BUILD)/mahlab_rx/shift.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl $(RX_DSP_VIEWS)))
+$(eval $(call backend_stage,mahlab_rx,route,$(BUILD)/mahlab_rx/bist.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
+$(eval $(call backend_stage,mahlab_rx,finish,$(BUILD)/mahlab_rx/route.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
 
 # STREAM OUT
 # KLayout finds the LEFs of its technology file relative to the DEF, so each
