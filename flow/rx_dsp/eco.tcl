@@ -126,21 +126,25 @@ proc buffer_bare_ports {input_master output_master} {
     }
     if {!$bare} continue
 
+    # The port keeps its net, which carries the port's name in the netlist,
+    # and the cells move to a new one: the loads of an input behind the
+    # buffer, the driver and loads of an output ahead of it.
     set input [expr {[$port getIoType] eq "INPUT"}]
     set buffer [[ord::get_db] findMaster [expr {$input ? $input_master : $output_master}]]
     set name [string map {[ _ ] {}} [$port getName]]_port
     set driver [odb::dbInst_create $block $buffer ${name}_buffer]
-    set driven [odb::dbNet_create $block $name]
-    if {$input} {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $driven
-      }
-    } else {
-      $port connect $driven
+    set inner [odb::dbNet_create $block $name]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
     }
-    [$driver findITerm A] connect $net
-    [$driver findITerm X] connect $driven
+    if {$input} {
+      [$driver findITerm A] connect $net
+      [$driver findITerm X] connect $inner
+    } else {
+      [$driver findITerm A] connect $inner
+      [$driver findITerm X] connect $net
+    }
 
     set box [[lindex [$port getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer getWidth])}]
