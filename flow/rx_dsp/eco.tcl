@@ -50,13 +50,16 @@ global_route -start_incremental
 
 # REPAIR
 # Long nets on weak cells are buffered as well as sized. Rebuffer chains
-# that setup repair strings along one path are taken out again.
+# that setup repair strings along one path are taken out again. Setup is
+# repaired to a margin of 0.3 ns, the gap between the repair's estimate and
+# the extraction after routing in r10's last pass (-0.30 against -0.53 ns).
+set setup_margin 0.3
 unset_case_analysis [get_ports scan_en]
 set_repair_slew
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 if {[remove_buffer_chains 4] > 0} {
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -skip_buffering
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_connect
