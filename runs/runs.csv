@@ -55,3 +55,27 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,rx_dsp,r10x,route_global,-6.071,-929.114,-0.243,0,,1133913,"scratch, not kept: decoder branch-metric paths at -6.07 ns; the flow changes were dropped"
 2026-12-25,mahlab_rx,r9,bist,-0.498,-0.892,0.101,,,156303,on r9's partition views; slow corner alone
 2026-12-25,mahlab_rx,r9,route_global,-1.250,-26.925,-1.627,1287,,162989,"not finished: the incremental global route stopped with GRT-0232 after 17 minutes, and after repair about 1,300 gcells of overflow stayed in the east band between the partition and the framer pads; u_fmt_out paths at -1.25 ns; stopped before detailed routing"
+2026-12-25,mahlab_rx,r9t1,route_global,0.088,0.000,0.530,0,,162131,"on r9's partition views, flow of c1e81c6: the repair's buffers legalized without padding; the stage's metrics file read 4,588 from an earlier run's congestion report, and the router reported no congestion"
+2026-12-25,mahlab_rx,r9t1,route,,,,,0,162180,
+2026-12-25,mahlab_rx,r9t1,finish,-0.679,-0.679,0.403,,,162180,"one endpoint: u_chip_regs/result_fail_any's next-state loop, 2 mm from the register at its south pad and back; whole sign-off run recorded"
+2026-12-25,mahlab_rx,r9t2,finish,-0.156,-0.156,0.425,,,162790,"scratch build with four threads: the BIST result registers' next-state gates beside them; worst u_fmt_out queue_head to stage_data, +0.214 ns at global route"
+2026-12-25,mahlab_rx,r9t3,route_global,0.501,0.000,0.397,0,,162864,"scratch build with four threads: and setup repaired to a 0.5 ns margin on global-route wires"
+2026-12-25,mahlab_rx,r9t3,finish,0.061,0.000,0.410,,,162924,"setup and hold met at finish on r9's partition views"
+2026-12-25,rx_dsp,r10,place_global,-0.257,-3.963,-0.611,,,979611,"ACS difference through two carry-save rows and one adder (RTL b442ca4)"
+2026-12-25,rx_dsp,r10,place_detail,-0.408,-5.478,-0.607,0,,1014698,
+2026-12-25,rx_dsp,r10,cts,-0.554,-4.648,0.023,,,1104042,worst paths in the FFE's LMS update; the decoder's ACS no longer among them
+2026-12-25,rx_dsp,r10,route_global,-0.960,-60.284,0.005,0,,1116520,"u_ffe g_lms[3] operand to part_high, and coef_lo_rdata to the coefficient write data"
+2026-12-25,rx_dsp,r10,route,,,,,32,1117005,routed slack -1.60 ns extracted
+2026-12-25,rx_dsp,r10,eco_1,,,,,0,1120886,"20 SRAM input pins and 69 ports buffered; estimate -0.46 ns, -1.29 ns once routed and extracted"
+2026-12-25,rx_dsp,r10,eco_2,,,,,0,1121158,4 more SRAM input pins buffered; estimate -0.30 ns
+2026-12-25,rx_dsp,r10,finish,-0.528,-4.765,0.051,,,1121158,"slow corner with sign-off's capacitance scale; worst u_ffe g_lms[3] operand[9] to part_high[20], a multiplier on single-drive XOR cells; its netlist had 19 output-port buffers looped through a shared name, found by sign-off's structure check, so its sign-off was stopped"
+2026-12-25,rx_dsp,r10e,eco_1,,,,,0,1121365,"from r10's routed database, ECO setup margin 0.3 ns: estimate -0.21 ns, -1.35 ns once routed and extracted"
+2026-12-25,rx_dsp,r10e,eco_2,,,,,0,1121673,estimate -0.18 ns
+2026-12-25,rx_dsp,r10e,finish,-0.398,-3.182,0.052,,,1121673,the 0.3 ns ECO margin is kept for r11
+2026-12-25,mahlab_rx,r10,route_global,0.280,0.000,0.444,0,,159749,on r10's partition views
+2026-12-25,mahlab_rx,r10,finish,0.301,0.000,0.390,,,159803,"router markers 0; setup and hold met at finish"
+2026-12-25,rx_dsp,r11,eco_1,,,,,0,1121343,"release run of c8053cc from r10's routed database (same stamps): output-port buffers on their own nets, ECO setup margin 0.3 ns; 20 SRAM input pins and 69 ports buffered; estimate -0.21 ns, -1.31 ns once routed and extracted"
+2026-12-25,rx_dsp,r11,eco_2,,,,,0,1121617,3 more SRAM input pins buffered; estimate -0.21 ns
+2026-12-25,rx_dsp,r11,finish,-0.516,-3.505,0.044,,,1121617,"worst u_ffe g_lms[3] operand[9] to part_high[20]; then coef_lo_rdata to the coefficient write data at -0.19 ns"
+2026-12-25,mahlab_rx,r11,route_global,0.077,0.000,0.349,0,,160683,on r11's partition views
+2026-12-25,mahlab_rx,r11,finish,0.335,0.000,0.403,,,160721,"router markers 0; the route stage's antenna count 2"
