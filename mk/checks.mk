@@ -3,9 +3,9 @@
 # signoff must build the layouts before it runs them.
 CHECKS_DIR = $(BUILD)/checks
 
-.PHONY: checks four-state tm2-spacing clock-slew checks-selftest
+.PHONY: checks four-state tm2-spacing clock-slew scan-enable checks-selftest
 
-checks: four-state tm2-spacing clock-slew
+checks: four-state tm2-spacing clock-slew scan-enable
 
 # FOUR-STATE RESET
 # rst_n is held for the minimum pad reset of the design specification (Resets).
@@ -60,6 +60,40 @@ clock-slew:
 	if [ $$failed -ne 0 ]; then echo "FAIL clock slew: $$failed of $$runs runs"; exit 1; fi; \
 	echo "PASS clock slew: $$runs runs"
 
+# SCAN ENABLE
+# Every scan flop's SCE reads scan_en's constant in each mode, on the final
+# databases of both levels.
+SCAN_ENABLE_LEVELS = rx_dsp mahlab_rx
+SCAN_ENABLE_MODES = func shift bist
+
+# level, mode, result file, database
+scan_enable_run = LEVEL=$(1) MODE=$(2) RESULT=$(3) DB=$(4) \
+  openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) -log $(basename $(3)).log scripts/scan_enable.tcl
+
+scan-enable:
+	@mkdir -p $(CHECKS_DIR)/scan_enable
+	@runs=0; failed=0; \
+	for level in $(SCAN_ENABLE_LEVELS); do \
+	  for mode in $(SCAN_ENABLE_MODES); do \
+	    result=$(CHECKS_DIR)/scan_enable/$$level.$$mode.result; \
+	    rm -f $$result; \
+	    $(call scan_enable_run,$$level,$$mode,$$result,$(BUILD)/$$level/finish.odb) > /dev/null 2>&1; \
+	    status=$$?; \
+	    runs=$$((runs + 1)); \
+	    if [ ! -s $$result ]; then \
+	      echo "$$level $$mode: no result, see $(CHECKS_DIR)/scan_enable/$$level.$$mode.log"; \
+	      failed=$$((failed + 1)); \
+	      continue; \
+	    fi; \
+	    grep -v '^PASS \|^FAIL ' $$result; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$result)" != "PASS $$level $$mode" ]; then \
+	      failed=$$((failed + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL scan enable: $$failed of $$runs runs"; exit 1; fi; \
+	echo "PASS scan enable: $$runs runs"
+
 # SELF-TEST
 # Each check must pass on a sound input and fail on a bad one.
 CHECKS_SELFTEST_DIR = $(CHECKS_DIR)/selftest
@@ -92,4 +126,8 @@ checks-selftest:
 	$(call checks_case,clock_slew_loose,pass,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_loose.result,100000,))
 	$(call checks_case,clock_slew_1ps,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_1ps.result,100000,1))
 	@grep -q 'limit 1 ps from the limit given to the check' $(CHECKS_SELFTEST_DIR)/clock_slew_1ps.result || { echo "BAD  clock_slew_1ps: the 1 ps limit was not applied"; exit 1; }
+	$(call checks_case,scan_enable_final,pass,$(call scan_enable_run,rx_dsp,bist,$(CHECKS_SELFTEST_DIR)/scan_enable_final.result,$(BUILD)/rx_dsp/finish.odb))
+	@LEVEL=rx_dsp DB_IN=$(BUILD)/rx_dsp/finish.odb DB_OUT=$(CHECKS_SELFTEST_DIR)/scan_enable_tied.odb \
+	  openroad -exit -no_init -no_splash -log $(CHECKS_SELFTEST_DIR)/scan_enable_tie.log tests/checks/tie_scan_enable.tcl > /dev/null 2>&1
+	$(call checks_case,scan_enable_tied,fail,$(call scan_enable_run,rx_dsp,bist,$(CHECKS_SELFTEST_DIR)/scan_enable_tied.result,$(CHECKS_SELFTEST_DIR)/scan_enable_tied.odb))
 	@echo "PASS checks-selftest"
