@@ -84,10 +84,11 @@ run that produced it.
        access-order assertion in the partition
      - pass: bench run ``workload`` (coefficients against the model). The
        one-access-per-macro check watches every kit SRAM's pins in ``make
-       bench`` on the RTL, and fails in ``bist_pads``: the memory
-       initialization writes the FFE's macros while the pad-started BIST
-       holds them (listed in ``signoff/pending``). It has not run at gate
-       level, since sign-off's bench may not reach inside the design.
+       bench`` on the RTL and passes in every run. It first failed in
+       ``bist_pads``, where the memory initialization wrote the FFE's macros
+       while the pad-started BIST held them; a BIST start now waits for the
+       initialization to end. It has not run at gate level, since sign-off's
+       bench may not reach inside the design.
    * - 8
      - An SPI coefficient write ahead of the LMS write-back of the same word
        is overwritten, and whole-word writes undo the other lanes' step.

@@ -323,11 +323,12 @@ run. At the end ``bist_done`` rises, and ``bist_fail`` rises in the same
 core cycle if any macro failed. Both then hold until the next run or
 ``rst_n``. They are levels, bounded to one core period inside the chip and
 read by the tester at leisure. ``bist_fail`` is valid only while
-``bist_done`` is high. Started from the pads, ``bist_done`` rose 11,531
-core cycles after the release of ``rst_n`` in the chip bench of run r8
-(``+test=bist_pads``, at four release phases). The 11 cycles beyond the
-March operations are spent in the reset synchronizer, the start handshake
-across the partition boundary, and the compare and result registers.
+``bist_done`` is high. Started from the pads, ``bist_done`` rose 11,593
+core cycles after the release of ``rst_n`` in the chip bench on the RTL
+(``make bench``, ``+test=bist_pads``). The 73 cycles beyond the March
+operations are spent in the reset synchronizer, the start handshake across
+the partition boundary, the wait for the memory initialization (a pad start
+comes while it still writes), and the compare and result registers.
 
 The SPI registers hold the result:
 

@@ -464,7 +464,10 @@ mode, each a top segment followed by a partition segment.
 BIST starts on ``CONTROL.BIST_START``, refused while any pair is enabled,
 or from the pads when ``rst_n`` is released with ``test_mode`` high and
 ``scan_en`` low. ``bist_start`` is a level held until ``bist_busy``
-answers. ``mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+answers. A start that comes while the memory initialization is still
+writing, as a pad start always does, waits for its end with ``bist_busy``
+already high, so that no macro is written through both ports in one
+cycle (review row 7). ``mbist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; down r0) with a solid and a checkerboard background on each
 macro in turn, through the macro's BIST port, one operation a cycle.
 ``bist_done`` rises at the end with ``bist_fail[5:0]``, one bit a macro in

@@ -4,6 +4,7 @@ module mbist (
   input  logic        rst_n,
 
   input  logic        bist_start,
+  input  logic        memories_ready,
   output logic        bist_busy,
   output logic        bist_done,
   output logic [5:0]  bist_fail,
@@ -34,22 +35,31 @@ module mbist (
   endfunction
 
   // START HANDSHAKE
-  // A run starts on a start level seen low since the last run, so a start
-  // still held at the end never repeats the run.
+  // A run is requested by a start level seen low since the last run, so a
+  // start still held at the end never repeats the run. A request that comes
+  // while the memory initialization is still writing waits for its end, with
+  // bist_busy high, so that no macro sees both ports in one cycle.
 
   logic armed;
+  logic request;
+  logic waiting;
   logic start;
   logic issuing;
 
-  assign start = bist_start && armed && !bist_busy;
+  assign request = bist_start && armed && !bist_busy;
+  assign start   = (request || waiting) && memories_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      armed <= 1'b1;
-    end else if (start) begin
-      armed <= 1'b0;
-    end else if (!bist_start) begin
-      armed <= 1'b1;
+      armed   <= 1'b1;
+      waiting <= 1'b0;
+    end else begin
+      waiting <= (request || waiting) && !memories_ready;
+      if (request) begin
+        armed <= 1'b0;
+      end else if (!bist_start) begin
+        armed <= 1'b1;
+      end
     end
   end
 
@@ -212,6 +222,10 @@ module mbist (
       bist_done <= 1'b0;
       bist_fail <= '0;
       bist_en   <= 1'b1;
+    end else if (request) begin
+      bist_busy <= 1'b1;
+      bist_done <= 1'b0;
+      bist_fail <= '0;
     end else begin
       bist_fail <= bist_fail | ({6{check_valid[1]}} & check_target[1] & mismatch);
       if (check_last[1]) begin

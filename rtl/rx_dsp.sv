@@ -487,6 +487,7 @@ module rx_dsp #(
     .clk            (bist_clk),
     .rst_n          (rst_n),
     .bist_start     (bist_start_q),
+    .memories_ready (!init_active),
     .bist_busy      (bist_busy),
     .bist_done      (bist_done),
     .bist_fail      (bist_fail),
