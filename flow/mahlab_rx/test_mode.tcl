@@ -112,10 +112,9 @@ if {$mode eq "shift"} {
 
 # REPAIR
 # The trial route read spi_mosi's BIST hold 0.055 ns better than extraction
-# did, so BIST keeps 0.1 ns of hold margin. The fe_data scan paths must
-# also meet setup from a 2 ns input delay across the core, and the hold
-# repair keeps 0.4 ns of setup for them: with none, fe_data[4] into the
-# chain head read_data[12] missed setup by 0.2 ns once extracted.
+# did, so BIST keeps 0.1 ns of hold margin, and the hold repair keeps 0.4 ns
+# of setup on the paths that it delays. The chain heads' scan data inputs
+# take no BIST hold repair, since the BIST constraints drop their hold.
 if {$mode eq "bist"} {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
   global_connect
