@@ -118,7 +118,9 @@ if {$overflow > 0} {
 }
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 3
+# The diodes are sized for a ratio 20% under the limit, since detailed
+# routing puts wires on other layers than the global route assumed.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
 global_connect
 check_placement
 
@@ -135,15 +137,19 @@ check_placement
 set route_arguments [list -output_drc $build/reports/route.drc.rpt -droute_end_iter 10 -verbose 1]
 detailed_route {*}$route_arguments
 
-# A second round repairs the antennas that detailed routing left. The filler
-# cells make room for the diodes first and close the rows again after.
-if {[check_antennas -report_file $build/reports/route.antenna.rpt] > 0} {
+# Up to three more rounds repair the antennas that detailed routing left.
+# One round left two nets at ratios of 266 and 247 against 200 in r11's
+# sign-off. The filler cells make room for the diodes first and close the
+# rows again after.
+set antenna_rounds 0
+while {[check_antennas -report_file $build/reports/route.antenna.rpt] > 0 && $antenna_rounds < 3} {
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
   detailed_route {*}$route_arguments
+  incr antenna_rounds
 }
 set antenna_violations [check_antennas -report_file $build/reports/route.antenna.rpt]
 
@@ -162,4 +168,5 @@ report_stage route 0
 set metrics [open $build/reports/route.metrics a]
 puts $metrics "drc $markers"
 puts $metrics "antenna_nets $antenna_violations"
+puts $metrics "antenna_rounds $antenna_rounds"
 close $metrics
