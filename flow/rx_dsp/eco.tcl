@@ -108,6 +108,34 @@ proc buffer_slow_macro_inputs {masters max_slew clearance buffer_master} {
   return $buffered
 }
 
+# A weak buffer that drives a row of SRAM pins is sized up first. In r12's
+# first pass, buf_1 cells drove seven A_BIST_DIN pins each at 0.506 ns,
+# which sign-off read as 0.610 ns in r11, a fifth more, against 0.595 ns;
+# so the bar for sizing is 0.4 ns.
+proc size_macro_input_drivers {masters max_slew} {
+  set block [ord::get_db_block]
+  set sized [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $max_slew} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set cell [$driver getInst]
+      if {![regexp {^sg13g2_(buf|inv)_(1|2)$} [[$cell getMaster] getName] -> kind drive]} continue
+      $cell swapMaster [[ord::get_db] findMaster sg13g2_${kind}_4]
+      dict set sized [$cell getName] 1
+    }
+  }
+  puts "SRAM input drivers sized up: [dict size $sized]"
+  return [dict size $sized]
+}
+
+size_macro_input_drivers $sram_masters 0.4
 buffer_slow_macro_inputs $sram_masters 0.5 [expr {$pin_side_halo + 1.0}] sg13g2_buf_4
 
 # PORT BUFFERS
