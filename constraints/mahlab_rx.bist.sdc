@@ -21,10 +21,10 @@ set_input_delay -clock clk_core -min 0.0 [get_ports {fe_data* fe_strobe spi_mosi
 # CHAIN HEADS
 # The fe_data pads also reach the chains' first scan data inputs, which scan_en = 0 leaves
 # unselected in this mode: the kit's Liberty conditions the SCD checks on SCE, and every scan
-# flop's SCE reads 0 here (own check scan-enable). We drop their hold, which the tester's
-# shift budgets cover in shift mode. Without this, hold repair put 3.9 ns of delay cells on
-# fe_data[4]'s chain head and its setup missed by 0.080 ns at sign-off (r11). Setup stays timed.
-set_false_path -hold -from [get_ports fe_data*] -to [get_pins -hierarchical */SCD]
+# flop's SCE reads 0 here (own check scan-enable). We drop these paths, which shift mode times
+# with the tester's budgets. Kept, they missed setup by 0.080 ns (r11) and 0.130 ns (r12t)
+# through 3.9 ns of delay cells that the hold and shift stages put on fe_data[4]'s chain head.
+set_false_path -from [get_ports fe_data*] -to [get_pins -hierarchical */SCD]
 
 # UNOBSERVED OUTPUTS
 # During BIST the tester reads only bist_done and bist_fail. MISO is idle, so it is bounded

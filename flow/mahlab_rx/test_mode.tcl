@@ -114,7 +114,7 @@ if {$mode eq "shift"} {
 # The trial route read spi_mosi's BIST hold 0.055 ns better than extraction
 # did, so BIST keeps 0.1 ns of hold margin, and the hold repair keeps 0.4 ns
 # of setup on the paths that it delays. The chain heads' scan data inputs
-# take no BIST hold repair, since the BIST constraints drop their hold.
+# take no BIST repair, since the BIST constraints drop those paths.
 if {$mode eq "bist"} {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
   global_connect
