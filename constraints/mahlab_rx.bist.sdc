@@ -24,7 +24,11 @@ set_input_delay -clock clk_core -min 0.0 [get_ports {fe_data* fe_strobe spi_mosi
 # flop's SCE reads 0 here (own check scan-enable). We drop these paths, which shift mode times
 # with the tester's budgets. Kept, they missed setup by 0.080 ns (r11) and 0.130 ns (r12t)
 # through 3.9 ns of delay cells that the hold and shift stages put on fe_data[4]'s chain head.
-set_false_path -from [get_ports fe_data*] -to [get_pins -hierarchical */SCD]
+# The synthesized netlist holds no scan flops yet, so the exception waits for the chains.
+set chain_heads [get_pins -quiet -hierarchical */SCD]
+if {[llength $chain_heads] > 0} {
+  set_false_path -from [get_ports fe_data*] -to $chain_heads
+}
 
 # UNOBSERVED OUTPUTS
 # During BIST the tester reads only bist_done and bist_fail. MISO is idle, so it is bounded
