@@ -59,9 +59,9 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,mahlab_rx,r9t1,route,,,,,0,162180,
 2026-12-25,mahlab_rx,r9t1,finish,-0.679,-0.679,0.403,,,162180,"one endpoint: u_chip_regs/result_fail_any's next-state loop, 2 mm from the register at its south pad and back; whole sign-off run recorded"
 2026-12-25,mahlab_rx,r9t2,finish,-0.156,-0.156,0.425,,,162790,"scratch build with four threads: the BIST result registers' next-state gates beside them; worst u_fmt_out queue_head to stage_data, +0.214 ns at global route"
-2026-12-25,mahlab_rx,r9t3,route_global,0.501,0.000,0.397,0,,162864,"scratch build with four threads: and setup repaired to a 0.5 ns margin on global-route wires"
-2026-12-25,mahlab_rx,r9t3,finish,0.061,0.000,0.410,,,162924,"setup and hold met at finish on r9's partition views"
-2026-12-25,rx_dsp,r10,place_global,-0.257,-3.963,-0.611,,,979611,"ACS difference through two carry-save rows and one adder (RTL b442ca4)"
+2026-12-25,mahlab_rx,r9t3,route_global,0.501,0.000,0.397,0,,162864,scratch build with four threads: and setup repaired to a 0.5 ns margin on global-route wires
+2026-12-25,mahlab_rx,r9t3,finish,0.061,0.000,0.410,,,162924,setup and hold met at finish on r9's partition views
+2026-12-25,rx_dsp,r10,place_global,-0.257,-3.963,-0.611,,,979611,ACS difference through two carry-save rows and one adder (RTL b442ca4)
 2026-12-25,rx_dsp,r10,place_detail,-0.408,-5.478,-0.607,0,,1014698,
 2026-12-25,rx_dsp,r10,cts,-0.554,-4.648,0.023,,,1104042,worst paths in the FFE's LMS update; the decoder's ACS no longer among them
 2026-12-25,rx_dsp,r10,route_global,-0.960,-60.284,0.005,0,,1116520,"u_ffe g_lms[3] operand to part_high, and coef_lo_rdata to the coefficient write data"
@@ -73,9 +73,24 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,rx_dsp,r10e,eco_2,,,,,0,1121673,estimate -0.18 ns
 2026-12-25,rx_dsp,r10e,finish,-0.398,-3.182,0.052,,,1121673,the 0.3 ns ECO margin is kept for r11
 2026-12-25,mahlab_rx,r10,route_global,0.280,0.000,0.444,0,,159749,on r10's partition views
-2026-12-25,mahlab_rx,r10,finish,0.301,0.000,0.390,,,159803,"router markers 0; setup and hold met at finish"
+2026-12-25,mahlab_rx,r10,finish,0.301,0.000,0.390,,,159803,router markers 0; setup and hold met at finish
 2026-12-25,rx_dsp,r11,eco_1,,,,,0,1121343,"release run of c8053cc from r10's routed database (same stamps): output-port buffers on their own nets, ECO setup margin 0.3 ns; 20 SRAM input pins and 69 ports buffered; estimate -0.21 ns, -1.31 ns once routed and extracted"
 2026-12-25,rx_dsp,r11,eco_2,,,,,0,1121617,3 more SRAM input pins buffered; estimate -0.21 ns
-2026-12-25,rx_dsp,r11,finish,-0.516,-3.505,0.044,,,1121617,"worst u_ffe g_lms[3] operand[9] to part_high[20]; then coef_lo_rdata to the coefficient write data at -0.19 ns"
+2026-12-25,rx_dsp,r11,finish,-0.516,-3.505,0.044,,,1121617,worst u_ffe g_lms[3] operand[9] to part_high[20]; then coef_lo_rdata to the coefficient write data at -0.19 ns
 2026-12-25,mahlab_rx,r11,route_global,0.077,0.000,0.349,0,,160683,on r11's partition views
-2026-12-25,mahlab_rx,r11,finish,0.335,0.000,0.403,,,160721,"router markers 0; the route stage's antenna count 2"
+2026-12-25,mahlab_rx,r11,finish,0.335,0.000,0.403,,,160721,router markers 0; the route stage's antenna count 2
+2026-12-25,rx_dsp,r12,route_global,-0.960,-60.284,0.005,0,,1116520,clean rebuild of c8053cc on the new machine; every stage repeats r10 and r11
+2026-12-25,rx_dsp,r12s,route_global,-0.851,-22.949,-0.016,0,,1116025,scratch from r12 placement: useful skew for 219 registers on 91 leaves at the clock tree; worst still lane-3 part_high[20]
+2026-12-25,rx_dsp,r12,finish,-0.516,-3.505,0.044,,,1121617,"equal to r11: lane-3 part_high at -0.516 ns, and six u_coef_mid A_BIST_DIN slews of 0.61 ns in the flow's own finish report"
+2026-12-25,rx_dsp,r12e,eco_1,,,,,0,1121546,from r12's routed database with 34 SRAM input drivers sized to drive 4 (0.4 ns bar) and 16 pins buffered
+2026-12-25,rx_dsp,r12e,finish,-0.484,-2.753,0.050,,,1121833,no slew over the limit at finish; one reset tree buffer drives 8 buffers and 2 antenna diodes (fanout 10 against 8)
+2026-12-25,mahlab_rx,r12t,route,,,,,0,160767,on r12's partition views with the top fixes of aeb0547 and c62267f; two antenna rounds after detailed routing left no net
+2026-12-25,mahlab_rx,r12t,finish,0.535,0.000,0.397,,,160767,setup and hold met at finish
+2026-12-25,rx_dsp,r13,place_global,-0.803,-13.184,-0.590,,,981384,"release run from an empty build folder: BIST start after the memory initialization (RTL f2f69fd), useful skew at the clock tree, SRAM input drivers sized in the ECO"
+2026-12-25,rx_dsp,r13,place_detail,-0.371,-5.251,-0.590,0,,1017060,
+2026-12-25,rx_dsp,r13,cts,-0.427,-2.329,0.046,,,1106958,useful skew for 209 registers on 89 leaves
+2026-12-25,rx_dsp,r13,route_global,-0.671,-18.230,-0.041,0,,1116627,hold -0.041 ns left to the ECO's hold repair
+2026-12-25,rx_dsp,r13,route,,,,,1,1117046,routed slack -1.05 ns extracted; 1 marker and 1 antenna net left to the ECO
+2026-12-25,rx_dsp,r13,eco_1,,,,,0,1120339,"30 SRAM input drivers sized, 26 pins and 70 ports buffered; -0.06 ns estimated, -0.05 ns once routed and extracted"
+2026-12-25,rx_dsp,r13,eco_2,,,,,0,1120628,+0.14 ns estimated
+2026-12-25,rx_dsp,r13,finish,-0.134,-0.134,0.051,,,1120628,"one endpoint, u_tcm_dec product1; a buf_1 from eco_2's long-wire repair carries eight antenna diodes to u_coef_lo A_BIST_ADDR[5] (1.24 ns of slew, fanout 10)"

@@ -19,21 +19,21 @@ mahlab_rx,setup_slack_ns,-0.679375
 mahlab_rx,synth_cells,5326
 mahlab_rx,timed_endpoints,7744
 mahlab_rx,wire_length_um,631452
-rx_dsp,bench_bist_cycles,11531
+rx_dsp,bench_bist_cycles,11593
 rx_dsp,bench_idle_end_ns,703492
 rx_dsp,bench_idle_start_ns,693492
 rx_dsp,bench_load_end_ns,137036
 rx_dsp,bench_load_start_ns,62466
 rx_dsp,bench_payload_mbps,51.221
-rx_dsp,cell_area_um2,1.12958e+06
+rx_dsp,cell_area_um2,1.12063e+06
 rx_dsp,core_area_um2,2.3873e+06
 rx_dsp,die_area_um2,2.43463e+06
 rx_dsp,excepted_endpoints,0
 rx_dsp,exceptions,6
-rx_dsp,hold_slack_ns,0.039677
+rx_dsp,hold_slack_ns,0.042455
 rx_dsp,period_ns,7.512
-rx_dsp,power_mw,23.1387
-rx_dsp,setup_slack_ns,-2.99676
-rx_dsp,synth_cells,64881
-rx_dsp,timed_endpoints,54906
-rx_dsp,wire_length_um,4.01372e+06
+rx_dsp,power_mw,22.9732
+rx_dsp,setup_slack_ns,-0.13432
+rx_dsp,synth_cells,65956
+rx_dsp,timed_endpoints,54924
+rx_dsp,wire_length_um,3.86721e+06
