@@ -1,0 +1,128 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 of mahlab-rx is the commit tagged ``v1.0``. Its figures come
+from run r13, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
+folder, with eight threads in every flow stage. The checkout moved from
+aeb0547 to a518906 while r13 ran, each time before any stage that reads a
+changed file had started; since every stage is keyed by the hashes of its
+inputs, r13 is the run of a518906. Later commits change documents, run
+records and the way ``make own-checks`` runs each check on its own. The
+hand-off views under ``build/handoff`` come from the same run.
+
+The design is not signed off. Both levels reach GDS with no router markers,
+and the items below remain open.
+
+Verdicts
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks passing
+     - open
+   * - ``rx_dsp``
+     - SIGNOFF OPEN
+     - 25
+     - ``slack``, ``clocks``, ``electrical``
+   * - ``mahlab_rx``
+     - not finished at landing
+     - 23 of those finished
+     - ``crossings`` fails; ``drc``, ``lvs`` and ``levels`` had not finished
+       when the release landed
+
+Own checks
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset
+     - pass: 24 control outputs known after a 100 ns reset
+   * - TopMetal2 spacing
+     - pass: no violation, worst 5.000 um
+   * - scan enable
+     - pass: every scan flop's SCE at ``scan_en``'s value in each mode, both levels;
+       started by hand on r13's build, since the failing clock-slew check stopped
+       ``make checks`` before it
+   * - scan flush
+     - pass: eight chains, 977 to 978 cycles through the chip and 845 to 846 in the partition
+   * - idle power
+     - pass: 12.41% (12.02 of 96.88 mW of standard cells); every pin annotated from the bench
+   * - IR drop
+     - pass: VDD 0.718%, VSS 0.490% with both levels added; grid currents at most 28.4% of the LEF's limits
+   * - flat timing
+     - fail: setup -0.134 ns on the partition's decoder path; hold +0.051 ns
+   * - clock slew
+     - fail: 479 ps in the partition's FFE tree and 781 ps at the top's front-end test clock mux, at slow (150 ps)
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (r13)
+     - cause
+   * - ``rx_dsp`` setup, slow corner
+     - -0.134 ns on 1 of 14,216 endpoints (func and bist)
+     - a predictor multiply from ``u_tcm_dec`` unit 0's ``p1[7]`` into unit
+       2's ``product1[0][17]``, launched 0.33 ns later than captured by
+       tree skew between two decoder leaves
+   * - ``rx_dsp`` electrical
+     - ``A_BIST_ADDR[5]`` at 1.239 ns on ``u_coef_lo`` and 0.661 ns on
+       ``u_tb`` (at most 0.595 ns); one buffer at fanout 10 (at most 8)
+     - the last ECO pass's long-wire repair put a ``buf_1`` 400 um from the
+       pin, and its antenna repair hung eight diodes on the same net
+   * - ``rx_dsp`` clocks
+     - clock pin slew 307 ps at typical on 2 of 6,766 pins (at most 150)
+     - two decoder registers (``u_tcm_dec/survivor_word``) at the end of a
+       long leaf
+   * - own clock-slew check
+     - 479 ps in the partition's FFE tree; 781 ps at the top's front-end
+       test clock mux (slow)
+     - not traced in r13; the top's pin is the mux's core-clock input,
+       driven through the test clock balance buffers (``buf_2`` in series)
+   * - own flat timing
+     - setup -0.134 ns; hold met
+     - the partition path above
+   * - ``mahlab_rx`` crossings
+     - 8 unlisted crossings in bist, ``fe_data`` into ``u_fe_rx.beat_data``
+     - the bist exception on the paths from ``fe_data`` to the chains' first
+       scan data inputs makes the crossing search take ``fe_data`` for
+       asynchronous
+   * - ``mahlab_rx`` DRC, LVS and levels
+     - not finished in r13 when the release landed
+     - the top's DRC is most of its sign-off run; ``levels`` cannot pass
+       while the partition is open. The kit's SRAM views also carry
+       off-grid Metal1 pin boxes (1 nm off the 5 nm grid), which the deck
+       reports at the chip level and takes no waiver for
+
+The add-compare-select meets its cycle with +0.64 ns at the slow corner on
+routed, extracted wires, with no exception on its paths, and the trellis
+step takes 8 cycles in every bench run. BIST passes on the final netlist
+of both levels in sign-off's ``gatesim`` (pad and SPI starts, four initial
+states each), and the pad start takes 11,593 cycles to ``bist_done`` in the
+bench. Timing at speed rests on sign-off's bist mode, which meets setup and
+hold at the top and misses only the decoder path above in the partition.
+
+
+What the release holds
+======================
+
+- RTL of both levels, the testbench and its probes, and the bit-accurate
+  model with its cases.
+- Constraints of the three modes (func, shift and bist) for both levels,
+  with a written reason for every exception.
+- The flow scripts from synthesis to GDS, the partition's ECO passes and
+  the chip fill, driven by make.
+- The hand-off views listed in the integration notes, section "Hand-off
+  views", with the make target of each.
+- The run records in ``runs/``, with this release's run in the record of
+  runs r10 to r13.

@@ -9,68 +9,76 @@ the framer bus. An SPI port reaches the registers. The core runs at
 interface logic; the hardened partition `rx_dsp` holds the datapath, six
 SRAMs and the memory BIST.
 
-![routed chip, run r8](runs/mahlab_rx_routed.png)
+![routed chip, run r13](runs/mahlab_rx_routed.png)
 
-The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`, the review table is `doc/design_review.rst` and the
-integration notes (pad list with pin order, scan and BIST) are in
-`doc/integration.rst`.
+The specification (plan, floorplan and clocking), the ports and registers,
+the review table, the integration notes (pad list with pin order, scan and
+BIST, hand-off views) and the release notes are in `doc/`; the run records
+are in `runs/`.
 
 ## Status
 
-The design is not signed off. The latest partition pass is run r9
-(`runs/r9_closure.rst`, the flow of commit 19b4e6d on the
-netlist of c9402b2): `rx_dsp` was rebuilt from synthesis to GDS and `signoff`
-ran whole on it, 26 checks passing. Its setup misses by 3.0 ns at the slow
-corner on 243 endpoints, all but two of them in the decoder's
-add-compare-select. The chip top could not be rebuilt on r9's views in this
-pass: its global route kept about 1,300 congested gcells in the east band
-between the partition and the framer pads, and the run was stopped before
-detailed routing. The chip-level figures below are therefore still those
-of run r8 (`runs/r8_second_full_pass.rst`), on r8's partition.
+This is release 1.0 (tag `v1.0`). Every figure below comes from run r13,
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder. Its
+checkout moved from commit aeb0547 to a518906 while it ran, each time
+before any stage that reads a changed file had started (the partition's
+ECO passes, the top's stages); since every stage is keyed by the hashes of
+its inputs, r13 is the run of a518906. Later commits change documents, run
+records and the way `make own-checks` runs each check on its own. The release notes and the run record of r10 to r13 give
+the method, the changes that led to it and each open item.
 
-The flow now times what sign-off times: both take the capacitance scale of
-sign-off's extraction (1.12 slow, 0.88 fast), and on r9's routed partition
-the flow's slack and sign-off's agree to the picosecond (-2.997 ns).
-
-**RTL freeze** is declared at commit 60a2651 (run r8). One RTL change came
-after it, with its reason in the commit: copies of `pair_clear` and
-`slot_pair` beside their distant loads (c9402b2, from r8's sign-off setup
-report).
-
-Every figure below names the run that made it; run records are in `runs/`.
+**The design is not signed off.** `rx_dsp` is SIGNOFF OPEN with 25 checks passing and `slack`, `clocks` and `electrical` open. At `mahlab_rx`, 23 checks pass and `crossings` fails; its `clocks` item failed only on a stale pending row, since removed. The top's `drc`, `lvs` and `levels` had not finished when this release landed, and `levels` cannot pass while the partition is open.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.22 Mb/s | r9 partition sign-off bench |
-| BIST, pad start to `bist_done` | under 50,000 cycles | 11,531 cycles, with the result checked on `bist_done`, `bist_fail` and over SPI | r9 partition sign-off bench; `make ci` on 2a99515 |
-| BIST in netlist simulation | passes at 133.12 MHz | `FIGURE bist_cycles 11531` in all four starts on the final netlist | r9 partition sign-off `gatesim` (r8 at the top) |
-| bench runs | all pass | all pass (15 at `rx_dsp`, 17 at the top) | r9 partition sign-off; top r8 |
-| line and branch coverage | at least 90% | 100% and 100% at both levels | r9 partition sign-off; top r8 |
-| mutants caught, all modules | at least 85% | 29 of 30 (top), 28 of 30 (`rx_dsp`) | `make ci` on 2a99515, clean checkout |
-| mutants caught, control logic | at least 70% | 19 of 20 (top), 18 of 20 (`rx_dsp`) | same |
-| gate-level simulation | all runs pass | pass at `rx_dsp` (r9); 24 of 24 at the top (r8) | sign-off `gatesim` |
-| netlist against RTL (`equiv`, `rtl`) | proved | pass at `rx_dsp` (r9); top pass (r8) | sign-off |
-| trellis step, FFE output to registered path metrics | at most 8 cycles | 8 cycles (RTL bench only) | `make bench`, `FIGURE trellis_step_cycles` |
-| add-compare-select in one cycle, slow corner, no exception | met | not met: -3.0 ns on the ACS paths into `u_tcm_dec/path_metric` | r9 partition sign-off |
-| size, both levels | about 33,000 cells (the requirements' estimate); 64,299 planned at RTL freeze | 64,299 logic cells: 59,338 in `rx_dsp` and 4,961 at the top (LANES = 4) | r8 sign-off, `make size-breakdown` on 60a2651 |
-| setup, `rx_dsp`, slow corner | clean | -2.997 ns, 243 endpoints (func and bist) | r9 sign-off |
-| hold and recovery, `rx_dsp` | clean | met (hold +0.040 ns at fast) | r9 sign-off |
-| setup and hold, `mahlab_rx` | clean | met in every mode and corner on r8's partition | r8 sign-off |
-| sign-off verdict | SIGNOFF PASS | `rx_dsp` FAIL (26 checks pass; `slack`, `clocks`, `electrical` open); `mahlab_rx` FAIL (26 checks pass on r8; `clocks`, `drc`, `lvs`, `levels`, `record` open) | r9 partition, r8 top |
-| router markers, `rx_dsp` / `mahlab_rx` | none | 0 / 0 | r9 / r8 |
-| DRC | clean | `rx_dsp` clean (r9: NW.b1 cleared by the 2 um macro gap). Chip (r8): 22 windows of 800 um under 25% metal coverage over the partition, and 5,888 off-grid Metal1 pin markers, all in the kit's SRAM views as delivered | r9 / r8 sign-off |
-| antennas | none | none at `rx_dsp` | r9 sign-off |
-| LVS | clean | `rx_dsp` pass; the top waits for a passing partition | r9 / r8 sign-off |
-| power on the workload, typical corner | | `rx_dsp` 23.1 mW; top's own 14.8 mW | r9 / r8 sign-off |
-| power at full load, typical corner | | `rx_dsp` 101.8 mW (83.7 mW standard cells, 18.1 mW SRAMs); top's own cells 11.5 mW, pads 6.1 mW | r8p own script |
-| static IR drop per rail, both levels added | at most 3% | VDD 0.73%, VSS 0.47%; grid currents at most 40.5% of the LEF's limits | r8p own script |
-| idle-power ratio | at most 15% | 12.37% (11.8 of 95.2 mW of standard cells) | r8p own script |
-| scan chains | eight, within 10% | 976 to 978 cycles, 0011 and random patterns intact | r8 own flush script |
-| TopMetal2 spacing, four-state reset | as specified | pass | r8 own scripts |
-| flat timing | clean | setup -1.973 ns, hold -0.056 ns, inside the partition | r8 own script |
-| clock slew | 150 ps | fail: 563 ps inside the partition's decoder tree (r9); 729 ps at the top's clock pad (r8) | own script |
-| die | frozen at RTL freeze | 2,425 um square; `rx_dsp` 1,559.52 x 1,561.14 um | r9 floorplan |
+| payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.22 Mb/s | r13 sign-off bench, both levels |
+| BIST, pad start to `bist_done` | under 50,000 cycles | 11,593 cycles, with the result checked on `bist_done`, `bist_fail` and over SPI | r13 sign-off bench |
+| BIST in netlist simulation | passes at 133.12 MHz | passes on the final netlist of both levels (`bist_pads` and `bist_spi`, four initial states each); the pad start takes 11,593 cycles in the bench | r13 sign-off `gatesim` |
+| bench runs | all pass | all pass (15 at `rx_dsp`, 17 at the top) | r13 sign-off |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | r13 sign-off |
+| mutants caught, all modules | at least 85% | 28 of 30 at both levels (6 of the top's caught mutants hung the bench) | r13 sign-off |
+| mutants caught, control logic | at least 70% | 19 of 20 (top), 18 of 20 (`rx_dsp`) | r13 sign-off |
+| gate-level simulation | all runs pass | 24 of 24 at both levels | r13 sign-off `gatesim` |
+| netlist against RTL (`equiv`, `rtl`) | proved | pass at both levels with `scan_en` = 0; at `rx_dsp`, `rtl` rests 469 of 22,260 compare points (LMS `part_high` bits) on 20,000 random cycles rather than a proof | r13 sign-off |
+| trellis step, FFE output to registered path metrics | at most 8 cycles | 8 cycles in every bench run | `make bench` on the release RTL, `FIGURE trellis_step_cycles` |
+| add-compare-select in one cycle, slow corner, no exception | met | met: +0.64 ns into `u_tcm_dec/path_metric` on routed, extracted wires, with no exception on these paths | r13 finish database at the slow corner |
+| size, both levels | about 33,000 cells (the requirements' estimate); 64,299 planned at RTL freeze | 59,666 logic cells in `rx_dsp` (buffers and ties aside) and 5,054 at the top (the flow's count at finish) at the top | r13 sign-off `size` |
+| setup, `rx_dsp`, slow corner | clean | -0.134 ns on 1 of 14,216 endpoints (func and bist): `u_tcm_dec` unit 0's `p1[7]` into unit 2's `product1[0][17]` | r13 sign-off |
+| hold and recovery, `rx_dsp` | clean | met: hold +0.042 ns at fast, recovery and removal met in every mode | r13 sign-off |
+| setup and hold, `mahlab_rx` | clean | met in every mode and corner: setup +0.017 ns (bist, slow, a scan hand-over latch into the partition), hold +0.087 ns (fast) | r13 sign-off |
+| sign-off verdict | SIGNOFF PASS | `rx_dsp` OPEN (25 pass; `slack`, `clocks`, `electrical` open); `mahlab_rx` 23 pass, `crossings` fails, `drc`, `lvs`, `levels` not finished at landing | r13 |
+| router markers, `rx_dsp` / `mahlab_rx` | none | 0 / 0 | r13 |
+| DRC | clean | `rx_dsp` clean (0 markers, the SRAMs as black boxes, density not judged at this level); chip not finished in r13 at landing, and the kit's SRAM views carry off-grid pin boxes (below) | r13 sign-off |
+| antennas | none | none at either level | r13 sign-off |
+| LVS | clean | `rx_dsp` pass; chip not finished in r13 at landing | r13 sign-off |
+| slew, capacitance and fanout | within limits | `rx_dsp`: `A_BIST_ADDR[5]` of `u_coef_lo` at 1.239 ns (at most 0.595) and of `u_tb` at 0.661 ns, one buffer at fanout 10 (at most 8); `mahlab_rx` within limits | r13 sign-off |
+| power on the workload, typical corner |  | `rx_dsp` 22.97 mW; the top's check passed, and its figure is written only when the whole run ends | r13 sign-off |
+| power at full load, typical corner |  | `rx_dsp` 103.3 mW (85.2 mW standard cells, 18.1 mW SRAMs); top's own cells 11.7 mW, pads 6.0 mW | r13 own `idle-power` |
+| static IR drop per rail, both levels added | at most 3% | VDD 0.718%, VSS 0.490%; grid currents at most 28.4% of the LEF's limits | r13 own `ir-drop` |
+| idle-power ratio | at most 15% | 12.41% (12.02 of 96.88 mW of standard cells) | r13 own `idle-power` |
+| scan chains | eight, within 10% | 977 to 978 cycles through the chip (845 to 846 in the partition), 0011 and random patterns intact | r13 own `scan-flush` |
+| TopMetal2 spacing, four-state reset, scan enable | as specified | pass | r13 own checks |
+| flat timing | clean | fail: setup -0.134 ns (2 endpoints in func, 3 in bist, the partition's path above); hold +0.051 ns | r13 own `flat-timing` |
+| clock slew | 150 ps | fail: 479 ps at slow in the partition's FFE tree (`clkbuf_leaf_247_ffe_clk/A`, 76 of 11,210 pins); 781 ps at the top's front-end test clock mux | r13 own `clock-slew` |
+| die | frozen at RTL freeze | 2,425 um square; `rx_dsp` 1,559.52 x 1,561.14 um | r13 floorplan |
+
+What is open, in short (the release notes give each item's cause and the
+attempts made):
+
+- `rx_dsp` setup misses by 0.134 ns on one decoder path, and the flat
+  timing fails on the same path.
+- Two SRAM address pins of `rx_dsp` exceed their slew limit, behind a
+  weak buffer from the last ECO pass that also carries eight antenna
+  diodes.
+- Clock slew: the own check's 150 ps is exceeded in both trees; sign-off's
+  `clocks` at `rx_dsp` finds 307 ps at the typical corner on two decoder
+  clock pins, and at the top one front-end port register stands 0.66 ns
+  from the port registers' mean in bist.
+- `crossings` at the top takes the `fe_data` pads for asynchronous in bist,
+  because of the exception that drops their paths to the chains' first
+  scan data inputs.
+- The top's DRC, LVS and `levels` had not finished in r13 when the release
+  landed.
 
 The DRC row's off-grid markers come from one Metal1 pin box of the kit's
 bit-line driver cell, 1 nm off the 5 nm grid, 256 times in each 64x64 SRAM
@@ -81,18 +89,18 @@ even once every other marker is gone. The partition's own run checks the
 SRAMs as black boxes and does not see them.
 
 The requirements' size is an estimate; the specification's planned size is
-now the count at RTL freeze, with its breakdown by unit and kind in the
-specification's size section. The decoder alone takes about
-32,000 cells, which its specification sets (16 predictor multipliers, 16
-branch-metric squarers and 1,436 context flops for four pairs); the details
-are in the specification's size section and `runs/first_synthesis.rst`.
-The power, idle-power and IR figures of r8p come from a gate-level replay
-of the bench's workload on r8's final netlists, which gives the activity of
-every cell pin. Over the whole workload run they agree with sign-off's
-power within 0.2% (23.64 against 23.67 mW in the partition, 14.77 against
-14.78 mW at the top). Sign-off averages the whole 706 us run, of which the
-full-load window is 75 us, so the full-load figure is about four times its
-figure. The record of run r8p gives the method and the figures.
+the count at RTL freeze, with its breakdown by unit and kind in the
+specification's size section. The decoder alone takes about 32,000 cells,
+which its specification sets (16 predictor multipliers, 16 branch-metric
+squarers and 1,436 context flops for four pairs).
+
+The power, idle-power and IR figures come from a gate-level replay of the
+bench's workload on r13's final netlists with their SPEF, which annotates
+every cell pin. Over the whole workload run the replay gives 22.97 mW in
+the partition and 14.93 mW at the top, against sign-off's 22.97 mW in the partition.
+Sign-off averages the whole 706 us run, of which the full-load window is
+75 us, so the full-load figure is about four times its figure.
+
 
 ## Tools
 
@@ -122,7 +130,9 @@ detailed placement, `make gds` to GDS, and `make images` draws the placed
 layouts. `make signoff` builds both levels to GDS and the hand-off views
 (GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff`), runs
 `signoff` whole on `rx_dsp` and then on `mahlab_rx`, and then the own
-checks: `make checks` (four-state reset, TopMetal2 spacing, clock slew),
+checks: `make checks` (four-state reset, TopMetal2 spacing, clock slew, and
+scan enable, which shows every scan flop's SCE at `scan_en`'s value in each
+mode),
 `flat-timing`, `idle-power`, `ir-drop` and `scan-flush`. Each own check has
 a self-test that shows it failing on a bad input (`checks-selftest`,
 `power-selftest`, `scan-selftest`, `handoff-selftest`, `pad-selftest`);
