@@ -21,7 +21,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 endef
 
 # PARTITION
-$(eval $(call backend_stage,rx_dsp,cts,$(BUILD)/rx_dsp/place_detail.odb,$(SDC_FILES_rx_dsp)))
+$(eval $(call backend_stage,rx_dsp,cts,$(BUILD)/rx_dsp/place_detail.odb,$(SDC_FILES_rx_dsp) flow/rx_dsp/skew.tcl))
 $(eval $(call backend_stage,rx_dsp,route_global,$(BUILD)/rx_dsp/cts.odb,$(SDC_FILES_rx_dsp)))
 $(eval $(call backend_stage,rx_dsp,route,$(BUILD)/rx_dsp/route_global.odb,$(SDC_FILES_rx_dsp)))
 # The routed block is extracted in a session that saves no database, since
@@ -34,7 +34,7 @@ $(BUILD)/rx_dsp/%.spef: $(BUILD)/rx_dsp/%.odb flow/rx_dsp/route_spef.tcl $(BACKE
 # again only what it touched, and is extracted for the next.
 ECO_PASSES = 2
 define eco_pass
-$(BUILD)/rx_dsp/eco_$(1).stamp: $(BUILD)/rx_dsp/$(2).odb $(BUILD)/rx_dsp/$(2).spef flow/rx_dsp/setup.tcl flow/rx_dsp/eco.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
+$(BUILD)/rx_dsp/eco_$(1).stamp: $(BUILD)/rx_dsp/$(2).odb $(BUILD)/rx_dsp/$(2).spef flow/rx_dsp/setup.tcl flow/rx_dsp/eco.tcl flow/rx_dsp/skew.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
 	$$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD)/rx_dsp/eco_$(1).odb: $(BUILD)/rx_dsp/eco_$(1).stamp

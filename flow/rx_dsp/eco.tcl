@@ -1,5 +1,6 @@
 source flow/rx_dsp/setup.tcl
 source flow/lib/backend.tcl
+source flow/rx_dsp/skew.tcl
 
 # The typical corner is loaded as well, since some SRAM pins have a tighter
 # slew limit there than at the slow corner.
@@ -48,19 +49,101 @@ foreach net [[ord::get_db_block] getNets] {
 }
 global_route -start_incremental
 
+# CLOCK PINS ON TRUNK NETS
+# The tree builder leaves a few registers on trunk nets that run over a
+# millimetre around the SRAM stack: u_tcm_dec/survivor_word[5] read 307 ps
+# at typical in r13, against 150 ps. Each register clock pin over 0.12 ns
+# joins the nearest leaf of its own gated clock that has room.
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc leaf_nets {max_fanout} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+    if {[llength [$net getITerms]] > $max_fanout} continue
+    lappend leaves [list $net [tree_root $net] {*}[lrange [$driver getAvgXY] 1 2]]
+  }
+  return $leaves
+}
+
+proc move_slow_clock_pins {max_slew max_fanout} {
+  set leaves [leaf_nets $max_fanout]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq {} || max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $max_slew} continue
+
+    set root [tree_root [$clock getNet]]
+    lassign [$clock getAvgXY] found x y
+    set best {}
+    set best_distance {}
+    for {set index 0} {$index < [llength $leaves]} {incr index} {
+      lassign [lindex $leaves $index] net leaf_root leaf_x leaf_y
+      if {$leaf_root ne $root || [llength [$net getITerms]] > $max_fanout} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq {}} {
+      puts "No leaf with room for [$inst getName]/CLK"
+      continue
+    }
+    $clock disconnect
+    $clock connect $best
+    incr moved
+  }
+  puts "Clock pins moved to a leaf: $moved"
+  return $moved
+}
+
+move_slow_clock_pins 0.12 8
+
 # REPAIR
 # Long nets on weak cells are buffered as well as sized. Rebuffer chains
 # that setup repair strings along one path are taken out again. Setup is
 # repaired to a margin of 0.3 ns, the gap between the repair's estimate and
 # the extraction after routing in r10's last pass (-0.30 against -0.53 ns).
+# No buf_1 is used here, and no buf_2 for long wires: in r13 a buf_1 that
+# the last pass put 400 um from u_coef_lo took eight antenna diodes in the
+# same pass and drove A_BIST_ADDR[5] at 1.24 ns against 0.595 ns.
 set setup_margin 0.3
 unset_case_analysis [get_ports scan_en]
 set_repair_slew
+set_dont_use sg13g2_buf_1
+set_dont_use sg13g2_buf_2
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use sg13g2_buf_2
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 if {[remove_buffer_chains 4] > 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering
 }
+
+# USEFUL SKEW
+# An endpoint that repair leaves under the margin, where the capturing
+# register's Q has 1 ns to spare, is clocked later through two buffers
+# beside it. In r13's last pass repair left product1[0][17] of the
+# decoder's unit 2 at +0.164 ns against the margin, and it read -0.134 ns
+# once extracted, with its leaf 0.33 ns ahead of the launching one.
+delay_register_clocks [late_registers $setup_margin 1.0] 2 sg13g2_buf_2 ${output}_skew
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_connect
 read_sdc $::env(SDC_FILE)
