@@ -25,9 +25,11 @@ set_input_delay -clock clk_core -min 0.0 [get_ports {fe_data* fe_strobe spi_mosi
 # with the tester's budgets. Kept, they missed setup by 0.080 ns (r11) and 0.130 ns (r12t)
 # through 3.9 ns of delay cells that the hold and shift stages put on fe_data[4]'s chain head.
 # The synthesized netlist holds no scan flops yet, so the exception waits for the chains.
+# It names the pads' core pins rather than the ports: written from the ports, it made the
+# crossing search take fe_data for asynchronous in this mode (r13).
 set chain_heads [get_pins -quiet -hierarchical */SCD]
 if {[llength $chain_heads] > 0} {
-  set_false_path -from [get_ports fe_data*] -to $chain_heads
+  set_false_path -through [get_pins u_pad_ring?u_pad_fe_data_*/p2c] -to $chain_heads
 }
 
 # UNOBSERVED OUTPUTS

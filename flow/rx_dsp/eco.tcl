@@ -53,7 +53,10 @@ global_route -start_incremental
 # The tree builder leaves a few registers on trunk nets that run over a
 # millimetre around the SRAM stack: u_tcm_dec/survivor_word[5] read 307 ps
 # at typical in r13, against 150 ps. Each register clock pin over 0.12 ns
-# joins the nearest leaf of its own gated clock that has room.
+# joins the nearest leaf of its own gated clock that has room. The pins are
+# found here on the extracted parasitics and moved after the repairs, since
+# a trunk net that loses a pin loses its parasitics too, and the repairs
+# would then time hundreds of registers on a bare wire (r14's first pass).
 proc tree_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -80,16 +83,25 @@ proc leaf_nets {max_fanout} {
   return $leaves
 }
 
-proc move_slow_clock_pins {max_slew max_fanout} {
-  set leaves [leaf_nets $max_fanout]
-  set moved 0
+proc slow_clock_pins {max_slew} {
+  set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isSequential]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     set pin [get_pins -quiet "[$inst getName]/CLK"]
-    if {$pin eq {} || max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $max_slew} continue
+    if {$pin ne {} && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $max_slew} {
+      lappend found $clock
+    }
+  }
+  return $found
+}
 
+proc move_clock_pins_to_leaves {clocks max_fanout} {
+  set leaves [leaf_nets $max_fanout]
+  set moved 0
+  foreach clock $clocks {
+    set inst [$clock getInst]
     set root [tree_root [$clock getNet]]
     lassign [$clock getAvgXY] found x y
     set best {}
@@ -115,7 +127,7 @@ proc move_slow_clock_pins {max_slew max_fanout} {
   return $moved
 }
 
-move_slow_clock_pins 0.12 8
+set slow_clocks [slow_clock_pins 0.12]
 
 # REPAIR
 # Long nets on weak cells are buffered as well as sized. Rebuffer chains
@@ -143,7 +155,25 @@ if {[remove_buffer_chains 4] > 0} {
 # beside it. In r13's last pass repair left product1[0][17] of the
 # decoder's unit 2 at +0.164 ns against the margin, and it read -0.134 ns
 # once extracted, with its leaf 0.33 ns ahead of the launching one.
-delay_register_clocks [late_registers $setup_margin 1.0] 2 sg13g2_buf_2 ${output}_skew
+# The buffers go in through the resizer, which keeps the extracted
+# parasitics of every other net.
+proc delay_clocks_in_place {registers stages buffer_master prefix} {
+  set count 0
+  foreach name $registers {
+    set clock [get_pins "$name/CLK"]
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell $buffer_master -load_pins $clock -location $location \
+        -buffer_name ${prefix}_${count}_$stage -net_name ${prefix}_${count}_${stage}_clock
+    }
+    incr count
+  }
+  puts "Useful skew ($prefix): $count registers, $stages stages of $buffer_master each"
+}
+
+delay_clocks_in_place [late_registers $setup_margin 1.0] 2 sg13g2_buf_2 ${output}_skew
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_connect
 read_sdc $::env(SDC_FILE)
@@ -272,6 +302,7 @@ proc buffer_bare_ports {input_master output_master} {
 }
 
 buffer_bare_ports sg13g2_buf_4 sg13g2_buf_8
+move_clock_pins_to_leaves $slow_clocks 8
 
 # LEGAL PLACEMENT
 # Cells that the repair left alone are locked, so that only new and resized
