@@ -1,24 +1,24 @@
 name,figure,value
-mahlab_rx,bench_bist_cycles,11531
+mahlab_rx,bench_bist_cycles,11593
 mahlab_rx,bench_idle_end_ns,703492
 mahlab_rx,bench_idle_start_ns,693492
 mahlab_rx,bench_load_end_ns,137036
 mahlab_rx,bench_load_start_ns,62466
 mahlab_rx,bench_payload_mbps,51.221
-mahlab_rx,cell_area_um2,162180
+mahlab_rx,cell_area_um2,159433
 mahlab_rx,core_area_um2,2.90085e+06
 mahlab_rx,die_area_um2,5.88062e+06
-mahlab_rx,excepted_endpoints,858
-mahlab_rx,exceptions,35
-mahlab_rx,hold_slack_ns,0.026321
+mahlab_rx,excepted_endpoints,866
+mahlab_rx,exceptions,36
+mahlab_rx,hold_slack_ns,0.087333
 mahlab_rx,max_delays_ns,7.512
 mahlab_rx,multicycles,3
 mahlab_rx,period_ns,7.512
-mahlab_rx,power_mw,39.5261
-mahlab_rx,setup_slack_ns,-0.679375
+mahlab_rx,power_mw,37.9143
+mahlab_rx,setup_slack_ns,0.017365
 mahlab_rx,synth_cells,5326
-mahlab_rx,timed_endpoints,7744
-mahlab_rx,wire_length_um,631452
+mahlab_rx,timed_endpoints,7736
+mahlab_rx,wire_length_um,591553
 rx_dsp,bench_bist_cycles,11593
 rx_dsp,bench_idle_end_ns,703492
 rx_dsp,bench_idle_start_ns,693492
