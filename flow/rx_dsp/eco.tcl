@@ -181,6 +181,20 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# NEW NAMES
+# A later pass can buffer the same pin or port again: in r14's second pass
+# a hold cell on an input port's net made the port bare once more, and its
+# net's name was taken (ODB-0440). Such a name gets a number.
+proc unused_name {base} {
+  set block [ord::get_db_block]
+  set name $base
+  set copy 1
+  while {[$block findNet $name] ne "NULL" || [$block findInst ${name}_buffer] ne "NULL"} {
+    set name ${base}_[incr copy]
+  }
+  return $name
+}
+
 # SRAM INPUT SLEWS
 # The SRAMs' input pins allow 0.595 ns of slew at the slow corner, and some
 # 0.476 ns at the typical one. repair_design holds the slew at each driver,
@@ -203,7 +217,7 @@ proc buffer_slow_macro_inputs {masters max_slew clearance buffer_master} {
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {$slew <= $max_slew} continue
 
-      set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_input
+      set name [unused_name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]_input]
       set driver [odb::dbInst_create $block $buffer ${name}_buffer]
       set driven [odb::dbNet_create $block $name]
       $iterm disconnect
@@ -275,7 +289,7 @@ proc buffer_bare_ports {input_master output_master} {
     # buffer, the driver and loads of an output ahead of it.
     set input [expr {[$port getIoType] eq "INPUT"}]
     set buffer [[ord::get_db] findMaster [expr {$input ? $input_master : $output_master}]]
-    set name [string map {[ _ ] {}} [$port getName]]_port
+    set name [unused_name [string map {[ _ ] {}} [$port getName]]_port]
     set driver [odb::dbInst_create $block $buffer ${name}_buffer]
     set inner [odb::dbNet_create $block $name]
     foreach iterm [$net getITerms] {
