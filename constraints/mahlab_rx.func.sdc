@@ -41,7 +41,7 @@ set_input_delay -clock clk_spi -min 10.0 [get_ports {spi_mosi spi_cs_n}]
 # spi_cs_n high also clears the MISO flop, which runs on the falling edge. In mode 0 SCLK
 # idles low, so the first edge after spi_cs_n falls is a rising one and the first falling
 # edge comes half a period after it. We move the recovery check to that falling edge and
-# keep removal on the edge before.
+# keep removal on the edge before. The chip's bench checks the host's timing on every transfer.
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks clk_spi]
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks clk_spi]
 

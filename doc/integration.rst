@@ -400,6 +400,12 @@ crossings and asynchronous pins, the multicycle path of ``spi_cs_n`` and the
 false paths of the unobserved test outputs. The ``exceptions`` check of
 sign-off passed at both levels in run r8.
 
+The ``spi_cs_n`` multicycle rests on the host's mode 0 timing: SCLK is low
+when ``spi_cs_n`` falls and rises before it first falls. The chip's bench
+checks this on every SPI transfer (its SPI select timing check, in every
+bench and gate-level run), and ``make bench-selftest`` sees the check fail
+when the host raises SCLK ahead of ``spi_cs_n``.
+
 In the hand-off each mode's SDC has the common file written in, so it
 stands alone. The partition's port budgets count from the mean clock arrival
 at its registers, for which its SDCs source ``/opt/signoff/sdc.tcl`` of the

@@ -76,7 +76,7 @@ bench: $(BENCH_BIN)
 # PROBE SELF-TEST
 # Each probe must fail its run once the fault it watches for is forced.
 BENCH_FAULTS = +probe_fault=access@+test=disable +probe_fault=busy@+test=workload \
-  +probe_fault=test_enable@+test=disable +step_limit=7@+test=disable
+  +probe_fault=test_enable@+test=disable +step_limit=7@+test=disable +spi_fault=sclk_high@+test=spi
 
 bench-selftest: $(BENCH_BIN)
 	@failed=0; \

@@ -224,6 +224,11 @@ module mahlab_rx_tb;
   // SPI MASTER
   bit spi_release = 1'b0;
 
+  // spi_fault=sclk_high raises SCLK before spi_cs_n falls, so that the select timing check below
+  // is seen to fail.
+  string spi_fault = "";
+  initial void'($value$plusargs("spi_fault=%s", spi_fault));
+
   // A transfer of 24 clocks (write) or 32 clocks (read), mode 0, MSB first. A nonzero cut_after raises
   // spi_cs_n after that many clocks. A tight end raises spi_cs_n 10 ns after the last rising edge,
   // with SCLK still high. A nonzero hold_edge waits for spi_release before that rising edge (24 for a
@@ -238,6 +243,8 @@ module mahlab_rx_tb;
     frame = read ? {1'b1, address, 24'h000000} : {1'b0, address, write_data, 8'h00};
     read_data = '0;
 
+    if (spi_fault == "sclk_high")
+      spi_sclk = 1'b1;
     spi_cs_n = 1'b0;
     spi_mosi = frame[31];
     #(SPI_HALF);
