@@ -353,6 +353,10 @@ initialization.
 rises. ``bist_done`` falls when a new run starts and rises at its end with
 ``bist_fail``; ``bist_busy`` falls in the same cycle.
 
+``dec_``: a burst sends one symbol a cycle with ``dec_valid`` high. Between
+bursts ``dec_pair`` and ``dec_bits`` hold the last symbol sent, and after a
+reset of the partition they are zero until the first burst.
+
 Framer bus
 ==========
 

@@ -7,8 +7,10 @@ BENCH_PERIOD := $(shell $(BENCH_QUERY) 'd["clocks"][0]["period_ns"]')
 BENCH_PLUSARGS := $(shell $(BENCH_QUERY) '" ".join(a.replace(" ", "@") for a in d["bench"]["plusargs"])')
 
 # The sign-off bench sees the chip's pins only. These add the probes that look inside: the
-# macro access check, bound to every kit SRAM module, and a top that wraps the bench.
+# macro access check, bound to every kit SRAM module, the clock gate and partition output checks,
+# which sign-off runs as an extra bench, and a top that wraps the bench.
 BENCH_ACCESS_CHECK = tb/macro_access_check.sv
+BENCH_BOUND_CHECKS = tb/bound_checks.sv
 BENCH_PROBES = tb/mahlab_rx_probes.sv
 BENCH_PROBE_TOP = mahlab_rx_probes
 
@@ -36,10 +38,10 @@ BENCH_FLAGS = --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal 
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_ACCESS_CHECK) $(BENCH_PROBES) design.json
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_TB) $(BENCH_ACCESS_CHECK) $(BENCH_BOUND_CHECKS) $(BENCH_PROBES) design.json
 	@mkdir -p $(BENCH_DIR)
 	verilator $(BENCH_FLAGS) --top-module $(BENCH_PROBE_TOP) --Mdir $(BENCH_DIR)/obj \
-	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) $(BENCH_ACCESS_CHECK) $(BENCH_PROBES) \
+	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) $(BENCH_ACCESS_CHECK) $(BENCH_BOUND_CHECKS) $(BENCH_PROBES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(BENCH_DIR)/build.log; exit 1; }
 
 # RUNS

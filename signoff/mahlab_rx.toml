@@ -119,6 +119,19 @@ to = ["u_rx_dsp.scan_in"]
 modes = ["func"]
 reason = "lockup latches at the end of a chain's top segment; in function scan_en is 0, so the partition's scan inputs are never selected, and in the test modes every register runs on core_clk"
 
+# BOUND CHECKS
+# The design's bench sees only the chip's pins. This one adds the clock gate and partition output
+# checks, which bind by module and so stand in flattened netlists too. It counts for coverage and
+# mutants, but not at a release.
+[[extra_bench]]
+top = "mahlab_rx_tb"
+files = [
+  "tb/mahlab_rx_tb.sv",
+  "tb/bound_checks.sv"
+]
+plusargs = ["+test=workload"]
+timescale = "1ns/1ps"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, "u_rx_dsp/scan_in*" = 0 }

@@ -61,6 +61,29 @@ against = "mean"
 driver = "sg13g2_buf_4"
 load_ff = 50
 
+# BOUND CHECKS
+# The design's bench sees only the chip's pins. This one adds the clock gate and partition output
+# checks, which bind by module and so stand in flattened netlists too. It counts for coverage and
+# mutants, but not at a release.
+[[extra_bench]]
+top = "mahlab_rx_tb"
+files = [
+  "rtl/clk_mux.sv",
+  "rtl/sync_2ff.sv",
+  "rtl/fe_fifo.sv",
+  "rtl/fe_rx.sv",
+  "rtl/spi_slave.sv",
+  "rtl/chip_regs.sv",
+  "rtl/fmt_out.sv",
+  "rtl/test_ctrl.sv",
+  "rtl/pad_ring.sv",
+  "rtl/mahlab_rx.sv",
+  "tb/mahlab_rx_tb.sv",
+  "tb/bound_checks.sv"
+]
+plusargs = ["+test=workload"]
+timescale = "1ns/1ps"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

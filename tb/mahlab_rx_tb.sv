@@ -89,6 +89,7 @@ module mahlab_rx_tb;
   int    failures = 0;
   string first_failure = "";
   bit    outputs_judged = 1'b0;
+  bit    power_idle = 1'b0;        // every pair disabled and no access: no gated clock may run
 
   function automatic string now();
     return $sformatf("%0.3f ns", $realtime);
@@ -817,7 +818,9 @@ module mahlab_rx_tb;
     bytes_before = log_count[0] + log_count[1] + log_count[2] + log_count[3];
     #2000.0;
     idle_start = $realtime;
+    power_idle = 1'b1;
     #10000.0;
+    power_idle = 1'b0;
     idle_end = $realtime;
     $display("FIGURE idle_start_ns %0.1f", idle_start);
     $display("FIGURE idle_end_ns %0.1f", idle_end);
