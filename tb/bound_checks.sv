@@ -15,7 +15,8 @@ module bench_state_watch (
   input bit   power_idle
 );
 
-  always @* begin
+  // Verilator leaves an @* block that writes only package variables unrun, so the inputs are listed.
+  always @(outputs_judged or rst_n or test_mode or power_idle) begin
     bench_state::judged = outputs_judged && rst_n === 1'b1;
     bench_state::test_mode = test_mode;
     bench_state::power_idle = power_idle;
