@@ -138,6 +138,12 @@ a self-test that shows it failing on a bad input (`checks-selftest`,
 `power-selftest`, `scan-selftest`, `handoff-selftest`, `pad-selftest`);
 these need the routed databases and are not part of CI.
 
+Sign-off also runs the clock gate and partition output checks of
+`tb/bound_checks.sv` on the workload, as an extra bench at both levels.
+They bind to the kit's clock gate cell and to `rx_dsp`, so the flattened
+netlists of the mutants check keep them. They count for coverage and
+mutants, but not at a release.
+
 ## Open items
 
 Misses stand in `signoff/pending` with their figures.
