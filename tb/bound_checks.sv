@@ -15,7 +15,7 @@ module bench_state_watch (
   input bit   power_idle
 );
 
-  // Verilator leaves an @* block that writes only package variables unrun, so the inputs are listed.
+  // An @* block that writes only package variables is never run by Verilator, so the inputs are listed.
   always @(outputs_judged or rst_n or test_mode or power_idle) begin
     bench_state::judged = outputs_judged && rst_n === 1'b1;
     bench_state::test_mode = test_mode;
