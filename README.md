@@ -36,8 +36,8 @@ the method, the changes that led to it and each open item.
 | BIST in netlist simulation | passes at 133.12 MHz | passes on the final netlist of both levels (`bist_pads` and `bist_spi`, four initial states each); the pad start takes 11,593 cycles in the bench | r13 sign-off `gatesim` |
 | bench runs | all pass | all pass (15 at `rx_dsp`, 17 at the top) | r13 sign-off |
 | line and branch coverage | at least 90% | 100% and 100% at both levels | r13 sign-off |
-| mutants caught, all modules | at least 85% | 28 of 30 at both levels (6 of the top's caught mutants hung the bench) | r13 sign-off |
-| mutants caught, control logic | at least 70% | 19 of 20 (top), 18 of 20 (`rx_dsp`) | r13 sign-off |
+| mutants caught, all modules | at least 85% | 30 of 30 (`rx_dsp`), 29 of 30 (top), with the extra bench of bound checks; 28 of 30 at both levels by the design's bench alone, which is what counts at a release | `--only mutants` on the r13 RTL (run record of the r13 survivors) |
+| mutants caught, control logic | at least 70% | 19 of 20 (top), 18 of 20 (`rx_dsp`); the two `rx_dsp` survivors leave the read word unchanged with the kit's SRAM behaviour (run record) | `--only mutants` on the r13 RTL |
 | gate-level simulation | all runs pass | 24 of 24 at both levels | r13 sign-off `gatesim` |
 | netlist against RTL (`equiv`, `rtl`) | proved | pass at both levels with `scan_en` = 0; at `rx_dsp`, `rtl` rests 469 of 22,260 compare points (LMS `part_high` bits) on 20,000 random cycles rather than a proof | r13 sign-off |
 | trellis step, FFE output to registered path metrics | at most 8 cycles | 8 cycles in every bench run | `make bench` on the release RTL, `FIGURE trellis_step_cycles` |
