@@ -110,6 +110,10 @@ Survivors
   point would take a whole BIST run (about 11,600 cycles), and the
   specification does not state the window, so no test was added.
 
+Coverage at ``rx_dsp`` (``--only coverage -j 2``, 659 s with the extra
+bench) stays at 100% of lines (985 of 985) and branches (364 of 364), and
+at 100% by the design's bench alone.
+
 Bench time
 ==========
 
