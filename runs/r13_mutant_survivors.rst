@@ -110,6 +110,14 @@ Survivors
   point would take a whole BIST run (about 11,600 cycles), and the
   specification does not state the window, so no test was added.
 
+Sign-off's ``gatesim`` runs only the design's bench, so it does not run
+these checks. We ran the twelve runs with the checks, from the zero and
+all-ones starts, on r13's netlists as ``gatesim`` flattens them (its
+``flat.sv`` of each level): 24 of 24 pass at both levels. That flattening
+writes kit cells as expressions, so only the gates that stay RTL there are
+judged: the root gate in the partition's netlist run, and the five unit
+gates in the top's. The output check runs on the partition's netlist.
+
 Coverage at ``rx_dsp`` (``--only coverage -j 2``, 659 s with the extra
 bench) stays at 100% of lines (985 of 985) and branches (364 of 364), and
 at 100% by the design's bench alone.
