@@ -118,6 +118,15 @@ writes kit cells as expressions, so only the gates that stay RTL there are
 judged: the root gate in the partition's netlist run, and the five unit
 gates in the top's. The output check runs on the partition's netlist.
 
+On r13's synthesized partition netlist as written (kit cells as instances,
+the kit's UDP cell models, top RTL), the output check fired from the
+all-ones start at 128 ns (``dec_bits`` 11111 between bursts), and the
+zero-start workload gave no verdict in 300 s at ``-O0``. This was not
+analysed further, and it stays open: it may be the kit's flop models
+leaving that start unreset, or a real difference.
+
+``make bench`` passes all twelve runs with the checks (0.5 to 2.1 s a run).
+
 Coverage at ``rx_dsp`` (``--only coverage -j 2``, 659 s with the extra
 bench) stays at 100% of lines (985 of 985) and branches (364 of 364), and
 at 100% by the design's bench alone.
