@@ -31,8 +31,10 @@ $(BUILD)/rx_dsp/%.spef: $(BUILD)/rx_dsp/%.odb flow/rx_dsp/route_spef.tcl $(BACKE
 
 # ECO PASSES
 # Each pass repairs on the parasitics extracted from the one before, routes
-# again only what it touched, and is extracted for the next.
-ECO_PASSES = 2
+# again only what it touched, and is extracted for the next. A third pass
+# came in with r14, whose second left -0.113 ns on four endpoints: a clock
+# gate's enable from rst_n and coefficient write data from coef_lo_rdata.
+ECO_PASSES = 3
 define eco_pass
 $(BUILD)/rx_dsp/eco_$(1).stamp: $(BUILD)/rx_dsp/$(2).odb $(BUILD)/rx_dsp/$(2).spef flow/rx_dsp/setup.tcl flow/rx_dsp/eco.tcl flow/rx_dsp/skew.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
 	$$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
@@ -42,6 +44,7 @@ $(BUILD)/rx_dsp/eco_$(1).odb: $(BUILD)/rx_dsp/eco_$(1).stamp
 endef
 $(eval $(call eco_pass,1,route))
 $(eval $(call eco_pass,2,eco_1))
+$(eval $(call eco_pass,3,eco_2))
 ECO_LAST = $(BUILD)/rx_dsp/eco_$(ECO_PASSES).odb
 
 $(eval $(call backend_stage,rx_dsp,finish,$(ECO_LAST),$(SDC_FILES_rx_dsp) flow/rx_dsp/fill.tcl flow/rx_dsp/fill.json))
