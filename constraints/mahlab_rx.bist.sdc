@@ -46,3 +46,13 @@ set_false_path -hold -to [get_ports spi_miso]
 set_output_delay -clock clk_core -max 2.0 [get_ports {fr_clk fr_valid fr_pair* fr_data*}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {fr_clk fr_valid fr_pair* fr_data*}]
 set_false_path -to [get_ports fr_data*]
+
+# PARTITION SCAN INPUTS
+# The chains' hand-over latches drive the partition's scan inputs, whose only loads inside are
+# scan data inputs that scan_en = 0 leaves unselected in this mode (own check scan-enable, at
+# both levels). Shift mode times these paths. Kept here, the half-cycle path from a falling-edge
+# latch missed setup by 0.098 ns on r14's partition views.
+set partition_scan_inputs [get_pins -quiet u_rx_dsp/scan_in*]
+if {[llength $partition_scan_inputs] > 0} {
+  set_false_path -through $partition_scan_inputs
+}

@@ -77,3 +77,13 @@ set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clo
 set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_spi]
 set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_fr_q]
 set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_fr_q]
+
+# PARTITION SCAN INPUTS
+# The chains' hand-over latches drive the partition's scan inputs, whose only loads inside are
+# scan data inputs that scan_en = 0 leaves unselected in this mode (own check scan-enable, at
+# both levels). Shift mode times these paths. Kept here, the half-cycle path from a falling-edge
+# latch missed setup by 0.098 ns on r14's partition views.
+set partition_scan_inputs [get_pins -quiet u_rx_dsp/scan_in*]
+if {[llength $partition_scan_inputs] > 0} {
+  set_false_path -through $partition_scan_inputs
+}
