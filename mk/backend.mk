@@ -17,7 +17,7 @@ $(BUILD)/$(1)/$(2).stamp: $(3) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(BACKEND_
 	$$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
-	SDC_FILE=$(SDC_$(1)) $$(OPENROAD_BACKEND) -log $$(@D)/logs/$(2).log flow/$(1)/$(2).tcl
+	STAGE_INPUT=$(basename $(notdir $(3))) SDC_FILE=$(SDC_$(1)) $$(OPENROAD_BACKEND) -log $$(@D)/logs/$(2).log flow/$(1)/$(2).tcl
 endef
 
 # PARTITION

@@ -3,7 +3,8 @@ source flow/lib/backend.tcl
 
 read_corners {slow fast}
 set ::clock_tree_built 1
-load_stage eco_2
+# The last ECO pass, which make names
+load_stage $::env(STAGE_INPUT)
 set_propagated_clock [all_clocks]
 
 # METAL FILL
