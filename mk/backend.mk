@@ -32,9 +32,9 @@ $(BUILD)/rx_dsp/%.spef: $(BUILD)/rx_dsp/%.odb flow/rx_dsp/route_spef.tcl $(BACKE
 # ECO PASSES
 # Each pass repairs on the parasitics extracted from the one before, routes
 # again only what it touched, and is extracted for the next. A third pass
-# came in with r14, whose second left -0.113 ns on four endpoints: a clock
-# gate's enable from rst_n and coefficient write data from coef_lo_rdata.
-ECO_PASSES = 3
+# made r14 worse (-1.205 ns, recovery through a delay cell that the design
+# repair took for a fanout buffer), so two passes stand.
+ECO_PASSES = 2
 define eco_pass
 $(BUILD)/rx_dsp/eco_$(1).stamp: $(BUILD)/rx_dsp/$(2).odb $(BUILD)/rx_dsp/$(2).spef flow/rx_dsp/setup.tcl flow/rx_dsp/eco.tcl flow/rx_dsp/skew.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
 	$$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
