@@ -53,7 +53,9 @@ global_route -start_incremental
 # The tree builder leaves a few registers on trunk nets that run over a
 # millimetre around the SRAM stack: u_tcm_dec/survivor_word[5] read 307 ps
 # at typical in r13, against 150 ps. Each register clock pin over 0.12 ns
-# joins the nearest leaf of its own gated clock that has room. The pins are
+# joins the nearest leaf of its own gated clock that has room. Flip-flops
+# only: in r14 the decoder's clock gate moved too, onto a register leaf, and
+# the whole decoder tree ran 1.5 ns late (port skew 1.18 ns). The pins are
 # found here on the extracted parasitics and moved after the repairs, since
 # a trunk net that loses a pin loses its parasitics too, and the repairs
 # would then time hundreds of registers on a bare wire (r14's first pass).
@@ -86,7 +88,7 @@ proc leaf_nets {max_fanout} {
 proc slow_clock_pins {max_slew} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isSequential]} continue
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     set pin [get_pins -quiet "[$inst getName]/CLK"]
@@ -136,14 +138,19 @@ set slow_clocks [slow_clock_pins 0.12]
 # the extraction after routing in r10's last pass (-0.30 against -0.53 ns).
 # No buf_1 is used here, and no buf_2 for long wires: in r13 a buf_1 that
 # the last pass put 400 um from u_coef_lo took eight antenna diodes in the
-# same pass and drove A_BIST_ADDR[5] at 1.24 ns against 0.595 ns.
+# same pass and drove A_BIST_ADDR[5] at 1.24 ns against 0.595 ns. Delay
+# cells stay out of the design repair too, which otherwise takes them for
+# the smallest buffers: r14's third pass put a dlygate4sd2_1 at fanout 8 in
+# the reset tree, 1.7 ns.
 set setup_margin 0.3
 unset_case_analysis [get_ports scan_en]
 set_repair_slew
 set_dont_use sg13g2_buf_1
 set_dont_use sg13g2_buf_2
+set_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use sg13g2_buf_2
+unset_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 if {[remove_buffer_chains 4] > 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering
