@@ -151,7 +151,14 @@ set_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use sg13g2_buf_2
 unset_dont_use [get_lib_cells sg13g2_dlygate*]
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
+
+# Rebuffering can stop on a net whose global route the incremental router
+# has not finished (RSZ-0074 in r14's second pass); the repair then goes on
+# without rebuffering.
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10} message]} {
+  puts "Setup repair stopped: $message"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering
+}
 if {[remove_buffer_chains 4] > 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering
 }
