@@ -138,27 +138,17 @@ set slow_clocks [slow_clock_pins 0.12]
 # the extraction after routing in r10's last pass (-0.30 against -0.53 ns).
 # No buf_1 is used here, and no buf_2 for long wires: in r13 a buf_1 that
 # the last pass put 400 um from u_coef_lo took eight antenna diodes in the
-# same pass and drove A_BIST_ADDR[5] at 1.24 ns against 0.595 ns. Delay
-# cells stay out of the design repair too, which otherwise takes them for
-# the smallest buffers: r14's third pass put a dlygate4sd2_1 at fanout 8 in
-# the reset tree, 1.7 ns.
+# same pass and drove A_BIST_ADDR[5] at 1.24 ns against 0.595 ns. The
+# design repair can then take a delay cell for the smallest buffer, as in
+# r14's third pass; with two passes that has not happened.
 set setup_margin 0.3
 unset_case_analysis [get_ports scan_en]
 set_repair_slew
 set_dont_use sg13g2_buf_1
 set_dont_use sg13g2_buf_2
-set_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use sg13g2_buf_2
-unset_dont_use [get_lib_cells sg13g2_dlygate*]
-
-# Rebuffering can stop on a net whose global route the incremental router
-# has not finished (RSZ-0074 in r14's second pass); the repair then goes on
-# without rebuffering.
-if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10} message]} {
-  puts "Setup repair stopped: $message"
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering
-}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
 if {[remove_buffer_chains 4] > 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffering
 }
