@@ -29,10 +29,11 @@ Verdicts
      - 25
      - ``slack``, ``clocks``, ``electrical``
    * - ``mahlab_rx``
-     - not finished at landing
-     - 23 of those finished
-     - ``crossings`` fails; ``drc``, ``lvs`` and ``levels`` had not finished
-       when the release landed
+     - SIGNOFF FAIL (the recorded run finished after the release landed)
+     - 25
+     - ``crossings`` fails; ``drc`` (0 markers) and ``clocks`` failed only on
+       stale pending rows, since removed; ``levels`` open, since the
+       partition is open; ``lvs`` passes
 
 Own checks
 ==========
@@ -97,12 +98,13 @@ Open items
      - the bist exception on the paths from ``fe_data`` to the chains' first
        scan data inputs makes the crossing search take ``fe_data`` for
        asynchronous
-   * - ``mahlab_rx`` DRC, LVS and levels
-     - not finished in r13 when the release landed
-     - the top's DRC is most of its sign-off run; ``levels`` cannot pass
-       while the partition is open. The kit's SRAM views also carry
-       off-grid Metal1 pin boxes (1 nm off the 5 nm grid), which the deck
-       reports at the chip level and takes no waiver for
+   * - ``mahlab_rx`` levels
+     - open in r13's recorded top run, which finished after the release
+       landed with ``drc`` at 0 markers and ``lvs`` passing
+     - ``levels`` cannot pass while the partition is open. The kit's SRAM
+       views carry off-grid Metal1 pin boxes (1 nm off the 5 nm grid); both
+       levels read the SRAMs, and the top reads the partition, as black
+       boxes, so no sign-off run sees them
 
 The add-compare-select meets its cycle with +0.64 ns at the slow corner on
 routed, extracted wires, with no exception on its paths, and the trellis

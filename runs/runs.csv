@@ -94,3 +94,10 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-25,rx_dsp,r13,eco_1,,,,,0,1120339,"30 SRAM input drivers sized, 26 pins and 70 ports buffered; -0.06 ns estimated, -0.05 ns once routed and extracted"
 2026-12-25,rx_dsp,r13,eco_2,,,,,0,1120628,+0.14 ns estimated
 2026-12-25,rx_dsp,r13,finish,-0.134,-0.134,0.051,,,1120628,"one endpoint, u_tcm_dec product1; a buf_1 from eco_2's long-wire repair carries eight antenna diodes to u_coef_lo A_BIST_ADDR[5] (1.24 ns of slew, fanout 10)"
+2026-12-26,rx_dsp,r14a,eco_1,,,,,0,1121127,"from r13's route; 22 clock pins moved to leaves, 2 registers skewed; -0.06 ns estimated, -0.67 ns and hold -1.18 ns once extracted (the decoder's clock gate moved with the flops)"
+2026-12-26,rx_dsp,r14a,eco_2,,,,,0,1125853,"253 hold misses repaired, 7 registers skewed; -0.07 ns estimated"
+2026-12-26,rx_dsp,r14a,finish,-0.113,-0.310,0.006,,,1125853,"rst_n into u_gate_ffe's enable and coefficient write data; sign-off: electrical pass, clock pin slew 72 ps, port skew 1.18 ns"
+2026-12-26,rx_dsp,r14a,eco_3,-1.205,-396.29,0.051,,0,,"third pass: a dlygate4sd2_1 taken for a fanout buffer in the reset tree; not kept"
+2026-12-26,mahlab_rx,r14a,finish,-0.098,,0.219,,,,"on r14a's views: scan hand-over latch into the partition's scan_in[1]; sign-off with the scan-input exception: setup +0.247 ns, BIST hold -0.106 ns (fe_data[0])"
+2026-12-26,rx_dsp,r14b,eco_1,,,,,0,,"flip-flops only, delay cells out of the design repair: 21 clock pins moved, 2 registers skewed; -0.29 ns and hold -0.11 ns once extracted"
+2026-12-26,rx_dsp,r14b,eco_2,,,,,,,"stopped in setup repair, RSZ-0074; with repair going on without rebuffering (r14c), a segmentation fault"
