@@ -44,7 +44,6 @@ $(BUILD)/rx_dsp/eco_$(1).odb: $(BUILD)/rx_dsp/eco_$(1).stamp
 endef
 $(eval $(call eco_pass,1,route))
 $(eval $(call eco_pass,2,eco_1))
-$(eval $(call eco_pass,3,eco_2))
 ECO_LAST = $(BUILD)/rx_dsp/eco_$(ECO_PASSES).odb
 
 $(eval $(call backend_stage,rx_dsp,finish,$(ECO_LAST),$(SDC_FILES_rx_dsp) flow/rx_dsp/fill.tcl flow/rx_dsp/fill.json))

@@ -53,12 +53,15 @@ global_route -start_incremental
 # The tree builder leaves a few registers on trunk nets that run over a
 # millimetre around the SRAM stack: u_tcm_dec/survivor_word[5] read 307 ps
 # at typical in r13, against 150 ps. Each register clock pin over 0.12 ns
-# joins the nearest leaf of its own gated clock that has room. Flip-flops
-# only: in r14 the decoder's clock gate moved too, onto a register leaf, and
-# the whole decoder tree ran 1.5 ns late (port skew 1.18 ns). The pins are
-# found here on the extracted parasitics and moved after the repairs, since
-# a trunk net that loses a pin loses its parasitics too, and the repairs
-# would then time hundreds of registers on a bare wire (r14's first pass).
+# joins the nearest leaf of its own gated clock that has room. A clock gate
+# is a sequential cell too and moves with them: in r14 the decoder's gate
+# went onto a register leaf, its whole tree ran 1.5 ns late, and port skew
+# read 1.18 ns. Kept to flip-flops, the next pass's setup repair stopped in
+# the resizer (RSZ-0074, r14b and r14d), so the pass stands as run in r14.
+# The pins are found here on the extracted parasitics and moved after the
+# repairs, since a trunk net that loses a pin loses its parasitics too, and
+# the repairs would then time hundreds of registers on a bare wire (r14's
+# first pass).
 proc tree_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -88,7 +91,7 @@ proc leaf_nets {max_fanout} {
 proc slow_clock_pins {max_slew} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    if {![[$inst getMaster] isSequential]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     set pin [get_pins -quiet "[$inst getName]/CLK"]
@@ -138,9 +141,7 @@ set slow_clocks [slow_clock_pins 0.12]
 # the extraction after routing in r10's last pass (-0.30 against -0.53 ns).
 # No buf_1 is used here, and no buf_2 for long wires: in r13 a buf_1 that
 # the last pass put 400 um from u_coef_lo took eight antenna diodes in the
-# same pass and drove A_BIST_ADDR[5] at 1.24 ns against 0.595 ns. The
-# design repair can then take a delay cell for the smallest buffer, as in
-# r14's third pass; with two passes that has not happened.
+# same pass and drove A_BIST_ADDR[5] at 1.24 ns against 0.595 ns.
 set setup_margin 0.3
 unset_case_analysis [get_ports scan_en]
 set_repair_slew
