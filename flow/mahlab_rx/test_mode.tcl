@@ -112,15 +112,15 @@ if {$mode eq "shift"} {
 
 # REPAIR
 # The trial route read spi_mosi's BIST hold 0.055 ns better than extraction
-# did (r6), and fe_data[0]'s 0.2 ns better (r14's first top, -0.106 ns at
-# sign-off after a repair to +0.1 ns), so BIST keeps 0.25 ns of hold margin,
-# and the hold repair keeps 0.4 ns of setup on the paths that it delays. The
-# chain heads' scan data inputs take no BIST repair, since the BIST
-# constraints drop those paths.
+# did, so BIST keeps 0.1 ns of hold margin, and the hold repair keeps 0.4 ns
+# of setup on the paths that it delays. The chain heads' scan data inputs
+# take no BIST repair, since the BIST constraints drop those paths. A
+# margin of 0.25 ns, for fe_data[0]'s hold at -0.106 ns on r14's first top,
+# left the top's global route with 82 overflows (r14).
 if {$mode eq "bist"} {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10
   global_connect
-  repair_timing -hold -hold_margin 0.25 -setup_margin 0.4 -max_buffer_percent 15
+  repair_timing -hold -hold_margin 0.1 -setup_margin 0.4 -max_buffer_percent 15
 } else {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
 }
