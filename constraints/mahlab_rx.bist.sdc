@@ -51,8 +51,10 @@ set_false_path -to [get_ports fr_data*]
 # The chains' hand-over latches drive the partition's scan inputs, whose only loads inside are
 # scan data inputs that scan_en = 0 leaves unselected in this mode (own check scan-enable, at
 # both levels). Shift mode times these paths. Kept here, the half-cycle path from a falling-edge
-# latch missed setup by 0.098 ns on r14's partition views.
+# latch missed setup by 0.098 ns on r14's partition views. Only the paths that start at the
+# latches are dropped: those from the front-end domain through them keep the crossings' bound.
 set partition_scan_inputs [get_pins -quiet u_rx_dsp/scan_in*]
-if {[llength $partition_scan_inputs] > 0} {
-  set_false_path -through $partition_scan_inputs
+set handover_latches [get_cells -quiet scan_*_handover]
+if {[llength $partition_scan_inputs] > 0 && [llength $handover_latches] > 0} {
+  set_false_path -from $handover_latches -through $partition_scan_inputs
 }

@@ -82,8 +82,10 @@ set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_fr_q]
 # The chains' hand-over latches drive the partition's scan inputs, whose only loads inside are
 # scan data inputs that scan_en = 0 leaves unselected in this mode (own check scan-enable, at
 # both levels). Shift mode times these paths. Kept here, the half-cycle path from a falling-edge
-# latch missed setup by 0.098 ns on r14's partition views.
+# latch missed setup by 0.098 ns on r14's partition views. The front-end chains' latches run on
+# clk_fe here, so these paths keep the crossings' bound of one core period in place of setup.
 set partition_scan_inputs [get_pins -quiet u_rx_dsp/scan_in*]
-if {[llength $partition_scan_inputs] > 0} {
-  set_false_path -through $partition_scan_inputs
+set handover_latches [get_cells -quiet scan_*_handover]
+if {[llength $partition_scan_inputs] > 0 && [llength $handover_latches] > 0} {
+  set_max_delay 7.512 -ignore_clock_latency -from $handover_latches -through $partition_scan_inputs
 }
