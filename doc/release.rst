@@ -128,3 +128,13 @@ What the release holds
   views", with the make target of each.
 - The run records in ``runs/``, with this release's run in the record of
   runs r10 to r13.
+
+After the release
+=================
+
+Run r14 came after this release and is not one: it built both levels again
+with new ECO passes in the partition and new top constraints, and ran only
+some of sign-off's checks. Its run record and the README give its figures;
+it closes ``electrical`` and the clock pin slew at the partition and
+``crossings`` at the top, and opens port skew at the partition and
+test-mode hold at the top.

@@ -94,7 +94,7 @@ are the flow's, unless sign-off is named.
        ``dlygate4sd2_1`` for the smallest buffer and put it at fanout 8 in
        the reset tree (1.7 ns); delay cells are now kept out of the design
        repair, and two passes stand
-   * - top on r14a's views (sign-off ``--only crossings,exceptions,sdc,slack``)
+   * - top preview on r14a's views, before the final top (sign-off ``--only crossings,exceptions,sdc,slack``)
      - crossings, exceptions and sdc pass; setup -0.098 ns in func (flow)
        from ``scan_1_handover`` into the partition's ``scan_in[1]``;
        with the exception, setup +0.247 ns; BIST hold -0.106 ns at fast,
@@ -128,3 +128,73 @@ and ``clocks`` failed only on stale pending rows, ``lvs`` passed and
 ``levels`` was open, since the partition was. Its figures are in
 ``runs/signoff.csv`` (power 37.91 mW on the workload, setup +0.017 ns, hold
 +0.087 ns).
+
+Result of r14
+=============
+
+The partition stands as r14a built it: its ECO passes ran the commands of
+``flow/rx_dsp/eco.tcl`` at 3893393, which the committed script repeats
+(c595723 changed only comments; the first pass's database was checked
+equal across two runs). The top was built on r14a's views at 3579a62 (BIST
+hold margin 0.1 ns; at 0.25 ns its global route ended with 82 overflows),
+with a plain false path on the partition's scan inputs; the sign-off
+checks of the top below read 3cc03c1's constraints, where func bounds
+those paths by one core period instead, since the front-end chains'
+latches run on ``clk_fe`` there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r14
+   * - ``rx_dsp`` slack
+     - setup -0.113 ns (func and bist, 5 endpoints, 0.31 ns in all): ``rst_n``
+       into ``u_gate_ffe``'s enable, then coefficient write data from
+       ``coef_lo_rdata``; hold +0.006 ns
+   * - ``rx_dsp`` clocks
+     - clock pin slew 72 ps at typical (pass); port skew 1.179 ns at slow,
+       0.790 ns typical, 0.560 ns fast (at most 0.5) in func and bist
+   * - ``rx_dsp`` electrical, antenna, parasitics
+     - pass
+   * - ``mahlab_rx`` flow finish
+     - setup +0.112 ns, hold +0.201 ns (func), 0 router markers, no
+       antenna net
+   * - ``mahlab_rx`` crossings, clocks, electrical, antenna, parasitics,
+       constrained, exceptions, sdc
+     - pass
+   * - ``mahlab_rx`` slack
+     - setup +0.112 ns; hold -0.086 ns at typical in shift and bist (5
+       endpoints), ``u_fe_rx/u_fifo.memory[6][14]`` into
+       ``u_fe_rx/smp_pair[0]``
+   * - flat timing (own)
+     - fail: func setup -0.589 ns at slow, ``u_rx_dsp/scan_5_lockup_0`` into
+       ``u_ffe/smp_lo_wdata[15]``'s SCD, a path that ``scan_en`` = 0 leaves
+       unselected and that the partition's own constraints do not time;
+       shift and bist hold as above; func hold +0.006 ns
+   * - clock slew (own)
+     - fail: at the partition the check stops on ``useful_skew_19_2_clock``,
+       which has no parasitics, since the ECO moved the register at the end
+       of that skew chain to a leaf; at the top 602 ps at slow at
+       ``u_pad_ring/u_pad_fe_clk/p2c`` (114 of 2,111 pins)
+
+Not run on r14: the whole sign-off at either level (bench, coverage,
+mutants, gatesim, equiv, rtl, power, IR, DRC, LVS, levels, record), and
+the own checks four-state, idle power, IR drop and scan flush. The layout
+pictures were not drawn again.
+
+Open after r14
+==============
+
+- The clock pin moves must leave clock gates and the registers at the end
+  of useful-skew chains in place; the version that kept gates in place
+  met a resizer stop (RSZ-0074) in the next pass, whose cause in the
+  incremental global route is not found.
+- Port budgets count from the register nearest the mean arrival, so any
+  change to the tree moves every input and output budget; r14a's late
+  decoder tree moved them by 0.56 ns.
+- Test-mode hold at the top's FIFO read (-0.086 ns) needs a hold repair
+  after routing in shift and bist, or more margin at the BIST stage
+  without the congestion that 0.25 ns caused.
+- Clock slew: the partition's trunk nets (1.2 to 1.7 mm around the SRAM
+  stack) need a tree that does not serve both sides of an SRAM pair from
+  one buffer; routing the clock on upper layers did not help.

@@ -101,3 +101,5 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26,mahlab_rx,r14a,finish,-0.098,,0.219,,,,"on r14a's views: scan hand-over latch into the partition's scan_in[1]; sign-off with the scan-input exception: setup +0.247 ns, BIST hold -0.106 ns (fe_data[0])"
 2026-12-26,rx_dsp,r14b,eco_1,,,,,0,,"flip-flops only, delay cells out of the design repair: 21 clock pins moved, 2 registers skewed; -0.29 ns and hold -0.11 ns once extracted"
 2026-12-26,rx_dsp,r14b,eco_2,,,,,,,"stopped in setup repair, RSZ-0074; with repair going on without rebuffering (r14c), a segmentation fault"
+2026-12-26,rx_dsp,r14d,eco_2,,,,,,,"clock pins kept to flip-flops, delay cells allowed: the second pass stopped again with RSZ-0074; the flow went back to r14a's commands"
+2026-12-26,mahlab_rx,r14,finish,0.112,0.000,0.201,,0,159538,"on r14a's partition views, BIST hold margin 0.1 ns (0.25 ns overflowed the global route by 82); sign-off: crossings pass, hold -0.086 ns in shift and bist"

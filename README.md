@@ -23,9 +23,11 @@ This is release 1.0 (tag `v1.0`). Every figure below comes from run r13,
 checkout moved from commit aeb0547 to a518906 while it ran, each time
 before any stage that reads a changed file had started (the partition's
 ECO passes, the top's stages); since every stage is keyed by the hashes of
-its inputs, r13 is the run of a518906. Later commits change documents, run
-records and the way `make own-checks` runs each check on its own. The release notes and the run record of r10 to r13 give
-the method, the changes that led to it and each open item.
+its inputs, r13 is the run of a518906. The release notes and the run
+record of r10 to r13 give the method, the changes that led to it and each
+open item. The flow, constraints and bench have changed since; run r14
+(below the table) built both levels again with them, and ran only some of
+sign-off's checks, so the table stays r13's.
 
 **The design is not signed off.** `rx_dsp` is SIGNOFF OPEN with 25 checks passing and `slack`, `clocks` and `electrical` open. At `mahlab_rx`, the recorded run finished after this release landed: SIGNOFF FAIL with 25 checks passing, `crossings` failing, `drc` (0 markers) and `clocks` failing only on stale pending rows, since removed, `lvs` passing and `levels` open while the partition is open.
 
@@ -78,6 +80,38 @@ attempts made):
   because of the exception that drops their paths to the chains' first
   scan data inputs.
 - `levels` at the top stays open while the partition is open.
+
+### After release 1.0: run r14
+
+Run r14 built both levels again from r13's routed partition: new ECO passes
+in the partition (register clock pins on trunk nets move to a leaf, useful
+skew for endpoints that repair leaves short, no `buf_1`) and new top
+constraints. The partition's passes ran the commands of this commit's
+`flow/rx_dsp/eco.tcl`; the top's stages ran at 3579a62, with a plain false
+path on the partition's scan inputs, and the checks below read the final
+constraints of 3cc03c1. It ran these checks, not a whole sign-off, and no
+figure of it is recorded in `runs/signoff.csv`. The run
+record of r14 gives each change, the attempts that failed and their
+causes.
+
+| check | r13 (release 1.0) | r14 |
+|---|---|---|
+| `rx_dsp` slack | -0.134 ns, 1 endpoint | -0.113 ns, 5 endpoints: `rst_n` into `u_gate_ffe`'s enable, with the port budgets' reference 0.56 ns later than in r13 |
+| `rx_dsp` electrical | 2 SRAM address pins over their slew limit | pass |
+| `rx_dsp` clocks | clock pin slew 307 ps at typical | clock pin slew 72 ps (pass); port skew 1.18 ns (at most 0.5): the ECO moved the decoder's clock gate with the flip-flops, and its tree runs 1.5 ns late |
+| `rx_dsp` antenna, parasitics | pass | pass |
+| `mahlab_rx` crossings | fail (bist) | pass |
+| `mahlab_rx` slack | met | setup +0.112 ns; hold -0.086 ns in shift and bist (the FIFO word into `u_fe_rx/smp_pair[0]`) |
+| `mahlab_rx` clocks, electrical, antenna, constrained, exceptions, sdc | pass | pass |
+| flat timing (own) | -0.134 ns | fail: func setup -0.589 ns on the partition's scan lockup into an SCD pin, which the partition's own constraints do not time; test-mode hold as above |
+| clock slew (own) | fail: 479 ps, 781 ps | fail: the partition's check stops on a useful-skew clock net left without a load; 602 ps at the top's `fe_clk` pad |
+
+So r14 closes `electrical` and the clock pin slew at the partition and
+`crossings` at the top, and opens port skew at the partition and test-mode
+hold at the top. A version of the ECO that keeps clock gates in place
+changed the first pass so that the second stopped in the resizer
+(RSZ-0074, runs r14b and r14d); the flow stands as r14 ran it. The
+pictures in `runs/` are r13's.
 
 The kit's SRAM views carry one Metal1 pin box of the bit-line driver cell
 1 nm off the 5 nm grid, 256 times in each 64x64 view and 192 times in the
