@@ -157,7 +157,8 @@ Other targets: `make cases` regenerates the model's test cases,
 may not hold (one access per macro a cycle on every SRAM's pins, the
 partition's clock stopped when idle, the gates' test enables, and the
 trellis step figure; `bench-selftest` shows each failing on a forced
-fault), `make size-breakdown` writes the specification's size tables, `make place` runs both levels through
+fault, and the sign-off bench's SPI select timing check, which backs the
+`spi_cs_n` multicycle, failing when SCLK rises ahead of `spi_cs_n`), `make size-breakdown` writes the specification's size tables, `make place` runs both levels through
 detailed placement, `make gds` to GDS, and `make images` draws the placed
 layouts. `make signoff` builds both levels to GDS and the hand-off views
 (GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff`), runs
