@@ -36,7 +36,7 @@ $(BUILD)/rx_dsp/%.spef: $(BUILD)/rx_dsp/%.odb flow/rx_dsp/route_spef.tcl $(BACKE
 # repair took for a fanout buffer), so two passes stand.
 ECO_PASSES = 2
 define eco_pass
-$(BUILD)/rx_dsp/eco_$(1).stamp: $(BUILD)/rx_dsp/$(2).odb $(BUILD)/rx_dsp/$(2).spef flow/rx_dsp/setup.tcl flow/rx_dsp/eco.tcl flow/rx_dsp/skew.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
+$(BUILD)/rx_dsp/eco_$(1).stamp: $(BUILD)/rx_dsp/$(2).odb $(BUILD)/rx_dsp/$(2).spef flow/rx_dsp/setup.tcl flow/rx_dsp/eco.tcl flow/rx_dsp/skew.tcl flow/lib/eco.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
 	$$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD)/rx_dsp/eco_$(1).odb: $(BUILD)/rx_dsp/eco_$(1).stamp
@@ -54,7 +54,16 @@ $(eval $(call backend_stage,mahlab_rx,hold,$(BUILD)/mahlab_rx/cts.odb,$(SDC_FILE
 $(eval $(call backend_stage,mahlab_rx,shift,$(BUILD)/mahlab_rx/hold.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl $(RX_DSP_VIEWS)))
 $(eval $(call backend_stage,mahlab_rx,bist,$(BUILD)/mahlab_rx/shift.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl $(RX_DSP_VIEWS)))
 $(eval $(call backend_stage,mahlab_rx,route,$(BUILD)/mahlab_rx/bist.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
-$(eval $(call backend_stage,mahlab_rx,finish,$(BUILD)/mahlab_rx/route.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
+
+# Hold in the test modes is repaired again on the routed top, one mode a
+# pass, each on the parasitics extracted from the stage before.
+$(BUILD)/mahlab_rx/route.spef $(BUILD)/mahlab_rx/eco_shift.spef: $(BUILD)/mahlab_rx/%.spef: $(BUILD)/mahlab_rx/%.odb flow/mahlab_rx/route_spef.tcl $(BACKEND_LIB)
+	STAGE=$* SDC_FILE=$(SDC_mahlab_rx) $(OPENROAD_BACKEND) -log $(@D)/logs/$*_spef.log flow/mahlab_rx/route_spef.tcl
+
+TOP_ECO_INPUTS = flow/mahlab_rx/eco.tcl flow/lib/eco.tcl $(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)
+$(eval $(call backend_stage,mahlab_rx,eco_shift,$(BUILD)/mahlab_rx/route.odb,$(BUILD)/mahlab_rx/route.spef $(TOP_ECO_INPUTS)))
+$(eval $(call backend_stage,mahlab_rx,eco_bist,$(BUILD)/mahlab_rx/eco_shift.odb,$(BUILD)/mahlab_rx/eco_shift.spef $(TOP_ECO_INPUTS)))
+$(eval $(call backend_stage,mahlab_rx,finish,$(BUILD)/mahlab_rx/eco_bist.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
 
 # STREAM OUT
 # KLayout finds the LEFs of its technology file relative to the DEF, so each

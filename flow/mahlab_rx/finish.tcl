@@ -5,7 +5,7 @@ source flow/lib/backend.tcl
 # fast corner's figures come from sign-off, one corner a session.
 read_corners {slow}
 set ::clock_tree_built 1
-load_stage route
+load_stage $::env(STAGE_INPUT)
 set_propagated_clock [all_clocks]
 
 # The chip's fill is drawn into its GDS after streaming, by

@@ -1,5 +1,6 @@
 source flow/rx_dsp/setup.tcl
 source flow/lib/backend.tcl
+source flow/lib/eco.tcl
 source flow/rx_dsp/skew.tcl
 
 # The typical corner is loaded as well, since some SRAM pins have a tighter
@@ -18,50 +19,20 @@ read_corner_spefs $build/$input.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# CELLS AND NETS BEFORE REPAIR
-# Each cell's master and place and each net's pins are kept, so that only
-# new and resized cells move and only the nets that the repair touches lose
-# their wires.
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $places
-}
-
-proc net_pins {net} {
-  set names {}
-  foreach iterm [$net getITerms] {
-    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $names]
-}
-
-remove_fillers
-set places_before [cell_places]
-set pins_before [dict create]
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-global_route -start_incremental
+start_eco $max_layer
 
 # CLOCK PINS ON TRUNK NETS
 # The tree builder leaves a few registers on trunk nets that run over a
 # millimetre around the SRAM stack: u_tcm_dec/survivor_word[5] read 307 ps
-# at typical in r13, against 150 ps. Each register clock pin over 0.12 ns
-# joins the nearest leaf of its own gated clock that has room. A clock gate
-# is a sequential cell too and moves with them: in r14 the decoder's gate
-# went onto a register leaf, its whole tree ran 1.5 ns late, and port skew
-# read 1.18 ns. Kept to flip-flops, the next pass's setup repair stopped in
-# the resizer (RSZ-0074, r14b and r14d), so the pass stands as run in r14.
-# The pins are found here on the extracted parasitics and moved after the
-# repairs, since a trunk net that loses a pin loses its parasitics too, and
-# the repairs would then time hundreds of registers on a bare wire (r14's
-# first pass).
+# at typical in r13, against 150 ps. Each flip-flop clock pin over 0.12 ns
+# that hangs on a tree buffer joins the nearest leaf of its own gated clock
+# that has room. Clock gates stay: in r14 the decoder's gate went onto a
+# register leaf, its whole tree ran 1.5 ns late, and port skew read 1.18 ns.
+# So do pins behind a useful-skew buffer, whose chain would be left without
+# a load (useful_skew_19_2_clock in r14). The pins are found here on the
+# extracted parasitics and moved after the repairs, since a trunk net that
+# loses a pin loses its parasitics too, and the repairs would then time
+# hundreds of registers on a bare wire (r14's first pass).
 proc tree_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -107,6 +78,9 @@ proc move_clock_pins_to_leaves {clocks max_fanout} {
   set moved 0
   foreach clock $clocks {
     set inst [$clock getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} continue
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
     set root [tree_root [$clock getNet]]
     lassign [$clock getAvgXY] found x y
     set best {}
@@ -323,104 +297,16 @@ proc buffer_bare_ports {input_master output_master} {
 buffer_bare_ports sg13g2_buf_4 sg13g2_buf_8
 move_clock_pins_to_leaves $slow_clocks 8
 
-# LEGAL PLACEMENT
-# Cells that the repair left alone are locked, so that only new and resized
-# cells move.
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places_before $name]
-      && [dict get $places_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-
-# TOUCHED NETS
-set changed_cells [dict create]
-dict for {name state} [cell_places] {
-  if {![dict exists $places_before $name] || [dict get $places_before $name] ne $state} {
-    dict set changed_cells $name 1
-  }
-}
-set changed [dict size $changed_cells]
-
-proc reroute {net} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    return 1
-  }
-  return 0
-}
-
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set touched [expr {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-      set touched 1
-    }
-  }
-  if {$touched} {
-    incr rerouted [reroute $net]
-  }
-}
-
-# The nets of the router's markers are routed again as well.
-if {[file exists $build/reports/$input.drc.rpt]} {
-  set report [open $build/reports/$input.drc.rpt]
-  foreach name [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]] {
-    set net [$block findNet [string map {\\ {}} [string range $name 4 end]]]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      incr rerouted [reroute $net]
-    }
-  }
-  close $report
-}
-puts "ECO: $changed cells new, resized or moved; $rerouted nets routed again"
-
-# ROUTING
-# The incremental router has stopped with GRT-0228 on this design; every
-# net is then routed globally again, and the untouched wires stay.
-if {[catch {global_route -end_incremental} message]} {
-  puts "Incremental global route stopped: $message"
-  global_route -congestion_iterations 30
-}
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-set route_arguments [list -output_drc $build/reports/$output.drc.rpt -droute_end_iter 10 -verbose 1]
-detailed_route {*}$route_arguments
-
-# ANTENNAS
-if {[check_antennas -report_file $build/reports/$output.antenna.rpt] > 0} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement
-  detailed_route {*}$route_arguments
-}
-set antenna_violations [check_antennas -report_file $build/reports/$output.antenna.rpt]
+legalize_eco
+lassign [reroute_eco $build/reports/$input.drc.rpt] changed rerouted
+set antenna_violations [route_eco $build/reports/$output.drc.rpt $build/reports/$output.antenna.rpt]
 
 save_stage $output
 
 # FIGURES
 # Timing waits for extraction in the finishing stage.
 report_stage $output 0
-set markers 0
-if {[file exists $build/reports/$output.drc.rpt]} {
-  set report [open $build/reports/$output.drc.rpt]
-  set markers [regexp -all -line {violation type:} [read $report]]
-  close $report
-}
+set markers [count_markers $build/reports/$output.drc.rpt]
 set metrics [open $build/reports/$output.metrics a]
 puts $metrics "cells_changed $changed"
 puts $metrics "nets_rerouted $rerouted"

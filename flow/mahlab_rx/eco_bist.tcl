@@ -1,0 +1,2 @@
+set mode bist
+source flow/mahlab_rx/eco.tcl

@@ -1,0 +1,2 @@
+set mode shift
+source flow/mahlab_rx/eco.tcl
