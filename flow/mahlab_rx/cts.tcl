@@ -49,8 +49,11 @@ foreach inst [$block getInsts] {
 # reached chain 7's latch over 1 mm of wire, and registers that the tree
 # builder left on a branch buffer. Their slew reached 186 to 218 ps at the
 # typical corner, so each register or latch more than 300 um from its
-# driver gets a buffer halfway along.
+# driver gets a chain of buffers along the way, one every 300 um at most.
+# One buffer halfway left u_fe_rx/u_fifo.memory[4][10], 1,221 um from its
+# driver, at 150.5 ps against 150 ps at typical in r15.
 set reach_buffers 0
+set reach_pitch [ord::microns_to_dbu 300]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]} continue
@@ -64,18 +67,25 @@ foreach inst [$block getInsts] {
   lassign [[$clock_net getFirstOutput] getAvgXY] found driver_x driver_y
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-  if {$distance <= [ord::microns_to_dbu 300]} continue
-  set name clock_reach_[incr reach_buffers]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set buffered_net [odb::dbNet_create $block ${name}_out]
-  $buffered_net setSigType CLOCK
+  if {$distance <= $reach_pitch} continue
+
+  set stages [expr {($distance + $reach_pitch - 1) / $reach_pitch - 1}]
   $clock_pin disconnect
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm X] connect $buffered_net
-  $clock_pin connect $buffered_net
-  $buffer setLocation [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%s: clock buffer halfway along %.0f um" [$inst getName] [ord::dbu_to_microns $distance]]
+  set source_net $clock_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set name clock_reach_[incr reach_buffers]
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffered_net [odb::dbNet_create $block ${name}_out]
+    $buffered_net setSigType CLOCK
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm X] connect $buffered_net
+    $buffer setLocation [expr {$driver_x + ($pin_x - $driver_x) * $stage / ($stages + 1)}] \
+      [expr {$driver_y + ($pin_y - $driver_y) * $stage / ($stages + 1)}]
+    $buffer setPlacementStatus PLACED
+    set source_net $buffered_net
+  }
+  $clock_pin connect $source_net
+  puts [format "%s: %d clock buffers along %.0f um" [$inst getName] $stages [ord::dbu_to_microns $distance]]
 }
 global_connect
 
