@@ -130,16 +130,41 @@ if {[remove_buffer_chains 4] > 0} {
 
 # USEFUL SKEW
 # An endpoint that repair leaves under the margin, where the capturing
-# register's Q has 1 ns to spare, is clocked later through two buffers
-# beside it. In r13's last pass repair left product1[0][17] of the
+# register's Q has 1 ns to spare, is clocked later through up to two
+# buffers beside it. In r13's last pass repair left product1[0][17] of the
 # decoder's unit 2 at +0.164 ns against the margin, and it read -0.134 ns
 # once extracted, with its leaf 0.33 ns ahead of the launching one.
 # The buffers go in through the resizer, which keeps the extracted
 # parasitics of every other net.
-proc delay_clocks_in_place {registers stages buffer_master prefix} {
+# Most registers lie on a port path (4,056 of 6,761 in r15's sign-off), and
+# sign-off holds each within 0.5 ns of the mean clock arrival at the slow
+# corner. A register takes only the stages that keep it 0.1 ns inside that,
+# at 0.15 ns a stage: in r15 two buffers under the clock tree's three put
+# u_ffe/g_lms[3].part_high[20] 0.558 ns after the mean. The latencies come
+# from the SDC's own measure of the registers' clock arrival.
+
+proc slow_clock_latencies {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set latencies [dict create]
+  dict for {pin corners} $pins {
+    dict set latencies [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return [list $latencies [sta::time_sta_ui [dict get $means slow]]]
+}
+
+proc delay_clocks_in_place {registers max_stages stage_delay max_latency buffer_master prefix} {
+  lassign [slow_clock_latencies clk_core] latencies mean
   set count 0
   foreach name $registers {
     set clock [get_pins "$name/CLK"]
+    set key [get_full_name $clock]
+    if {![dict exists $latencies $key]} continue
+    set room [expr {int(($mean + $max_latency - [dict get $latencies $key]) / $stage_delay)}]
+    set stages [expr {min($max_stages, $room)}]
+    if {$stages < 1} {
+      puts [format "Useful skew: %s left as it is, %.3f ns after the mean" $name [expr {[dict get $latencies $key] - $mean}]]
+      continue
+    }
     set inst [sta::sta_to_db_inst [get_cells $name]]
     lassign [$inst getLocation] x y
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -149,10 +174,10 @@ proc delay_clocks_in_place {registers stages buffer_master prefix} {
     }
     incr count
   }
-  puts "Useful skew ($prefix): $count registers, $stages stages of $buffer_master each"
+  puts "Useful skew ($prefix): $count registers, up to $max_stages stages of $buffer_master each"
 }
 
-delay_clocks_in_place [late_registers $setup_margin 1.0] 2 sg13g2_buf_2 ${output}_skew
+delay_clocks_in_place [late_registers $setup_margin 1.0] 2 0.15 0.4 sg13g2_buf_2 ${output}_skew
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_connect
 read_sdc $::env(SDC_FILE)
