@@ -15,6 +15,7 @@ include mk/power.mk
 include mk/scan.mk
 include mk/signoff.mk
 include mk/size.mk
+include mk/proofs.mk
 
 clean:
 	rm -rf $(BUILD)/*
