@@ -1,4 +1,4 @@
-// Clock gating and partition output checks, bound by module so that flattened netlists keep them.
+// Clock gating, add-compare-select and partition output checks, bound by module.
 package bench_state;
 
   bit judged;
@@ -72,6 +72,62 @@ module clock_gate_check (
 
 endmodule
 
+// ADD-COMPARE-SELECT
+// Each new state keeps the smaller of its two candidates, path metric plus branch metric modulo
+// 2^20, compared by the sign of their 20-bit difference with a tie to the predecessor x = 0, and
+// records the symbol index of that branch. The candidates are formed here again from the unit's
+// path and branch metrics. The select is combinational, so it is judged on every falling edge of
+// the unit's clock, whether or not a step is in it.
+module add_compare_select_check #(
+  parameter int UNIT = 0
+) (
+  input logic        clk,
+  input logic [19:0] path_metric [2],
+  input logic [16:0] branch_metric [2][2],
+  input logic [3:0]  point [2][2],
+  input logic [19:0] next_metric [2],
+  input logic [5:0]  decision [2],
+  input logic        winner [2]
+);
+
+  localparam int REPORTED_MAX = 3;
+
+  int reported = 0;
+
+  function automatic logic [1:0] coset(input int state, input int u);
+    logic c1;
+    logic c0;
+    c1 = u[0] ^ state[0] ^ state[2];
+    c0 = u[0] ^ state[0] ^ state[1] ^ state[2];
+    return {c1, c1 ^ c0};
+  endfunction
+
+  logic [19:0]        candidate [2];
+  logic signed [19:0] spread;
+  int                 kept;
+  logic [5:0]         index;
+
+  always @(negedge clk) begin
+    if (bench_state::judged) begin
+      for (int u = 0; u < 2; u++) begin
+        for (int x = 0; x < 2; x++)
+          candidate[x] = path_metric[x] + 20'(branch_metric[x][u]);
+        spread = candidate[1] - candidate[0];
+        kept = spread < 0 ? 1 : 0;
+        index = {point[kept][u], coset(UNIT + 4 * kept, u)};
+
+        if (winner[u] !== kept[0] || next_metric[u] !== candidate[kept] || decision[u] !== index) begin
+          if (reported < REPORTED_MAX)
+            $error("%m: state %0d kept x = %b, metric %0d, index %0d; expected %0d, %0d, %0d at %0t",
+                   2 * UNIT + u, winner[u], next_metric[u], decision[u], kept, candidate[kept], index, $time);
+          reported++;
+        end
+      end
+    end
+  end
+
+endmodule
+
 // PARTITION OUTPUTS
 // dec_pair and dec_bits change only with a symbol: between bursts they hold the last one, and
 // after a reset of the partition they are zero.
@@ -122,6 +178,18 @@ bind sg13g2_slgcp_1 clock_gate_check u_clock_gate_check (
   .clk       (CLK),
   .enable    (GATE),
   .gated_clk (GCLK)
+);
+
+bind tcm_state_unit add_compare_select_check #(
+  .UNIT (UNIT)
+) u_add_compare_select_check (
+  .clk           (clk),
+  .path_metric   (path_metric),
+  .branch_metric (metric),
+  .point         (point),
+  .next_metric   (next_metric),
+  .decision      (decision),
+  .winner        (winner)
 );
 
 bind rx_dsp partition_output_check u_partition_output_check (
