@@ -120,9 +120,11 @@ modes = ["func"]
 reason = "lockup latches at the end of a chain's top segment; in function scan_en is 0, so the partition's scan inputs are never selected, and in the test modes every register runs on core_clk"
 
 # BOUND CHECKS
-# The design's bench sees only the chip's pins. This one adds the clock gate and partition output
-# checks, which bind by module and so stand in flattened netlists too. It counts for coverage and
-# mutants, but not at a release.
+# The design's bench sees only the chip's pins. This one adds the clock gate, add-compare-select
+# and partition output checks, bound by module. The clock gate and partition output checks bind to
+# the kit's gate cell and to rx_dsp, so they stand in flattened netlists too; tcm_state_unit, which
+# the add-compare-select check binds to, does not. It counts for coverage and mutants, but not at a
+# release.
 [[extra_bench]]
 top = "mahlab_rx_tb"
 files = [

@@ -62,9 +62,11 @@ driver = "sg13g2_buf_4"
 load_ff = 50
 
 # BOUND CHECKS
-# The design's bench sees only the chip's pins. This one adds the clock gate and partition output
-# checks, which bind by module and so stand in flattened netlists too. It counts for coverage and
-# mutants, but not at a release.
+# The design's bench sees only the chip's pins. This one adds the clock gate, add-compare-select
+# and partition output checks, bound by module. The clock gate and partition output checks bind to
+# the kit's gate cell and to rx_dsp, so they stand in flattened netlists too; tcm_state_unit, which
+# the add-compare-select check binds to, does not. It counts for coverage and mutants, but not at a
+# release.
 [[extra_bench]]
 top = "mahlab_rx_tb"
 files = [
