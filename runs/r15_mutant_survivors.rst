@@ -71,9 +71,10 @@ periods after the eighth rising edge: 340 ns, about 45 core cycles, at
 - A read whose register answers within 24 cycles returns the value under
   both.
 - Only a read queued behind a command that the partition holds can wait
-  longer: a write to the staging word during BIST is acknowledged when
-  BIST ends, about 11,600 cycles after its start. Such a read returns zero
-  under both, except where BIST ends 25 to 28 cycles after the read
+  longer. A window command during BIST waits until BIST ends (about
+  11,600 cycles after its start), and a later write to the staging word is
+  acknowledged only after it. A read queued behind that write returns zero
+  under both, except where it is answered 25 to 28 cycles after it
   arrived, where the mutant returns the value.
 
 We found no check in the specification's terms that catches it.
@@ -195,7 +196,9 @@ What was run
 - ``make proof-read-issued``: ``held`` PASS, ``free`` FAIL as expected,
   7 s in all.
 - The two ``--only mutants`` runs above.
+- ``signoff run signoff/rx_dsp.toml --only coverage -j 2`` (815 s): 100%
+  of lines (985 of 985) and branches (364 of 364), and 100% by the
+  design's bench alone, as in r13.
+- ``make bench-selftest``: each of the five forced faults is still caught.
 
-Not run: sign-off's coverage with the new check (its lines and branches
-are the RTL's and do not change), gate-level runs of the bound checks, and
-``bench-selftest``.
+Not run: coverage at the top, and the bound checks on gate-level netlists.
