@@ -13,6 +13,7 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/power.mk
 include mk/scan.mk
+include mk/gate.mk
 include mk/signoff.mk
 include mk/size.mk
 

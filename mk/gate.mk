@@ -1,0 +1,16 @@
+# GATE-LEVEL CHECKS
+# The chip's bench on the final netlists of both levels, with the macro access check on every SRAM
+# instance and the bound checks, in every run of design.json. Like the other own checks it reads
+# the build as it stands and never starts the flow.
+GATE_DIR = $(BUILD)/gate
+GATE_NETLISTS = $(BUILD)/mahlab_rx/finish.v $(BUILD)/rx_dsp/finish.v
+GATE_JOBS ?= 2
+GATE_RUN_SECONDS ?= 600
+GATE_COMMA = ,
+GATE_RUNS ?= $(subst @+,$(GATE_COMMA),$(patsubst +%,%,$(BENCH_PLUSARGS)))
+
+.PHONY: gate-checks
+
+gate-checks:
+	scripts/gate_checks.sh -j $(GATE_JOBS) -t $(GATE_RUN_SECONDS) -o $(GATE_DIR)/checks -r "$(GATE_RUNS)" $(GATE_NETLISTS)
+
