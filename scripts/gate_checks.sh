@@ -79,15 +79,18 @@ else
     > $work/verilator.log 2>&1 || fail "verilator failed, see $work/verilator.log"
 
   # The bench's procedural code becomes one coroutine of about 240,000 lines, which the
-  # compiler takes more than half an hour to optimize. Files that hold a coroutine and
-  # stand alone in the fast list are compiled without optimization instead.
+  # compiler had not optimized after 25 minutes at -O1. Files that hold a coroutine and
+  # stand alone in the fast list are compiled without optimization instead, and first,
+  # since they take longest.
   classes=$work/obj/Vmahlab_rx_tb_classes.mk
+  coroutines=""
   for class in $(sed -n '/^VM_CLASSES_FAST/,/^$/s/^ *\(Vmahlab_rx_tb___024root__[0-9]*\) \\$/\1/p' $classes); do
     if grep -q '^VlCoroutine' $work/obj/$class.cpp; then
       sed -i "/^VM_CLASSES_FAST/,/^\$/{/^ *$class \\\\\$/d}; /^VM_CLASSES_SLOW += /a\\  $class \\\\" $classes
+      coroutines="$coroutines $class.o"
     fi
   done
-  make -C $work/obj -f Vmahlab_rx_tb.mk -j $jobs OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O1 \
+  make -C $work/obj -f Vmahlab_rx_tb.mk -j $jobs OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O1 $coroutines default \
     > $work/compile.log 2>&1 || fail "compile failed, see $work/compile.log"
   [ -x $binary ] || fail "no simulator in $work/obj"
   mv $work/inputs.new $work/inputs.sha256
