@@ -5,7 +5,7 @@
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS = four-state tm2-spacing clock-slew scan-enable flat-timing idle-power ir-drop scan-flush
+OWN_CHECKS = four-state tm2-spacing clock-slew scan-enable flat-timing idle-power ir-drop scan-flush gate-checks
 
 .PHONY: signoff signoff-rx_dsp signoff-mahlab_rx own-checks handoff
 
