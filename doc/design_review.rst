@@ -87,8 +87,11 @@ run that produced it.
        bench`` on the RTL and passes in every run. It first failed in
        ``bist_pads``, where the memory initialization wrote the FFE's macros
        while the pad-started BIST held them; a BIST start now waits for the
-       initialization to end. It has not run at gate level, since sign-off's
-       bench may not reach inside the design.
+       initialization to end. On r13's final netlists, ``make gate-checks``
+       binds it to the six macro instances and passes in all twelve runs of
+       the chip's bench. ``gate-selftest`` shows it failing on a copy of the
+       partition's netlist in which ``u_coef_lo``'s read enable is tied to its
+       write enable.
    * - 8
      - An SPI coefficient write ahead of the LMS write-back of the same word
        is overwritten, and whole-word writes undo the other lanes' step.
