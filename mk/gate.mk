@@ -14,7 +14,8 @@ GATE_RUNS ?= $(subst @+,$(GATE_COMMA),$(patsubst +%,%,$(BENCH_PLUSARGS)))
 gate-checks:
 	scripts/gate_checks.sh -j $(GATE_JOBS) -t $(GATE_RUN_SECONDS) -o $(GATE_DIR)/checks -r "$(GATE_RUNS)" $(GATE_NETLISTS)
 
-# The check must pass on the netlists and fail on a copy of the partition's netlist in which one
-# SRAM's read enable is tied to its write enable, and on a missing netlist.
+# The check must pass on the netlists and fail on copies of the partition's netlist in which one
+# SRAM's read enable is tied to its write enable and one clock gate's test enable is tied high, and
+# on a missing netlist.
 gate-selftest:
 	tests/gate/selftest.sh -j $(GATE_JOBS) -o $(GATE_DIR)/selftest -c $(GATE_DIR)/checks $(GATE_NETLISTS)

@@ -49,19 +49,38 @@ if [ $clean -ne 0 ]; then
   exit 1
 fi
 
+# Write a damaged copy of the partition's netlist; a copy that cannot be
+# written fails the self-test rather than leaving an older copy in place.
+damage() {
+  local output=$1
+  shift
+  rm -f $output
+  if ! python3 tests/gate/tie_pin.py "$@" $partition_netlist $output > /dev/null; then
+    echo "BAD  $*: no damaged copy written"
+    echo "GATE SELFTEST FAIL"
+    exit 1
+  fi
+}
+
+# The case's run must fail, with the given error from the given instance.
+caught() {
+  local name=$1 status=$2 instance=$3 message=$4 seen
+  seen=$(grep -m 1 "$instance.*$message" $work/$name/$run.log)
+  [ $status -ne 0 ] && [ -n "$seen" ]
+  report $? "$name: ${seen:-no error \"$message\" from $instance}"
+}
+
 # READ TIED TO WRITE
 # Every write to u_coef_lo is then a write-through, a read and a write in one cycle.
-rm -f $work/tied.v
-if ! python3 tests/gate/tie_read_enable.py u_coef_lo.u_macro $partition_netlist $work/tied.v > /dev/null; then
-  echo "BAD  no copy with A_REN tied to A_WEN written"
-  echo "GATE SELFTEST FAIL"
-  exit 1
-fi
-check tied $work/tied.v
-status=$?
-seen=$(grep -m 1 'u_coef_lo.*read and write in one cycle\|read and write in one cycle.*u_coef_lo' $work/tied/$run.log)
-[ $status -ne 0 ] && [ -n "$seen" ]
-report $? "u_coef_lo with A_REN tied to A_WEN fails: ${seen:-no access error from u_coef_lo}"
+damage $work/read_write.v u_coef_lo.u_macro A_REN --to-pin A_WEN
+check read_write $work/read_write.v
+caught read_write $? u_coef_lo.u_macro "read and write in one cycle"
+
+# TEST ENABLE TIED HIGH
+# The SNR gate then passes every edge outside test mode too.
+damage $work/test_enable.v u_gate_snr.u_cell SCE --to-value "1'b1"
+check test_enable $work/test_enable.v
+caught test_enable $? u_gate_snr.u_cell "gated clock ran with the enable low outside test mode"
 
 # MISSING NETLIST
 check missing $work/missing.v
