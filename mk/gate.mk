@@ -6,8 +6,11 @@ GATE_DIR = $(BUILD)/gate
 GATE_NETLISTS = $(BUILD)/mahlab_rx/finish.v $(BUILD)/rx_dsp/finish.v
 GATE_JOBS ?= 2
 GATE_RUN_SECONDS ?= 600
+
+# Each run starts once from zeros and once from all ones, as in sign-off's gate-level simulation.
 GATE_COMMA = ,
-GATE_RUNS ?= $(subst @+,$(GATE_COMMA),$(patsubst +%,%,$(BENCH_PLUSARGS)))
+GATE_BENCH_RUNS = $(subst @+,$(GATE_COMMA),$(patsubst +%,%,$(BENCH_PLUSARGS)))
+GATE_RUNS ?= $(foreach run,$(GATE_BENCH_RUNS),$(run) $(run)$(GATE_COMMA)verilator+rand+reset+1)
 
 .PHONY: gate-checks gate-selftest
 

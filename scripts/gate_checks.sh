@@ -33,8 +33,8 @@ fail() {
 
 # INPUTS
 # Standard cells take their functions from the kit's Liberty, as in sign-off's gate-level
-# simulation, and the clock gate, which has none there, from its own model. Verilator cannot run
-# the kit's Verilog flip-flops: it never drives the delayed reset of their $recrem check, so every
+# simulation, and the clock gate, which has none there, from its own model. Verilator 5.046 cannot
+# run the kit's Verilog flip-flops. It never drives the delayed reset of their $recrem check, so a
 # flop stays in reset, and it updates their state primitive at once, so a flop behind a later
 # clock-tree leaf takes its neighbour's new value. The pads and SRAMs keep the kit's models.
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
@@ -136,7 +136,7 @@ for name in $runs; do
   elif [ "$status" != 0 ]; then
     verdict="exit status $status, last line: $last"
   fi
-  printf '%-16s %5s s  %s\n' "$name" "$(cat $log.seconds 2>/dev/null)" "$verdict"
+  printf '%-40s %5s s  %s\n' "$name" "$(cat $log.seconds 2>/dev/null)" "$verdict"
   if [ "$last" != "BENCH PASS" ] || [ "$errors" != 0 ] || [ "$status" != 0 ]; then
     failed=$((failed + 1))
   fi
