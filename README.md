@@ -138,7 +138,7 @@ Sign-off averages the whole 706 us run, of which the full-load window is
 
 The project needs the installed `signoff` command, which is its sign-off;
 only SIGNOFF PASS is signed off. It also uses Yosys (with `read_slang`),
-OpenROAD, OpenSTA, Verilator, KLayout, Python 3 with NumPy, and the IHP
+SymbiYosys with z3, OpenROAD, OpenSTA, Verilator, KLayout, Python 3 with NumPy, and the IHP
 SG13G2 kit under `$PDK_ROOT` with the OpenROAD flow's platform files under
 `$FLOW_HOME`.
 
@@ -165,17 +165,40 @@ layouts. `make signoff` builds both levels to GDS and the hand-off views
 `signoff` whole on `rx_dsp` and then on `mahlab_rx`, and then the own
 checks: `make checks` (four-state reset, TopMetal2 spacing, clock slew, and
 scan enable, which shows every scan flop's SCE at `scan_en`'s value in each
-mode),
-`flat-timing`, `idle-power`, `ir-drop` and `scan-flush`. Each own check has
-a self-test that shows it failing on a bad input (`checks-selftest`,
-`power-selftest`, `scan-selftest`, `handoff-selftest`, `pad-selftest`);
-these need the routed databases and are not part of CI.
+mode), `flat-timing`, `idle-power`, `ir-drop`, `scan-flush` and
+`gate-checks`. Each own check has a self-test that shows it failing on a
+bad input (`checks-selftest`, `power-selftest`, `scan-selftest`,
+`handoff-selftest`, `pad-selftest`, `gate-selftest`); these need the
+routed databases and are not part of CI.
 
-Sign-off also runs the clock gate and partition output checks of
-`tb/bound_checks.sv` on the workload, as an extra bench at both levels.
-They bind to the kit's clock gate cell and to `rx_dsp`, so the flattened
-netlists of the mutants check keep them. They count for coverage and
-mutants, but not at a release.
+`make gate-checks` runs the twelve runs of the chip's bench on the final
+netlists of both levels, each from zeros and from all ones, with the
+one-access-per-macro check of `tb/macro_access_check.sv` (review row 7)
+bound to every SRAM instance and the checks of `tb/bound_checks.sv` where
+they bind. The pads and SRAMs take the kit's Verilog models. The standard
+cells take their Liberty functions, as in sign-off's `gatesim`, because
+Verilator cannot run the kit's Verilog flip-flops (the record of the
+access check at gate level gives the cause). A run fails on an error line,
+on a last line other than BENCH PASS, or after 600 s, and a missing
+netlist or a failed build fails the check. It takes about 15 minutes with
+two jobs. `gate-selftest` shows it failing on copies of the partition's
+netlist with `u_coef_lo`'s read enable tied to its write enable and with
+`u_gate_snr`'s test enable tied high, and on a missing netlist.
+
+`make proof-read-issued` (`make proofs`) proves with SymbiYosys that the
+SRAM wrappers' read register is unchanged by `read_issued` stuck at 1
+(`rx_dsp` mutants 96 and 102), given the macro's rule that its output
+changes only on a read (abc pdr). A variant with the output free on every
+cycle must fail (smtbmc with z3). An undecided proof, a time-out or a
+missing tool fails the target. It is not part of CI.
+
+Sign-off also runs the clock gate, add-compare-select and partition output
+checks of `tb/bound_checks.sv` on the workload, as an extra bench at both
+levels. The clock gate and partition output checks bind to the kit's clock
+gate cell and to `rx_dsp`, so the flattened netlists of the mutants check
+keep them. The add-compare-select check binds to `tcm_state_unit`, which
+that flattening removes, so it judges only in `make bench` and in
+coverage. They count for coverage and mutants, but not at a release.
 
 ## Open items
 
