@@ -51,8 +51,8 @@ $(eval $(call backend_stage,rx_dsp,finish,$(ECO_LAST),$(SDC_FILES_rx_dsp) flow/r
 # TOP
 $(eval $(call backend_stage,mahlab_rx,cts,$(BUILD)/mahlab_rx/place_detail.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
 $(eval $(call backend_stage,mahlab_rx,hold,$(BUILD)/mahlab_rx/cts.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
-$(eval $(call backend_stage,mahlab_rx,shift,$(BUILD)/mahlab_rx/hold.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl $(RX_DSP_VIEWS)))
-$(eval $(call backend_stage,mahlab_rx,bist,$(BUILD)/mahlab_rx/shift.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl $(RX_DSP_VIEWS)))
+$(eval $(call backend_stage,mahlab_rx,shift,$(BUILD)/mahlab_rx/hold.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl flow/mahlab_rx/test_clocks.tcl $(RX_DSP_VIEWS)))
+$(eval $(call backend_stage,mahlab_rx,bist,$(BUILD)/mahlab_rx/shift.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl flow/mahlab_rx/test_clocks.tcl $(RX_DSP_VIEWS)))
 $(eval $(call backend_stage,mahlab_rx,route,$(BUILD)/mahlab_rx/bist.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
 
 # Hold in the test modes is repaired again on the routed top, one mode a
@@ -60,7 +60,7 @@ $(eval $(call backend_stage,mahlab_rx,route,$(BUILD)/mahlab_rx/bist.odb,$(SDC_FI
 $(BUILD)/mahlab_rx/route.spef $(BUILD)/mahlab_rx/eco_shift.spef: $(BUILD)/mahlab_rx/%.spef: $(BUILD)/mahlab_rx/%.odb flow/mahlab_rx/route_spef.tcl $(BACKEND_LIB)
 	STAGE=$* SDC_FILE=$(SDC_mahlab_rx) $(OPENROAD_BACKEND) -log $(@D)/logs/$*_spef.log flow/mahlab_rx/route_spef.tcl
 
-TOP_ECO_INPUTS = flow/mahlab_rx/eco.tcl flow/lib/eco.tcl $(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)
+TOP_ECO_INPUTS = flow/mahlab_rx/eco.tcl flow/mahlab_rx/test_clocks.tcl flow/lib/eco.tcl $(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)
 $(eval $(call backend_stage,mahlab_rx,eco_shift,$(BUILD)/mahlab_rx/route.odb,$(BUILD)/mahlab_rx/route.spef $(TOP_ECO_INPUTS)))
 $(eval $(call backend_stage,mahlab_rx,eco_bist,$(BUILD)/mahlab_rx/eco_shift.odb,$(BUILD)/mahlab_rx/eco_shift.spef $(TOP_ECO_INPUTS)))
 $(eval $(call backend_stage,mahlab_rx,finish,$(BUILD)/mahlab_rx/eco_bist.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))

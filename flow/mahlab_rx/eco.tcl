@@ -23,10 +23,39 @@ read_corner_spefs $build/$input.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# HOLD REPAIR
-# New nets have no extracted parasitics, so the margin is the test-mode
-# stages' 0.05 ns, and setup keeps 0.3 ns on each delayed path.
 start_eco $max_layer
+
+# TEST CLOCK BALANCE ON ROUTED WIRES
+# The shift stage balances the test clocks on placement estimates. On r16's
+# first routed top the front-end registers ran about 0.5 ns ahead of the
+# core's at the slow corner, and u_fe_rx/beat_data[0] stood 0.570 ns before
+# the mean in bist, over the 0.5 ns of port skew. As in the shift stage,
+# buffers go in series ahead of each test clock mux's core input until the
+# group's mean arrival is within 0.1 ns of the others'. The path serves
+# shift and BIST alike, so the shift pass does it for both.
+if {$mode eq "shift"} {
+  source /opt/signoff/sdc.tcl
+  source flow/mahlab_rx/test_clocks.tcl
+  foreach mux {u_fe_clock_mux u_spi_clock_mux u_framer_clock_mux} {
+    set inst [[ord::get_db_block] findInst u_test_ctrl/$mux.u_cell]
+    set group [clocked_registers [[$inst findITerm X] getNet]]
+    lassign [$inst getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set added 0
+    while {$added < 20} {
+      set lead [expr {-[group_lag $group]}]
+      if {$lead < 0.1} break
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins u_test_ctrl?$mux.u_cell/A1] -location $location \
+        -buffer_name routed_clock_balance_${mux}_$added -net_name routed_clock_balance_${mux}_${added}_out
+      incr added
+    }
+    puts [format "Routed test clock balance, %s: %d buffers for %d registers, %.3f ns ahead" $mux $added [llength $group] $lead]
+  }
+}
+
+# HOLD REPAIR
+# New nets have no extracted parasitics, so the hold margin is the test-mode
+# stages' 0.05 ns, and setup keeps 0.3 ns on each delayed path.
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.3 -max_buffer_percent 2
 global_connect
 report_worst_slack -max
