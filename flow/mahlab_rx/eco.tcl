@@ -25,32 +25,74 @@ report_worst_slack -min
 
 start_eco $max_layer
 
-# TEST CLOCK BALANCE ON ROUTED WIRES
+# FRONT-END TEST CLOCK ON ROUTED WIRES
 # The shift stage balances the test clocks on placement estimates. On r16's
-# first routed top the front-end registers ran about 0.5 ns ahead of the
-# core's at the slow corner, and u_fe_rx/beat_data[0] stood 0.570 ns before
-# the mean in bist, over the 0.5 ns of port skew. As in the shift stage,
-# buffers go in series ahead of each test clock mux's core input until the
-# group's mean arrival is within 0.1 ns of the others'. The path serves
-# shift and BIST alike, so the shift pass does it for both.
+# first routed top the front end's port registers (the fe_data capture
+# registers) stood 0.10 to 0.57 ns before the mean arrival in bist at the
+# slow corner, over the 0.5 ns of port skew. Their spread is centred on the
+# mean by buffers ahead of the front-end test clock mux's core input, a
+# path that serves shift and BIST alike. The count is fixed from the
+# extracted arrivals before any buffer goes in, since the mux's input net
+# loses its parasitics once its pin moves. A stage is taken at 0.19 ns,
+# what five buf_2 added at the slow corner once routed in r16, less the
+# share that the group's own registers add to the mean, and the count is
+# rounded down. A balance to the group's mean arrival instead put
+# beat_data[5] 0.541 ns after the mean and a scan lockup path into the SPI
+# domain at -0.186 ns.
+proc pad_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[pad_registers [$output getNet]]
+        }
+      }
+    } elseif {[regexp {^sg13g2_s?df} $master] && [$inst findITerm D] ne "NULL"} {
+      set driver [[[$inst findITerm D] getNet] getFirstOutput]
+      while {$driver ne "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+      }
+      if {$driver ne "NULL" && [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+        lappend found "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
 if {$mode eq "shift"} {
   source /opt/signoff/sdc.tcl
   source flow/mahlab_rx/test_clocks.tcl
-  foreach mux {u_fe_clock_mux u_spi_clock_mux u_framer_clock_mux} {
-    set inst [[ord::get_db_block] findInst u_test_ctrl/$mux.u_cell]
-    set group [clocked_registers [[$inst findITerm X] getNet]]
-    lassign [$inst getLocation] x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set added 0
-    while {$added < 20} {
-      set lead [expr {-[group_lag $group]}]
-      if {$lead < 0.1} break
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins u_test_ctrl?$mux.u_cell/A1] -location $location \
-        -buffer_name routed_clock_balance_${mux}_$added -net_name routed_clock_balance_${mux}_${added}_out
-      incr added
+  set mux u_fe_clock_mux
+  set inst [[ord::get_db_block] findInst u_test_ctrl/$mux.u_cell]
+  set ports [pad_registers [[$inst findITerm X] getNet]]
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set mean [expr {[dict get $means slow] * 1e9}]
+  set offsets {}
+  dict for {pin corners} $pins {
+    if {[get_full_name $pin] in $ports} {
+      lappend offsets [expr {[dict get $corners slow] * 1e9 - $mean}]
     }
-    puts [format "Routed test clock balance, %s: %d buffers for %d registers, %.3f ns ahead" $mux $added [llength $group] $lead]
   }
+  if {[llength $offsets] == 0} {
+    error "no front-end port registers found behind $mux"
+  }
+  set earliest [tcl::mathfunc::min {*}$offsets]
+  set latest [tcl::mathfunc::max {*}$offsets]
+  set share [expr {double([llength [clocked_registers [[$inst findITerm X] getNet]]]) / [dict size $pins]}]
+  set stages [expr {max(0, int(-($earliest + $latest) / 2.0 / (0.19 * (1.0 - $share))))}]
+  lassign [$inst getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins u_test_ctrl?$mux.u_cell/A1] -location $location \
+      -buffer_name routed_clock_balance_${mux}_$stage -net_name routed_clock_balance_${mux}_${stage}_out
+  }
+  puts [format "Front-end test clock: %d port registers from %.3f to %.3f ns about the mean, %.2f of the registers behind the mux, %d buffers" \
+    [llength $offsets] $earliest $latest $share $stages]
 }
 
 # HOLD REPAIR
