@@ -87,9 +87,10 @@ run that produced it.
        bench`` on the RTL and passes in every run. It first failed in
        ``bist_pads``, where the memory initialization wrote the FFE's macros
        while the pad-started BIST held them; a BIST start now waits for the
-       initialization to end. On r13's final netlists, ``make gate-checks``
-       binds it to the six macro instances and passes in all twelve runs of
-       the chip's bench. ``gate-selftest`` shows it failing on a copy of the
+       initialization to end. On the final netlists of r13 and of r16,
+       ``make gate-checks`` binds it to the six macro instances and passes
+       in all twelve runs of the chip's bench, each from zeros and from all
+       ones (24 of 24). ``gate-selftest`` shows it failing on a copy of the
        partition's netlist in which ``u_coef_lo``'s read enable is tied to its
        write enable.
    * - 8

@@ -1,4 +1,131 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 of mahlab-rx is the commit tagged ``v1.1``. Its figures come
+from run r16, which built both levels from r13's routed partition (its
+stages up to the routed database are keyed by the hashes of their inputs
+and were kept) with eight threads in every flow stage, and ran
+``signoff run ... --record`` whole on ``rx_dsp`` at ebdd97d and then on
+``mahlab_rx`` at 70f4da3, and every own check of ``make signoff`` at
+70f4da3. The commits after ebdd97d change only the top's stages and
+documents, and those after 70f4da3 only documents and run records, so
+the release commit builds what r16 built. The hand-off views under
+``build/handoff`` come from the same run.
+
+Both levels are SIGNOFF PASS. One own check, the clock slew of every tree
+pin, fails at both levels.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks passing
+   * - ``rx_dsp``
+     - SIGNOFF PASS
+     - 28
+   * - ``mahlab_rx``
+     - SIGNOFF PASS
+     - 29
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state reset
+     - pass: 24 control outputs known after release
+   * - TopMetal2 spacing
+     - pass: worst 5.000 um
+   * - scan enable
+     - pass: every scan flop's SCE at ``scan_en``'s value in each mode, both levels
+   * - scan flush
+     - pass: eight chains, 977 to 978 cycles through the chip, 0011 and
+       random patterns intact
+   * - idle power
+     - pass: 12.47% (12.07 of 96.85 mW of standard cells); every pin
+       annotated from the bench
+   * - IR drop
+     - pass: VDD 0.718%, VSS 0.478% with both levels added; grid currents
+       at most 27.0% of the LEF's limits
+   * - flat timing
+     - pass: setup +0.050 ns, hold +0.050 ns over every mode and corner
+   * - gate-level checks
+     - pass: 24 of 24 runs on both final netlists with the access check of
+       review row 7 on every SRAM
+   * - clock slew
+     - fail: 477 ps in the partition's FFE tree and 760 ps at the top's
+       ``fe_clk`` pad core pin, at slow (150 ps)
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (r16)
+     - cause and attempts
+   * - own clock-slew check, partition
+     - 477 ps at slow at ``clkbuf_leaf_247_ffe_clk/A``, 67 of 11,214 tree
+       pins over 150 ps
+     - trunk nets of 1.2 to 1.7 mm, since tree buffers serve loads on both
+       sides of an SRAM pair and the wires go round the macros. Tried: a
+       strong root buffer at the clock pin (fixed the root, r9), clock nets
+       on Metal5 to TopMetal1 (no effect, r14), register clock pins moved
+       off trunk nets in the ECO (fixed sign-off's clock pin slew, not the
+       trunk pins, r14 to r16). The tree itself must change
+   * - own clock-slew check, top
+     - 760 ps at slow at ``u_pad_ring/u_pad_fe_clk/p2c``, 118 of 2,015 tree
+       pins over 150 ps
+     - the front-end tree's trunk nets from the ``fe_clk`` pad. Tried: a
+       strong buffer at the ``core_clk`` pad's core pin (fixed that pin,
+       r9), reach buffers on distant clock pins (one halfway, then a chain
+       every 300 um, r15c); the ``fe_clk`` pad has no root buffer yet
+   * - mutant survivors by the design's bench alone
+     - ``rx_dsp`` 96 and 102; top 23 and 90
+     - 96 and 102 are proved to leave the read word unchanged under the
+       kit's SRAM behaviour (``make proof-read-issued``); 23 is caught by
+       the add-compare-select check in ``make bench`` but cannot bind in
+       sign-off's flattened netlist; no test from the specification
+       catches 90 (the survivors' record after r13)
+
+The add-compare-select meets its cycle with +0.72 ns at the slow corner on
+routed, extracted wires, with no exception on its paths, and the trellis
+step takes 8 cycles in every bench run. BIST passes on the final netlist
+of both levels in sign-off's ``gatesim`` (pad and SPI starts, four initial
+states each), and the pad start takes 11,593 cycles to ``bist_done`` in the
+bench. Timing at speed rests on sign-off's bist mode, which meets setup and
+hold at both levels.
+
+What changed since 1.0
+----------------------
+
+- Partition ECO: register clock pins on trunk nets move to a leaf of
+  their own gated clock, useful skew for endpoints that repair leaves
+  short within the port skew bound, no ``buf_1`` in the repair, and a
+  fresh global route in each pass.
+- Top: a hold ECO pass in shift and one in bist on the routed top, the
+  front end's test clock centred again on routed wires, reach buffers
+  every 300 um on distant clock pins, and the constraints that close
+  ``crossings``.
+- Bench and checks: bound clock gate, idle window, partition output and
+  add-compare-select checks as sign-off's extra bench, the read-register
+  proof, and ``make gate-checks`` among the own checks.
+
+The run records of r14 and of r15 and r16 give each change with its
+figures.
+
 Release 1.0
 ===========
 
@@ -15,7 +142,7 @@ The design is not signed off. Both levels reach GDS with no router markers,
 and the items below remain open.
 
 Verdicts
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +163,7 @@ Verdicts
        partition is open; ``lvs`` passes
 
 Own checks
-==========
+----------
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +190,7 @@ Own checks
      - fail: 479 ps in the partition's FFE tree and 781 ps at the top's front-end test clock mux, at slow (150 ps)
 
 Open items
-==========
+----------
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +243,7 @@ hold at the top and misses only the decoder path above in the partition.
 
 
 What the release holds
-======================
+----------------------
 
 - RTL of both levels, the testbench and its probes, and the bit-accurate
   model with its cases.
@@ -130,7 +257,7 @@ What the release holds
   runs r10 to r13.
 
 After the release
-=================
+-----------------
 
 Run r14 came after this release and is not one: it built both levels again
 with new ECO passes in the partition and new top constraints, and ran only

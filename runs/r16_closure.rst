@@ -82,3 +82,97 @@ Attempts on the way
        enable, idle power (12.60%), IR drop and scan flush pass, clock slew
        fails
      - the top of r15; r16 built it again on r16's views
+   * - r16, partition (7cd5aa2)
+     - flow: setup +0.050 ns, hold +0.050 ns at finish; one register
+       skewed in the first pass, ``u_ffe/g_lms[3].part_high[20]`` left
+       0.294 ns after the mean
+     - the run's partition (results below)
+   * - r16, first top (7cd5aa2)
+     - sign-off ``--only``: seven pass (setup +0.150 ns, hold +0.062 ns);
+       ``clocks`` fails on port skew in bist at slow,
+       ``u_fe_rx/beat_data[0]`` 0.570 ns before the mean (3 of 12 port
+       registers)
+     - the shift stage balances the front end's test clock on placement
+       estimates (0.030 ns ahead), and the route left its port registers
+       0.094 to 0.570 ns early; the shift ECO pass now balances again on
+       routed wires
+   * - r16b, top (6bd4ac3): balance to the group's mean arrival
+     - the ECO added five buffers and read the group 0.070 ns ahead;
+       sign-off: ``beat_data[5]`` 0.541 ns after the mean in bist, and
+       ``scan_7_lockup_0`` into ``u_spi_slave/command_data[10]``'s SCD at
+       -0.186 ns (bist, slow)
+     - the mux's input net lost its extracted parasitics at each insertion,
+       so every buffer seemed to gain less than it did (0.19 ns each once
+       routed); and the group's mean is the wrong aim, since the FIFO
+       registers run 0.3 ns ahead of the port registers. The pass now
+       counts the buffers once, from the extracted arrivals, to centre the
+       port registers on the mean (two buffers, r16c)
+
+The run
+=======
+
+- Partition: ECO passes, finish, views and GDS at 7cd5aa2 (09:04), then
+  ``signoff run signoff/rx_dsp.toml -j 8 --record --out
+  build/signoff/rx_dsp`` from 09:04 to 10:22, with the tree at ebdd97d
+  (the merged bench and gate-level checks; no partition input changed
+  after 7cd5aa2).
+- Top: rebuilt on r16's views, its ECO passes last at 70f4da3 (09:52),
+  then ``signoff run signoff/mahlab_rx.toml -j 8 --record --out
+  build/signoff/mahlab_rx`` from 10:22, after the partition's run.
+- Own checks at 70f4da3 on the same build, in ``make signoff``'s order:
+  four-state, TopMetal2 spacing, clock slew, scan enable, flat timing,
+  idle power, IR drop, scan flush and gate-level checks; the hand-off
+  views and the layout pictures were made again from the same databases.
+- A clean clone of ebdd97d ran ``.ci/run`` with an empty HOME and passed
+  (about 60 minutes beside the sign-off runs).
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r16
+   * - ``rx_dsp`` sign-off
+     - SIGNOFF PASS, 28 checks: setup +0.050 ns (func and bist, slow,
+       ``coef_lo_rdata[24]`` into ``u_ffe/coef_hi_wdata[24]``), hold
+       +0.050 ns (fast, ``u_ffe/coef_mid_wdata[14]`` into ``u_coef_mid``'s
+       ``A_DIN[14]``); clocks, electrical, DRC, LVS, antenna, power
+       (22.92 mW), IR, gatesim (24 of 24), mutants (28 of 30, 18 of 20 by
+       the design's bench), coverage (100%) pass
+   * - ``mahlab_rx`` sign-off
+     - SIGNOFF PASS, 29 checks with ``levels``: setup +0.145 ns (bist,
+       slow, ``scan_7_lockup_0`` into ``u_spi_slave/command_data[10]``'s
+       SCD), hold +0.060 ns (bist, fast, ``fe_data[3]`` into
+       ``u_fe_rx/beat_data[3]``); clocks (bist port skew 0.331 ns),
+       crossings, DRC with density, LVS, antenna, power (37.88 mW), IR,
+       gatesim (24 of 24), mutants (28 of 30, 19 of 20 by the design's
+       bench) pass
+   * - flat timing (own)
+     - pass: setup +0.050 ns and hold +0.050 ns over every mode and corner
+   * - clock slew (own)
+     - fail: 477 ps at slow at ``clkbuf_leaf_247_ffe_clk/A`` (67 of 11,214
+       pins over 150 ps); 760 ps at ``u_pad_ring/u_pad_fe_clk/p2c`` (118 of
+       2,015)
+   * - idle power, IR drop (own)
+     - pass: ratio 12.47%; VDD 0.718% and VSS 0.478% with both levels added
+   * - scan flush, four-state, TopMetal2, scan enable (own)
+     - pass: chains of 977 to 978 cycles
+   * - gate-level checks (own)
+     - pass: 24 of 24 runs on both final netlists (build 456 s)
+   * - add-compare-select, slow corner
+     - +0.72 ns into ``u_tcm_dec/path_metric`` (finish database, func)
+
+Open after r16
+==============
+
+- The own clock-slew check, at both levels: the partition's trunk nets need
+  a tree that does not serve both sides of an SRAM pair from one buffer;
+  the top's front-end tree needs a root buffer at the ``fe_clk`` pad and
+  shorter trunk nets.
+- Port skew at the top in bist stands on two buffers counted from one
+  routed top; the shift stage's balance on placement estimates still
+  leaves the front end 0.5 ns early once routed.
+- The partition's first ECO pass still leaves two nets over the antenna
+  rule, which the second pass repairs.

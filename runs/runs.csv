@@ -103,3 +103,16 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26,rx_dsp,r14b,eco_2,,,,,,,"stopped in setup repair, RSZ-0074; with repair going on without rebuffering (r14c), a segmentation fault"
 2026-12-26,rx_dsp,r14d,eco_2,,,,,,,"clock pins kept to flip-flops, delay cells allowed: the second pass stopped again with RSZ-0074; the flow went back to r14a's commands"
 2026-12-26,mahlab_rx,r14,finish,0.112,0.000,0.201,,0,159538,"on r14a's partition views, BIST hold margin 0.1 ns (0.25 ns overflowed the global route by 82); sign-off: crossings pass, hold -0.086 ns in shift and bist"
+2026-12-26,rx_dsp,r15,eco_1,,,,,0,1121127,"from r13's route with fresh global routes in each pass: 7 clock pins moved (flip-flops on tree buffers), 2 registers skewed; -0.06 ns estimated, -0.01 ns and hold -0.03 ns once extracted"
+2026-12-26,rx_dsp,r15,eco_2,,,,,0,1121381,"22 cells changed, no register skewed; +0.14 ns estimated"
+2026-12-26,rx_dsp,r15,finish,0.061,0.000,0.051,,,1121381,"sign-off (stopped before drc): every check that ran passed but clocks, port skew 0.558 ns on u_ffe/g_lms[3].part_high[20] (two ECO skew buffers under the tree's three)"
+2026-12-26,mahlab_rx,r15,finish,,,,,0,,"on r15's views: sign-off clock pin slew 150.54 ps at u_fe_rx/u_fifo.memory[4][10], 1,221 um from its driver with one reach buffer"
+2026-12-26,mahlab_rx,r15c,finish,0.173,,0.052,,0,159703,"reach buffers every 300 um at most; sign-off --only: slack, clocks, crossings, electrical, constrained, exceptions, antenna, parasitics pass"
+2026-12-26,rx_dsp,r16,eco_1,,,,,0,1121098,"as r15, with useful skew kept 0.1 ns inside the port skew bound: 1 register skewed, u_ffe/g_lms[3].part_high[20] left 0.294 ns after the mean"
+2026-12-26,rx_dsp,r16,eco_2,,,,,0,1121397,33 cells changed
+2026-12-26,rx_dsp,r16,finish,0.050,0.000,0.050,,,1121397,"the run's partition; sign-off below"
+2026-12-26,mahlab_rx,r16,finish,0.150,,0.062,,0,,"on r16's views: sign-off port skew 0.570 ns in bist at slow, u_fe_rx/beat_data[0] before the mean"
+2026-12-26,mahlab_rx,r16b,eco_shift,,,,,0,,"test clock balance to the group's mean on routed wires: 5 buffers; sign-off beat_data[5] 0.541 ns after the mean, bist setup -0.186 ns on a scan lockup path"
+2026-12-26,mahlab_rx,r16c,eco_shift,,,,,0,160495,"front-end port registers centred on the mean: 2 buffers, 15 hold buffers"
+2026-12-26,mahlab_rx,r16c,eco_bist,,,,,0,160593,6 hold buffers
+2026-12-26,mahlab_rx,r16c,finish,0.145,,0.060,,0,160593,"the run's top; sign-off --only: slack, clocks (bist port skew 0.331 ns), crossings, electrical, constrained, exceptions, antenna, parasitics pass"
