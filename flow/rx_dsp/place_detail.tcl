@@ -38,10 +38,11 @@ repair_timing -setup -repair_tns 0 -max_passes 5
 global_connect
 
 # LEGAL PLACEMENT
+# There is no mirroring pass: optimize_mirroring changes from run to run on
+# the same input (the top's clock tree stage, r16).
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
 check_placement
 
 # TIMING
