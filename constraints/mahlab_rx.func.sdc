@@ -89,3 +89,8 @@ set handover_latches [get_cells -quiet scan_*_handover]
 if {[llength $partition_scan_inputs] > 0 && [llength $handover_latches] > 0} {
   set_max_delay 7.512 -ignore_clock_latency -from $handover_latches -through $partition_scan_inputs
 }
+
+# CLOCK TREE
+# Every pin of every clock tree stays within 150 ps of slew at every corner
+# (design plan, Clocks).
+set_max_transition -clock_path 0.150 [all_clocks]

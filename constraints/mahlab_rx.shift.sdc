@@ -35,3 +35,8 @@ set_false_path -hold -to [get_ports spi_miso]
 # output is left without a delay.
 set_output_delay -clock clk_core -max 2.0 [get_ports {fr_clk fr_valid fr_pair*}]
 set_output_delay -clock clk_core -min 0.0 [get_ports {fr_clk fr_valid fr_pair*}]
+
+# CLOCK TREE
+# Every pin of every clock tree stays within 150 ps of slew at every corner
+# (design plan, Clocks).
+set_max_transition -clock_path 0.150 [all_clocks]

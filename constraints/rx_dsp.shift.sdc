@@ -13,3 +13,8 @@ source constraints/rx_dsp.common.sdc
 # about 25 ns of the shift period, so these replace the register budget of the common file.
 set_output_delay {*}$core_clock -max 25.0 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
+
+# CLOCK TREE
+# Every pin of every clock tree stays within 150 ps of slew at every corner
+# (design plan, Clocks).
+set_max_transition -clock_path 0.150 [all_clocks]

@@ -21,32 +21,35 @@ tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(TM2_GDS)
 
 # CLOCK SLEW
-# Sign-off holds clock pins to clock_slew_ps, 150 ps on IHP unless a level's
-# limits tighten it. CLOCK_SLEW_LIMIT_PS tightens it further for a trial.
-CLOCK_SLEW_BAR_PS = 150
+# The bar is each mode's clock-path transition limit in its SDC, which a
+# level's locked clock_slew_ps can only tighten. CLOCK_SLEW_LIMIT_PS tightens
+# it further for a trial. CLOCK_SLEW_STAGE=cts judges the clock tree stage on
+# the placement estimate, before routing.
 CLOCK_SLEW_LIMIT_PS =
+CLOCK_SLEW_STAGE = finish
 CLOCK_SLEW_LEVELS = rx_dsp mahlab_rx
 CLOCK_SLEW_CORNERS = slow fast
 CLOCK_SLEW_MODES = func shift bist
+CLOCK_SLEW_DIR = $(CHECKS_DIR)/clock_slew$(if $(filter-out finish,$(CLOCK_SLEW_STAGE)),_$(CLOCK_SLEW_STAGE))
 CHECKS_THREADS = 2
 
-# level, corner, mode, result file, sign-off bar, tighter limit
-clock_slew_run = LEVEL=$(1) CORNER=$(2) MODE=$(3) RESULT=$(4) SIGNOFF_BAR_PS=$(5) LIMIT_PS=$(6) \
+# level, corner, mode, result file, tighter limit, stage, SDC in place of the mode's
+clock_slew_run = LEVEL=$(1) CORNER=$(2) MODE=$(3) RESULT=$(4) LIMIT_PS=$(5) STAGE=$(6) SDC=$(7) \
   openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) -log $(basename $(4)).log scripts/clock_slew.tcl
 
 clock-slew:
-	@mkdir -p $(CHECKS_DIR)/clock_slew
+	@mkdir -p $(CLOCK_SLEW_DIR)
 	@runs=0; failed=0; \
 	for level in $(CLOCK_SLEW_LEVELS); do \
 	  for corner in $(CLOCK_SLEW_CORNERS); do \
 	    for mode in $(CLOCK_SLEW_MODES); do \
-	      result=$(CHECKS_DIR)/clock_slew/$$level.$$corner.$$mode.result; \
+	      result=$(CLOCK_SLEW_DIR)/$$level.$$corner.$$mode.result; \
 	      rm -f $$result; \
-	      $(call clock_slew_run,$$level,$$corner,$$mode,$$result,$(CLOCK_SLEW_BAR_PS),$(CLOCK_SLEW_LIMIT_PS)) > /dev/null 2>&1; \
+	      $(call clock_slew_run,$$level,$$corner,$$mode,$$result,$(CLOCK_SLEW_LIMIT_PS),$(CLOCK_SLEW_STAGE),) > /dev/null 2>&1; \
 	      status=$$?; \
 	      runs=$$((runs + 1)); \
 	      if [ ! -s $$result ]; then \
-	        echo "$$level $$corner $$mode: no result, see $(CHECKS_DIR)/clock_slew/$$level.$$corner.$$mode.log"; \
+	        echo "$$level $$corner $$mode: no result, see $(CLOCK_SLEW_DIR)/$$level.$$corner.$$mode.log"; \
 	        failed=$$((failed + 1)); \
 	        continue; \
 	      fi; \
@@ -123,9 +126,12 @@ checks-selftest:
 	$(call checks_case,tm2_apart,pass,$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECKS_SELFTEST_DIR)/tm2_apart.gds)
 	$(call checks_case,tm2_close,fail,$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECKS_SELFTEST_DIR)/tm2_close.gds)
 	$(call checks_case,tm2_short,pass,$(PYTHON_EXE) scripts/tm2_spacing.py $(CHECKS_SELFTEST_DIR)/tm2_short.gds)
-	$(call checks_case,clock_slew_loose,pass,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_loose.result,100000,))
-	$(call checks_case,clock_slew_1ps,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_1ps.result,100000,1))
+	@sed 's/^set_max_transition -clock_path .*/set_max_transition -clock_path 100 [all_clocks]/' constraints/mahlab_rx.func.sdc > $(CHECKS_SELFTEST_DIR)/clock_slew_loose.sdc
+	@grep -v '^set_max_transition -clock_path' constraints/mahlab_rx.func.sdc > $(CHECKS_SELFTEST_DIR)/clock_slew_unset.sdc
+	$(call checks_case,clock_slew_loose,pass,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_loose.result,,finish,$(CHECKS_SELFTEST_DIR)/clock_slew_loose.sdc))
+	$(call checks_case,clock_slew_1ps,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_1ps.result,1,finish,$(CHECKS_SELFTEST_DIR)/clock_slew_loose.sdc))
 	@grep -q 'limit 1 ps from the limit given to the check' $(CHECKS_SELFTEST_DIR)/clock_slew_1ps.result || { echo "BAD  clock_slew_1ps: the 1 ps limit was not applied"; exit 1; }
+	$(call checks_case,clock_slew_unset,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_unset.result,,finish,$(CHECKS_SELFTEST_DIR)/clock_slew_unset.sdc))
 	$(call checks_case,scan_enable_final,pass,$(call scan_enable_run,rx_dsp,bist,$(CHECKS_SELFTEST_DIR)/scan_enable_final.result,$(BUILD)/rx_dsp/finish.odb))
 	@LEVEL=rx_dsp DB_IN=$(BUILD)/rx_dsp/finish.odb DB_OUT=$(CHECKS_SELFTEST_DIR)/scan_enable_tied.odb \
 	  openroad -exit -no_init -no_splash -log $(CHECKS_SELFTEST_DIR)/scan_enable_tie.log tests/checks/tie_scan_enable.tcl > /dev/null 2>&1

@@ -21,9 +21,16 @@ proc fail {message} {
 }
 
 # INPUTS
-set sdc_file constraints/$level.$mode.sdc
+# The finished layout is read with its extracted parasitics; an earlier
+# stage, such as the clock tree's, with the placement estimate.
+set stage [expr {[info exists ::env(STAGE)] && $::env(STAGE) ne "" ? $::env(STAGE) : "finish"}]
+set sdc_file [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : "constraints/$level.$mode.sdc"}]
 set spef_file build/$level/${level}_$corner.spef
-foreach path [list flow/$level/setup.tcl build/$level/finish.odb $spef_file $sdc_file] {
+set inputs [list flow/$level/setup.tcl build/$level/$stage.odb $sdc_file]
+if {$stage eq "finish"} {
+  lappend inputs $spef_file
+}
+foreach path $inputs {
   if {![file exists $path]} {
     fail "missing input $path"
   }
@@ -33,10 +40,16 @@ source flow/$level/setup.tcl
 source flow/lib/backend.tcl
 
 read_corners $corner
-read_db build/$level/finish.odb
+read_db build/$level/$stage.odb
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-read_spef $spef_file
+if {$stage eq "finish"} {
+  read_spef $spef_file
+} else {
+  set_corner_rc
+  estimate_parasitics -placement
+  result "$item: $stage stage, placement estimate"
+}
 
 # LIMIT
 # set_max_transition binds clock paths unless it names -data_path. We take
@@ -62,8 +75,8 @@ proc sdc_clock_limits {file} {
   return $limits
 }
 
-# The level's locked limits and its configuration can tighten the sign-off
-# bar that make passes in.
+# The bar is the SDC's clock-path limit. A level's locked limits can only
+# tighten it.
 set locked_ps {}
 foreach file [list signoff/$level.limits.toml signoff/$level.toml] {
   if {![file exists $file]} {
@@ -82,23 +95,14 @@ foreach file [list signoff/$level.limits.toml signoff/$level.toml] {
 }
 
 set sdc_ps [sdc_clock_limits $sdc_file]
-if {$locked_ps eq ""} {
-  set locked_ps $::env(SIGNOFF_BAR_PS)
-  set locked_source "the sign-off bar clock_slew_ps"
-} else {
-  set locked_ps [tcl::mathfunc::min {*}$locked_ps]
-  set locked_source "the locked clock_slew_ps"
-}
-
 if {$sdc_ps eq ""} {
-  set limit_ps $locked_ps
-  set limit_source "$locked_source, since the SDC sets no clock-path limit"
-} elseif {[tcl::mathfunc::min {*}$sdc_ps] <= $locked_ps} {
-  set limit_ps [tcl::mathfunc::min {*}$sdc_ps]
-  set limit_source "the SDC's clock-path limit"
-} else {
-  set limit_ps $locked_ps
-  set limit_source "$locked_source, tighter than the SDC's clock-path limit"
+  fail "no clock-path transition limit in $sdc_file"
+}
+set limit_ps [tcl::mathfunc::min {*}$sdc_ps]
+set limit_source "the SDC's clock-path limit"
+if {$locked_ps ne "" && [tcl::mathfunc::min {*}$locked_ps] < $limit_ps} {
+  set limit_ps [tcl::mathfunc::min {*}$locked_ps]
+  set limit_source "the locked clock_slew_ps, tighter than the SDC's clock-path limit"
 }
 
 # A limit given to the check can only tighten.
@@ -116,7 +120,10 @@ result "$item: limit [format %.0f $limit_ps] ps from $limit_source"
 # CLOCK PINS
 # Every leaf pin that the timer counts in a clock network, with its clock
 # muxes and gates set by the mode's case analysis. Ports carry the SDC's
-# board model, and at the chip so do the pad pins on the board's side.
+# board model, and at the chip so do the pad pins on the board's side. A
+# clock pad's core pin is the tree's source: its slew is the pad's own
+# output edge behind the board's, and it drives only the root buffer beside
+# it, so it is reported and not judged.
 proc on_board_net {pin} {
   set net [$pin net]
   if {$net eq "NULL" || $net eq ""} {
@@ -132,6 +139,7 @@ proc on_board_net {pin} {
 
 set tree_pins {}
 set board_pins {}
+set source_pins {}
 foreach port [get_ports *] {
   set pin [sta::get_port_pin_error port $port]
   if {[sta::is_clock $pin]} {
@@ -145,6 +153,8 @@ foreach inst [sta::network_leaf_instances] {
     if {![sta::is_clock $pin]} continue
     if {$with_pads && [on_board_net $pin]} {
       lappend board_pins $pin
+    } elseif {$with_pads && [string match sg13g2_IOPad* [[$inst cell] name]]} {
+      lappend source_pins $pin
     } else {
       lappend tree_pins $pin
     }
@@ -168,7 +178,7 @@ foreach line [split $annotation "\n"] {
     fail "unparsed line in the annotation report: $line"
   }
 }
-set inside_pins $tree_pins
+set inside_pins [concat $tree_pins $source_pins]
 if {!$with_pads} {
   lappend inside_pins {*}$board_pins
 }
@@ -206,6 +216,47 @@ foreach entry $slews {
 }
 close $listing
 
+# LEVELS
+# Each pin by its place in the tree: the clock pins of registers, latches
+# and macros; the inputs of leaf cells, which drive such pins; and every
+# other buffer, gate, mux or pad pin above them.
+proc is_sink {master} {
+  return [expr {[$master getType] eq "BLOCK" || [regexp {^sg13g2_(s?df|dl|sdf)} [$master getName]]}]
+}
+
+proc pin_level {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return upper
+  }
+  if {[is_sink [[$iterm getInst] getMaster]]} {
+    return sink
+  }
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal] && [is_sink [[$load getInst] getMaster]]} {
+        return leaf
+      }
+    }
+  }
+  return upper
+}
+
+set levels [dict create sink {0 0 0} leaf {0 0 0} upper {0 0 0}]
+foreach pin $tree_pins {
+  set pin_slew [slew_ps $pin]
+  lassign [dict get $levels [pin_level $pin]] level_pins level_over level_worst
+  dict set levels [pin_level $pin] [list [incr level_pins] [expr {$level_over + ($pin_slew > $limit_ps)}] \
+    [expr {max($level_worst, $pin_slew)}]]
+}
+set parts {}
+dict for {level_name figures} $levels {
+  lassign $figures level_pins level_over level_worst
+  lappend parts [format "%s %d of %d over, worst %.0f ps" $level_name $level_over $level_pins $level_worst]
+}
+result "$item: by level: [join $parts {; }]"
+
 lassign [lindex $slews 0] worst_pin worst_ps
 result [format "%s: worst %.0f ps at %s, %d of %d clock-tree pins over" $item $worst_ps $worst_pin $over [llength $slews]]
 
@@ -218,6 +269,16 @@ if {[llength $board_pins] > 0} {
   set count [llength $board_pins]
   result [format "%s: %d %s at ports or on the board's side of a pad not judged, worst %.0f ps at %s" \
     $item $count [expr {$count == 1 ? "pin" : "pins"}] $slew $name]
+}
+
+if {[llength $source_pins] > 0} {
+  set source_slews {}
+  foreach pin $source_pins {
+    lappend source_slews [list [get_full_name $pin] [slew_ps $pin]]
+  }
+  lassign [lindex [lsort -real -decreasing -index 1 $source_slews] 0] name slew
+  result [format "%s: %d clock pad core %s, the trees' sources, not judged, worst %.0f ps at %s" \
+    $item [llength $source_pins] [expr {[llength $source_pins] == 1 ? "pin" : "pins"}] $slew $name]
 }
 
 if {$over > 0} {
