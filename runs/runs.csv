@@ -1,5 +1,5 @@
 date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
-2026-12-24,rx_dsp,r1,place_global,-1.604,-142.726,-0.650,,,969251,LANES 6, first placement of the full RTL; LMS write-back path misses
+2026-12-24,rx_dsp,r1,place_global,-1.604,-142.726,-0.650,,,969251,"LANES 6, first placement of the full RTL; LMS write-back path misses"
 2026-12-24,rx_dsp,r1,place_detail,-1.791,-159.904,-0.639,0,,996227,repair_design only; no global-route overflow
 2026-12-24,rx_dsp,r2,place_global,-1.680,-747.193,-0.652,,,961309,"LANES 4, Han-Carlson adders; ideal clocks"
 2026-12-24,rx_dsp,r2,place_detail,-0.273,-9.966,-0.648,0,,988402,repair_design and worst-path setup repair; no global-route overflow
@@ -97,7 +97,7 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26,rx_dsp,r14a,eco_1,,,,,0,1121127,"from r13's route; 22 clock pins moved to leaves, 2 registers skewed; -0.06 ns estimated, -0.67 ns and hold -1.18 ns once extracted (the decoder's clock gate moved with the flops)"
 2026-12-26,rx_dsp,r14a,eco_2,,,,,0,1125853,"253 hold misses repaired, 7 registers skewed; -0.07 ns estimated"
 2026-12-26,rx_dsp,r14a,finish,-0.113,-0.310,0.006,,,1125853,"rst_n into u_gate_ffe's enable and coefficient write data; sign-off: electrical pass, clock pin slew 72 ps, port skew 1.18 ns"
-2026-12-26,rx_dsp,r14a,eco_3,-1.205,-396.29,0.051,,0,,"third pass: a dlygate4sd2_1 taken for a fanout buffer in the reset tree; not kept"
+2026-12-26,rx_dsp,r14a,eco_3,-1.205,-396.29,0.051,,0,,third pass: a dlygate4sd2_1 taken for a fanout buffer in the reset tree; not kept
 2026-12-26,mahlab_rx,r14a,finish,-0.098,,0.219,,,,"on r14a's views: scan hand-over latch into the partition's scan_in[1]; sign-off with the scan-input exception: setup +0.247 ns, BIST hold -0.106 ns (fe_data[0])"
 2026-12-26,rx_dsp,r14b,eco_1,,,,,0,,"flip-flops only, delay cells out of the design repair: 21 clock pins moved, 2 registers skewed; -0.29 ns and hold -0.11 ns once extracted"
 2026-12-26,rx_dsp,r14b,eco_2,,,,,,,"stopped in setup repair, RSZ-0074; with repair going on without rebuffering (r14c), a segmentation fault"
@@ -110,7 +110,7 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26,mahlab_rx,r15c,finish,0.173,,0.052,,0,159703,"reach buffers every 300 um at most; sign-off --only: slack, clocks, crossings, electrical, constrained, exceptions, antenna, parasitics pass"
 2026-12-26,rx_dsp,r16,eco_1,,,,,0,1121098,"as r15, with useful skew kept 0.1 ns inside the port skew bound: 1 register skewed, u_ffe/g_lms[3].part_high[20] left 0.294 ns after the mean"
 2026-12-26,rx_dsp,r16,eco_2,,,,,0,1121397,33 cells changed
-2026-12-26,rx_dsp,r16,finish,0.050,0.000,0.050,,,1121397,"the run's partition; sign-off below"
+2026-12-26,rx_dsp,r16,finish,0.050,0.000,0.050,,,1121397,the run's partition; sign-off below
 2026-12-26,mahlab_rx,r16,finish,0.150,,0.062,,0,,"on r16's views: sign-off port skew 0.570 ns in bist at slow, u_fe_rx/beat_data[0] before the mean"
 2026-12-26,mahlab_rx,r16b,eco_shift,,,,,0,,"test clock balance to the group's mean on routed wires: 5 buffers; sign-off beat_data[5] 0.541 ns after the mean, bist setup -0.186 ns on a scan lockup path"
 2026-12-26,mahlab_rx,r16c,eco_shift,,,,,0,160495,"front-end port registers centred on the mean: 2 buffers, 15 hold buffers"
