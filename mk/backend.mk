@@ -3,7 +3,7 @@
 # a new count reruns them and not the stages before.
 BACKEND_THREADS ?= 8
 OPENROAD_BACKEND = openroad -exit -no_init -threads $(BACKEND_THREADS)
-BACKEND_LIB = $(FLOW_LIB) flow/lib/backend.tcl
+BACKEND_LIB = $(FLOW_LIB) flow/lib/backend.tcl flow/lib/clock_reach.tcl
 
 KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_GDS = $(KIT_PLATFORM)/gds
@@ -21,7 +21,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 endef
 
 # PARTITION
-$(eval $(call backend_stage,rx_dsp,cts,$(BUILD)/rx_dsp/place_detail.odb,$(SDC_FILES_rx_dsp) flow/rx_dsp/skew.tcl))
+$(eval $(call backend_stage,rx_dsp,cts,$(BUILD)/rx_dsp/place_detail.odb,$(SDC_FILES_rx_dsp) flow/rx_dsp/skew.tcl flow/rx_dsp/trunk.tcl))
 $(eval $(call backend_stage,rx_dsp,route_global,$(BUILD)/rx_dsp/cts.odb,$(SDC_FILES_rx_dsp)))
 $(eval $(call backend_stage,rx_dsp,route,$(BUILD)/rx_dsp/route_global.odb,$(SDC_FILES_rx_dsp)))
 # The routed block is extracted in a session that saves no database, since

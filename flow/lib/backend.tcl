@@ -1,4 +1,5 @@
 source [file dirname [info script]]/stage.tcl
+source [file dirname [info script]]/clock_reach.tcl
 
 # Read the Liberty of each corner into its own timing corner. A hardened
 # block's view is listed at the slow corner (NAME_slow.lib), and every other

@@ -43,61 +43,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# DISTANT CLOCK PINS
-# A few clock pins hang far from the buffer that drives them: the hand-over
-# latches at the partition's scan pins, where the framer clock's small tree
-# reached chain 7's latch over 1 mm of wire, and registers that the tree
-# builder left on a branch buffer. Their slew reached 186 to 218 ps at the
-# typical corner, so each register or latch more than 300 um from its
-# driver gets a chain of buffers along the way, one every 300 um at most.
-# One buffer halfway left u_fe_rx/u_fifo.memory[4][10], 1,221 um from its
-# driver, at 150.5 ps against 150 ps at typical in r15.
-set reach_buffers 0
-set reach_pitch [ord::microns_to_dbu 300]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-foreach inst [$block getInsts] {
-  if {![regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} {
-    set clock_pin [$inst findITerm GATE_N]
+# CLOCK PADS
+# A pad's core pin drove the first wires of its tree itself: 729 ps of slew
+# at the slow corner at core_clk (run r8) and 760 ps at fe_clk (r16). A
+# buffer now stands beside the core pin of every clock pad. Behind the pad's
+# own edge of about 190 ps at the slow corner, a buf_4 sees 141 ps at its
+# input, a buf_8 146 ps and a buf_16 157 ps.
+foreach pad {core_clk fe_clk spi_sclk} {
+  set clock_pad_pin ""
+  foreach inst [$block getInsts] {
+    if {[regexp "(^|/)u_pad_$pad\$" [$inst getName]] && [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      set clock_pad_pin [$inst findITerm p2c]
+    }
   }
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  set clock_net [$clock_pin getNet]
-  if {[$clock_net getFirstOutput] eq "NULL"} continue
-  lassign [[$clock_net getFirstOutput] getAvgXY] found driver_x driver_y
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-  if {$distance <= $reach_pitch} continue
-
-  set stages [expr {($distance + $reach_pitch - 1) / $reach_pitch - 1}]
-  $clock_pin disconnect
-  set source_net $clock_net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set name clock_reach_[incr reach_buffers]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set buffered_net [odb::dbNet_create $block ${name}_out]
-    $buffered_net setSigType CLOCK
-    [$buffer findITerm A] connect $source_net
-    [$buffer findITerm X] connect $buffered_net
-    $buffer setLocation [expr {$driver_x + ($pin_x - $driver_x) * $stage / ($stages + 1)}] \
-      [expr {$driver_y + ($pin_y - $driver_y) * $stage / ($stages + 1)}]
-    $buffer setPlacementStatus PLACED
-    set source_net $buffered_net
+  if {$clock_pad_pin eq ""} {
+    error "no pad for $pad"
   }
-  $clock_pin connect $source_net
-  puts [format "%s: %d clock buffers along %.0f um" [$inst getName] $stages [ord::dbu_to_microns $distance]]
+  buffer_clock_source [$clock_pad_pin getNet] [$clock_pad_pin getBBox] ${pad}_pad sg13g2_buf_4
 }
-global_connect
-
-# CLOCK PAD
-# The core_clk pad's core pin drove the tree's first wires at 729 ps of
-# slew at the slow corner (run r8); a strong buffer now stands beside it.
-foreach inst [$block getInsts] {
-  if {[regexp {(^|/)u_pad_core_clk$} [$inst getName]] && [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-    set clock_pad_pin [$inst findITerm p2c]
-  }
-}
-buffer_clock_source [$clock_pad_pin getNet] [$clock_pad_pin getBBox] core_clk_pad sg13g2_buf_16
 global_connect
 
 # PARTITION CLOCK PIN
@@ -115,6 +78,24 @@ $clock_pin connect $buffered_net
 lassign [$clock_pin getAvgXY] found pin_x pin_y
 $pin_buffer setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]}]
 $pin_buffer setPlacementStatus PLACED
+global_connect
+
+# TREE LEGALIZATION
+# The builder put the top's register tree root over the partition (r16),
+# and legalization then took it 800 um away. The tree is legalized before
+# its reach is measured.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+# REACH
+# The builder's branch buffers drove leaves up to 1 mm away, and the pads'
+# and the test clock muxes' nets crossed the core (r16: 450 to 680 ps of
+# slew at the slow corner on the front-end tree). Loads more than 200 um
+# from their driver are grouped and reached through a buf_8 every 200 um,
+# round the partition.
+set reach_buffers [repair_clock_reach [clock_tree_nets] 200 200 80 8 sg13g2_buf_8 clock_reach [clock_obstacles 2.0]]
+puts "Clock reach: $reach_buffers buffers"
 global_connect
 
 # The SDC is read again with the tree built, so that the port budgets count
@@ -228,10 +209,13 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # LEGAL PLACEMENT
+# There is no mirroring pass. optimize_mirroring gave one clock buffer of the
+# top another orientation from run to run on the same input (3,397 or 3,398
+# cells mirrored, r16's clock tree stage and a rebuild of its inputs), and
+# every stage after followed it.
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
 check_placement
 
 # TIMING

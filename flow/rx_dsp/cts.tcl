@@ -1,6 +1,8 @@
 source flow/rx_dsp/setup.tcl
 source flow/lib/backend.tcl
 source flow/rx_dsp/skew.tcl
+source flow/rx_dsp/trunk.tcl
+source /opt/signoff/sdc.tcl
 
 read_corners {slow fast}
 load_stage place_detail
@@ -16,6 +18,49 @@ set_routing_layers -signal $min_layer-$max_layer
 # buffers to match it (r9's first clock tree).
 set sram_clocks [concat [detach_macro_clocks $sram_masters A_CLK] [detach_macro_clocks $sram_masters A_BIST_CLK]]
 
+# CLOCK ROOT
+# The clock pin's net reached the root buffers 1 mm away, 545 ps of slew at
+# the slow corner (run r8); a strong buffer now stands at the pin.
+buffer_clock_pin clk sg13g2_buf_16
+
+# BAND TAPS AND TRUNKS
+# Trees that the builder spread over the whole core put leaves on both sides
+# of a macro pair under one buffer, and the router took those nets round the
+# pair's end: 1.2 to 1.7 mm of wire and 477 ps of slew at the slow corner
+# (r16). The root's net and each clock gate's net, behind a buf_8 at the
+# gate (a buf_16 there saw 144 ps at its input at the slow corner), now get
+# a tap in every band that they serve, reached by repeaters every 200 um
+# along the bands and the channels beside the stack. Clock gates hang on
+# taps of their own, so that the register taps can be delayed alone.
+set block [ord::get_db_block]
+set rows [macro_rows $macro_halo]
+set bands [clock_bands $rows]
+set clock_nets [list [$block findNet clk_root]]
+foreach inst [$block getInsts] {
+  if {[string match *lgcp* [[$inst getMaster] getName]]} {
+    set gate_output [$inst findITerm GCLK]
+    set name [string map {. _ / _} [$inst getName]]
+    buffer_clock_source [$gate_output getNet] [$gate_output getBBox] $name sg13g2_buf_8
+    lappend clock_nets [$block findNet ${name}_root]
+  }
+}
+set taps {}
+set repeaters 0
+foreach net $clock_nets {
+  set net_taps [band_taps $net $rows $bands sg13g2_buf_16]
+  incr repeaters [build_trunk $net $net_taps $rows $bands 200 sg13g2_buf_16 30]
+  lappend taps {*}$net_taps
+}
+set tree_nets {}
+foreach tap $taps {
+  lassign $tap inst tap_net kind band
+  if {$kind eq "register"} {
+    lappend tree_nets [$tap_net getName]
+  }
+}
+puts "Clock trunks: [llength $taps] taps, $repeaters repeaters, [llength $tree_nets] band trees"
+global_connect
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
 # most 7 registers and leave a place for an SRAM clock pin. Buffers every
@@ -23,6 +68,7 @@ set sram_clocks [concat [detach_macro_clocks $sram_masters A_CLK] [detach_macro_
 # which the top must match in its own tree and which costs the top's root
 # gate its enable margin; every 200 um halves the distance buffers.
 clock_tree_synthesis \
+  -clk_nets $tree_nets \
   -sink_clustering_enable \
   -sink_clustering_size 7 \
   -sink_clustering_max_diameter 60 \
@@ -31,12 +77,34 @@ clock_tree_synthesis \
   -repair_clock_nets
 attach_macro_clocks $sram_clocks 8 sg13g2_buf_8
 
-# ROOT AND FANOUT
-# The clock pin's net reached the root buffers 1 mm away, 545 ps of slew at
-# the slow corner (run r8); a strong buffer now stands at the pin. A tree
-# buffer over Liberty's fanout limit hands its loads to new buffers.
-buffer_clock_pin clk sg13g2_buf_16
+# FANOUT
+# A tree buffer over Liberty's fanout limit hands its loads to new buffers.
 split_clock_fanout 8 sg13g2_buf_16
+global_connect
+
+# TREE LEGALIZATION
+# The builder put the top's register tree root over the partition (r16),
+# and legalization then took it 800 um away. The tree is legalized before
+# its reach is measured.
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+
+# REACH
+# The builder's last branch buffers drove leaf buffers up to 600 um away in
+# a star, 340 ps of slew at the slow corner on the first banded tree. Loads
+# more than 200 um from their driver are grouped and reached through a
+# buf_8 every 200 um, which held the first banded tree to 132 ps on the
+# placement estimate. The trunks keep their own pitch.
+set reach_nets {}
+foreach net [clock_tree_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![regexp {^clock_trunk_|_root_buffer$} [[$driver getInst] getName]]} {
+    lappend reach_nets $net
+  }
+}
+set reach_buffers [repair_clock_reach $reach_nets 200 200 80 8 sg13g2_buf_8 clock_reach [clock_obstacles $macro_halo]]
+puts "Clock reach: $reach_buffers buffers"
 global_connect
 
 # The SDC is read again with the tree built, so that the port budgets count
@@ -44,6 +112,14 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# TAP BALANCE
+# The band trees are built one at a time, so each register tap is delayed
+# until its registers' mean arrival is within half a buffer of the latest
+# tap's.
+set ::tap_delay_limit 24
+balance_taps clk_core $taps sg13g2_buf_2 $::tap_delay_limit
+global_connect
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
@@ -81,10 +157,11 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # LEGAL PLACEMENT
+# There is no mirroring pass: optimize_mirroring changes from run to run on
+# the same input (the top's clock tree stage, r16).
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
 check_placement
 
 # TIMING

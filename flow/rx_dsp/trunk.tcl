@@ -1,0 +1,309 @@
+# Clock trunks that follow the floorplan: the macro rows split the core into
+# bands, every clock net gets a tap in each band that it serves, and the taps
+# are reached through repeaters that run along the bands and down the
+# channels beside the macro stack. The tree builder then works inside one
+# band at a time.
+
+# FLOORPLAN
+# Macro rows are merged by their vertical extent, each widened by the halo.
+proc macro_rows {halo} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $halo]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}] \
+      [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+  }
+  set rows {}
+  foreach box [lsort -integer -index 0 $boxes] {
+    lassign $box y_min y_max x_min x_max
+    if {[llength $rows] > 0 && $y_min <= [lindex $rows end 1]} {
+      lassign [lindex $rows end] row_y_min row_y_max row_x_min row_x_max
+      lset rows end [list $row_y_min [expr {max($row_y_max, $y_max)}] \
+        [expr {min($row_x_min, $x_min)}] [expr {max($row_x_max, $x_max)}]]
+    } else {
+      lappend rows $box
+    }
+  }
+  return $rows
+}
+
+# The free bands between the rows, as {y_min y_max}
+proc clock_bands {rows} {
+  set core [[ord::get_db_block] getCoreArea]
+  set bands {}
+  set bottom [$core yMin]
+  foreach row $rows {
+    lassign $row y_min y_max
+    if {$y_min - $bottom > [ord::microns_to_dbu 20]} {
+      lappend bands [list $bottom $y_min]
+    }
+    set bottom [expr {max($bottom, $y_max)}]
+  }
+  if {[$core yMax] - $bottom > [ord::microns_to_dbu 20]} {
+    lappend bands [list $bottom [$core yMax]]
+  }
+  return $bands
+}
+
+# A point beside a macro row belongs to the nearest band.
+proc band_of {bands y} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach band $bands {
+    lassign $band y_min y_max
+    set distance [expr {$y < $y_min ? $y_min - $y : ($y > $y_max ? $y - $y_max : 0)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc in_row {rows x y} {
+  foreach row $rows {
+    lassign $row y_min y_max x_min x_max
+    if {$y > $y_min && $y < $y_max && $x > $x_min && $x < $x_max} {
+      return 1
+    }
+    if {$y > $y_min && $y < $y_max} {
+      return 2
+    }
+  }
+  return 0
+}
+
+# PATHS
+# Within a band a trunk runs along the band first. Between bands it runs to
+# the nearer channel beside the stack, along it, and into the far band.
+proc trunk_path {rows bands from to channel_offset} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set stack_x_min [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 2}]]
+  set stack_x_max [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 3}]]
+  set beside_row [expr {[in_row $rows $from_x $from_y] == 2}]
+  if {[band_of $bands $from_y] == [band_of $bands $to_y] && !$beside_row} {
+    set points [list $from [list $to_x $from_y] $to]
+  } elseif {$from_x < $stack_x_min || $from_x > $stack_x_max} {
+    set points [list $from [list $from_x $to_y] $to]
+  } else {
+    set west [expr {$stack_x_min - $channel_offset}]
+    set east [expr {$stack_x_max + $channel_offset}]
+    set channel [expr {abs($from_x - $west) + abs($to_x - $west) < abs($from_x - $east) + abs($to_x - $east) ? $west : $east}]
+    set points [list $from [list $channel $from_y] [list $channel $to_y] $to]
+  }
+  set path [list [lindex $points 0]]
+  foreach point [lrange $points 1 end] {
+    if {$point ne [lindex $path end]} {
+      lappend path $point
+    }
+  }
+  return $path
+}
+
+proc path_length {path} {
+  set length 0
+  foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+  }
+  return $length
+}
+
+proc point_along {path distance} {
+  foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $length} {
+      set fraction [expr {$length == 0 ? 0.0 : double($distance) / $length}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    }
+    set distance [expr {$distance - $length}]
+  }
+  return [lindex $path end]
+}
+
+# NETLIST EDITS
+proc clock_buffer {master name x y source} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# A tap in the band's free rows, at the centre of its loads
+proc tap_location {bands band x y} {
+  lassign [lindex $bands $band] y_min y_max
+  set margin [ord::microns_to_dbu 10]
+  return [list $x [expr {max($y_min + $margin, min($y_max - $margin, $y))}]]
+}
+
+# TAPS
+# The net's loads are grouped by band and by kind, clock gates apart from
+# registers, and each group is moved onto a tap of its own. Returns
+# {tap_inst tap_net kind band} for each group.
+proc band_taps {net rows bands tap_master} {
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set kind [expr {[string match *lgcp* [[[$iterm getInst] getMaster] getName]] ? "gate" : "register"}]
+    dict lappend groups [list [band_of $bands $y] $kind] [list $iterm $x $y]
+  }
+  set taps {}
+  dict for {key items} $groups {
+    lassign $key band kind
+    set x 0
+    set y 0
+    foreach item $items {
+      set x [expr {$x + [lindex $item 1]}]
+      set y [expr {$y + [lindex $item 2]}]
+    }
+    lassign [tap_location $bands $band [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]] tap_x tap_y
+    set name clock_tap_[string map {/ _ . _} [$net getName]]_${kind}_$band
+    set tap_net [clock_buffer $tap_master $name $tap_x $tap_y $net]
+    foreach item $items {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $tap_net
+    }
+    set tap [[ord::get_db_block] findInst $name]
+    [$tap findITerm A] disconnect
+    lappend taps [list $tap $tap_net $kind $band]
+    puts [format "%s: %d %s loads in band %d on %s at %.0f %.0f um" [$net getName] [llength $items] $kind $band \
+      $name [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]]
+  }
+  return $taps
+}
+
+# TRUNK
+# Repeaters stand every pitch along each tap's path from the driver. Paths
+# that run together share their repeaters, so a spine serves every band
+# that lies along it.
+proc build_trunk {net taps rows bands pitch repeater_master channel_offset} {
+  set block [ord::get_db_block]
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set step [ord::microns_to_dbu $pitch]
+  set offset [ord::microns_to_dbu $channel_offset]
+  set prefix clock_trunk_[string map {/ _ . _} [$net getName]]
+  set repeaters [dict create]
+  foreach tap $taps {
+    lassign $tap inst tap_net kind band
+    lassign [$inst getLocation] tap_x tap_y
+    set path [trunk_path $rows $bands [list $driver_x $driver_y] [list $tap_x $tap_y] $offset]
+    set length [path_length $path]
+    set source $net
+    set key ""
+    for {set distance $step} {$distance < $length} {incr distance $step} {
+      lassign [point_along $path $distance] x y
+      set key "$key/$x,$y"
+      if {![dict exists $repeaters $key]} {
+        dict set repeaters $key [clock_buffer $repeater_master ${prefix}_[dict size $repeaters] $x $y $source]
+      }
+      set source [dict get $repeaters $key]
+    }
+    [$inst findITerm A] connect $source
+    puts [format "%s: tap %s over %.0f um" [$net getName] [$inst getName] [ord::dbu_to_microns $length]]
+  }
+  return [dict size $repeaters]
+}
+
+# BALANCE
+# The tree builder balances each tap's tree alone, so the taps are brought
+# to the latest one's mean register arrival at the slow corner by buffers in
+# series ahead of each tap.
+
+# Register clock pins below a net, through the tree's buffers only
+proc tap_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[tap_registers [$output getNet]]
+        }
+      }
+    } elseif {[regexp {^sg13g2_s?df} $master]} {
+      lappend pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+proc tap_arrivals {clock groups} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrival [dict create]
+  dict for {pin corners} $pins {
+    dict set arrival [get_full_name $pin] [dict get $corners slow]
+  }
+  set means [dict create]
+  dict for {tap names} $groups {
+    set sum 0.0
+    foreach name $names {
+      set sum [expr {$sum + [dict get $arrival $name]}]
+    }
+    dict set means $tap [expr {$sum / [llength $names] * 1e9}]
+  }
+  return $means
+}
+
+proc balance_taps {clock taps delay_master max_stages} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach tap $taps {
+    lassign $tap inst tap_net kind band
+    if {$kind ne "register"} continue
+    set names [tap_registers $tap_net]
+    if {[llength $names] == 0} {
+      error "no registers below [$tap_net getName]"
+    }
+    dict set groups [$inst getName] $names
+  }
+
+  # The target is the latest tap's mean before any delay goes in. A tap takes
+  # another buffer while it is more than half a buffer's delay early, each
+  # buffer's delay taken from the one before it at that tap.
+  set means [tap_arrivals $clock $groups]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set steps [dict map {name mean} $means {expr {0.15}}]
+  set stages [dict map {name mean} $means {expr {0}}]
+  for {set round 0} {$round < $max_stages} {incr round} {
+    set early {}
+    dict for {name mean} $means {
+      if {$target - $mean > 0.5 * [dict get $steps $name]} {
+        lappend early $name
+      }
+    }
+    if {[llength $early] == 0} break
+    foreach name $early {
+      set inst [$block findInst $name]
+      set input [$inst findITerm A]
+      set source [$input getNet]
+      $input disconnect
+      lassign [$inst getLocation] x y
+      set count [dict incr stages $name]
+      $input connect [clock_buffer $delay_master ${name}_delay_$count $x $y $source]
+    }
+    set before $means
+    set means [tap_arrivals $clock $groups]
+    foreach name $early {
+      dict set steps $name [expr {max(0.02, [dict get $means $name] - [dict get $before $name])}]
+    }
+  }
+  dict for {name mean} $means {
+    puts [format "Tap %s: %.3f ns, %d delay buffers, target %.3f ns" $name $mean [dict get $stages $name] $target]
+  }
+}
