@@ -110,25 +110,45 @@ valid and pair change one core cycle (7.512 ns) after each rising edge of
 In test mode (``test_mode`` high) the front-end and SPI domains are clocked
 from ``core_clk`` through ``clk_mux``, and every ``clk_gate`` is open.
 
-The partition's clock tree starts at a ``sg13g2_buf_16`` beside its ``clk``
-pin. Its insertion delay, from the pin to the registers, is what the top's
-tree matches; the partition's timing views of run r9 give:
+Clock trees
+-----------
 
-.. list-table::
-   :header-rows: 1
+Every pin of every clock tree, from the buffer beside a clock's source to
+the clock pins of registers, latches and macros, stays within 150 ps of
+slew at every corner and in every mode. Each mode's SDC states it as
+``set_max_transition -clock_path 0.150``. The figure is the sign-off's bar
+for a register's clock pin at the typical corner; we hold every pin of the
+tree to it at the slow corner too, where the same net is about 1.4 times
+slower, so that a tree that meets it there keeps that margin at typical,
+and a slow edge on a buffer or gate input cannot add the variation of its
+delay to the insertion that the top matches. The clock-slew check reads
+its bar from the SDC. OpenSTA leaves clock-path transition limits
+unchecked, and so does sign-off's electrical check (seen with the line
+added to r16's top: 760 ps passed), so the tree builder, repair and
+sign-off do not hold the trees to it; the check does.
 
-   * - corner
-     - least (ns)
-     - most (ns)
-   * - slow
-     - 1.986
-     - 3.024
-   * - typical
-     - 1.304
-     - 2.107
-   * - fast
-     - 0.917
-     - 1.550
+- Partition. The macro rows split the core into three bands of logic, with
+  a channel on each side of the stack. The root buffer stands at the
+  ``clk`` pin. The root's net and each clock gate's net, behind a buffer at
+  the gate, get a tap in every band that they serve, at the centre of their
+  loads there, and the taps are reached by ``sg13g2_buf_16`` repeaters
+  every 200 um along the bands and the channels. The tree builder then
+  builds each tap's tree inside its band, so no branch crosses the stack.
+  Each register tap is delayed by buffers until its registers' mean
+  arrival is within half a buffer of the latest tap's.
+- Both levels. After the tree is legalized, every clock load more than
+  200 um from its driver is grouped with its neighbours and reached through
+  ``sg13g2_buf_8`` repeaters every 200 um, round the macros and the
+  partition.
+- Top. A ``sg13g2_buf_4`` stands beside the core pin of each clock pad.
+  The pad's core pin is the trees' source: its edge is the pad's own
+  behind the board's, about 190 ps at the slow corner whatever it drives,
+  and the check reports it without judging it.
+
+The partition's insertion delay, from the pin to the registers, is what
+the top's tree matches. Its timing views give:
+
+INSERTION_TABLE
 
 Resets
 ======

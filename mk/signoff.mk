@@ -1,15 +1,18 @@
 # SIGN-OFF
 # make signoff builds both levels to GDS, runs the partition's whole
-# sign-off and then the top's, and then the project's own checks. Every step
-# runs even when one before it fails, and the target fails if any did.
-# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
-SIGNOFF_JOBS ?= 8
+# sign-off and then the top's, and then the project's own checks. The
+# partition's sign-off starts as soon as its GDS stands and runs beside the
+# top's flow, and the own checks run beside the top's sign-off, each with
+# its own threads. Every step runs even when another fails, and the target
+# fails if any did. SIGNOFF_FLAGS=--record writes each level's figures to
+# runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = four-state tm2-spacing clock-slew scan-enable flat-timing idle-power ir-drop scan-flush gate-checks
 
 .PHONY: signoff signoff-rx_dsp signoff-mahlab_rx own-checks handoff
 
-signoff-rx_dsp: gds
+signoff-rx_dsp: $(BUILD)/rx_dsp/rx_dsp.gds
 	signoff run signoff/rx_dsp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rx_dsp
 
 signoff-mahlab_rx: gds
@@ -22,12 +25,9 @@ own-checks: gds
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-signoff: gds
-	@failed=""; \
-	for step in handoff signoff-rx_dsp signoff-mahlab_rx own-checks; do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi
+signoff:
+	@$(MAKE) --no-print-directory -k -j 4 --output-sync=target handoff signoff-rx_dsp signoff-mahlab_rx own-checks \
+	  || { echo "sign-off steps failed"; exit 1; }
 
 # HAND-OFF VIEWS
 # What chip integration takes: the filled chip with its seal ring, the

@@ -2,16 +2,14 @@
 # path round the macros, so that no clock wire runs longer than a pitch.
 
 # OBSTACLES
-# Each placed macro or hardened block, widened by a margin, as
-# {x_min y_min x_max y_max} in database units
-proc clock_obstacles {margin} {
-  set spacing [ord::microns_to_dbu $margin]
+# Each placed macro or hardened block as {x_min y_min x_max y_max} in
+# database units
+proc clock_obstacles {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} continue
     set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
-      [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   return $boxes
 }
@@ -50,14 +48,19 @@ proc polyline_length {path} {
 }
 
 # PATHS
-# The shortest free path among the two L shapes and the L shapes through
-# any obstacle's corner; the plain L along x first if none is free.
-proc clock_path {from to obstacles} {
+# The shortest free path among the two L shapes and the L shapes through a
+# point beside any obstacle's corner, offset from it; the plain L along x
+# first if none is free.
+proc clock_path {from to obstacles offset} {
   lassign $from x0 y0
   lassign $to x1 y1
   set candidates [list [list $from [list $x1 $y0] $to] [list $from [list $x0 $y1] $to]]
   foreach box $obstacles {
     lassign $box box_x_min box_y_min box_x_max box_y_max
+    set box_x_min [expr {$box_x_min - $offset}]
+    set box_y_min [expr {$box_y_min - $offset}]
+    set box_x_max [expr {$box_x_max + $offset}]
+    set box_y_max [expr {$box_y_max + $offset}]
     foreach corner [list [list $box_x_min $box_y_min] [list $box_x_min $box_y_max] \
                          [list $box_x_max $box_y_min] [list $box_x_max $box_y_max]] {
       lassign $corner cx cy
@@ -105,14 +108,16 @@ proc polyline_point {path distance} {
 # Loads beyond reach of the driver are grouped, the farthest first, with
 # the loads within a cluster's radius of it, up to the fanout limit less
 # one. Each group gets a buffer at its centre, reached from the driver by
-# repeaters every pitch along its path; groups whose paths run together
-# share those repeaters. Returns the number of buffers added.
-proc repair_clock_reach {nets reach pitch radius max_fanout master prefix obstacles} {
+# repeaters every pitch along its path, which turns at an offset from the
+# obstacles' corners; groups whose paths run together share those
+# repeaters. Returns the number of buffers added.
+proc repair_clock_reach {nets reach pitch radius max_fanout master prefix obstacles offset} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $master]
   set reach_dbu [ord::microns_to_dbu $reach]
   set pitch_dbu [ord::microns_to_dbu $pitch]
   set radius_dbu [ord::microns_to_dbu $radius]
+  set offset_dbu [ord::microns_to_dbu $offset]
   set added 0
   foreach net $nets {
     set driver [$net getFirstOutput]
@@ -157,7 +162,7 @@ proc repair_clock_reach {nets reach pitch radius max_fanout master prefix obstac
         set y [expr {$y + [lindex $item 2]}]
       }
       set centre [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
-      set path [clock_path [list $driver_x $driver_y] $centre $obstacles]
+      set path [clock_path [list $driver_x $driver_y] $centre $obstacles $offset_dbu]
       set length [polyline_length $path]
       set source $net
       set key ""

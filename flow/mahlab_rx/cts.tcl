@@ -10,6 +10,20 @@ load_stage place_detail
 set_corner_rc
 set_routing_layers -signal $min_layer-$max_layer
 
+# TEST CLOCK MUX INPUTS
+# The test clock muxes stand beside the registers they clock, away from the
+# core_clk pad, and the tree builder hung their core inputs on its branches:
+# with repeaters on those long nets the front-end registers ran 1.5 ns after
+# the core's in shift. Their core inputs leave the net here and join the
+# pad's root buffer once the tree stands.
+set block [ord::get_db_block]
+set mux_inputs {}
+foreach mux {u_fe_clock_mux u_spi_clock_mux u_framer_clock_mux} {
+  set pin [[$block findInst u_test_ctrl/$mux.u_cell] findITerm A1]
+  lappend mux_inputs [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
 # most 8 registers.
@@ -28,7 +42,6 @@ global_connect
 # falling edge that put MISO's register 1.29 ns after SCLK's mean port
 # register arrival in r6, over the 1.2 ns allowed, so each such inverter is
 # sized up.
-set block [ord::get_db_block]
 set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_inv_1"} continue
@@ -43,12 +56,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+foreach item $mux_inputs {
+  lassign $item pin net_name
+  $pin connect [$block findNet $net_name]
+}
+
 # CLOCK PADS
 # A pad's core pin drove the first wires of its tree itself: 729 ps of slew
 # at the slow corner at core_clk (run r8) and 760 ps at fe_clk (r16). A
-# buffer now stands beside the core pin of every clock pad. Behind the pad's
-# own edge of about 190 ps at the slow corner, a buf_4 sees 141 ps at its
-# input, a buf_8 146 ps and a buf_16 157 ps.
+# buf_16 now stands beside the core pin of every clock pad, behind a buf_4:
+# behind the pad's own edge of about 190 ps at the slow corner, a buf_4 sees
+# 141 ps at its input, a buf_8 146 ps and a buf_16 157 ps, and a buf_4 alone
+# left the tree's first buffer at 158 ps.
 foreach pad {core_clk fe_clk spi_sclk} {
   set clock_pad_pin ""
   foreach inst [$block getInsts] {
@@ -59,7 +78,8 @@ foreach pad {core_clk fe_clk spi_sclk} {
   if {$clock_pad_pin eq ""} {
     error "no pad for $pad"
   }
-  buffer_clock_source [$clock_pad_pin getNet] [$clock_pad_pin getBBox] ${pad}_pad sg13g2_buf_4
+  buffer_clock_source [$clock_pad_pin getNet] [$clock_pad_pin getBBox] ${pad}_pad sg13g2_buf_16
+  buffer_clock_source [$clock_pad_pin getNet] [$clock_pad_pin getBBox] ${pad}_pad_input sg13g2_buf_4
 }
 global_connect
 
@@ -93,8 +113,11 @@ set_placement_padding -global -left 0 -right 0
 # and the test clock muxes' nets crossed the core (r16: 450 to 680 ps of
 # slew at the slow corner on the front-end tree). Loads more than 200 um
 # from their driver are grouped and reached through a buf_8 every 200 um,
-# round the partition.
-set reach_buffers [repair_clock_reach [clock_tree_nets] 200 200 80 8 sg13g2_buf_8 clock_reach [clock_obstacles 2.0]]
+# round the partition 15 um off its corners, in the middle of the ring of
+# logic around it. Turning at its edge, the repeaters crowded the
+# partition's pins and the trial route of the BIST stage overflowed east of
+# it; at every 300 um a leaf buffer saw 151 ps on the placement estimate.
+set reach_buffers [repair_clock_reach [clock_tree_nets] 200 200 80 8 sg13g2_buf_8 clock_reach [clock_obstacles] 15.0]
 puts "Clock reach: $reach_buffers buffers"
 global_connect
 

@@ -103,7 +103,7 @@ foreach net [clock_tree_nets] {
     lappend reach_nets $net
   }
 }
-set reach_buffers [repair_clock_reach $reach_nets 200 200 80 8 sg13g2_buf_8 clock_reach [clock_obstacles $macro_halo]]
+set reach_buffers [repair_clock_reach $reach_nets 200 200 80 8 sg13g2_buf_8 clock_reach [clock_obstacles] [expr {$macro_halo + 4.0}]]
 puts "Clock reach: $reach_buffers buffers"
 global_connect
 

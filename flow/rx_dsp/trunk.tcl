@@ -294,7 +294,8 @@ proc balance_taps {clock taps delay_master max_stages} {
       set source [$input getNet]
       $input disconnect
       lassign [$inst getLocation] x y
-      set count [dict incr stages $name]
+      dict incr stages $name
+      set count [dict get $stages $name]
       $input connect [clock_buffer $delay_master ${name}_delay_$count $x $y $source]
     }
     set before $means
