@@ -39,37 +39,12 @@ start_eco $max_layer
 # rounded down. A balance to the group's mean arrival instead put
 # beat_data[5] 0.541 ns after the mean and a scan lockup path into the SPI
 # domain at -0.186 ns.
-proc pad_registers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[pad_registers [$output getNet]]
-        }
-      }
-    } elseif {[regexp {^sg13g2_s?df} $master] && [$inst findITerm D] ne "NULL"} {
-      set driver [[[$inst findITerm D] getNet] getFirstOutput]
-      while {$driver ne "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
-        set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-      }
-      if {$driver ne "NULL" && [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
-        lappend found "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $found
-}
-
 if {$mode eq "shift"} {
   source /opt/signoff/sdc.tcl
   source flow/mahlab_rx/test_clocks.tcl
   set mux u_fe_clock_mux
   set inst [[ord::get_db_block] findInst u_test_ctrl/$mux.u_cell]
-  set ports [pad_registers [[$inst findITerm X] getNet]]
+  set ports [clocked_registers [[$inst findITerm X] getNet] fed_by_pad]
   lassign [::clock_arrival::measure clk_core] name pins means
   set mean [expr {[dict get $means slow] * 1e9}]
   set offsets {}

@@ -1,5 +1,6 @@
-# Register clock pins behind a clock net, through buffers and inverters
-proc clocked_registers {net} {
+# Register clock pins behind a clock net, through buffers and inverters,
+# of the registers that the optional procedure accepts
+proc clocked_registers {net {accept {}}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -8,14 +9,27 @@ proc clocked_registers {net} {
     if {[regexp {^sg13g2_(buf|inv)_} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[clocked_registers [$output getNet]]
+          lappend found {*}[clocked_registers [$output getNet] $accept]
         }
       }
-    } elseif {[regexp {^sg13g2_(s?df|dl)} $master]} {
+    } elseif {[regexp {^sg13g2_(s?df|dl)} $master] && ($accept eq "" || [$accept $inst])} {
       lappend found "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
     }
   }
   return $found
+}
+
+# A register whose D comes from a pad, through buffers and delay cells
+proc fed_by_pad {inst} {
+  set input [$inst findITerm D]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[$input getNet] getFirstOutput]
+  while {$driver ne "NULL" && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return [expr {$driver ne "NULL" && [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]}]
 }
 
 # Mean slow-corner arrival of the group's registers minus the others'
