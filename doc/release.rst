@@ -5,7 +5,7 @@ Releases
 Release 1.1
 ===========
 
-Release 1.1 of mahlab-rx is the commit tagged ``v1.1``. Its figures come
+Release 1.1 of mahlab-rx is commit 5c4b8a6. Its figures come
 from run r16, which built both levels from r13's routed partition (its
 stages up to the routed database are keyed by the hashes of their inputs
 and were kept) with eight threads in every flow stage, and ran
@@ -129,7 +129,7 @@ figures.
 Release 1.0
 ===========
 
-Release 1.0 of mahlab-rx is the commit tagged ``v1.0``. Its figures come
+Release 1.0 of mahlab-rx is commit 27a292e. Its figures come
 from run r13, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build
 folder, with eight threads in every flow stage. The checkout moved from
 aeb0547 to a518906 while r13 ran, each time before any stage that reads a

@@ -18,7 +18,7 @@ are in `runs/`.
 
 ## Status
 
-This is release 1.1 (tag `v1.1`). Every figure below comes from run r16,
+This is release 1.1, commit 5c4b8a6. Every figure below comes from run r16,
 unless the row names another. r16 built both levels from r13's routed
 partition with the ECO passes and top stages of this release and ran
 `signoff` whole on each level with `--record`, the partition first, and
