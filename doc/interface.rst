@@ -113,8 +113,9 @@ edge. The first eight bits are the command: bit 7 is 1 for a read and bits
 
 ``spi_cs_n`` stays high for at least four core cycles between transfers.
 A transfer cut short by ``spi_cs_n`` rising is ignored. Commands are
-executed in the order received. A write is complete in the core domain
-before the next transfer's command can be executed.
+executed in the order received, and a command held by the partition holds
+the ones behind it (see Held requests below). A write is complete in the
+core domain before the next transfer's command can be executed.
 
 Registers
 =========
@@ -243,6 +244,73 @@ fetch meets the LMS, the staging word holds the values after the
 write-backs of the slot in whose window it ran.
 
 After reset every coefficient and delay-line sample is zero.
+
+Held requests
+-------------
+
+The top runs SPI commands one at a time. Up to four wait in its queue
+behind the one in progress, and a command that arrives while four are
+waiting is lost. The partition holds a request, by not raising
+``reg_ack``, in one case only: a write to ``COEF_SEL``, ``COEF_LO``,
+``COEF_HI``, ``SMP_SEL`` or ``WINDOW_CMD`` while an earlier window command
+has not completed. A window command with none ahead of it is acknowledged
+at once and then waits by itself, with ``WINDOW_BUSY`` high. Every command
+behind a held write waits, reads of chip registers included.
+
+The top clears the read word when a read's command byte reaches the core
+domain, two or three core cycles after the eighth rising ``spi_sclk`` edge.
+It writes the register's value into the word only if it runs the read
+within 24 core cycles of that, which leaves a margin before the SPI side
+takes the word at the 16th falling edge (8.5 SCLK periods after the eighth
+rising edge, about 45 core cycles at 25 MHz). A read that waits longer
+behind a held write therefore returns zero, never an older result. A read
+lost to a full queue is not cleared and returns the word of the read
+before it, so the host sends at most four commands behind a write that it
+knows to be held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold condition
+     - held request
+     - acknowledged
+     - read queued behind it
+   * - BIST running
+     - A window command written during BIST waits for its end. The next
+       write to a staging register or ``WINDOW_CMD`` is held.
+     - once BIST has ended and the waiting command has run, a few cycles
+       after ``bist_done`` rises
+     - zero for a read that arrives while BIST runs; a read that arrives
+       after ``bist_done`` rises is answered as the queue drains
+   * - soft reset
+     - None. The top drops a partition write at once and answers a
+       partition read with zero, without a request.
+     - at once
+     - a chip register returns its value, a partition register zero while
+       the soft reset runs
+   * - memory initialization
+     - None at the pins. A window command written during it waits for its
+       end, but no second write can follow within the 64 cycles.
+     - at once
+     - its value
+   * - window busy in traffic
+     - A window command waits for a slot that keeps its window. The next
+       write to a staging register or ``WINDOW_CMD`` is held.
+     - once the command has run, within one slot in steady traffic and at
+       the end of a backlog in which every slot ends at cycle 11 without
+       its window
+     - zero while a backlog holds the write
+
+Commands queued behind a held write run back to back once it is
+acknowledged. Where one of them starts a soft reset, the partition writes
+after it are dropped and partition reads return zero, as in the soft reset
+row.
+
+The memory initialization holds no write at the pins. A write takes 24
+SCLK periods (960 ns at 25 MHz), longer than the initialization (64 core
+cycles, 481 ns), and commands queued behind a soft reset run inside the
+soft reset. For the same reason, in steady traffic a window command has
+always run before the next write arrives.
 
 Partition ports
 ===============
@@ -385,6 +453,12 @@ Where requests meet
        are still sent; traffic restarts at the next frame start
    * - soft reset and a register access
      - partition registers read zero and drop writes while it runs
+   * - a read and a held write ahead of it
+     - the read returns zero once it has waited 24 core cycles (Held
+       requests)
+   * - a command and four commands waiting
+     - the command is lost; a lost read returns the word of the read
+       before it
    * - ``rst_n`` and an SPI transfer
      - the transfer is lost; the first full transfer after release is
        executed
