@@ -898,6 +898,34 @@ module mahlab_rx_tb;
       fail($sformatf("%s: bist_done is %b while BIST runs", what, bist_done));
   endtask
 
+  // HELD REQUESTS
+  // A staging write waits behind a window command that cannot run yet, and the commands after it
+  // wait in the top's queue. The top clears the read word when a read arrives, so a read still
+  // queued at its data phase returns zero, chip registers included.
+  task automatic expect_word(input logic [6:0] address, input logic [15:0] data, input logic [15:0] value,
+                             input string what);
+    if (data !== value)
+      fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h", what, address, data, value));
+  endtask
+
+  task automatic release_after_bist(input int delay);
+    int unsigned start;
+    start = core_cycles;
+    while (bist_done !== 1'b1 && core_cycles - start < 60000)
+      @(posedge core_clk);
+    if (bist_done !== 1'b1)
+      fail("bist_done not seen within 60000 cycles of a held transfer");
+    core_wait(delay);
+    spi_release = 1'b1;
+  endtask
+
+  task automatic read_at_bist_end(input logic [6:0] address, output logic [15:0] data);
+    fork
+      spi_transfer(1'b1, address, 16'h0000, data, 0, 1'b0, 8);
+      release_after_bist(0);
+    join
+  endtask
+
   task automatic test_bist_spi();
     logic [15:0] data;
     realtime     requested;
@@ -989,9 +1017,17 @@ module mahlab_rx_tb;
     reg_expect(ADAPT_EN, 16'h000F, 16'h0009, "ADAPT_EN after a write to an unassigned address during BIST");
     reg_expect(STATUS, 16'h0010, 16'h0010, "BIST_BUSY after the window command");
 
-    // Every command after this write waits as well, so the pins tell the end of BIST.
+    // Every command after this write waits as well. The reads queued behind it return zero, and
+    // the hold ends within a read's turnaround of bist_done.
     reg_write(COEF_LO, ~staged[lanes - 1][15:0]);
-    wait (bist_done === 1'b1);
+    reg_read(CHIP_ID, data);
+    expect_word(CHIP_ID, data, 16'h0000, "chip register read queued behind the held write");
+    reg_read(ADAPT_EN, data);
+    expect_word(ADAPT_EN, data, 16'h0000, "partition register read queued behind the held write");
+    if (bist_done !== 1'b0)
+      fail("BIST ended before the queued reads had passed their data phase");
+    read_at_bist_end(CHIP_ID, data);
+    expect_word(CHIP_ID, data, CHIP_ID_VALUE, "read arriving as BIST ends");
     poll_status(DSP_STATUS, WINDOW_BUSY, 1'b0, 5000.0, "commit after BIST");
     coef_fetch(1, 2);
     for (int l = 0; l < lanes; l++) begin
@@ -1009,23 +1045,65 @@ module mahlab_rx_tb;
     reg_write(COEF_SEL, {8'h00, 2'd1, 3'd2, 3'd0});
     reg_write(CONTROL, 16'h0001);
     reg_write(ADAPT_EN, 16'h0006);
-    fork
-      spi_transfer(1'b1, LMS_SHIFT, 16'h0000, data, 0, 1'b0, 8);
-      begin
-        wait (bist_done === 1'b1);
-        spi_release = 1'b1;
-      end
-    join
+    read_at_bist_end(LMS_SHIFT, data);
     if (data !== 16'h0000)
       fail($sformatf("LMS_SHIFT read during a soft reset returned 0x%04h", data));
     poll_status(CONTROL, 0, 1'b0, 5000.0, "soft reset after BIST");
     reg_expect(ADAPT_EN, 16'h000F, 16'h0000, "ADAPT_EN written during a soft reset");
     reg_expect(LMS_SHIFT, 16'h001F, 16'd16, "LMS_SHIFT after a soft reset");
 
+    // The same queue with a chip read last. The dropped write holds nothing, so the read is
+    // answered inside the soft reset.
+    bist_by_spi("BIST with a soft reset and a chip read queued");
+    reg_write(WINDOW_CMD, 16'h0001);
+    reg_write(COEF_LO, 16'h1234);
+    reg_write(CONTROL, 16'h0001);
+    reg_write(ADAPT_EN, 16'h0006);
+    read_at_bist_end(CONTROL, data);
+    expect_word(CONTROL, data, 16'h0001, "CONTROL read behind a write dropped by the soft reset");
+    poll_status(CONTROL, 0, 1'b0, 5000.0, "soft reset after BIST");
+    reg_expect(ADAPT_EN, 16'h000F, 16'h0000, "ADAPT_EN written during the soft reset");
+    reg_expect(COEF_LO, 16'hFFFF, 16'h0000, "staging lane written before the queued soft reset");
+
+    held_initialization();
+
     // Traffic after BIST needs a soft reset, which clears the macros' test patterns.
     soft_reset();
     clear_status();
     run_case("short", 0.0, 1);
+  endtask
+
+  // The initialization holds window commands only, and no write can be held behind one: a
+  // write takes 24 SCLK periods, longer than the 64 cycles, and commands queued behind a soft
+  // reset run inside it. This shows a read and a write inside the initialization answered.
+  localparam int INIT_WRITE_DELAY = 50;  // cycles from bist_done to the write's last edge
+
+  task automatic held_initialization();
+    logic [15:0] data;
+    logic [15:0] unused;
+    logic [15:0] staged;
+
+    // The read right behind the soft reset's write lands about 30 cycles into the initialization.
+    staged = 16'($urandom) | 16'h8001;
+    reg_write(CONTROL, 16'h0001);
+    reg_expect(DSP_STATUS, 16'h0007, 16'h0002, "DSP_STATUS read in the initialization");
+    poll_status(DSP_STATUS, 1, 1'b0, 5000.0, "initialization end");
+
+    // A soft reset queued behind a write that BIST holds starts about 10 cycles after bist_done,
+    // so a staging write released 50 cycles after bist_done lands near the middle of the
+    // initialization.
+    bist_by_spi("BIST with a soft reset queued before a staging write");
+    reg_write(WINDOW_CMD, 16'h0001);
+    reg_write(COEF_SEL, {8'h00, 2'd1, 3'd2, 3'd0});
+    reg_write(CONTROL, 16'h0001);
+    fork
+      spi_transfer(1'b0, COEF_LO, staged, unused, 0, 1'b0, 24);
+      release_after_bist(INIT_WRITE_DELAY);
+    join
+    reg_read(COEF_LO, data);
+    expect_word(COEF_LO, data, staged, "read behind a staging write in the initialization");
+    reg_expect(DSP_STATUS, 16'h0006, 16'h0000, "DSP_STATUS after the initialization");
+    reg_expect(COEF_SEL, 16'h00FF, 16'h0000, "COEF_SEL after the queued soft reset");
   endtask
 
   // RESETS
@@ -1709,6 +1787,38 @@ module mahlab_rx_tb;
     end
     fe_stop();
     reg_expect(STATUS, 16'h0001, 16'h0000, "FIFO_OVERFLOW during the commits");
+
+    held_window();
+  endtask
+
+  // A front end 12% fast keeps a backlog in which every slot ends at cycle 11 without its window,
+  // so a fetch waits until the backlog drains at the nominal rate. It overflows the FIFO only
+  // after about 37 us.
+  task automatic held_window();
+    logic [15:0] data;
+    logic [15:0] staged;
+
+    staged = 16'($urandom) | 16'h8001;
+    reg_write(COEF_SEL, {8'h00, 2'd1, 3'd2, 3'd0});
+    fe_start(FE_FRAMES, 120000.0);
+    #2000.0;
+
+    reg_write(WINDOW_CMD, 16'h0001);
+    reg_expect(DSP_STATUS, 16'h0004, 16'h0004, "WINDOW_BUSY of a fetch in a backlog");
+    reg_write(COEF_LO, staged);
+    reg_read(CHIP_ID, data);
+    expect_word(CHIP_ID, data, 16'h0000, "chip register read queued behind the held write");
+    reg_read(DSP_STATUS, data);
+    expect_word(DSP_STATUS, data, 16'h0000, "partition register read queued behind the held write");
+
+    // Polling would fill the queue, so the backlog gets a fixed time to drain.
+    fe_period = FE_NOMINAL;
+    #10000.0;
+    reg_expect(CHIP_ID, 16'hFFFF, CHIP_ID_VALUE, "first read after the backlog");
+    reg_expect(DSP_STATUS, 16'h0004, 16'h0000, "WINDOW_BUSY after the backlog");
+    reg_expect(COEF_LO, 16'hFFFF, staged, "staging lane written behind the fetch");
+    fe_stop();
+    reg_expect(STATUS, 16'h0001, 16'h0000, "FIFO_OVERFLOW after the backlog");
   endtask
 
   // PAIRS
