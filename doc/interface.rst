@@ -280,8 +280,9 @@ knows to be held.
        write to a staging register or ``WINDOW_CMD`` is held.
      - once BIST has ended and the waiting command has run, a few cycles
        after ``bist_done`` rises
-     - zero for a read that arrives while BIST runs; a read that arrives
-       after ``bist_done`` rises is answered as the queue drains
+     - zero, except for a read that arrives less than about 20 cycles
+       before ``bist_done`` rises or later, which is answered as the queue
+       drains
    * - soft reset
      - None. The top drops a partition write at once and answers a
        partition read with zero, without a request.
@@ -299,7 +300,8 @@ knows to be held.
      - once the command has run, within one slot in steady traffic and at
        the end of a backlog in which every slot ends at cycle 11 without
        its window
-     - zero while a backlog holds the write
+     - zero, except for a read that arrives in the last 24 cycles before
+       the write is acknowledged
 
 Commands queued behind a held write run back to back once it is
 acknowledged. Where one of them starts a soft reset, the partition writes
