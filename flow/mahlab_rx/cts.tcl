@@ -10,15 +10,17 @@ load_stage place_detail
 set_corner_rc
 set_routing_layers -signal $min_layer-$max_layer
 
-# TEST CLOCK MUX INPUTS
-# The test clock muxes stand beside the registers they clock, away from the
-# core_clk pad, and the tree builder hung their core inputs on its branches:
-# with repeaters on those long nets the front-end registers ran 1.5 ns after
-# the core's in shift. Their core inputs leave the net here and join the
-# pad's root buffer once the tree stands.
+# FRONT-END TEST CLOCK
+# The front-end test clock mux stands beside its registers in the west, far
+# from the core_clk pad, and the tree builder hung its core input on a
+# branch: with repeaters on that long net the front-end registers ran 1.5 ns
+# after the core's in shift. Its core input leaves the net here and joins
+# the pad's root buffer once the tree stands. The SPI and framer muxes keep
+# their branches: from the root, the framer mux's chain down the east ring
+# overflowed the BIST stage's trial route there.
 set block [ord::get_db_block]
 set mux_inputs {}
-foreach mux {u_fe_clock_mux u_spi_clock_mux u_framer_clock_mux} {
+foreach mux {u_fe_clock_mux} {
   set pin [[$block findInst u_test_ctrl/$mux.u_cell] findITerm A1]
   lappend mux_inputs [list $pin [[$pin getNet] getName]]
   $pin disconnect
@@ -85,7 +87,9 @@ global_connect
 
 # PARTITION CLOCK PIN
 # The root gate alone gave the partition's 0.24 pF clock pin 1.5 ns of slew,
-# so a buffer drives the pin from just north of it.
+# so a buf_16 drives the pin from just north of it, and a buf_4 beside the
+# gate drives the buf_16: from the gate itself its input saw 149 ps at the
+# slow corner.
 set clock_pin [[$block findInst u_rx_dsp] findITerm clk]
 set gated_net [$clock_pin getNet]
 set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] dsp_clock_buffer]
@@ -98,6 +102,8 @@ $clock_pin connect $buffered_net
 lassign [$clock_pin getAvgXY] found pin_x pin_y
 $pin_buffer setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]}]
 $pin_buffer setPlacementStatus PLACED
+set gate_output [$gated_net getFirstOutput]
+buffer_clock_source $gated_net [$gate_output getBBox] dsp_clock_gate sg13g2_buf_4
 global_connect
 
 # TREE LEGALIZATION

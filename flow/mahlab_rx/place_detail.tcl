@@ -111,11 +111,14 @@ repair_timing -setup -repair_tns 0 -max_passes 5
 global_connect
 
 # LEGAL PLACEMENT
-# There is no mirroring pass: optimize_mirroring changes from run to run on
-# the same input (the top's clock tree stage, r16).
+# The top keeps its mirroring pass here, unlike the clock tree stages:
+# rebuilds of r16's top placed it alike, and without it the BIST stage's
+# trial route overflowed in the ring east of the partition (r17's first top,
+# 90 to 195 gcells).
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
+optimize_mirroring
 check_placement
 
 # TIMING
