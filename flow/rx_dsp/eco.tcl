@@ -115,12 +115,15 @@ set slow_clocks [slow_clock_pins 0.12]
 # the extraction after routing in r10's last pass (-0.30 against -0.53 ns).
 # No buf_1 is used here, and no buf_2 for long wires: in r13 a buf_1 that
 # the last pass put 400 um from u_coef_lo took eight antenna diodes in the
-# same pass and drove A_BIST_ADDR[5] at 1.24 ns against 0.595 ns.
+# same pass and drove A_BIST_ADDR[5] at 1.24 ns against 0.595 ns. Nor is a
+# delay cell, which the resizer then took for its smallest buffer: in r17's
+# first pass a dlygate4sd3_1 drove eight loads of u_tcm_dec/stage_pair[19]
+# at 2.06 ns of slew and 2.16 ns of delay, -0.918 ns into the decoder's
+# history registers. Delay cells come back for the hold repair.
 set setup_margin 0.3
 unset_case_analysis [get_ports scan_en]
 set_repair_slew
-set_dont_use sg13g2_buf_1
-set_dont_use sg13g2_buf_2
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use sg13g2_buf_2
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10
@@ -178,6 +181,7 @@ proc delay_clocks_in_place {registers max_stages stage_delay max_latency buffer_
 }
 
 delay_clocks_in_place [late_registers $setup_margin 1.0] 2 0.15 0.4 sg13g2_buf_2 ${output}_skew
+unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 global_connect
 read_sdc $::env(SDC_FILE)
