@@ -16,6 +16,16 @@ documents, and those after 70f4da3 only documents and run records, so
 the release commit builds what r16 built. The hand-off views under
 ``build/handoff`` come from the same run.
 
+The release commit does not rebuild r16's top exactly. Rebuilt from r16's
+own partition views, the top's clock tree stage gave one clock buffer
+another orientation, since ``optimize_mirroring`` changes from run to run
+on the same input, and every later stage follows it (the record of r17,
+under the rebuild of r16's top). A clean build of the release commit from
+an empty build folder read the top's setup at +0.130 ns, hold at
++0.070 ns and the idle-power ratio at 12.42%, against r16's +0.145 ns,
++0.060 ns and 12.47%; that build was not run again here. The flow after
+this release has no mirroring pass at the clock tree stages.
+
 Both levels are SIGNOFF PASS. One own check, the clock slew of every tree
 pin, fails at both levels.
 

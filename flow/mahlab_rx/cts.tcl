@@ -28,7 +28,20 @@ foreach mux {u_fe_clock_mux} {
 
 # CLOCK TREE
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
-# most 8 registers.
+# most 8 registers. The tree builder moves the cell that drives a clock net
+# to the centre of its sinks: it took the front-end test clock mux from
+# beside the fe_clk pad to the middle of the die, over the partition, and
+# legalization then to the south ring (r16 and r17), so that the front
+# end's port registers, by the pads in the west, were clocked from the
+# south. The test clock muxes and the root gate stay where placement put
+# them.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {clock_(mux|gate)} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend clock_cells $inst
+  }
+}
 clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
@@ -36,6 +49,9 @@ clock_tree_synthesis \
   -distance_between_buffers 100 \
   -apply_ndr none \
   -repair_clock_nets
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # CLOCK INVERTERS
@@ -61,6 +77,14 @@ foreach inst [$block getInsts] {
 foreach item $mux_inputs {
   lassign $item pin net_name
   $pin connect [$block findNet $net_name]
+}
+
+# TEST CLOCK MUX OUTPUTS
+# A mux2_2 drove its tree's root and first repeaters at 155 ps of slew at
+# the slow corner, so a buf_8 beside each test clock mux drives them.
+foreach mux {u_fe_clock_mux u_spi_clock_mux u_framer_clock_mux} {
+  set output [[$block findInst u_test_ctrl/$mux.u_cell] findITerm X]
+  buffer_clock_source [$output getNet] [$output getBBox] $mux sg13g2_buf_8
 }
 
 # CLOCK PADS

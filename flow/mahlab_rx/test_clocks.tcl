@@ -1,6 +1,6 @@
 # Register clock pins behind a clock net, through buffers and inverters,
 # of the registers that the optional procedure accepts
-proc clocked_registers {net {accept {}}} {
+proc clock_sink_pins {net {accept {}}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -9,14 +9,22 @@ proc clocked_registers {net {accept {}}} {
     if {[regexp {^sg13g2_(buf|inv)_} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[clocked_registers [$output getNet] $accept]
+          lappend found {*}[clock_sink_pins [$output getNet] $accept]
         }
       }
     } elseif {[regexp {^sg13g2_(s?df|dl)} $master] && ($accept eq "" || [$accept $inst])} {
-      lappend found "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      lappend found $iterm
     }
   }
   return $found
+}
+
+proc pin_name {iterm} {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+proc clocked_registers {net {accept {}}} {
+  return [lmap iterm [clock_sink_pins $net $accept] {pin_name $iterm}]
 }
 
 # A register whose D comes from a pad, through buffers and delay cells

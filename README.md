@@ -126,11 +126,16 @@ fault, and the sign-off bench's SPI select timing check, which backs the
 detailed placement, `make gds` to GDS, and `make images` draws the placed
 layouts. `make signoff` builds both levels to GDS and the hand-off views
 (GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff`), runs
-`signoff` whole on `rx_dsp` and then on `mahlab_rx`, and then the own
-checks: `make checks` (four-state reset, TopMetal2 spacing, clock slew, and
-scan enable, which shows every scan flop's SCE at `scan_en`'s value in each
-mode), `flat-timing`, `idle-power`, `ir-drop`, `scan-flush` and
-`gate-checks`. Each own check has a self-test that shows it failing on a
+`signoff` whole on `rx_dsp` as soon as its GDS stands, beside the top's
+flow, then on `mahlab_rx`, and beside it the own checks: `make checks`
+(four-state reset, TopMetal2 spacing, clock slew, and scan enable, which
+shows every scan flop's SCE at `scan_en`'s value in each mode),
+`flat-timing`, `idle-power`, `ir-drop`, `scan-flush` and `gate-checks`.
+The clock-slew check takes its bar from each mode's SDC
+(`set_max_transition -clock_path 0.150`), since neither OpenSTA nor
+sign-off's `electrical` check applies a clock-path limit, and counts the
+pins over it by tree level; `make clock-slew CLOCK_SLEW_STAGE=cts` judges
+the clock tree stage on the placement estimate. Each own check has a self-test that shows it failing on a
 bad input (`checks-selftest`, `power-selftest`, `scan-selftest`,
 `handoff-selftest`, `pad-selftest`, `gate-selftest`); these need the
 routed databases and are not part of CI.
