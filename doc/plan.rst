@@ -140,15 +140,42 @@ sign-off do not hold the trees to it; the check does.
   200 um from its driver is grouped with its neighbours and reached through
   ``sg13g2_buf_8`` repeaters every 200 um, round the macros and the
   partition.
-- Top. A ``sg13g2_buf_4`` stands beside the core pin of each clock pad.
-  The pad's core pin is the trees' source: its edge is the pad's own
-  behind the board's, about 190 ps at the slow corner whatever it drives,
-  and the check reports it without judging it.
+- Top. A ``sg13g2_buf_4`` and a ``sg13g2_buf_16`` stand beside the core
+  pin of each clock pad, and a buffer behind each test clock mux. The
+  pad's core pin is the trees' source: its edge is the pad's own behind
+  the board's, about 190 ps at the slow corner whatever it drives, and
+  the check reports it without judging it.
 
 The partition's insertion delay, from the pin to the registers, is what
-the top's tree matches. Its timing views give:
+the top's tree matches. Its timing views give, for the banded trees of run
+r17 and the builder's trees of r16:
 
-INSERTION_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - r17 least (ns)
+     - r17 most (ns)
+     - r16 least (ns)
+     - r16 most (ns)
+   * - slow
+     - 2.694
+     - 3.737
+     - 1.902
+     - 2.841
+   * - typical
+     - 1.707
+     - 2.356
+     - 1.241
+     - 1.933
+   * - fast
+     - 1.177
+     - 1.623
+     - 0.875
+     - 1.400
+
+The trunks, the tap delays and the repeaters add about 0.8 ns at the slow
+corner; the spread stays about 1 ns.
 
 Resets
 ======

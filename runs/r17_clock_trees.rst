@@ -68,8 +68,11 @@ New trees
   with its neighbours and reached through ``buf_8`` repeaters every 200 um,
   along a path that turns beside the macros' corners.
 - **Top pads and muxes.** A ``buf_4`` and a ``buf_16`` stand beside the
-  core pin of each clock pad, and the test clock muxes take ``core_clk``
-  from that root buffer rather than from the tree's branches.
+  core pin of each clock pad, a ``buf_8`` behind each test clock mux and a
+  ``buf_4`` beside the partition's root gate. The front-end mux takes
+  ``core_clk`` from the pad's root buffer rather than from a branch of the
+  tree, and the muxes and the root gate stay in place while the tree
+  builder runs.
 - **No mirroring pass** (below, under the rebuild of r16's top).
 
 Pins over 150 ps at the clock tree stage
@@ -101,6 +104,11 @@ alike), from ``make clock-slew CLOCK_SLEW_STAGE=cts``:
      - 130 of 368
      - 16 of 501
      - 1,514 ps (``clkbuf_leaf_49_fe_clock/A``)
+   * - ``mahlab_rx``, r17 trees on r16's partition views
+     - 0 of 1,081
+     - 0 of 370
+     - 0 of 1,120
+     - 142 ps (``fe_clk_pad_input_root_buffer/A``)
 
 The routed figures follow under Results.
 
@@ -121,3 +129,159 @@ views and compared each stage's database with r16's by hash:
   shift, BIST, route, extraction, both ECO passes, finish) equal to r16's.
 
 The mirroring pass is gone from every stage.
+
+Attempts on the way
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+     - cause and what followed
+   * - partition trees, first try
+     - 39 pins over at the clock tree stage (340 ps)
+     - the gates' own outputs drove the trunks (685 ps) and the builder's
+       last branch buffers drove leaf buffers up to 600 um away in a star;
+       a buffer at each gate and the reach repeaters followed
+   * - tap balance, first try
+     - every tap delayed by 12 stages, the target rising each round
+     - each round chased the latest tap anew; the target is now fixed at
+       the latest tap's mean before any delay, with a stage taken only
+       while a tap is more than half a stage early
+   * - ``-sink_clustering_levels 2`` and ``3`` at the builder
+     - the same tree to the picosecond
+     - the option had no effect here; the reach repeaters stand instead
+   * - top, repeaters turning at the partition's edge
+     - the BIST stage's trial route overflowed east of the partition
+     - paths now turn 15 um off the corners, in the middle of the ring
+   * - top, repeaters at a widened box
+     - chains planned across the partition, legalized 600 um away
+     - a driver inside the widened box blocked every path; the blocking
+       test now uses the macros themselves and only the turning points
+       are offset
+   * - top, test clock muxes on the pad's root buffer
+     - the framer mux's chain overflowed the east ring
+     - only the front-end mux takes its core input from the root
+   * - top, placement without the mirroring pass
+     - the BIST stage's trial route overflowed (90 to 195 gcells)
+     - the top keeps the pass at placement, where its rebuilds matched
+   * - partition ECO, first pass of r17
+     - finish -1.235 ns, 55 endpoints
+     - with buf_1 and buf_2 held back, the resizer took
+       ``dlygate4sd3_1`` cells for fanout buffers (2.16 ns on
+       ``u_tcm_dec/stage_pair[19]``, three in a row on
+       ``g_unit[0].u_unit.y[7]``); delay cells are now held back too,
+       until the hold repair
+   * - top, the front end's port registers on a buffer of their own
+     - their spread fell from 1.4 ns to 0.01 ns, but the BIST stage's
+       trial route overflowed (492 gcells) at the ring's west corners
+     - 25 delay stages beside the pads crowded the front end's logic;
+       taken out again
+
+Results
+=======
+
+Partition
+---------
+
+The partition of r17 ran its stages from the clock tree to the detailed
+route at d63a450 and its ECO passes and finishing stage at a6b594b, which
+differs from d63a450 in the partition's flow only by the ECO's delay cells;
+466cefc builds the same partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r17
+     - r16
+   * - clock-tree pins over 150 ps, finished layout, slow, every mode
+     - 0 of 11,260 (worst 144 ps at a register's clock pin)
+     - 67 of 11,214 (477 ps)
+   * - the same at the fast corner
+     - 0 (worst 75 ps)
+     - 55 (381 ps)
+   * - the flow's setup at finish, slow
+     - -0.22 ns, TNS -2.86 ns
+     - +0.05 ns
+   * - insertion delay at the slow corner (views)
+     - 2.694 to 3.737 ns
+     - 1.902 to 2.841 ns
+   * - taps, trunk repeaters, band trees
+     - 13, 41, 11
+     - (the builder's tree)
+
+.. image:: rx_dsp_r17_routed.png
+
+``signoff run signoff/rx_dsp.toml --only corners,parasitics,slack,clocks,electrical``
+on it: corners, parasitics and electrical pass; ``slack`` and ``clocks``
+fail. From its report::
+
+    FAIL  slack        61 of 63 items passed
+            fail setup/func/slow_1p08V_125C: -0.22846 ns (at least 0), rst_n to u_gate_snr.u_cell/GATE; 25 of 14216 endpoints miss, by 2.902 ns in all
+    FAIL  clocks       13 of 15 items passed
+            fail port_skew/func/slow_1p08V_125C/clk_core: 0.53823 ns (at most 0.5), u_snr_est/noise[9]$_DFFE_PN0P_/CLK at 3.791, mean 3.252; 34 of 4056 port registers over
+
+- **Setup**, -0.228 ns in func and bist at the slow corner, 25 of 14,216
+  endpoints, 2.902 ns in all. Two groups: the clock gates' enables from
+  ``rst_n`` (``u_gate_snr`` -0.18, ``u_gate_ffe`` -0.14, ``u_gate_dec``
+  -0.12, ``u_gate_regs`` -0.003 ns by the flow's count), and the
+  coefficient write data from ``coef_lo_rdata[24]`` (-0.20 ns, r16's worst
+  path then at +0.05 ns). A gate's clock now arrives about 2.2 ns ahead of
+  its registers' mean (root trunk to the gate tap, then the gate's own
+  trunk, tap delay and band tree), against the 3 ns input budget of
+  ``rst_n`` measured from that mean; delaying the gate's clock does not
+  help, since its registers move with it. Shorter gated trees (the gates
+  nearer their bands, or taps nearer the gates) are the next step.
+- **Port skew**, 0.538 ns against 0.5 ns, 34 of 4,056 port registers, the
+  worst ``u_snr_est/noise[9]`` at 3.791 ns against a mean of 3.252 ns.
+  The SNR tap took 15 delay stages and its tree has reach repeaters on some
+  branches only, so its registers spread; the ECO's useful skew adds up to
+  0.4 ns on top.
+
+Nothing else was run on this partition: the bench, coverage, mutants,
+netlist simulation, equivalence, DRC, LVS, power and IR checks were not,
+and neither were the own checks but clock slew.
+
+Top
+---
+
+On r16's partition views, the top with r17's trees routed and finished at
+ae5554c (-0.030 ns of setup by the flow's count), and its clock-slew check
+passed at every corner and mode once routed: worst 138 ps at slow, at
+``core_clk_pad_input_root_buffer/A``, against r16's 760 ps and 115 pins
+over. The pads' core pins read 183 to 189 ps, the pad cells' own edge.
+Two things stood out:
+
+- the tree builder moved the front-end test clock mux from beside the
+  ``fe_clk`` pad to the middle of the die, and legalization then to the
+  south ring, so that the front end's port registers, by the pads in the
+  west, were clocked through the south: 1.4 ns apart in bist, against
+  0.5 ns of port skew (r16: 0.48 ns). 466cefc holds the muxes and the root
+  gate in place while the builder runs and puts a buffer behind each mux;
+  the front-end registers then met the core's mean in shift (-0.02 ns,
+  from -1.38 ns), but the port registers still spread 1.4 ns;
+- the test clock muxes' core inputs took ``core_clk`` ahead of the
+  partition balance, so the shift stage strung buffers ahead of them.
+
+On r17's partition, whose insertion is about 0.8 ns longer, the top at
+466cefc needed 23 partition balance buffers, 22 front-end balance buffers
+and, in the shift stage, 14, 38 and 40 buffers ahead of the front-end, SPI
+and framer muxes. Its BIST stage stopped: the trial global route overflowed
+2,129 gcells east of the partition, among ``u_fmt_out`` and those buffers,
+and ``estimate_parasitics -global_routing`` then refused (EST-0005). A
+trial with the SPI and framer muxes on the register tree's root behind the
+balance buffers cut their stages to 3 and 12, and the overflow only to
+1,604 gcells; it is not in the flow. The top's placement on r17's views
+differs from r16's, since the placer reads the partition's timing view,
+and whether that placement alone overflows with r16's trees was not
+tried.
+
+Not run
+-------
+
+No whole sign-off ran on r17, at either level, nor any own check but
+clock slew; the idle-power ratio was not measured on r17's trees. The
+release of the issue, one ``make signoff`` on a clean checkout, was not
+started, since neither level closes yet.

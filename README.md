@@ -26,10 +26,19 @@ then every own check of `make signoff`; its run record gives the steps,
 the commits each part ran at, and the attempts that led to it. The
 release notes list what is still open.
 
-**Both levels are SIGNOFF PASS.** `rx_dsp` passes 28 checks and
-`mahlab_rx` 29, `levels` among them. One own check fails: the
-clock slew of the trees' trunk nets, in both levels (below, and in
-`signoff/pending`).
+**Both levels of release 1.1 are SIGNOFF PASS.** `rx_dsp` passes 28
+checks and `mahlab_rx` 29, `levels` among them. One own check fails: the
+clock slew of the trees' trunk nets, in both levels (below). The chip is
+therefore not signed off.
+
+**The flow on this commit is not release 1.1's** and is not signed off.
+It builds new clock trees to the 150 ps slew limit (run r17, in the run
+record of the clock trees): the partition's routed trees meet it at every
+corner and mode (worst 144 ps, against r16's 477 ps), but the partition
+misses setup by 0.228 ns on 25 endpoints and port skew by 0.038 ns, and
+the top built on that partition stops at the BIST stage, whose trial
+route overflows east of the partition. Those items stand in
+`signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
