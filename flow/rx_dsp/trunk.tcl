@@ -106,28 +106,6 @@ proc trunk_path {rows bands from to channel_offset} {
   return $path
 }
 
-proc path_length {path} {
-  set length 0
-  foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
-    set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
-  }
-  return $length
-}
-
-proc point_along {path distance} {
-  foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
-    lassign $start x0 y0
-    lassign $end x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    if {$distance <= $length} {
-      set fraction [expr {$length == 0 ? 0.0 : double($distance) / $length}]
-      return [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
-    }
-    set distance [expr {$distance - $length}]
-  }
-  return [lindex $path end]
-}
-
 # NETLIST EDITS
 proc clock_buffer {master name x y source} {
   set block [ord::get_db_block]
@@ -200,11 +178,11 @@ proc build_trunk {net taps rows bands pitch repeater_master channel_offset} {
     lassign $tap inst tap_net kind band
     lassign [$inst getLocation] tap_x tap_y
     set path [trunk_path $rows $bands [list $driver_x $driver_y] [list $tap_x $tap_y] $offset]
-    set length [path_length $path]
+    set length [polyline_length $path]
     set source $net
     set key ""
     for {set distance $step} {$distance < $length} {incr distance $step} {
-      lassign [point_along $path $distance] x y
+      lassign [polyline_point $path $distance] x y
       set key "$key/$x,$y"
       if {![dict exists $repeaters $key]} {
         dict set repeaters $key [clock_buffer $repeater_master ${prefix}_[dict size $repeaters] $x $y $source]
@@ -222,24 +200,13 @@ proc build_trunk {net taps rows bands pitch repeater_master channel_offset} {
 # to the latest one's mean register arrival at the slow corner by buffers in
 # series ahead of each tap.
 
-# Register clock pins below a net, through the tree's buffers only
+# Flip-flop clock pins below a net, through the tree's buffers only
+proc is_flop {inst} {
+  return [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]
+}
+
 proc tap_registers {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pins {*}[tap_registers [$output getNet]]
-        }
-      }
-    } elseif {[regexp {^sg13g2_s?df} $master]} {
-      lappend pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $pins
+  return [lmap iterm [clock_sink_pins $net is_flop] {pin_name $iterm}]
 }
 
 proc tap_arrivals {clock groups} {
