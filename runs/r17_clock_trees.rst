@@ -188,7 +188,7 @@ Partition
 The partition of r17 ran its stages from the clock tree to the detailed
 route at d63a450 and its ECO passes and finishing stage at a6b594b, which
 differs from d63a450 in the partition's flow only by the ECO's delay cells;
-466cefc builds the same partition. The commit after this record moves the
+466cefc builds the same partition. 0c3bba3 moves the
 register walk and the path procedures that both levels' trees use into
 ``flow/lib/clock_reach.tcl``; on r17's clock tree database the moved walk
 finds the same registers below each tap, but no stage ran after it.
