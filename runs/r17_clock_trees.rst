@@ -235,8 +235,13 @@ fail. From its report::
   its registers' mean (root trunk to the gate tap, then the gate's own
   trunk, tap delay and band tree), against the 3 ns input budget of
   ``rst_n`` measured from that mean; delaying the gate's clock does not
-  help, since its registers move with it. Shorter gated trees (the gates
-  nearer their bands, or taps nearer the gates) are the next step.
+  help, since its registers move with it. In r16 the four gates' clocks
+  arrived at 0.86 to 1.51 ns against a mean of about 2.4 ns (slack +0.17
+  to +1.17 ns); in r17 all four arrive at 0.97 ns against 3.25 ns. The
+  decoder's band-C tap sets the mean: five trunk repeaters from the pin to
+  the gates' tap and five more from the decoder's gate to its tap, about
+  1.3 ns in all. A longer trunk pitch, or gates nearer their largest band,
+  would shorten that lead.
 - **Port skew**, 0.538 ns against 0.5 ns, 34 of 4,056 port registers, the
   worst ``u_snr_est/noise[9]`` at 3.791 ns against a mean of 3.252 ns.
   The SNR tap took 15 delay stages and its tree has reach repeaters on some
