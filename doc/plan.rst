@@ -116,12 +116,12 @@ Clock trees
 Every pin of every clock tree, from the buffer beside a clock's source to
 the clock pins of registers, latches and macros, stays within 150 ps of
 slew at every corner and in every mode. Each mode's SDC states it as
-``set_max_transition -clock_path 0.150``. The figure is the sign-off's bar
-for a register's clock pin at the typical corner; we hold every pin of the
-tree to it at the slow corner too, where the same net is about 1.4 times
-slower, so that a tree that meets it there keeps that margin at typical,
-and a slow edge on a buffer or gate input cannot add the variation of its
-delay to the insertion that the top matches. The clock-slew check reads
+``set_max_transition -clock_path 0.150``. The figure is the specification's
+bar for a register's clock pin at the typical corner; we hold every pin of
+the tree to it at the slow corner too, where the same net is slower, so
+that a tree that meets it there keeps a margin at typical, and a slow edge
+on a buffer or gate input cannot add the variation of its delay to the
+insertion that the top matches. The clock-slew check reads
 its bar from the SDC. OpenSTA leaves clock-path transition limits
 unchecked, and so does sign-off's electrical check (seen with the line
 added to r16's top: 760 ps passed), so the tree builder, repair and
