@@ -36,20 +36,33 @@ set block [ord::get_db_block]
 set rows [macro_rows $macro_halo]
 set bands [clock_bands $rows]
 set clock_nets [list [$block findNet clk_root]]
+set gate_of [dict create]
 foreach inst [$block getInsts] {
   if {[string match *lgcp* [[$inst getMaster] getName]]} {
     set gate_output [$inst findITerm GCLK]
     set name [string map {. _ / _} [$inst getName]]
     buffer_clock_source [$gate_output getNet] [$gate_output getBBox] $name sg13g2_buf_8
     lappend clock_nets [$block findNet ${name}_root]
+    dict set gate_of ${name}_root $inst
   }
 }
 set taps {}
+set gates {}
 set repeaters 0
 foreach net $clock_nets {
   set net_taps [band_taps $net $rows $bands sg13g2_buf_16]
   incr repeaters [build_trunk $net $net_taps $rows $bands 200 sg13g2_buf_16 30]
   lappend taps {*}$net_taps
+  if {[dict exists $gate_of [$net getName]]} {
+    set names {}
+    foreach tap $net_taps {
+      lassign $tap inst tap_net kind band
+      if {$kind eq "register"} {
+        lappend names [$inst getName]
+      }
+    }
+    lappend gates [list [[dict get $gate_of [$net getName]] findITerm CLK] $names]
+  }
 }
 set tree_nets {}
 foreach tap $taps {
@@ -114,12 +127,19 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # TAP BALANCE
-# The band trees are built one at a time, so each register tap is delayed
-# until its registers' mean arrival is within half a buffer of the latest
-# tap's.
+# The band trees are built one at a time, so each clock gate and then each
+# register tap is delayed until its registers' mean arrival is within half
+# a buffer of the latest tap's. The stacked delay buffers are legalized and
+# the balance is set again from where they landed.
 set ::tap_delay_limit 24
-balance_taps clk_core $taps sg13g2_buf_2 $::tap_delay_limit
+set balance [balance_taps clk_core $taps $gates sg13g2_buf_2 $::tap_delay_limit]
 global_connect
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set balance [balance_taps clk_core $taps $gates sg13g2_buf_2 $::tap_delay_limit $balance]
+global_connect
+detailed_placement
+set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

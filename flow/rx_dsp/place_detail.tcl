@@ -16,6 +16,40 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # place: generic repair gave it chains of the weakest buffers, eight deep,
 # and recovery at the decoder missed by 0.13 ns (run r8).
 build_fanout_tree rst_n {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16} 8 reset_tree
+
+# RESET LOGIC
+# The clock gates' enables read rst_n through four logic cells, which the
+# tree put at its leaves: 1.4 ns of tree against the port's 3 ns budget
+# missed the gates' setup by up to 0.23 ns (r17). Loads other than reset
+# pins leave the tree for a buffer of their own beside the pin, and the
+# repairs below treat their net as data.
+set block [ord::get_db_block]
+set reset_logic {}
+set nets [list [$block findNet rst_n]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm X] getNet]
+    } elseif {[[$iterm getMTerm] getName] ne "RESET_B"} {
+      lappend reset_logic $iterm
+    }
+  }
+}
+set reset_root [$block findInst reset_tree_root]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] reset_logic_root]
+set output [odb::dbNet_create $block reset_logic_net]
+[$buffer findITerm A] connect [$block findNet rst_n]
+[$buffer findITerm X] connect $output
+$buffer setLocation {*}[$reset_root getLocation]
+$buffer setPlacementStatus PLACED
+foreach iterm $reset_logic {
+  $iterm disconnect
+  $iterm connect $output
+}
+puts "Reset logic: [llength $reset_logic] loads on reset_logic_root"
 global_connect
 
 estimate_parasitics -placement

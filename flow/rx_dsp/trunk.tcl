@@ -227,9 +227,82 @@ proc tap_arrivals {clock groups} {
   return $means
 }
 
-proc balance_taps {clock taps delay_master max_stages} {
-  set block [ord::get_db_block]
+# A delay buffer goes in ahead of a pin, or the last one comes out again.
+proc delay_ahead {iterm master name} {
+  set inst [$iterm getInst]
+  set source [$iterm getNet]
+  $iterm disconnect
+  lassign [$inst getLocation] x y
+  $iterm connect [clock_buffer $master $name $x $y $source]
+}
+
+proc remove_delay {iterm name} {
+  set net [$iterm getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  if {[$buffer getName] ne $name} {
+    error "[$buffer getName] drives [$net getName], not $name"
+  }
+  set source [[$buffer findITerm A] getNet]
+  $iterm disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $iterm connect $source
+}
+
+# How early the latest of a point's taps is against the target
+proc point_lack {means names target} {
+  return [tcl::mathfunc::min {*}[lmap name $names {expr {$target - [dict get $means $name]}}]]
+}
+
+# Each point {name pin taps} takes a buffer ahead of its pin while all of
+# its taps are more than half a buffer's delay early, and gives its last
+# one back while all are that late. Each buffer's delay is taken from the
+# one before it at that point.
+proc balance_points {clock groups points target delay_master max_stages stages} {
+  set means [tap_arrivals $clock $groups]
+  set steps [dict create]
+  foreach point $points {
+    dict set steps [lindex $point 0] 0.12
+  }
+  for {set round 0} {$round < $max_stages} {incr round} {
+    set changed {}
+    foreach point $points {
+      lassign $point name iterm names
+      set lack [point_lack $means $names $target]
+      set half [expr {0.5 * [dict get $steps $name]}]
+      set count [dict get $stages $name]
+      if {$lack > $half && $count < $max_stages} {
+        dict incr stages $name
+        delay_ahead $iterm $delay_master ${name}_delay_[expr {$count + 1}]
+        lappend changed $point
+      } elseif {$lack < -$half && $count > 0} {
+        remove_delay $iterm ${name}_delay_$count
+        dict incr stages $name -1
+        lappend changed $point
+      }
+    }
+    if {[llength $changed] == 0} break
+    set before $means
+    set means [tap_arrivals $clock $groups]
+    foreach point $changed {
+      lassign $point name iterm names
+      set moved [expr {abs([point_lack $means $names $target] - [point_lack $before $names $target])}]
+      dict set steps $name [expr {max(0.02, $moved)}]
+    }
+  }
+  return [list $means $stages]
+}
+
+# The target is the latest register tap's mean before any delay goes in.
+# Delay that every tap of a clock gate needs goes in ahead of the gate, so
+# that the gate's clock leads its registers by no more than its own tree:
+# with it all below the gates, the enables from rst_n missed by 0.23 ns
+# (r17). The register taps then take what they still lack. Called again
+# with the returned state after legalization, which spread the stacked
+# buffers and made the taps with the longest chains up to 0.2 ns late (r17).
+proc balance_taps {clock taps gates delay_master max_stages {state {}}} {
   set groups [dict create]
+  set tap_points {}
   foreach tap $taps {
     lassign $tap inst tap_net kind band
     if {$kind ne "register"} continue
@@ -238,40 +311,32 @@ proc balance_taps {clock taps delay_master max_stages} {
       error "no registers below [$tap_net getName]"
     }
     dict set groups [$inst getName] $names
+    lappend tap_points [list [$inst getName] [$inst findITerm A] [list [$inst getName]]]
+  }
+  set gate_points {}
+  foreach gate $gates {
+    lassign $gate iterm names
+    lappend gate_points [list [string map {. _ / _} [[$iterm getInst] getName]] $iterm $names]
   }
 
-  # The target is the latest tap's mean before any delay goes in. A tap takes
-  # another buffer while it is more than half a buffer's delay early, each
-  # buffer's delay taken from the one before it at that tap.
-  set means [tap_arrivals $clock $groups]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
-  set steps [dict map {name mean} $means {expr {0.15}}]
-  set stages [dict map {name mean} $means {expr {0}}]
-  for {set round 0} {$round < $max_stages} {incr round} {
-    set early {}
-    dict for {name mean} $means {
-      if {$target - $mean > 0.5 * [dict get $steps $name]} {
-        lappend early $name
-      }
+  if {[dict size $state] == 0} {
+    set target [tcl::mathfunc::max {*}[dict values [tap_arrivals $clock $groups]]]
+    set stages [dict create]
+    foreach point [concat $gate_points $tap_points] {
+      dict set stages [lindex $point 0] 0
     }
-    if {[llength $early] == 0} break
-    foreach name $early {
-      set inst [$block findInst $name]
-      set input [$inst findITerm A]
-      set source [$input getNet]
-      $input disconnect
-      lassign [$inst getLocation] x y
-      dict incr stages $name
-      set count [dict get $stages $name]
-      $input connect [clock_buffer $delay_master ${name}_delay_$count $x $y $source]
-    }
-    set before $means
-    set means [tap_arrivals $clock $groups]
-    foreach name $early {
-      dict set steps $name [expr {max(0.02, [dict get $means $name] - [dict get $before $name])}]
-    }
+  } else {
+    set target [dict get $state target]
+    set stages [dict get $state stages]
+  }
+  lassign [balance_points $clock $groups $gate_points $target $delay_master $max_stages $stages] means stages
+  lassign [balance_points $clock $groups $tap_points $target $delay_master $max_stages $stages] means stages
+
+  foreach point $gate_points {
+    puts [format "Gate %s: %d delay buffers" [lindex $point 0] [dict get $stages [lindex $point 0]]]
   }
   dict for {name mean} $means {
     puts [format "Tap %s: %.3f ns, %d delay buffers, target %.3f ns" $name $mean [dict get $stages $name] $target]
   }
+  return [dict create target $target stages $stages]
 }
