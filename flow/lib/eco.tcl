@@ -1,5 +1,5 @@
 # Routed-database ECO steps that both levels share. A pass starts with
-# start_eco, edits the netlist, and ends with legalize_eco, reroute_eco and
+# open_eco, edits the netlist, and ends with legalize_eco, reroute_eco and
 # route_eco.
 
 # Each core cell's master and place
@@ -18,6 +18,24 @@ proc net_pins {net} {
     lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   return [lsort $names]
+}
+
+# SESSION
+# Every corner is loaded, with the parasitics extracted from the stage
+# before; the typical corner too, since some SRAM pins have a tighter slew
+# limit there than at the slow corner.
+proc open_eco {input} {
+  global build min_layer max_layer
+  read_corners {slow typ fast}
+  set ::clock_tree_built 1
+  load_stage $input
+  set_corner_rc
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $min_layer-$max_layer
+  read_corner_spefs $build/$input.spef
+  report_worst_slack -max
+  report_worst_slack -min
+  start_eco $max_layer
 }
 
 # START

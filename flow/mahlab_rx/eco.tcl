@@ -13,17 +13,7 @@ source flow/lib/eco.tcl
 set input $::env(STAGE_INPUT)
 set output eco_$mode
 set ::env(SDC_FILE) constraints/mahlab_rx.$mode.sdc
-read_corners {slow typ fast}
-set ::clock_tree_built 1
-load_stage $input
-set_corner_rc
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_layer-$max_layer
-read_corner_spefs $build/$input.spef
-report_worst_slack -max
-report_worst_slack -min
-
-start_eco $max_layer
+open_eco $input
 
 # FRONT-END TEST CLOCK ON ROUTED WIRES
 # The shift stage balances the test clocks on placement estimates. On r16's

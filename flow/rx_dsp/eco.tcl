@@ -3,23 +3,9 @@ source flow/lib/backend.tcl
 source flow/lib/eco.tcl
 source flow/rx_dsp/skew.tcl
 
-# The typical corner is loaded as well, since some SRAM pins have a tighter
-# slew limit there than at the slow corner.
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
-read_corners {slow typ fast}
-set ::clock_tree_built 1
-load_stage $input
-set_corner_rc
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_layer-$max_layer
-
-# EXTRACTED PARASITICS
-read_corner_spefs $build/$input.spef
-report_worst_slack -max
-report_worst_slack -min
-
-start_eco $max_layer
+open_eco $input
 
 # CLOCK PINS ON TRUNK NETS
 # The tree builder leaves a few registers on trunk nets that run over a
