@@ -134,12 +134,27 @@ sign-off do not hold the trees to it; the check does.
   loads there, and the taps are reached by ``sg13g2_buf_16`` repeaters
   every 200 um along the bands and the channels. The tree builder then
   builds each tap's tree inside its band, so no branch crosses the stack.
-  Each register tap is delayed by buffers until its registers' mean
-  arrival is within half a buffer of the latest tap's.
+  Each clock gate first takes the delay that all of its taps lack, ahead
+  of its clock pin, so that the gate's clock leads its registers by no
+  more than its own tree; each register tap then takes what it still
+  lacks. The delays are set again once their stacked buffers are
+  legalized. The four logic cells that read ``rst_n`` for the clock gates'
+  enables take it from a buffer of their own beside the pin, not from the
+  reset tree's leaves.
 - Both levels. After the tree is legalized, every clock load more than
   200 um from its driver is grouped with its neighbours and reached through
   ``sg13g2_buf_8`` repeaters every 200 um, round the macros and the
   partition.
+- Top. The ring's registers on ``core_clk`` and on the front end's clock
+  are split by the side of the ring that they lie on, and then into
+  stretches of at most 400 um, each on a tap of its own at its centre. A
+  register root beside the ``core_clk`` pad drives the core taps, the
+  front-end mux drives its own, and the reach repeaters run round the
+  partition to them. Each tap takes ``sg13g2_dlygate4sd1_1`` cells until
+  its registers' mean is within half a cell of its tree's latest tap.
+  The balance against the partition and the test clock balance use
+  ``sg13g2_dlygate4sd3_1`` cells while more than 0.8 ns is missing and
+  ``sg13g2_buf_2`` for the rest.
 - Top. A ``sg13g2_buf_4`` and a ``sg13g2_buf_16`` stand beside the core
   pin of each clock pad, and a buffer behind each test clock mux. The
   pad's core pin is the trees' source: its edge is the pad's own behind

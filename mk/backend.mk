@@ -49,7 +49,7 @@ ECO_LAST = $(BUILD)/rx_dsp/eco_$(ECO_PASSES).odb
 $(eval $(call backend_stage,rx_dsp,finish,$(ECO_LAST),$(SDC_FILES_rx_dsp) flow/rx_dsp/fill.tcl flow/rx_dsp/fill.json))
 
 # TOP
-$(eval $(call backend_stage,mahlab_rx,cts,$(BUILD)/mahlab_rx/place_detail.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
+$(eval $(call backend_stage,mahlab_rx,cts,$(BUILD)/mahlab_rx/place_detail.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_clocks.tcl flow/rx_dsp/trunk.tcl $(RX_DSP_VIEWS)))
 $(eval $(call backend_stage,mahlab_rx,hold,$(BUILD)/mahlab_rx/cts.odb,$(SDC_FILES_mahlab_rx) $(RX_DSP_VIEWS)))
 $(eval $(call backend_stage,mahlab_rx,shift,$(BUILD)/mahlab_rx/hold.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl flow/mahlab_rx/test_clocks.tcl $(RX_DSP_VIEWS)))
 $(eval $(call backend_stage,mahlab_rx,bist,$(BUILD)/mahlab_rx/shift.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_mode.tcl flow/mahlab_rx/test_clocks.tcl $(RX_DSP_VIEWS)))

@@ -15,15 +15,120 @@ set_routing_layers -signal $min_layer-$max_layer
 # from the core_clk pad, and the tree builder hung its core input on a
 # branch: with repeaters on that long net the front-end registers ran 1.5 ns
 # after the core's in shift. Its core input leaves the net here and joins
-# the pad's root buffer once the tree stands. The SPI and framer muxes keep
-# their branches: from the root, the framer mux's chain down the east ring
-# overflowed the BIST stage's trial route there.
+# the pad's root buffer once the tree stands. The SPI and framer muxes and
+# the root gate stay on the pad's net, where the reach repair below gives
+# the framer mux its repeaters.
 set block [ord::get_db_block]
 set mux_inputs {}
 foreach mux {u_fe_clock_mux} {
   set pin [[$block findInst u_test_ctrl/$mux.u_cell] findITerm A1]
   lappend mux_inputs [list $pin [[$pin getNet] getName]]
   $pin disconnect
+}
+
+# RING TAPS
+# The tree builder put the register tree's branch points at the centre of
+# the ring's registers, over the partition, and legalization stacked them
+# at the partition's east edge: on r17's views the trial route of the test
+# mode stages overflowed there (1,002 gcells, 436 with the balance in delay
+# cells). The registers on core_clk are split by the side of the ring that
+# they lie on and then until no group spans more than 400 um, and each
+# group hangs on a tap at its centre, so that the builder works inside one
+# stretch of the ring at a time. One tap a side gave trees 1.6 mm long and
+# the farthest side 4.7 ns of insertion. A register root beside the pad
+# drives the taps, and the reach repair below gives them their repeaters
+# round the partition.
+source flow/rx_dsp/trunk.tcl
+
+proc ring_side {box x y} {
+  set distances [dict create \
+    west [expr {[$box xMin] - $x}] east [expr {$x - [$box xMax]}] \
+    south [expr {[$box yMin] - $y}] north [expr {$y - [$box yMax]}]]
+  return [lindex [lsort -stride 2 -index 1 -integer -decreasing $distances] 0]
+}
+
+proc split_span {items span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $span} {
+    return [list $items]
+  }
+  set groups {}
+  foreach half [split_groups $items [expr {([llength $items] + 1) / 2}]] {
+    lappend groups {*}[split_span $half $span]
+  }
+  return $groups
+}
+
+# Each group of a net's register loads {iterm x y} on a tap of its own,
+# driven from the source net. Returns {taps tap_net_names}.
+proc ring_taps {source_net loads prefix} {
+  set block [ord::get_db_block]
+  set partition_box [[$block findInst u_rx_dsp] getBBox]
+  set sides [dict create]
+  foreach load $loads {
+    lassign $load iterm x y
+    dict lappend sides [ring_side $partition_box $x $y] $load
+  }
+  set taps {}
+  set names {}
+  dict for {side items} $sides {
+    set index 0
+    foreach group [split_span $items [ord::microns_to_dbu 400]] {
+      set x 0
+      set y 0
+      foreach item $group {
+        set x [expr {$x + [lindex $item 1]}]
+        set y [expr {$y + [lindex $item 2]}]
+      }
+      set x [expr {$x / [llength $group]}]
+      set y [expr {$y / [llength $group]}]
+      set name ${prefix}_${side}_$index
+      set tap_net [clock_buffer sg13g2_buf_16 $name $x $y $source_net]
+      foreach item $group {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $tap_net
+      }
+      lappend taps [list [$block findInst $name] $tap_net register $side]
+      lappend names [$tap_net getName]
+      puts [format "Ring tap %s: %d registers at %.0f %.0f um" $name [llength $group] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr index
+    }
+  }
+  return [list $taps $names]
+}
+
+# Flip-flop clock pins on a net; latches stay on it.
+proc register_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_flop [$iterm getInst]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  return $loads
+}
+
+set clock_source [$block findNet core_clk_from_pad]
+set register_loads [register_loads $clock_source]
+lassign [[$clock_source getFirstOutput] getAvgXY] found source_x source_y
+set register_net [clock_buffer sg13g2_buf_16 core_clock_register_root $source_x $source_y $clock_source]
+lassign [ring_taps $register_net $register_loads core_clock_tap] core_taps tree_nets
+
+# The front-end tree gets taps too: in one tree along the west ring its
+# registers ran 3.5 ns behind the mux, and in the test modes, on core_clk
+# from the pad, 1.15 ns after the core's mean before any balance.
+set front_end_net [$block findNet fe_clock]
+lassign [ring_taps $front_end_net [register_loads $front_end_net] fe_clock_tap] front_end_taps names
+lappend tree_nets {*}$names
+
+# The other test clocks' nets get their trees as before.
+foreach name {spi_clock u_spi_slave/_016_ framer_clock} {
+  if {[$block findNet $name] eq "NULL"} {
+    error "no clock net $name"
+  }
+  lappend tree_nets $name
 }
 
 # CLOCK TREE
@@ -43,6 +148,7 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis \
+  -clk_nets $tree_nets \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
@@ -160,13 +266,24 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# RING TAP BALANCE
+# The tap farthest round the ring from its root sets each tree's target,
+# and the other taps take delay cells until their registers' mean is within
+# half a cell of it: dlygate4sd1_1 on core_clk, whose near taps lack up to
+# 2 ns, and buf_2 on the front end's, whose registers the test clock
+# balance finds by a walk through buffers.
+source /opt/signoff/sdc.tcl
+balance_taps clk_core $core_taps {} sg13g2_dlygate4sd1_1 24
+balance_taps clk_fe $front_end_taps {} sg13g2_buf_2 24
+global_connect
+
 # PARTITION BALANCE
 # The tree builder gives the partition's clock pin no share of the
 # partition's own insertion delay, so its registers run about 3 ns after the
-# top's. Buffers go in series ahead of the top's register tree until the top's
-# mean register arrival meets the partition's at the slow corner: the pin's
-# arrival plus the mean of the view's clock tree paths.
-source /opt/signoff/sdc.tcl
+# top's. Delay cells go in series ahead of the top's register tree until the
+# top's mean register arrival meets the partition's at the slow corner: the
+# pin's arrival plus the mean of the view's clock tree paths.
+source flow/mahlab_rx/test_clocks.tcl
 
 proc view_insertion {lib} {
   set file [open $lib]
@@ -187,31 +304,14 @@ proc partition_lead {insertion} {
   return [expr {($pin - $top) * 1e9 + $insertion}]
 }
 
-# One buf_2 in series ahead of a clock input, placed on its cell
-proc delay_clock_input {inst pin_name name} {
-  set block [ord::get_db_block]
-  set input [$inst findITerm $pin_name]
-  set source_net [$input getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-  set delayed_net [odb::dbNet_create $block ${name}_out]
-  $delayed_net setSigType CLOCK
-  $input disconnect
-  [$delay findITerm A] connect $source_net
-  [$delay findITerm X] connect $delayed_net
-  $input connect $delayed_net
-  lassign [$inst getLocation] x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  estimate_parasitics -placement
-}
-
 set insertion [view_insertion [lindex $extra_libs 0]]
-set tree_root [[[$block findNet core_clk_from_pad_regs] getFirstOutput] getInst]
+set tree_root [$block findInst core_clock_register_root]
 set lead [partition_lead $insertion]
 puts [format "Partition registers %.3f ns after the top's" $lead]
 set delay_buffers 0
 while {$lead > 0.05 && $delay_buffers < 80} {
-  delay_clock_input $tree_root A clock_balance_$delay_buffers
+  delay_clock_input $tree_root A clock_balance_$delay_buffers $lead
+  estimate_parasitics -placement
   incr delay_buffers
   set lead [partition_lead $insertion]
 }
@@ -225,7 +325,7 @@ puts [format "Balance: %d buffers, partition registers %.3f ns after the top's" 
 # delay of about the core tree's insertion to meet hold. In function the same
 # paths met setup by only 0.03 ns against the fe_clk tree's 1.4 ns, and the
 # route stage's setup repair took that delay out again (BIST hold -0.29 ns
-# in r6). Buffers go in series ahead of the fe_clk input of the front-end
+# in r6). Delay cells go in series ahead of the fe_clk input of the front-end
 # clock mux until the front-end registers' mean arrival in function meets
 # the core registers' at the slow corner, which moves the capture window
 # within the front end's 6 ns setup and 3 ns hold at the pins.
@@ -239,7 +339,8 @@ set fe_lag [expr {[mean_arrival clk_core] - [mean_arrival clk_fe]}]
 puts [format "Front-end registers %.3f ns ahead of the core's" $fe_lag]
 set fe_buffers 0
 while {$fe_lag > 0.05 && $fe_buffers < 40} {
-  delay_clock_input $fe_mux A0 fe_clock_balance_$fe_buffers
+  delay_clock_input $fe_mux A0 fe_clock_balance_$fe_buffers $fe_lag
+  estimate_parasitics -placement
   incr fe_buffers
   set fe_lag [expr {[mean_arrival clk_core] - [mean_arrival clk_fe]}]
 }

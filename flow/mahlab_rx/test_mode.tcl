@@ -36,33 +36,21 @@ report_worst_slack -min
 # The test clock muxes take core_clk from the early branch that feeds the
 # partition's root gate, while the core registers sit behind the buffers that
 # balance them against the partition, so the SPI and front-end registers ran
-# 1.3 ns ahead of the core's in test mode. Buffers go in series ahead of each
-# mux's core input until its registers' mean arrival meets the core's.
+# 1.3 ns ahead of the core's in test mode. Delay cells go in series ahead of
+# each mux's core input until its registers' mean arrival meets the core's.
 if {$mode eq "shift"} {
   source /opt/signoff/sdc.tcl
   source flow/mahlab_rx/test_clocks.tcl
 
   set block [ord::get_db_block]
-  set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
   foreach mux {u_fe_clock_mux u_spi_clock_mux u_framer_clock_mux} {
     set inst [$block findInst u_test_ctrl/$mux.u_cell]
     set group [clocked_registers [[$inst findITerm X] getNet]]
-    lassign [$inst getLocation] mux_x mux_y
     set added 0
     while {$added < 40} {
       set lead [expr {-[group_lag $group]}]
       if {$lead < 0.1} break
-      set input [$inst findITerm A1]
-      set source_net [$input getNet]
-      set delay [odb::dbInst_create $block $delay_master test_clock_balance_${mux}_$added]
-      set delayed_net [odb::dbNet_create $block test_clock_balance_${mux}_${added}_out]
-      $delayed_net setSigType CLOCK
-      $input disconnect
-      [$delay findITerm A] connect $source_net
-      [$delay findITerm X] connect $delayed_net
-      $input connect $delayed_net
-      $delay setLocation $mux_x $mux_y
-      $delay setPlacementStatus PLACED
+      delay_clock_input $inst A1 test_clock_balance_${mux}_$added $lead
       incr added
       estimate_parasitics -global_routing
     }
