@@ -61,7 +61,9 @@ proc split_span {items span} {
 }
 
 # Each group of a net's register loads {iterm x y} on a tap of its own,
-# driven from the source net. Returns {taps tap_net_names}.
+# driven from the source net. Returns {taps tap_net_names}. A tap is a
+# buf_8: the delay cell that drove a buf_16 tap saw 162 ps at the slow
+# corner (r18's first top), against the buf_16's 16 fF of input.
 proc ring_taps {source_net loads prefix} {
   set block [ord::get_db_block]
   set partition_box [[$block findInst u_rx_dsp] getBBox]
@@ -84,7 +86,7 @@ proc ring_taps {source_net loads prefix} {
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
       set name ${prefix}_${side}_$index
-      set tap_net [clock_buffer sg13g2_buf_16 $name $x $y $source_net]
+      set tap_net [clock_buffer sg13g2_buf_8 $name $x $y $source_net]
       foreach item $group {
         [lindex $item 0] disconnect
         [lindex $item 0] connect $tap_net
