@@ -94,6 +94,50 @@ proc move_clock_pins_to_leaves {clocks max_fanout} {
 
 set slow_clocks [slow_clock_pins 0.12]
 
+# LATE SKEWED REGISTERS
+# The clock tree stage's useful skew put registers up to 0.519 ns after the
+# registers' mean at the slow corner on r18's routed partition, over the
+# 0.5 ns that sign-off allows a port register, and nearly every register is
+# one, since rst_n resets it. Each register over 0.45 ns that a useful-skew
+# buffer clocks moves one stage up its chain, and a stage left without a
+# load goes. They are found here on the extracted parasitics and moved
+# after the repairs, like the clock pins above.
+proc late_skewed_pins {limit} {
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set mean [dict get $means slow]
+  set found {}
+  dict for {pin corners} $pins {
+    if {([dict get $corners slow] - $mean) * 1e9 <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *skew* [[$driver getInst] getName]]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc advance_skewed_pins {pins} {
+  set removed 0
+  set moved 0
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    set stage [[$net getFirstOutput] getInst]
+    if {![string match *skew* [$stage getName]]} continue
+    $iterm disconnect
+    $iterm connect [[$stage findITerm A] getNet]
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    incr moved
+  }
+  puts "Late skewed registers: $moved of [llength $pins] moved up a stage, $removed stages removed"
+}
+
+set late_skewed [late_skewed_pins 0.45]
+
 # REPAIR
 # Long nets on weak cells are buffered as well as sized. Rebuffer chains
 # that setup repair strings along one path are taken out again. Setup is
@@ -311,6 +355,7 @@ proc buffer_bare_ports {input_master output_master} {
 
 buffer_bare_ports sg13g2_buf_4 sg13g2_buf_8
 move_clock_pins_to_leaves $slow_clocks 8
+advance_skewed_pins $late_skewed
 
 legalize_eco
 lassign [reroute_eco $build/reports/$input.drc.rpt] changed rerouted
