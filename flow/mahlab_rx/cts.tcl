@@ -195,6 +195,24 @@ foreach mux {u_fe_clock_mux u_spi_clock_mux u_framer_clock_mux} {
   buffer_clock_source [$output getNet] [$output getBBox] $mux sg13g2_buf_8
 }
 
+# SPI FALLING-EDGE REGISTERS
+# The SPI's falling-edge flops sit behind an inverter that the builder hung
+# on a leaf of the SPI tree. With the pad's falling edge 0.57 ns slower
+# than its rising one, u_spi_slave/spi_miso stood 1.223 ns after the SPI
+# port registers' mean at the slow corner on r18's top, over the 1.2 ns
+# allowed. The inverter takes the SPI clock from the mux's root buffer
+# instead, ahead of the tree's levels; a leaf left without a load goes.
+set inverter [[[$block findNet u_spi_slave/_016_] getFirstOutput] getInst]
+set inverter_input [$inverter findITerm A]
+set leaf_net [$inverter_input getNet]
+$inverter_input disconnect
+$inverter_input connect [$block findNet u_spi_clock_mux_root]
+if {[llength [$leaf_net getITerms]] == 1} {
+  odb::dbInst_destroy [[$leaf_net getFirstOutput] getInst]
+  odb::dbNet_destroy $leaf_net
+}
+puts "SPI clock inverter [$inverter getName] on u_spi_clock_mux_root"
+
 # CLOCK PADS
 # A pad's core pin drove the first wires of its tree itself: 729 ps of slew
 # at the slow corner at core_clk (run r8) and 760 ps at fe_clk (r16). A
