@@ -140,7 +140,10 @@ sign-off do not hold the trees to it; the check does.
   lacks. The delays are set again once their stacked buffers are
   legalized. The four logic cells that read ``rst_n`` for the clock gates'
   enables take it from a buffer of their own beside the pin, not from the
-  reset tree's leaves.
+  reset tree's leaves. Each ECO pass moves a register more than 0.45 ns
+  after the registers' mean, on the extracted parasitics, one stage up its
+  useful-skew chain, since nearly every register is a port register for
+  the 0.5 ns of port skew (``rst_n`` resets it).
 - Both levels. After the tree is legalized, every clock load more than
   200 um from its driver is grouped with its neighbours and reached through
   ``sg13g2_buf_8`` repeaters every 200 um, round the macros and the
@@ -154,7 +157,9 @@ sign-off do not hold the trees to it; the check does.
   its registers' mean is within half a cell of its tree's latest tap.
   The balance against the partition and the test clock balance use
   ``sg13g2_dlygate4sd3_1`` cells while more than 0.8 ns is missing and
-  ``sg13g2_buf_2`` for the rest.
+  ``sg13g2_buf_2`` for the rest. The SPI's falling-edge flops take their
+  inverted clock from the SPI mux's root buffer, since the pad's falling
+  edge is about 0.57 ns slower than its rising one at the slow corner.
 - Top. A ``sg13g2_buf_4`` and a ``sg13g2_buf_16`` stand beside the core
   pin of each clock pad, and a buffer behind each test clock mux. The
   pad's core pin is the trees' source: its edge is the pad's own behind
@@ -162,35 +167,46 @@ sign-off do not hold the trees to it; the check does.
   the check reports it without judging it.
 
 The partition's insertion delay, from the pin to the registers, is what
-the top's tree matches. Its timing views give, for the banded trees of run
-r17 and the builder's trees of r16:
+the top's tree matches. Its timing views give, for the banded trees of
+runs r18 and r17 and the builder's trees of r16:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
+     - r18 least (ns)
+     - r18 most (ns)
      - r17 least (ns)
      - r17 most (ns)
      - r16 least (ns)
      - r16 most (ns)
    * - slow
+     - 2.718
+     - 3.721
      - 2.694
      - 3.737
      - 1.902
      - 2.841
    * - typical
+     - 1.720
+     - 2.374
      - 1.707
      - 2.356
      - 1.241
      - 1.933
    * - fast
+     - 1.184
+     - 1.641
      - 1.177
      - 1.623
      - 0.875
      - 1.400
 
 The trunks, the tap delays and the repeaters add about 0.8 ns at the slow
-corner; the spread stays about 1 ns.
+corner; the spread stays about 1 ns. The top's ring taps balance to about
+3.27 ns on ``core_clk`` and 2.17 ns on the front end's clock at the slow
+corner on placement estimates (r18b), and six delay cells then meet the
+partition.
 
 Resets
 ======

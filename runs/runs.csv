@@ -116,3 +116,17 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-26,mahlab_rx,r16c,eco_shift,,,,,0,160495,"front-end port registers centred on the mean: 2 buffers, 15 hold buffers"
 2026-12-26,mahlab_rx,r16c,eco_bist,,,,,0,160593,6 hold buffers
 2026-12-26,mahlab_rx,r16c,finish,0.145,,0.060,,0,160593,"the run's top; sign-off --only: slack, clocks (bist port skew 0.331 ns), crossings, electrical, constrained, exceptions, antenna, parasitics pass"
+2026-12-27,rx_dsp,r18,cts,-0.263,-1.241,0.043,,,1106612,"gates take their taps' common delay ahead of their clock pin (bist 10, ffe 4, regs 8, snr 13 buf_2), balance set again after legalization; rst_n's four logic loads on a buffer of their own"
+2026-12-27,rx_dsp,r18,route_global,-0.802,-14.568,0.036,0,,1116685,"global route repair; r17 -0.967 ns, TNS -65.1 ns"
+2026-12-27,rx_dsp,r18,route,,,,,14,1117121,detailed route
+2026-12-27,rx_dsp,r18,eco_1,,,,,0,1120893,"first ECO pass: 381 cells, 903 nets"
+2026-12-27,rx_dsp,r18,eco_2,,,,,0,1121094,"second ECO pass: 17 cells, 62 nets"
+2026-12-27,rx_dsp,r18,finish,0.070,0.000,0.050,,,1121094,"sign-off whole: FAIL, 27 passed; setup +0.070 ns, hold +0.050 ns; port skew 0.519 ns, 20 registers behind the clock tree stage's useful skew; slack failed only on r17's pending row"
+2026-12-27,mahlab_rx,r18b,cts,-0.114,-0.114,-0.084,,,137902,"ring taps on r18's views: 16 core, 5 front end, 65 delay cells; partition balance 6 cells, front-end balance 8"
+2026-12-27,mahlab_rx,r18b,bist,-0.309,-0.309,0.104,,,154300,"trial route without overflow (r17's top on its views stopped here); estimate -0.309 ns at the root gate's enable, +0.18 ns once extracted in the BIST ECO"
+2026-12-27,mahlab_rx,r18b,route,,,,,0,159344,detailed route
+2026-12-27,mahlab_rx,r18b,finish,0.183,0.000,0.254,,,159402,buf_8 ring taps; own clock slew passes (140 ps at slow)
+2026-12-27,rx_dsp,r18c,eco_1,,,,,0,1120771,"r18's ECO passes again with the late skewed registers moved up a stage: 79 registers, 23 stages removed; 381 cells, 926 nets"
+2026-12-27,rx_dsp,r18c,eco_2,,,,,0,1121129,"6 registers moved up; 35 cells, 101 nets"
+2026-12-27,rx_dsp,r18c,finish,0.067,0.000,0.050,,,1121129,"sign-off --only slack, clocks, electrical, corners, parasitics: port skew 0.485 ns, setup +0.067 ns, hold +0.050 ns"
+2026-12-27,mahlab_rx,r18d,finish,0.100,0.000,0.271,,,159527,"on r18c's partition, the SPI inverter on the mux's root buffer: spi_miso 0.255 ns earlier than in r18b; own clock slew 139 ps at slow"

@@ -31,14 +31,36 @@ checks and `mahlab_rx` 29, `levels` among them. One own check fails: the
 clock slew of the trees' trunk nets, in both levels (below). The chip is
 therefore not signed off.
 
-**The flow on this commit is not release 1.1's** and is not signed off.
-It builds new clock trees to the 150 ps slew limit (run r17, in the run
-record of the clock trees): the partition's routed trees meet it at every
-corner and mode (worst 144 ps, against r16's 477 ps), but the partition
-misses setup by 0.228 ns on 25 endpoints and port skew by 0.038 ns, and
-the top built on that partition stops at the BIST stage, whose trial
-route overflows east of the partition. Those items stand in
-`signoff/pending`.
+**The flow on this commit is not release 1.1's** and is not released yet.
+Run r18 (the run record of timing closed on the new trees) built both
+levels with new clock trees, each in a build folder of its own outside the
+project folder, and ran `signoff` whole on each and every own check:
+
+- `rx_dsp` of r18: SIGNOFF FAIL with 27 checks passed. Setup +0.070 ns,
+  hold +0.050 ns; port skew 0.519 ns against 0.5 ns (20 of 4,056 port
+  registers behind the clock tree stage's useful skew); `slack` failed
+  only on r17's pending row, under which nothing fails any more.
+- The ECO step that moves such registers up their useful-skew chain ran
+  on r18's routed partition as r18c: port skew 0.485 ns, setup +0.067 ns,
+  hold +0.050 ns (`--only slack,clocks,electrical,corners,parasitics`;
+  the other checks did not run on r18c).
+- `mahlab_rx` of r18b, on r18's partition: setup, hold, electrical,
+  corners, parasitics, routing and every other check that had ended when
+  the record was written pass but `clocks`: the SPI's port skew is
+  1.223 ns against 1.2 ns, at `u_spi_slave/spi_miso`. With the fix in this
+  commit (the SPI inverter on the mux's root buffer), the top of r18d on
+  r18c's partition passes `--only slack,clocks`: SPI port skew 0.999 ns,
+  setup +0.100 ns, hold +0.061 ns.
+- Own checks on r18 and r18b: all pass. Clock slew: 0 pins over 150 ps at
+  either level (worst 142 ps in the partition, 140 ps at the top, at the
+  slow corner; r16: 477 ps and 760 ps). Idle-power ratio 13.08% (r16:
+  12.47%), IR drop 0.695% / 0.461%, flat timing setup +0.070 ns and hold
+  +0.009 ns (the reset's removal into `u_fmt_out/fr_data[7]` at fast),
+  scan chains 977 to 978 cycles.
+
+No whole sign-off ran on r18c or r18d, and the release of issue 16, one
+`make signoff` on a clean checkout, has not run. `signoff/pending` is
+empty: nothing known fails.
 
 | target | limit | measured | run |
 |---|---|---|---|
