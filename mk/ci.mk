@@ -2,7 +2,7 @@
 # Function checks at both levels, early constraint checks, the partition
 # through global placement with the floorplan checks, and the checks' own
 # failure cases. The three groups run side by side.
-SIGNOFF_JOBS ?= 4
+CI_SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function-top ci-function-dsp ci-early ci-model
@@ -11,10 +11,10 @@ ci:
 	$(MAKE) -j 4 ci-function-top ci-function-dsp ci-model ci-early-chain
 
 ci-function-top:
-	signoff run signoff/mahlab_rx.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_top
+	signoff run signoff/mahlab_rx.toml --only $(FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_top
 
 ci-function-dsp:
-	signoff run signoff/rx_dsp.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_dsp
+	signoff run signoff/rx_dsp.toml --only $(FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_dsp
 
 ci-model:
 	$(MAKE) model-check

@@ -1,16 +1,20 @@
 # SIGN-OFF
 # make signoff builds both levels to GDS, runs the partition's whole
-# sign-off and then the top's, and then the project's own checks. The
-# partition's sign-off starts as soon as its GDS stands and runs beside the
-# top's flow, and the own checks run beside the top's sign-off, each with
-# its own threads. Every step runs even when another fails, and the target
-# fails if any did. SIGNOFF_FLAGS=--record writes each level's figures to
-# runs/signoff.csv.
+# sign-off and then the top's, and beside them the hand-off views and the
+# project's own checks, each with its own threads. Every step runs even
+# when another fails, and the target fails if any did.
+#
+# The top's sign-off starts only once the partition's has ended, since the
+# top's lvs and levels read the partition's report; started beside it, the
+# top's lvs found no report and failed. A release runs with
+# SIGNOFF_FLAGS=--release, which compares the figures with runs/signoff.csv;
+# --record writes that file in a run of its own, as the two cannot be
+# combined.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 OWN_CHECKS = four-state tm2-spacing clock-slew scan-enable flat-timing idle-power ir-drop scan-flush gate-checks
 
-.PHONY: signoff signoff-rx_dsp signoff-mahlab_rx own-checks handoff
+.PHONY: signoff signoff-levels signoff-rx_dsp signoff-mahlab_rx own-checks handoff
 
 signoff-rx_dsp: $(BUILD)/rx_dsp/rx_dsp.gds
 	signoff run signoff/rx_dsp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rx_dsp
@@ -25,8 +29,14 @@ own-checks: gds
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+signoff-levels: gds
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-rx_dsp || failed="$$failed rx_dsp"; \
+	$(MAKE) --no-print-directory signoff-mahlab_rx || failed="$$failed mahlab_rx"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
 signoff:
-	@$(MAKE) --no-print-directory -k -j 4 --output-sync=target handoff signoff-rx_dsp signoff-mahlab_rx own-checks \
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target handoff signoff-levels own-checks \
 	  || { echo "sign-off steps failed"; exit 1; }
 
 # HAND-OFF VIEWS

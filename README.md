@@ -157,11 +157,15 @@ fault, and the sign-off bench's SPI select timing check, which backs the
 detailed placement, `make gds` to GDS, and `make images` draws the placed
 layouts. `make signoff` builds both levels to GDS and the hand-off views
 (GDS, LEF, Liberty, netlists, SPEF and SDC under `build/handoff`), runs
-`signoff` whole on `rx_dsp` as soon as its GDS stands, beside the top's
-flow, then on `mahlab_rx`, and beside it the own checks: `make checks`
+`signoff` whole on `rx_dsp` and, once that has ended, on `mahlab_rx`,
+whose `lvs` and `levels` read the partition's report, and beside them the
+own checks: `make checks`
 (four-state reset, TopMetal2 spacing, clock slew, and scan enable, which
 shows every scan flop's SCE at `scan_en`'s value in each mode),
 `flat-timing`, `idle-power`, `ir-drop`, `scan-flush` and `gate-checks`.
+A release is `make signoff SIGNOFF_FLAGS=--release`, which compares each
+level's figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes
+that file, in a run of its own, since `signoff` refuses the two together.
 The clock-slew check takes its bar from each mode's SDC
 (`set_max_transition -clock_path 0.150`), since neither OpenSTA nor
 sign-off's `electrical` check applies a clock-path limit, and counts the
