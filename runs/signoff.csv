@@ -5,35 +5,35 @@ mahlab_rx,bench_idle_start_ns,693492
 mahlab_rx,bench_load_end_ns,137036
 mahlab_rx,bench_load_start_ns,62466
 mahlab_rx,bench_payload_mbps,51.221
-mahlab_rx,cell_area_um2,160593
+mahlab_rx,cell_area_um2,159527
 mahlab_rx,core_area_um2,2.90085e+06
 mahlab_rx,die_area_um2,5.88062e+06
 mahlab_rx,excepted_endpoints,882
 mahlab_rx,exceptions,38
-mahlab_rx,hold_slack_ns,0.059789
+mahlab_rx,hold_slack_ns,0.061421
 mahlab_rx,max_delays_ns,7.512
 mahlab_rx,multicycles,3
 mahlab_rx,period_ns,7.512
-mahlab_rx,power_mw,37.8835
-mahlab_rx,setup_slack_ns,0.145433
+mahlab_rx,power_mw,37.988
+mahlab_rx,setup_slack_ns,0.099926
 mahlab_rx,synth_cells,5326
 mahlab_rx,timed_endpoints,7728
-mahlab_rx,wire_length_um,598391
+mahlab_rx,wire_length_um,579589
 rx_dsp,bench_bist_cycles,11593
 rx_dsp,bench_idle_end_ns,703492
 rx_dsp,bench_idle_start_ns,693492
 rx_dsp,bench_load_end_ns,137036
 rx_dsp,bench_load_start_ns,62466
 rx_dsp,bench_payload_mbps,51.221
-rx_dsp,cell_area_um2,1.1214e+06
+rx_dsp,cell_area_um2,1.12113e+06
 rx_dsp,core_area_um2,2.3873e+06
 rx_dsp,die_area_um2,2.43463e+06
 rx_dsp,excepted_endpoints,0
 rx_dsp,exceptions,6
-rx_dsp,hold_slack_ns,0.050445
+rx_dsp,hold_slack_ns,0.050217
 rx_dsp,period_ns,7.512
-rx_dsp,power_mw,22.9187
-rx_dsp,setup_slack_ns,0.049873
+rx_dsp,power_mw,22.7427
+rx_dsp,setup_slack_ns,0.06742
 rx_dsp,synth_cells,65956
 rx_dsp,timed_endpoints,54924
-rx_dsp,wire_length_um,3.86078e+06
+rx_dsp,wire_length_um,3.85994e+06
