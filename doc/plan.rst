@@ -168,45 +168,37 @@ sign-off do not hold the trees to it; the check does.
 
 The partition's insertion delay, from the pin to the registers, is what
 the top's tree matches. Its timing views give, for the banded trees of
-runs r18 and r17 and the builder's trees of r16:
+release 1.2 (run r19) and the builder's trees of release 1.1 (r16):
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - r18 least (ns)
-     - r18 most (ns)
-     - r17 least (ns)
-     - r17 most (ns)
+     - r19 least (ns)
+     - r19 most (ns)
      - r16 least (ns)
      - r16 most (ns)
    * - slow
-     - 2.718
-     - 3.721
-     - 2.694
-     - 3.737
+     - 2.717
+     - 3.682
      - 1.902
      - 2.841
    * - typical
-     - 1.720
-     - 2.374
-     - 1.707
-     - 2.356
+     - 1.719
+     - 2.343
      - 1.241
      - 1.933
    * - fast
-     - 1.184
-     - 1.641
-     - 1.177
-     - 1.623
+     - 1.183
+     - 1.613
      - 0.875
      - 1.400
 
 The trunks, the tap delays and the repeaters add about 0.8 ns at the slow
-corner; the spread stays about 1 ns. The top's ring taps balance to about
-3.27 ns on ``core_clk`` and 2.17 ns on the front end's clock at the slow
-corner on placement estimates (r18b), and six delay cells then meet the
-partition.
+corner; the spread stays about 1 ns. In r19 the top's ring taps balance to
+3.19 ns on ``core_clk`` and 2.13 ns on the front end's clock at the slow
+corner on placement estimates, each tap within 0.1 ns, and six delay cells
+then bring the partition's registers to 0.04 ns after the top's.
 
 Resets
 ======

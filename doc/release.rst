@@ -2,6 +2,138 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 of mahlab-rx is commit b58bf97. Its figures come from run
+r19, which built commit 66c8e5f from a fresh clone, with an empty build
+folder and eight threads in every flow stage. The commits after it change
+no stage's input: cfa4fc1 orders ``make signoff`` so that the top's
+sign-off starts once the partition's has ended, and b58bf97 writes r19's
+figures into ``runs/signoff.csv``. A fresh clone of b58bf97 with r19's
+build folder then ran ``make signoff SIGNOFF_FLAGS=--release``, which
+reran only the extractions and the chip's GDS, since their make rules
+follow file dates, and judged both levels. The run record of r19 gives
+each step:
+
+- The first start asked for ``--release --record`` together, which
+  ``signoff`` refuses; the make was started again with ``--release``.
+- That commit's ``make signoff`` started the top's sign-off beside the
+  partition's, where the top's ``lvs`` reads no partition report; we ran
+  it by its own target once the partition's had passed.
+- The top's ``--release`` sign-off then failed ``record`` alone: its wire
+  length was 3.1% under release 1.1's record. We wrote the record in runs
+  of its own at each level and committed it as b58bf97.
+
+Every database of r19 equals, byte for byte, the one that runs r18c and
+r18d made at the same flow in build folders of their own. The hand-off
+views under ``build/handoff`` come from the release run.
+
+Both levels are SIGNOFF PASS with ``--release``, and every own check
+passes, the clock slew of every tree pin among them. The chip is signed
+off.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks passing
+     - setup, slow
+     - hold
+   * - ``rx_dsp``
+     - SIGNOFF PASS
+     - 30
+     - +0.067 ns
+     - +0.050 ns
+   * - ``mahlab_rx``
+     - SIGNOFF PASS
+     - 31
+     - +0.100 ns
+     - +0.061 ns
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock slew, every tree pin
+     - pass: 0 of 11,144 pins over 150 ps in the partition (worst 142 ps
+       at slow, 72 ps at fast) and 0 of 2,331 at the top (139 ps, 56 ps)
+   * - idle power
+     - pass: 12.98% (12.35 of 95.12 mW of standard cells); every pin
+       annotated from the bench
+   * - IR drop
+     - pass: VDD 0.694%, VSS 0.460% with both levels added; grid currents
+       at most 20.9% of the LEF's limits
+   * - flat timing
+     - pass: setup +0.067 ns, hold +0.050 ns over every mode and corner
+   * - scan flush
+     - pass: eight chains, 977 to 978 cycles through the chip, 0011 and
+       random patterns intact
+   * - gate-level checks
+     - pass: 24 of 24 runs on both final netlists with the access check of
+       review row 7 on every SRAM
+   * - four-state reset, TopMetal2 spacing, scan enable, hand-off views
+     - pass: 24 control outputs known after release; worst spacing
+       5.000 um
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (r19)
+     - cause
+   * - mutant survivors by the design's bench alone
+     - ``rx_dsp`` 11, 28, 96 and 102; ``mahlab_rx`` 13, 23 and 90
+     - the extra bench of bound checks catches ``rx_dsp`` 11 and 28; 96
+       and 102 are proved to leave the read word unchanged under the kit's
+       SRAM behaviour (``make proof-read-issued``); the extra bench
+       catches the top's 13, and the add-compare-select check in
+       ``make bench`` its 23, which cannot bind in sign-off's flattened
+       netlist; no test from the specification catches 90 (the survivors'
+       record after r13)
+   * - the top's worst setup path
+     - +0.100 ns, ``u_chip_regs/reg_req`` into ``u_dsp_clock_gate``
+     - the partition's root gate takes its clock about one partition
+       insertion delay ahead of the top's registers; it meets timing
+
+What changed since 1.1
+----------------------
+
+- Clock trees at both levels, built at the clock tree stage to the
+  150 ps clock-path limit, which each mode's SDC now gives
+  (``set_max_transition -clock_path``) and the own check reads:
+
+  - partition: a tap for the root and for each clock gate in every band
+    of logic between the macro rows, reached by ``buf_16`` repeaters
+    along the bands and channels, one tree per tap, the gates and taps
+    balanced by delay buffers, and late useful-skew registers moved back
+    up their chain in the ECO passes;
+  - top: ring taps by side in stretches of at most 400 um behind a
+    register root beside the ``core_clk`` pad, a root buffer pair at
+    every clock pad, the balances in delay cells, and the SPI's
+    falling-edge flops on the SPI mux's root buffer;
+  - both: reach repeaters every 200 um to any clock load more than 200 um
+    from its driver, and no mirroring pass.
+- The interface notes give the outcome of a read queued behind a command
+  that the partition holds, and the bench tests it at each hold
+  condition.
+- ``make signoff`` builds the release from committed files alone: the
+  run record of r19 shows the same databases as two runs in other build
+  folders.
+
+The run records of r17, r18 and r19 give each change with its figures.
+
 Release 1.1
 ===========
 

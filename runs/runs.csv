@@ -130,3 +130,5 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-27,rx_dsp,r18c,eco_2,,,,,0,1121129,"6 registers moved up; 35 cells, 101 nets"
 2026-12-27,rx_dsp,r18c,finish,0.067,0.000,0.050,,,1121129,"sign-off --only slack, clocks, electrical, corners, parasitics: port skew 0.485 ns, setup +0.067 ns, hold +0.050 ns"
 2026-12-27,mahlab_rx,r18d,finish,0.100,0.000,0.271,,,159527,"on r18c's partition, the SPI inverter on the mux's root buffer: spi_miso 0.255 ns earlier than in r18b; own clock slew 139 ps at slow"
+2026-12-27,rx_dsp,r19,finish,0.067,0.000,0.050,,,1121129,"release 1.2: fresh clone of 66c8e5f, empty build folder, eight threads; database equal to r18c's; sign-off --release PASS, 30 checks (again on b58bf97 with the record)"
+2026-12-27,mahlab_rx,r19,finish,0.100,0.000,0.271,,,159527,"release 1.2: database equal to r18d's; sign-off --release failed record alone on 66c8e5f (wire length 3.1% under release 1.1's), sign-off --release PASS on b58bf97 with the record, 31 checks; own checks pass, clock slew 139 ps at slow"

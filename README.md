@@ -9,7 +9,7 @@ the framer bus. An SPI port reaches the registers. The core runs at
 interface logic; the hardened partition `rx_dsp` holds the datapath, six
 SRAMs and the memory BIST.
 
-![routed chip, run r16](runs/mahlab_rx_routed.png)
+![routed chip, run r19](runs/mahlab_rx_routed.png)
 
 The specification (plan, floorplan and clocking), the ports and registers,
 the review table, the integration notes (pad list with pin order, scan and
@@ -18,95 +18,73 @@ are in `runs/`.
 
 ## Status
 
-This is release 1.1, commit 5c4b8a6. Every figure below comes from run r16,
-unless the row names another. r16 built both levels from r13's routed
-partition with the ECO passes and top stages of this release and ran
-`signoff` whole on each level with `--record`, the partition first, and
-then every own check of `make signoff`; its run record gives the steps,
-the commits each part ran at, and the attempts that led to it. The
-release notes list what is still open.
+This is release 1.2, commit b58bf97. Every figure below comes from run
+r19, unless the row names another. r19 built commit 66c8e5f, whose flow
+the release commit keeps, from a fresh clone with an empty build folder
+and eight threads in every flow stage; the release commit then adds the
+record of r19's figures and the order of `make signoff`, and a fresh
+clone of it, with r19's build folder, ran `make signoff
+SIGNOFF_FLAGS=--release`. Its run record gives the steps, and the release
+notes list what is still open.
 
-**Both levels of release 1.1 are SIGNOFF PASS.** `rx_dsp` passes 28
-checks and `mahlab_rx` 29, `levels` among them. One own check fails: the
-clock slew of the trees' trunk nets, in both levels (below). The chip is
-therefore not signed off.
+**Both levels of release 1.2 are SIGNOFF PASS with `--release`, and every
+own check passes.** `rx_dsp` passes 30 checks and `mahlab_rx` 31,
+`levels` among them. The clock trees meet the 150 ps clock-path limit at
+every pin, at both levels, at the slow and fast corners in every mode
+(worst 142 ps in the partition and 139 ps at the top, at the slow corner;
+release 1.1: 477 ps and 760 ps). `signoff/pending` is empty.
 
-**The flow on this commit is not release 1.1's** and is not released yet.
-Run r18 (the run record of timing closed on the new trees) built both
-levels with new clock trees, each in a build folder of its own outside the
-project folder, and ran `signoff` whole on each and every own check:
-
-- `rx_dsp` of r18: SIGNOFF FAIL with 27 checks passed. Setup +0.070 ns,
-  hold +0.050 ns; port skew 0.519 ns against 0.5 ns (20 of 4,056 port
-  registers behind the clock tree stage's useful skew); `slack` failed
-  only on r17's pending row, under which nothing fails any more.
-- The ECO step that moves such registers up their useful-skew chain ran
-  on r18's routed partition as r18c: port skew 0.485 ns, setup +0.067 ns,
-  hold +0.050 ns (`--only slack,clocks,electrical,corners,parasitics`;
-  the other checks did not run on r18c).
-- `mahlab_rx` of r18b, on r18's partition: setup, hold, electrical,
-  corners, parasitics, routing and every other check that had ended when
-  the record was written pass but `clocks`: the SPI's port skew is
-  1.223 ns against 1.2 ns, at `u_spi_slave/spi_miso`. With the fix in this
-  commit (the SPI inverter on the mux's root buffer), the top of r18d on
-  r18c's partition passes `--only slack,clocks`: SPI port skew 0.999 ns,
-  setup +0.100 ns, hold +0.061 ns.
-- Own checks on r18 and r18b: all pass. Clock slew: 0 pins over 150 ps at
-  either level (worst 142 ps in the partition, 140 ps at the top, at the
-  slow corner; r16: 477 ps and 760 ps). Idle-power ratio 13.08% (r16:
-  12.47%), IR drop 0.695% / 0.461%, flat timing setup +0.070 ns and hold
-  +0.009 ns (the reset's removal into `u_fmt_out/fr_data[7]` at fast),
-  scan chains 977 to 978 cycles.
-
-No whole sign-off ran on r18c or r18d, and the release of issue 16, one
-`make signoff` on a clean checkout, has not run. `signoff/pending` is
-empty: nothing known fails.
+Every database of r19 equals, byte for byte, the one that runs r18c and
+r18d made in build folders of their own at the same flow, so the release
+rebuilds from committed files alone.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.22 Mb/s | r16 sign-off bench, both levels |
-| BIST, pad start to `bist_done` | under 50,000 cycles | 11,593 cycles, with the result checked on `bist_done`, `bist_fail` and over SPI | r16 sign-off bench |
-| BIST in netlist simulation | passes at 133.12 MHz | passes on the final netlist of both levels (`bist_pads` and `bist_spi`, four initial states each); the pad start takes 11,593 cycles | r16 sign-off `gatesim`; also `make gate-checks` on r16's netlists |
-| bench runs | all pass | all pass (15 at `rx_dsp`, 17 at the top) | r16 sign-off |
-| line and branch coverage | at least 90% | 100% and 100% at both levels | r16 sign-off |
-| mutants caught, all modules | at least 85% | 28 of 30 at both levels by the design's bench alone, which is what counts at a release; 30 of 30 (`rx_dsp`) and 29 of 30 (top) with the extra bench of bound checks | r16 sign-off; `--only mutants` in the survivors' record after r13 for the extra bench's figures |
-| mutants caught, control logic | at least 70% | 18 of 20 (`rx_dsp`), 19 of 20 (top); the two `rx_dsp` survivors leave the read word unchanged under the kit's SRAM behaviour, which `make proof-read-issued` proves | r16 sign-off; the survivors' record after r13 |
-| gate-level simulation | all runs pass | 24 of 24 at both levels; `make gate-checks`, with the one-access-per-macro check on every SRAM (review row 7): 24 of 24 | r16 sign-off `gatesim`; r16 own `gate-checks` |
-| netlist against RTL (`equiv`, `rtl`) | proved | pass at both levels with `scan_en` = 0; at `rx_dsp`, `rtl` rests 469 of 22,260 compare points (LMS `part_high` bits) on 20,000 random cycles rather than a proof | r16 sign-off |
+| payload on the framer bus, four pairs | at least 51.0 Mb/s | 51.22 Mb/s | r19 sign-off bench, both levels |
+| BIST, pad start to `bist_done` | under 50,000 cycles | 11,593 cycles, with the result checked on `bist_done`, `bist_fail` and over SPI | r19 sign-off bench |
+| BIST in netlist simulation | passes at 133.12 MHz | passes on the final netlist of both levels (`bist_pads` and `bist_spi`, four initial states each) | r19 sign-off `gatesim` |
+| bench runs | all pass | all pass (15 at `rx_dsp`, 17 at the top) | r19 sign-off |
+| line and branch coverage | at least 90% | 100% and 100% at both levels | r19 sign-off |
+| mutants caught, all modules | at least 85% | by the design's bench alone, which is what counts at a release: 28 of 30 (`rx_dsp`), 28 of 30 (top) | r19 sign-off |
+| mutants caught, control logic | at least 70% | 18 of 20 (`rx_dsp`), 19 of 20 (top); `rx_dsp`'s 96 and 102 leave the read word unchanged under the kit's SRAM behaviour, which `make proof-read-issued` proves | r19 sign-off; the survivors' record after r13 |
+| gate-level simulation | all runs pass | 24 of 24 at both levels; `make gate-checks`, with the one-access-per-macro check on every SRAM (review row 7): 24 of 24 | r19 sign-off `gatesim`; r19 own `gate-checks` |
+| netlist against RTL (`equiv`, `rtl`) | proved | pass at both levels with `scan_en` = 0; at `rx_dsp`, `rtl` rests 469 of 22,260 compare points (LMS `part_high` bits) on 20,000 random cycles rather than a proof | r19 sign-off |
 | trellis step, FFE output to registered path metrics | at most 8 cycles | 8 cycles in every bench run | `make bench` on the frozen RTL, `FIGURE trellis_step_cycles` (release 1.0) |
-| add-compare-select in one cycle, slow corner, no exception | met | met: +0.72 ns into `u_tcm_dec/path_metric` on routed, extracted wires, with no exception on these paths | r16 finish database at the slow corner |
-| size, both levels | about 33,000 cells (the requirements' estimate); 64,299 planned at RTL freeze | 59,975 logic cells in `rx_dsp` (buffers and ties aside) and 5,044 at the top (the flow's count at finish) | r16 finish |
-| setup, slow corner, 5% OCV | clean in func, shift and bist | met: `rx_dsp` +0.050 ns; `mahlab_rx` +0.145 ns (bist, `scan_7_lockup_0` into `u_spi_slave/command_data[10]`'s scan input) | r16 sign-off |
-| hold, recovery and removal | clean at every corner | met: `rx_dsp` hold +0.050 ns; `mahlab_rx` hold +0.060 ns (bist, fast, `fe_data[3]` into `u_fe_rx/beat_data[3]`) | r16 sign-off |
-| sign-off verdict | SIGNOFF PASS | `rx_dsp` PASS (28 checks); `mahlab_rx` PASS (29 checks, `levels` among them) | r16 |
-| router markers, `rx_dsp` / `mahlab_rx` | none | 0 / 0 | r16 |
-| DRC | clean | `rx_dsp` clean (the SRAMs as black boxes, density not judged at this level); chip clean with density (the partition and the kit's pad cells as black boxes; 935 markers inside them, where a bond pad meets its I/O cell, are not counted) | r16 sign-off |
-| antennas | none | none at either level | r16 sign-off |
-| LVS | clean | pass at both levels | r16 sign-off |
-| slew, capacitance and fanout | within limits | within limits at both levels | r16 sign-off |
-| clocks: clock pin slew at typical, port skew | 150 ps; within 0.5 ns of the mean | pass at both levels; the top's bist port skew 0.331 ns (`u_fe_rx/beat_data[5]`) | r16 sign-off |
-| power on the workload, typical corner |  | `rx_dsp` 22.92 mW; `mahlab_rx` 37.88 mW with the partition's view | r16 sign-off |
-| power at full load, typical corner |  | `rx_dsp` 103.2 mW (85.1 mW standard cells, 18.1 mW SRAMs); top's own cells 11.7 mW, pads 6.0 mW | r16 own `idle-power` |
-| static IR drop per rail, both levels added | at most 3% | VDD 0.718%, VSS 0.478%; grid currents at most 27.0% of the LEF's limits | r16 own `ir-drop` |
-| idle-power ratio | at most 15% | 12.47% (12.07 of 96.85 mW of standard cells) | r16 own `idle-power` |
-| scan chains | eight, within 10% | 977 to 978 cycles through the chip, 0011 and random patterns intact | r16 own `scan-flush` |
-| TopMetal2 spacing, four-state reset, scan enable | as specified | pass | r16 own checks |
-| flat timing | clean | pass: setup +0.050 ns, hold +0.050 ns over every mode and corner | r16 own `flat-timing` |
-| clock slew, every tree pin | 150 ps | fail: 477 ps at slow in the partition's FFE tree (`clkbuf_leaf_247_ffe_clk/A`, 67 of 11,214 pins); 760 ps at the top's `fe_clk` pad core pin (118 of 2,015) | r16 own `clock-slew` |
-| die | frozen at RTL freeze | 2,425 um square; `rx_dsp` 1,559.52 x 1,561.14 um | r16 floorplan |
+| add-compare-select in one cycle, slow corner, no exception | met | met: +1.18 ns into `u_tcm_dec/path_metric` on routed, extracted wires, with no exception on these paths | r19 finish database at the slow corner |
+| size, both levels | about 33,000 cells (the requirements' estimate); 64,299 planned at RTL freeze | 59,834 logic cells in `rx_dsp` (buffers and ties aside) and 5,046 at the top (the flow's count at finish) | r19 finish |
+| setup, slow corner, 5% OCV | clean in func, shift and bist | met: `rx_dsp` +0.067 ns (decoder unit 0's `p1[7]` into unit 2's `product1`); `mahlab_rx` +0.100 ns (func and bist, `u_chip_regs/reg_req` into the partition's root clock gate `u_dsp_clock_gate`) | r19 sign-off |
+| hold, recovery and removal | clean at every corner | met: `rx_dsp` hold +0.050 ns (shift, fast), recovery +0.470 ns, removal +0.409 ns; `mahlab_rx` hold +0.061 ns (shift, fast, into the first stage of a front-end FIFO pointer synchronizer), recovery +1.856 ns, removal +0.240 ns | r19 sign-off |
+| sign-off verdict | SIGNOFF PASS | `rx_dsp` PASS (30 checks); `mahlab_rx` PASS (31 checks, `levels` among them) | r19, `--release` on b58bf97 |
+| router markers, `rx_dsp` / `mahlab_rx` | none | 0 / 0 | r19 |
+| DRC | clean | `rx_dsp` clean (the SRAMs as black boxes; the kit's extra rules and density are not run at this level); chip clean with density (the partition and the kit's pad cells as black boxes; 935 markers inside them, where a bond pad meets its I/O cell, are not counted) | r19 sign-off |
+| antennas | none | none at either level | r19 sign-off |
+| LVS | clean | pass at both levels | r19 sign-off |
+| slew, capacitance and fanout | within limits | within limits at both levels | r19 sign-off |
+| clocks: clock pin slew at typical, port skew | 150 ps; within 0.5 ns of the mean (the SPI's 1.2 ns) | pass at both levels: `rx_dsp` 88.6 ps and 0.485 ns; the top's SPI port skew 0.999 ns | r19 sign-off |
+| power on the workload, typical corner |  | `rx_dsp` 22.74 mW; `mahlab_rx` 37.99 mW with the partition's view | r19 sign-off |
+| power at full load, typical corner |  | `rx_dsp` 101.2 mW (83.1 mW standard cells, 18.1 mW SRAMs); top's own cells 12.0 mW, pads 6.0 mW | r19 own `idle-power` |
+| static IR drop per rail, both levels added | at most 3% | VDD 0.694%, VSS 0.460%; grid currents at most 20.9% of the LEF's limits | r19 own `ir-drop` |
+| idle-power ratio | at most 15% | 12.98% (12.35 of 95.12 mW of standard cells) | r19 own `idle-power` |
+| scan chains | eight, within 10% | 977 to 978 cycles through the chip, 0011 and random patterns intact | r19 own `scan-flush` |
+| TopMetal2 spacing, four-state reset, scan enable | as specified | pass | r19 own checks |
+| flat timing | clean | pass: setup +0.067 ns, hold +0.050 ns over every mode and corner | r19 own `flat-timing` |
+| clock slew, every tree pin | 150 ps | pass: 0 of 11,144 pins over in the partition (worst 142 ps at slow, 72 ps at fast) and 0 of 2,331 at the top (139 ps, 56 ps) | r19 own `clock-slew` |
+| die | frozen at RTL freeze | 2,425 um square; `rx_dsp` 1,559.52 x 1,561.14 um | r19 floorplan |
 
 What is open, in short (the release notes give each item's cause and the
 attempts made):
 
-- The own clock-slew check: trunk nets of 1.2 to 1.7 mm around the
-  partition's SRAM stack, and the top's front-end tree from the `fe_clk`
-  pad. Sign-off's `clocks` (clock pin slew at the registers) passes at both
-  levels.
-- Mutant survivors by the design's bench alone: two at each level. The
-  partition's two are proved to leave the read word unchanged; the top's 23
-  is caught by the add-compare-select check in `make bench` but not in
-  sign-off's flattened netlist, and no test from the specification catches
-  its 90 (the survivors' record after r13).
+- Mutant survivors by the design's bench alone. At `rx_dsp`, 11 and 28
+  among all modules and 96 and 102 in the control logic: the extra bench
+  of bound checks catches 11 and 28, and 96 and 102 are proved to leave
+  the read word unchanged. At the top, 13 and 23 among all modules and 90
+  in the control logic: the extra bench catches 13; the add-compare-select
+  check in `make bench` catches 23, but it cannot bind in sign-off's
+  flattened netlist; and no test from the specification catches 90 (the
+  survivors' record after r13).
+- The top's worst setup path is the partition's root gate enable, whose
+  clock leads the top's registers by about the partition's insertion
+  delay; it meets timing by +0.100 ns.
 
 The kit's SRAM views carry one Metal1 pin box of the bit-line driver cell
 1 nm off the 5 nm grid, 256 times in each 64x64 view and 192 times in the
@@ -122,9 +100,9 @@ which its specification sets (16 predictor multipliers, 16 branch-metric
 squarers and 1,436 context flops for four pairs).
 
 The power, idle-power and IR figures come from a gate-level replay of the
-bench's workload on r16's final netlists with their SPEF, which annotates
-every cell pin. Over the whole workload run the replay gives 22.92 mW in
-the partition and 14.95 mW at the top, against sign-off's 22.92 mW in the
+bench's workload on r19's final netlists with their SPEF, which annotates
+every cell pin. Over the whole workload run the replay gives 22.74 mW in
+the partition and 15.23 mW at the top, against sign-off's 22.74 mW in the
 partition. Sign-off averages the whole 706 us run, of which the full-load
 window is 75 us, so the full-load figure is about four times its figure.
 
