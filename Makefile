@@ -17,6 +17,7 @@ include mk/gate.mk
 include mk/signoff.mk
 include mk/size.mk
 include mk/proofs.mk
+include mk/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*
