@@ -1,3 +1,141 @@
+diff -ruN a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst	2026-12-27 06:59:50.000000000 +0000
++++ b/doc/interface.rst	2026-12-27 08:19:53.315902922 +0000
+@@ -147,8 +147,9 @@
+    * - 0x02
+      - ``STATUS``
+      - R, W1C
+-     - [0] ``FIFO_OVERFLOW`` (sticky, write 1 clears), [1] ``SLIP``
+-       (partition's sticky slip bit), [2] ``BIST_DONE``, [3]
++     - [0] ``FIFO_OVERFLOW`` (sticky, write 1 clears), [1] ``DSP_IRQ``
++       (the partition's interrupt ``reg_irq``; ``DSP_STATUS`` holds the
++       cause), [2] ``BIST_DONE``, [3]
+        ``BIST_FAIL``, [4] ``BIST_BUSY``, [5] ``BIST_REFUSED`` (sticky, write
+        1 clears), [6] ``SPARE_IN`` (synchronized strap), [7] ``INIT_BUSY``
+    * - 0x03
+@@ -189,7 +190,13 @@
+      - ``DSP_STATUS``
+      - R, W1C
+      - [0] ``SLIP`` (sticky, write 1 clears), [1] ``INIT_BUSY``,
+-       [2] ``WINDOW_BUSY``
++       [2] ``WINDOW_BUSY``, [6:3] ``NOISE_ALARM`` of pairs 0 to 3 (sticky,
++       write 1 clears)
++   * - 0x2E
++     - ``NOISE_LIMIT``
++     - R/W
++     - [15:0] noise alarm limit, compared with ``SNR_NOISE`` (reset
++       0xFFFF)
+    * - 0x30
+      - ``COEF_SEL``
+      - R/W
+@@ -245,6 +252,30 @@
+ 
+ After reset every coefficient and delay-line sample is zero.
+ 
++Noise alarms
++------------
++
++Firmware sets ``NOISE_LIMIT`` and enables ``IRQ_EN`` instead of polling
++``SNR_NOISE0`` to ``SNR_NOISE3``. Each time the SNR estimator updates the
++noise power of a pair that is enabled in ``PAIR_EN``, the new ``P[26:11]``
++(the value that the pair's ``SNR_NOISE`` reads) is compared with
++``NOISE_LIMIT``. If it is greater, the pair's ``NOISE_ALARM`` bit is set.
++A value equal to the limit sets nothing.
++
++- The bit is sticky. A write of 1 to it clears it, and with the noise still
++  above the limit the pair's next update sets it again (within a symbol in
++  traffic).
++- The compare runs only at an update, so a lower ``NOISE_LIMIT`` sets no
++  bit until the pair's next update. A disabled pair has no update that sets
++  its bit, its ``SNR_NOISE`` holds its last value, and its bit never sets.
++- ``rst_n`` and the soft reset clear the bits and return ``NOISE_LIMIT`` to
++  0xFFFF, the largest value, at which no bit can set.
++- ``reg_irq``, and so ``STATUS.DSP_IRQ`` and ``irq_n`` with ``IRQ_EN``, is
++  high while ``DSP_STATUS.SLIP`` or any ``NOISE_ALARM`` bit is set.
++
++A set and a write-1 clear of the same bit that meet in one cycle leave the
++bit set, so no event is lost.
++
+ Held requests
+ -------------
+ 
+@@ -318,7 +349,9 @@
+ ===============
+ 
+ All partition ports are registered inside the partition and driven or
+-sampled by registers at the top, on the partition's clock.
++sampled by registers at the top, on the partition's clock. The one
++exception is ``reg_irq``, an OR of five partition registers, which the top
++samples in a register.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -381,7 +414,7 @@
+      - request done, held until ``reg_req`` falls
+    * - ``reg_irq``
+      - out
+-     - the partition's sticky ``SLIP`` bit
++     - high while ``DSP_STATUS.SLIP`` or any ``NOISE_ALARM`` bit is set
+    * - ``bist_start``
+      - in
+      - BIST request, held until ``bist_busy`` rises
+@@ -464,6 +497,15 @@
+    * - ``rst_n`` and an SPI transfer
+      - the transfer is lost; the first full transfer after release is
+        executed
++   * - a noise update that sets ``NOISE_ALARM`` and a write 1 to clear the
++       same bit, in one cycle
++     - the bit stays set
++   * - a noise update and a ``NOISE_LIMIT`` write
++     - an update compared before the write takes effect uses the old limit;
++       no update is compared twice
++   * - pair disable and a noise update in flight
++     - the update still changes ``SNR_NOISE`` but sets no ``NOISE_ALARM``
++       bit once ``PAIR_EN`` has cleared the pair
+    * - pair disable and a burst in flight
+      - the burst and any traceback already requested complete; symbols
+        decoded since the last traceback are dropped
+diff -ruN a/doc/plan.rst b/doc/plan.rst
+--- a/doc/plan.rst	2026-12-27 06:59:50.000000000 +0000
++++ b/doc/plan.rst	2026-12-27 08:19:46.741733883 +0000
+@@ -23,7 +23,7 @@
+ the outside world at its own clock. The hardened partition ``rx_dsp`` holds
+ the whole core-clock datapath with all six SRAMs. The partition has one
+ clock (``clk``) and one reset (``rst_n``), and every partition port is
+-registered on both sides.
++registered on both sides, except that ``reg_irq`` is an OR of registers.
+ 
+ .. list-table::
+    :header-rows: 1
+@@ -511,6 +511,15 @@
+ once a symbol of the pair, with the error e of the trellis decoder. The
+ register ``SNR_NOISE`` of the pair reads ``P[26:11]``.
+ 
++``snr_est`` marks each update with ``noise_update``. One cycle later, with
++the new P in place, ``rx_dsp`` compares ``P[26:11]`` of an enabled pair
++with ``NOISE_LIMIT`` and sets the pair's sticky ``NOISE_ALARM`` bit if it is
++greater. The alarm registers run on the partition's clock, not on the
++register unit's gated clock, because an update sets them with no register
++access in progress. A write-1 clear from ``dsp_regs`` in the same cycle as a
++set leaves the bit set. ``reg_irq`` is the OR of ``SLIP`` and the four
++alarm bits.
++
+ Output formatter
+ ================
+ 
+diff -ruN a/doc/units.rst b/doc/units.rst
+--- a/doc/units.rst	2026-12-27 06:59:50.000000000 +0000
++++ b/doc/units.rst	2026-12-27 08:19:46.742352520 +0000
+@@ -97,6 +97,9 @@
+    * - ``noise[63:0]``
+      - out
+      - pair p's ``P[26:11]`` in bits 16p+15..16p
++   * - ``noise_update[3:0]``
++     - out
++     - one cycle per update: pair p's P is written at the next edge
+    * - ``busy``
+      - out
+      - an update is in flight
 diff -ruN a/rtl/dsp_regs.sv b/rtl/dsp_regs.sv
 --- a/rtl/dsp_regs.sv	2026-12-27 06:59:50.000000000 +0000
 +++ b/rtl/dsp_regs.sv	2026-12-27 08:15:47.472645651 +0000
@@ -143,7 +281,7 @@ diff -ruN a/rtl/snr_est.sv b/rtl/snr_est.sv
  endmodule
 diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 --- a/tb/mahlab_rx_tb.sv	2026-12-27 06:59:50.000000000 +0000
-+++ b/tb/mahlab_rx_tb.sv	2026-12-27 08:17:52.328449423 +0000
++++ b/tb/mahlab_rx_tb.sv	2026-12-27 08:20:20.295720765 +0000
 @@ -15,6 +15,7 @@
    localparam logic [6:0] SNR_NOISE0  = 7'h28;
    localparam logic [6:0] SLIP_COUNT  = 7'h2C;
@@ -160,7 +298,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
  
    localparam real FE_NOMINAL   = 24.4140625;
    localparam real SPI_HALF     = 20.0;
-@@ -1532,20 +1534,209 @@
+@@ -1532,20 +1534,215 @@
        clear_status();
        run_case("short", 0.0, 0);
      end
@@ -202,6 +340,8 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 +    #(30.0 * SYMBOL_NS);
 +    reg_expect(DSP_STATUS, NOISE_ALARMS, 16'h0028, "NOISE_ALARM after the noise of pairs 0 and 2 rose past the limit");
 +    expect_irq(1'b0, "noise of pairs 0 and 2 above the limit");
++    reg_expect(STATUS, 16'h0002, 16'h0002, "STATUS.DSP_IRQ with noise alarms set");
++    reg_expect(DSP_STATUS, 16'h0001, 16'h0000, "DSP_STATUS.SLIP with noise alarms set");
 +    for (int p = 0; p < 4; p++)
 +      reg_expect(SNR_NOISE0 + 7'(p), 16'hFFFF, (p % 2 == 0) ? SETTLED_NOISE : 16'h0000,
 +                 $sformatf("settled SNR_NOISE of pair %0d", p));
@@ -212,6 +352,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 +    #(10.0 * SYMBOL_NS);
 +    reg_expect(DSP_STATUS, NOISE_ALARMS, 16'h0000, "NOISE_ALARM with the noise equal to the limit");
 +    expect_irq(1'b1, "after write 1 to clear with nothing else set");
++    reg_expect(STATUS, 16'h0002, 16'h0000, "STATUS.DSP_IRQ after the noise alarms were cleared");
 +    reg_expect(SNR_NOISE0, 16'hFFFF, SETTLED_NOISE, "SNR_NOISE of pair 0 equal to the limit");
 +
 +    // One above the limit
@@ -265,7 +406,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 +    // First reference
 +    start = $realtime;
 +    reg_write(DSP_STATUS, 16'h0008);
-+    while (irq_fall_time <= start && $realtime < start + 4.0 * SYMBOL_NS)
++    while (irq_fall_time <= start && $realtime < start + 6.0 * SYMBOL_NS)
 +      @(posedge core_clk);
 +    if (irq_fall_time <= start) begin
 +      fail("irq_n did not rise and fall again after write 1 to clear pair 0's bit");
@@ -325,9 +466,12 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 +    reg_expect(DSP_STATUS, NOISE_ALARMS, 16'h0000, "NOISE_ALARM after a soft reset in traffic");
 +    expect_irq(1'b1, "after a soft reset in traffic");
 +
-+    // At the reset limit the settled noise never sets a bit
++    // At the reset limit the settled noise never sets a bit. The frames restart from a frame start
++    // after the enable, so that no pair begins half-filled and slips.
++    fe_stop();
 +    reg_write(SNR_SHIFT, 16'd2);
 +    reg_write(PAIR_EN, 16'h000F);
++    fe_start(FE_FRAMES, 0.0);
 +    #(30.0 * SYMBOL_NS);
 +    reg_expect(SNR_NOISE0 + 7'd3, 16'hFFFF, SETTLED_NOISE, "settled SNR_NOISE of pair 3 after the soft reset");
 +    reg_expect(DSP_STATUS, NOISE_ALARMS, 16'h0000, "NOISE_ALARM at limit 0xFFFF");
@@ -374,7 +518,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
  
      rst_n = 1'b0;
      scan_en = 1'b0;
-@@ -1585,7 +1776,8 @@
+@@ -1585,7 +1782,8 @@
        reg_expect(SNR_NOISE0 + 7'(p), 16'hFFFF, 16'h0000, "SNR_NOISE reset value");
      end
      reg_expect(SLIP_COUNT, 16'hFFFF, 16'h0000, "SLIP_COUNT reset value");
@@ -384,7 +528,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      spare_in = 1'b0;
      #100.0;
      reg_expect(STATUS, 16'h0040, 16'h0000, "STATUS.SPARE_IN with the strap low");
-@@ -1599,10 +1791,10 @@
+@@ -1599,10 +1797,10 @@
      reg_expect(7'h7F, 16'hFFFF, 16'h0000, "unmapped address 0x7F");
  
      // Unassigned partition addresses and read-only registers
@@ -397,7 +541,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      reg_expect(7'h36, 16'hFFFF, 16'h0000, "unassigned partition address 0x36");
      reg_expect(7'h3F, 16'hFFFF, 16'h0000, "unassigned partition address 0x3F");
      reg_write(CHIP_ID, 16'h0000);
-@@ -1616,7 +1808,7 @@
+@@ -1616,7 +1814,7 @@
  
      // Every writable register, with two complementary patterns, all pairs idle
      for (int round = 0; round < 2; round++) begin
@@ -406,7 +550,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
          pattern = (round == 0) ? 16'hA5C3 : 16'h5A3C;
          if (writable[r] == CONTROL)
            pattern = (round == 0) ? 16'h0004 : 16'h0000;
-@@ -1630,6 +1822,11 @@
+@@ -1630,6 +1828,11 @@
        reg_write(PAIR_EN, 16'h0000);
      end
  
@@ -418,7 +562,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      // Staging word lane by lane
      for (int l = 0; l < lanes; l++) begin
        staged[l] = 24'($urandom);
-@@ -1692,10 +1889,12 @@
+@@ -1692,10 +1895,12 @@
  
      // First transfer after a soft reset; chip registers survive it. Every
      // CONTROL write sets IRQ_EN from bit 2, so the soft reset keeps it set.
@@ -431,7 +575,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      reg_write(SNR_SHIFT, 16'h0009);
      reg_expect(SNR_SHIFT, 16'h000F, 16'h0009, "first write after a soft reset");
      reg_expect(LMS_SHIFT, 16'h001F, 16'd16, "LMS_SHIFT cleared by the soft reset");
-@@ -1703,6 +1902,7 @@
+@@ -1703,6 +1908,7 @@
      reg_write(CONTROL, 16'h0000);
  
      // rst_n in the middle of a transfer loses it
@@ -439,7 +583,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      fork
        spi_transfer(1'b0, ADAPT_EN, 16'h000A, data, 0, 1'b0, 0);
        begin
-@@ -1711,6 +1911,7 @@
+@@ -1711,6 +1917,7 @@
          pad_reset(4.0);
        end
      join

@@ -1,0 +1,119 @@
+==================
+Noise alarm ECO
+==================
+
+Release 1.3 adds a noise alarm to the partition ``rx_dsp`` of release 1.2.
+Firmware no longer polls ``SNR_NOISE0`` to ``SNR_NOISE3``. It writes a limit
+and takes an interrupt when the noise power of an enabled pair rises above
+it.
+
+The change
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+   * - ``NOISE_LIMIT`` (0x2E)
+     - R/W, [15:0], reset 0xFFFF, also by the soft reset
+   * - ``DSP_STATUS[6:3]``
+     - ``NOISE_ALARM`` of pairs 0 to 3, set after a noise update of an
+       enabled pair whose ``P[26:11]`` is greater than ``NOISE_LIMIT``,
+       sticky, write 1 clears, cleared by both resets
+   * - set and clear in one cycle
+     - the set wins
+   * - ``reg_irq``
+     - ``SLIP`` or any ``NOISE_ALARM`` bit; the top's ``STATUS[1]`` and
+       ``irq_n`` follow it as before
+
+We keep the change local, because it is brought into the routed database by
+copying the fan-in cones of the new registers:
+
+- ``dsp_regs`` gets the limit register, the write-1 clear pulses and the
+  read mux terms.
+- ``snr_est`` gets one output, ``noise_update``, decoded from the update
+  enable that its power registers already use.
+- ``rx_dsp`` gets the compare and eight flops (the update marks and the
+  alarm bits) on the partition's clock, and the OR into ``reg_irq``.
+
+The alarm flops run on the partition's clock and not on the register
+unit's gated clock. That gate opens only for register accesses, so an
+alarm there would miss every update that arrives with no access in
+progress. No existing register, gate enable or name changes. The top's RTL
+does not change.
+
+The patch
+=========
+
+``noise_alarm.patch`` is one unified diff against the release's files. It
+covers the RTL above, the testbench (``tb/mahlab_rx_tb.sv``) and the
+documents ``doc/interface.rst``, ``doc/plan.rst`` and ``doc/units.rst``.
+The reference model is unchanged, because it models the datapath and the
+registers that steer it but no status register. We make the patch from two
+copies of the release's files, one edited:
+
+.. code-block:: sh
+
+   git archive HEAD rtl tb model doc | tar -x -C a
+   git archive HEAD rtl tb model doc | tar -x -C b
+   # edit b
+   diff -ruN a b > eco/noise_alarm.patch
+
+It applies from the project's root with ``patch -p1``. The release's files
+in the tree stay as they are, so ``make`` still builds release 1.2.
+
+Make targets
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``eco-source``
+     - copies ``rtl``, ``tb``, ``model``, ``doc``, ``designs``,
+       ``design.json``, ``tests/cases`` and ``mk/bench.mk`` to
+       ``build/eco/noise_alarm/src``, applies the patch with
+       ``patch -p1 --forward --fuzz=0`` and fails on any offset, fuzz or
+       rejected hunk
+   * - ``eco-bench``
+     - runs ``make bench`` (every run of ``design.json``, with the probes)
+       in that copy, with its own build folder
+       ``build/eco/noise_alarm/build``
+
+The copy gets an empty ``signoff/pending``, so every run must end
+BENCH PASS. The patched files reach the copy by content, so a patch that
+changes only documents leaves the bench's build in place.
+
+Bench cases
+===========
+
+The cases sit in existing runs, because ``design.json`` already has the
+twelve runs that sign-off allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+   * - ``spi``
+     - reset value 0xFFFF, read-back with two patterns, a write of 1 to
+       every ``DSP_STATUS`` bit with no alarm set, 0xFFFF again in the
+       first read after a soft reset and after ``rst_n``
+   * - ``softreset``
+     - noise of pairs 0 and 2 rising past 0x0040 with pairs 1 and 3
+       disabled (bits set, ``irq_n`` low, ``STATUS[1]`` set), a limit equal
+       to the settled noise (no set), one below it (set), write 1 to clear
+       with ``irq_n`` back high, a pair disabled above the limit (never
+       set again, even at limit 0), the clear sweep below, then a soft
+       reset and ``rst_n`` in traffic with the first read after each
+   * - ``softreset``
+     - a write-1 clear swept over a symbol in steps of one core cycle
+       against the updates that set the bit; in one step the clear meets a
+       set and ``irq_n`` must stay low
+
+The noise in these cases needs no case file. After a reset the
+coefficients are zero, so the decoder's error is -128 in every symbol, and
+with ``SNR_SHIFT`` = 2 ``SNR_NOISE`` settles at 0x007F within 20 symbols
+(from the reference model).
