@@ -117,3 +117,84 @@ The noise in these cases needs no case file. After a reset the
 coefficients are zero, so the decoder's error is -128 in every symbol, and
 with ``SNR_SHIFT`` = 2 ``SNR_NOISE`` settles at 0x007F within 20 symbols
 (from the reference model).
+
+Results
+=======
+
+We ran ``make eco-bench`` on the patch of commit ee6164f (nice 19, two
+jobs). The build took about an hour, most of it one compiler process on
+the bench's largest generated file, and the runs took seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seconds
+     - patched copy
+     - release RTL, patched bench
+   * - ``workload``
+     - 1.0
+     - BENCH PASS
+     - BENCH PASS
+   * - ``bist_pads``
+     - 0.6
+     - BENCH PASS
+     - BENCH PASS
+   * - ``bist_spi``
+     - 0.9
+     - BENCH PASS
+     - BENCH PASS
+   * - ``resets``
+     - 1.0
+     - BENCH PASS
+     - BENCH PASS
+   * - ``ppm_fast``
+     - 0.7
+     - BENCH PASS
+     - BENCH PASS
+   * - ``ppm_slow``
+     - 1.5
+     - BENCH PASS
+     - BENCH PASS
+   * - ``overflow``
+     - 1.9
+     - BENCH PASS
+     - BENCH PASS
+   * - ``softreset``
+     - 3.1
+     - BENCH FAIL, 2 mismatches
+     - BENCH FAIL, 13 mismatches
+   * - ``spi``
+     - 1.5
+     - BENCH PASS
+     - BENCH FAIL, 6 mismatches
+   * - ``coef_race``
+     - 1.4
+     - BENCH PASS
+     - BENCH PASS
+   * - ``pairs02``
+     - 1.8
+     - BENCH PASS
+     - BENCH PASS
+   * - ``disable``
+     - 0.8
+     - BENCH PASS
+     - BENCH PASS
+
+The two mismatches of the patched copy were the bench's own fault. Around
+the clear sweep it read ``STATUS[1]`` as the slip bit, but that bit is now
+the partition's interrupt and was high with pair 0's alarm set. The next
+patch checks ``FIFO_OVERFLOW`` and ``DSP_STATUS.SLIP`` instead; its bench
+run had not finished when this note was written. The sweep itself passed:
+``irq_n`` stayed low in step 43 only, and the longest high stretch was 51
+cycles, one short of a symbol, as a winning set gives.
+
+On the release RTL every new check that needs the new logic failed: the
+reset value, read-back and both first reads after a reset of
+``NOISE_LIMIT`` in ``spi``, and in ``softreset`` the rise past the limit,
+``STATUS[1]`` with an alarm set, the set at one above the settled noise,
+the bit of the pair left enabled, ``irq_n`` low at the start of the clear
+sweep (the sweep then stops), and the limit's reset value after both resets
+in traffic. The checks that expect a bit to stay clear (equal to the limit,
+after write 1 to clear, after each reset) pass on the release RTL as well,
+so they were not seen to fail.

@@ -281,7 +281,7 @@ diff -ruN a/rtl/snr_est.sv b/rtl/snr_est.sv
  endmodule
 diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 --- a/tb/mahlab_rx_tb.sv	2026-12-27 06:59:50.000000000 +0000
-+++ b/tb/mahlab_rx_tb.sv	2026-12-27 08:20:20.295720765 +0000
++++ b/tb/mahlab_rx_tb.sv	2026-12-27 09:25:57.339461494 +0000
 @@ -15,6 +15,7 @@
    localparam logic [6:0] SNR_NOISE0  = 7'h28;
    localparam logic [6:0] SLIP_COUNT  = 7'h2C;
@@ -298,7 +298,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
  
    localparam real FE_NOMINAL   = 24.4140625;
    localparam real SPI_HALF     = 20.0;
-@@ -1532,20 +1534,215 @@
+@@ -1532,20 +1534,217 @@
        clear_status();
        run_case("short", 0.0, 0);
      end
@@ -397,7 +397,8 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 +    string       kept_steps;
 +
 +    clear_status();
-+    reg_expect(STATUS, 16'h0003, 16'h0000, "FIFO_OVERFLOW and SLIP before the clear sweep");
++    reg_expect(STATUS, 16'h0001, 16'h0000, "FIFO_OVERFLOW before the clear sweep");
++    reg_expect(DSP_STATUS, 16'h0001, 16'h0000, "DSP_STATUS.SLIP before the clear sweep");
 +    if (irq_n !== 1'b0) begin
 +      fail($sformatf("irq_n is %b before the clear sweep, with pair 0 above the limit", irq_n));
 +      return;
@@ -453,7 +454,8 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 +      fail($sformatf("clear sweep: irq_n stayed low in %0d steps, so a clear was lost", kept));
 +    if (longest > 52)
 +      fail($sformatf("clear sweep: irq_n high for %0d cycles after a clear", longest));
-+    reg_expect(STATUS, 16'h0003, 16'h0000, "FIFO_OVERFLOW and SLIP after the clear sweep");
++    reg_expect(STATUS, 16'h0001, 16'h0000, "FIFO_OVERFLOW after the clear sweep");
++    reg_expect(DSP_STATUS, 16'h0001, 16'h0000, "DSP_STATUS.SLIP after the clear sweep");
 +  endtask
 +
 +  // Both resets in traffic clear the bits and return NOISE_LIMIT to 0xFFFF, and the first read
@@ -518,7 +520,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
  
      rst_n = 1'b0;
      scan_en = 1'b0;
-@@ -1585,7 +1782,8 @@
+@@ -1585,7 +1784,8 @@
        reg_expect(SNR_NOISE0 + 7'(p), 16'hFFFF, 16'h0000, "SNR_NOISE reset value");
      end
      reg_expect(SLIP_COUNT, 16'hFFFF, 16'h0000, "SLIP_COUNT reset value");
@@ -528,7 +530,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      spare_in = 1'b0;
      #100.0;
      reg_expect(STATUS, 16'h0040, 16'h0000, "STATUS.SPARE_IN with the strap low");
-@@ -1599,10 +1797,10 @@
+@@ -1599,10 +1799,10 @@
      reg_expect(7'h7F, 16'hFFFF, 16'h0000, "unmapped address 0x7F");
  
      // Unassigned partition addresses and read-only registers
@@ -541,7 +543,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      reg_expect(7'h36, 16'hFFFF, 16'h0000, "unassigned partition address 0x36");
      reg_expect(7'h3F, 16'hFFFF, 16'h0000, "unassigned partition address 0x3F");
      reg_write(CHIP_ID, 16'h0000);
-@@ -1616,7 +1814,7 @@
+@@ -1616,7 +1816,7 @@
  
      // Every writable register, with two complementary patterns, all pairs idle
      for (int round = 0; round < 2; round++) begin
@@ -550,7 +552,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
          pattern = (round == 0) ? 16'hA5C3 : 16'h5A3C;
          if (writable[r] == CONTROL)
            pattern = (round == 0) ? 16'h0004 : 16'h0000;
-@@ -1630,6 +1828,11 @@
+@@ -1630,6 +1830,11 @@
        reg_write(PAIR_EN, 16'h0000);
      end
  
@@ -562,7 +564,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      // Staging word lane by lane
      for (int l = 0; l < lanes; l++) begin
        staged[l] = 24'($urandom);
-@@ -1692,10 +1895,12 @@
+@@ -1692,10 +1897,12 @@
  
      // First transfer after a soft reset; chip registers survive it. Every
      // CONTROL write sets IRQ_EN from bit 2, so the soft reset keeps it set.
@@ -575,7 +577,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      reg_write(SNR_SHIFT, 16'h0009);
      reg_expect(SNR_SHIFT, 16'h000F, 16'h0009, "first write after a soft reset");
      reg_expect(LMS_SHIFT, 16'h001F, 16'd16, "LMS_SHIFT cleared by the soft reset");
-@@ -1703,6 +1908,7 @@
+@@ -1703,6 +1910,7 @@
      reg_write(CONTROL, 16'h0000);
  
      // rst_n in the middle of a transfer loses it
@@ -583,7 +585,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      fork
        spi_transfer(1'b0, ADAPT_EN, 16'h000A, data, 0, 1'b0, 0);
        begin
-@@ -1711,6 +1917,7 @@
+@@ -1711,6 +1919,7 @@
          pad_reset(4.0);
        end
      join
