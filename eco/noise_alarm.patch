@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-27 06:59:50.000000000 +0000
-+++ b/doc/interface.rst	2026-12-27 08:19:53.315902922 +0000
+--- a/doc/interface.rst	2026-12-27 11:18:09.000000000 +0000
++++ b/doc/interface.rst	2026-12-27 11:18:31.745363521 +0000
 @@ -147,8 +147,9 @@
     * - 0x02
       - ``STATUS``
@@ -96,8 +96,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - the burst and any traceback already requested complete; symbols
         decoded since the last traceback are dropped
 diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-27 06:59:50.000000000 +0000
-+++ b/doc/plan.rst	2026-12-27 08:19:46.741733883 +0000
+--- a/doc/plan.rst	2026-12-27 11:18:09.000000000 +0000
++++ b/doc/plan.rst	2026-12-27 11:18:31.745711196 +0000
 @@ -23,7 +23,7 @@
  the outside world at its own clock. The hardened partition ``rx_dsp`` holds
  the whole core-clock datapath with all six SRAMs. The partition has one
@@ -107,7 +107,7 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  
  .. list-table::
     :header-rows: 1
-@@ -511,6 +511,15 @@
+@@ -503,6 +503,15 @@
  once a symbol of the pair, with the error e of the trellis decoder. The
  register ``SNR_NOISE`` of the pair reads ``P[26:11]``.
  
@@ -124,8 +124,8 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  ================
  
 diff -ruN a/doc/units.rst b/doc/units.rst
---- a/doc/units.rst	2026-12-27 06:59:50.000000000 +0000
-+++ b/doc/units.rst	2026-12-27 08:19:46.742352520 +0000
+--- a/doc/units.rst	2026-12-27 11:18:09.000000000 +0000
++++ b/doc/units.rst	2026-12-27 11:18:31.745960694 +0000
 @@ -97,6 +97,9 @@
     * - ``noise[63:0]``
       - out
@@ -137,8 +137,8 @@ diff -ruN a/doc/units.rst b/doc/units.rst
       - out
       - an update is in flight
 diff -ruN a/rtl/dsp_regs.sv b/rtl/dsp_regs.sv
---- a/rtl/dsp_regs.sv	2026-12-27 06:59:50.000000000 +0000
-+++ b/rtl/dsp_regs.sv	2026-12-27 08:15:47.472645651 +0000
+--- a/rtl/dsp_regs.sv	2026-12-27 11:18:09.000000000 +0000
++++ b/rtl/dsp_regs.sv	2026-12-27 11:18:31.746193120 +0000
 @@ -23,6 +23,9 @@
    input  logic                  slip_sticky,
    output logic                  slip_clear,
@@ -190,8 +190,8 @@ diff -ruN a/rtl/dsp_regs.sv b/rtl/dsp_regs.sv
      read_value |= {16{selected[ADDR_COEF_LO]}}    & coef_lane_value;
      read_value |= {16{selected[ADDR_COEF_HI]}}    & coef_lane_high;
 diff -ruN a/rtl/rx_dsp.sv b/rtl/rx_dsp.sv
---- a/rtl/rx_dsp.sv	2026-12-27 06:59:50.000000000 +0000
-+++ b/rtl/rx_dsp.sv	2026-12-27 08:16:04.138178874 +0000
+--- a/rtl/rx_dsp.sv	2026-12-27 11:18:09.000000000 +0000
++++ b/rtl/rx_dsp.sv	2026-12-27 11:18:31.746379153 +0000
 @@ -99,6 +99,10 @@
    logic [3:0]  snr_shift;
    logic [63:0] pred;
@@ -257,8 +257,8 @@ diff -ruN a/rtl/rx_dsp.sv b/rtl/rx_dsp.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN a/rtl/snr_est.sv b/rtl/snr_est.sv
---- a/rtl/snr_est.sv	2026-12-27 06:59:50.000000000 +0000
-+++ b/rtl/snr_est.sv	2026-12-27 08:16:00.003845573 +0000
+--- a/rtl/snr_est.sv	2026-12-27 11:18:09.000000000 +0000
++++ b/rtl/snr_est.sv	2026-12-27 11:18:31.746566461 +0000
 @@ -8,6 +8,7 @@
    input  logic [3:0]  pair_clear,
    input  logic [3:0]  snr_shift,
@@ -280,8 +280,8 @@ diff -ruN a/rtl/snr_est.sv b/rtl/snr_est.sv
  
  endmodule
 diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
---- a/tb/mahlab_rx_tb.sv	2026-12-27 06:59:50.000000000 +0000
-+++ b/tb/mahlab_rx_tb.sv	2026-12-27 09:25:57.339461494 +0000
+--- a/tb/mahlab_rx_tb.sv	2026-12-27 11:18:09.000000000 +0000
++++ b/tb/mahlab_rx_tb.sv	2026-12-27 11:18:31.746987621 +0000
 @@ -15,6 +15,7 @@
    localparam logic [6:0] SNR_NOISE0  = 7'h28;
    localparam logic [6:0] SLIP_COUNT  = 7'h2C;
