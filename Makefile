@@ -18,6 +18,7 @@ include mk/signoff.mk
 include mk/size.mk
 include mk/proofs.mk
 include mk/eco.mk
+include mk/eco_checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

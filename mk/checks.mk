@@ -3,6 +3,16 @@
 # signoff must build the layouts before it runs them.
 CHECKS_DIR = $(BUILD)/checks
 
+# CHECKED DESIGN
+# The folder whose rx_dsp and mahlab_rx entries the checks read, and the
+# folder that holds the design.json, RTL, bench and test cases that they
+# read, empty for the project's root. Both reach the scripts through the
+# environment.
+CHECKED_BUILD = $(BUILD)
+CHECKED_SOURCE =
+CHECKED_DESIGN = $(CHECKED_SOURCE:%=%/)design.json
+export CHECKED_BUILD CHECKED_SOURCE
+
 .PHONY: checks four-state tm2-spacing clock-slew scan-enable checks-selftest
 
 checks: four-state tm2-spacing clock-slew scan-enable
@@ -15,7 +25,7 @@ four-state:
 	python3 scripts/four_state_reset.py --reset-ns $(RESET_NS) --work $(CHECKS_DIR)/four_state
 
 # TOPMETAL2 SPACING
-TM2_GDS = $(BUILD)/mahlab_rx/mahlab_rx.gds
+TM2_GDS = $(CHECKED_BUILD)/mahlab_rx/mahlab_rx.gds
 
 tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(TM2_GDS)
@@ -80,7 +90,7 @@ scan-enable:
 	  for mode in $(SCAN_ENABLE_MODES); do \
 	    result=$(CHECKS_DIR)/scan_enable/$$level.$$mode.result; \
 	    rm -f $$result; \
-	    $(call scan_enable_run,$$level,$$mode,$$result,$(BUILD)/$$level/finish.odb) > /dev/null 2>&1; \
+	    $(call scan_enable_run,$$level,$$mode,$$result,$(CHECKED_BUILD)/$$level/finish.odb) > /dev/null 2>&1; \
 	    status=$$?; \
 	    runs=$$((runs + 1)); \
 	    if [ ! -s $$result ]; then \
@@ -132,8 +142,8 @@ checks-selftest:
 	$(call checks_case,clock_slew_1ps,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_1ps.result,1,finish,$(CHECKS_SELFTEST_DIR)/clock_slew_loose.sdc))
 	@grep -q 'limit 1 ps from the limit given to the check' $(CHECKS_SELFTEST_DIR)/clock_slew_1ps.result || { echo "BAD  clock_slew_1ps: the 1 ps limit was not applied"; exit 1; }
 	$(call checks_case,clock_slew_unset,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_unset.result,,finish,$(CHECKS_SELFTEST_DIR)/clock_slew_unset.sdc))
-	$(call checks_case,scan_enable_final,pass,$(call scan_enable_run,rx_dsp,bist,$(CHECKS_SELFTEST_DIR)/scan_enable_final.result,$(BUILD)/rx_dsp/finish.odb))
-	@LEVEL=rx_dsp DB_IN=$(BUILD)/rx_dsp/finish.odb DB_OUT=$(CHECKS_SELFTEST_DIR)/scan_enable_tied.odb \
+	$(call checks_case,scan_enable_final,pass,$(call scan_enable_run,rx_dsp,bist,$(CHECKS_SELFTEST_DIR)/scan_enable_final.result,$(CHECKED_BUILD)/rx_dsp/finish.odb))
+	@LEVEL=rx_dsp DB_IN=$(CHECKED_BUILD)/rx_dsp/finish.odb DB_OUT=$(CHECKS_SELFTEST_DIR)/scan_enable_tied.odb \
 	  openroad -exit -no_init -no_splash -log $(CHECKS_SELFTEST_DIR)/scan_enable_tie.log tests/checks/tie_scan_enable.tcl > /dev/null 2>&1
 	$(call checks_case,scan_enable_tied,fail,$(call scan_enable_run,rx_dsp,bist,$(CHECKS_SELFTEST_DIR)/scan_enable_tied.result,$(CHECKS_SELFTEST_DIR)/scan_enable_tied.odb))
 	@echo "PASS checks-selftest"

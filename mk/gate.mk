@@ -3,7 +3,7 @@
 # instance and the bound checks, in every run of design.json. Like the other own checks it reads
 # the build as it stands and never starts the flow.
 GATE_DIR = $(BUILD)/gate
-GATE_NETLISTS = $(BUILD)/mahlab_rx/finish.v $(BUILD)/rx_dsp/finish.v
+GATE_NETLISTS = $(CHECKED_BUILD)/mahlab_rx/finish.v $(CHECKED_BUILD)/rx_dsp/finish.v
 GATE_JOBS ?= 2
 GATE_RUN_SECONDS ?= 600
 

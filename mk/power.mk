@@ -49,21 +49,23 @@ IDLE_FLAGS = --binary --timing -j 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wn
 # lines, which GCC takes 25 minutes over at -O1, so this build is at -O0.
 IDLE_RECORD_BIN = $(IDLE_DIR)/record/Vidle_power_record
 
-$(IDLE_RECORD_BIN): $(BENCH_RTL) $(BENCH_TB) scripts/idle_power.sv design.json
+$(IDLE_RECORD_BIN): $(BENCH_RTL) $(BENCH_TB) scripts/idle_power.sv $(CHECKED_DESIGN)
 	@mkdir -p $(IDLE_DIR)
 	verilator $(IDLE_FLAGS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --top-module idle_power_record \
 	  --Mdir $(IDLE_DIR)/record $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) scripts/idle_power.sv \
 	  > $(IDLE_DIR)/record.log 2>&1 || { grep -m 20 '%Error' $(IDLE_DIR)/record.log; exit 1; }
 
+# The workload runs in the source folder, where its test cases lie, so with
+# CHECKED_SOURCE set the power folder must be given as an absolute path.
 $(IDLE_DIR)/workload.log: $(IDLE_RECORD_BIN)
-	$(IDLE_RECORD_BIN) +test=workload +period_ns=$(BENCH_PERIOD) +pins_file=$(IDLE_DIR)/pins.txt.new \
+	$(CHECKED_SOURCE:%=cd % && )$(IDLE_RECORD_BIN) +test=workload +period_ns=$(BENCH_PERIOD) +pins_file=$(IDLE_DIR)/pins.txt.new \
 	  +verilator+quiet > $@.new 2>&1
 	grep -q '^BENCH PASS$$' $@.new || { echo "the workload failed on the RTL, see $@.new"; exit 1; }
 	mv $(IDLE_DIR)/pins.txt.new $(IDLE_DIR)/pins.txt
 	mv $@.new $@
 
 # The SRAMs and pads stay instances, simulated by the kit's models.
-IDLE_NETLISTS = $(BUILD)/mahlab_rx/finish.v $(BUILD)/rx_dsp/finish.v
+IDLE_NETLISTS = $(CHECKED_BUILD)/mahlab_rx/finish.v $(CHECKED_BUILD)/rx_dsp/finish.v
 IDLE_CELL_LIB = $(KIT_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
 IDLE_CLOCK_GATE = tests/scan/sg13g2_slgcp_1.v
 IDLE_MACRO_MODELS = $(filter %/sg13g2_io.v %_bist.v,$(BENCH_MODELS))
@@ -111,8 +113,8 @@ $(IDLE_DIR)/%.table: $(IDLE_DIR)/%.log FORCE
 	test -n "$$window" || { echo "no TRACE line in $<"; exit 1; }; \
 	set -- $$window; \
 	python3 scripts/idle_power.py $(IDLE_DIR)/$*.saif $@ --scope power_replay/dut \
-	  --start-ns $$1 --end-ns $$2 --netlist mahlab_rx==$(BUILD)/mahlab_rx/finish.v \
-	  --netlist rx_dsp=u_rx_dsp=$(BUILD)/rx_dsp/finish.v
+	  --start-ns $$1 --end-ns $$2 --netlist mahlab_rx==$(CHECKED_BUILD)/mahlab_rx/finish.v \
+	  --netlist rx_dsp=u_rx_dsp=$(CHECKED_BUILD)/rx_dsp/finish.v
 
 # IDLE POWER
 # The statement of work's limit: idle power within 15% of full-load
@@ -207,7 +209,7 @@ power-selftest: $(SELFTEST_DIR)/clock_1ns.sdc
 	  $(SELFTEST_DIR)/pins_flipped.txt
 	$(call power_failure_case,replay_fr_clk_flipped,^REPLAY FAIL,$(IDLE_REPLAY_BIN) +pins_file=$(SELFTEST_DIR)/pins_flipped.txt +verilator+quiet)
 	$(call power_failure_case,saif_window_long,^error: .* the dump ends at,python3 scripts/idle_power.py $(IDLE_DIR)/load.saif $(SELFTEST_DIR)/long.table \
-	  --scope power_replay/dut --start-ns 0 --end-ns 1000000000 --netlist rx_dsp=u_rx_dsp=$(BUILD)/rx_dsp/finish.v)
+	  --scope power_replay/dut --start-ns 0 --end-ns 1000000000 --netlist rx_dsp=u_rx_dsp=$(CHECKED_BUILD)/rx_dsp/finish.v)
 	$(call power_failure_case,pins_a_third,^load  *rx_dsp .* FAIL,$(POWER_SUMMARY) idle $(SELFTEST_DIR)/load.rx_dsp.txt \
 	  $(filter-out $(IDLE_DIR)/load.rx_dsp.txt,$(IDLE_RESULTS)) --limit $(IDLE_LIMIT_PCT))
 	$(call power_failure_case,idle_power_0.1pct,^chip .* FAIL,$(POWER_SUMMARY) idle $(IDLE_RESULTS) --limit 0.1)

@@ -25,8 +25,11 @@ proc fail {message} {
 # stage, such as the clock tree's, with the placement estimate.
 set stage [expr {[info exists ::env(STAGE)] && $::env(STAGE) ne "" ? $::env(STAGE) : "finish"}]
 set sdc_file [expr {[info exists ::env(SDC)] && $::env(SDC) ne "" ? $::env(SDC) : "constraints/$level.$mode.sdc"}]
-set spef_file build/$level/${level}_$corner.spef
-set inputs [list flow/$level/setup.tcl build/$level/$stage.odb $sdc_file]
+# CHECKED_BUILD names a build folder other than the project's own, with the
+# same rx_dsp and mahlab_rx entries.
+set checked_build [expr {[info exists ::env(CHECKED_BUILD)] && $::env(CHECKED_BUILD) ne "" ? $::env(CHECKED_BUILD) : "build"}]
+set spef_file $checked_build/$level/${level}_$corner.spef
+set inputs [list flow/$level/setup.tcl $checked_build/$level/$stage.odb $sdc_file]
 if {$stage eq "finish"} {
   lappend inputs $spef_file
 }
@@ -38,9 +41,10 @@ foreach path $inputs {
 
 source flow/$level/setup.tcl
 source flow/lib/backend.tcl
+set extra_libs [lmap lib $extra_libs {regsub {^build/} $lib $checked_build/}]
 
 read_corners $corner
-read_db build/$level/$stage.odb
+read_db $checked_build/$level/$stage.odb
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 if {$stage eq "finish"} {

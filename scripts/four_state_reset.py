@@ -42,9 +42,13 @@ def fail(message):
     sys.exit(1)
 
 
+# CHECKED_SOURCE names a folder other than the project's root that holds
+# design.json and the RTL and bench it lists, such as a patched copy.
+source_root = Path(os.environ.get("CHECKED_SOURCE") or ".")
+
 parser = argparse.ArgumentParser()
-parser.add_argument("--design", default="design.json")
-parser.add_argument("--bench", default="tb/four_state_tb.sv")
+parser.add_argument("--design", default=str(source_root / "design.json"))
+parser.add_argument("--bench", default=str(source_root / "tb" / "four_state_tb.sv"))
 parser.add_argument("--reset-ns", type=float, required=True)
 parser.add_argument("--cycles", type=int, default=500)
 parser.add_argument("--work", required=True)
@@ -58,8 +62,9 @@ if "PDK_ROOT" not in os.environ:
     fail("PDK_ROOT is not set")
 
 kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
-design = json.loads(Path(arguments.design).read_text())
-sources = [kit / model for model in KIT_MODELS] + [Path(name) for name in design["files"]]
+design_file = Path(arguments.design)
+design = json.loads(design_file.read_text())
+sources = [kit / model for model in KIT_MODELS] + [design_file.parent / name for name in design["files"]]
 sources.append(Path(arguments.bench))
 for source in sources:
     if not source.is_file():

@@ -43,9 +43,12 @@ clock_gate_model=tests/scan/sg13g2_slgcp_1.v
 models="$kit/sg13g2_io/verilog/sg13g2_io.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-bench="tb/mahlab_rx_tb.sv tb/macro_access_check.sv tb/bound_checks.sv"
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-  || fail "no clock period in design.json"
+# CHECKED_SOURCE names a folder other than the project's root that holds design.json, the bench
+# and its test cases, such as a patched copy. The runs start there.
+source_dir=${CHECKED_SOURCE:+$CHECKED_SOURCE/}
+bench="${source_dir}tb/mahlab_rx_tb.sv ${source_dir}tb/macro_access_check.sv ${source_dir}tb/bound_checks.sv"
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' ${source_dir}design.json) \
+  || fail "no clock period in ${source_dir}design.json"
 for tool in yosys verilator make timeout sha256sum; do
   command -v $tool > /dev/null || fail "missing tool: $tool"
 done
@@ -103,8 +106,8 @@ fi
 run() {
   local name=$1 log=$work/$1.log start seconds
   start=$(date +%s)
-  timeout $limit $binary +$(echo $name | sed 's/,/ +/g') +period_ns=$period \
-    +verilator+quiet +verilator+error+limit+100 > $log 2>&1
+  (cd ${CHECKED_SOURCE:-.} && exec timeout $limit $(realpath $binary) +$(echo $name | sed 's/,/ +/g') +period_ns=$period \
+    +verilator+quiet +verilator+error+limit+100) > $log 2>&1
   echo $? > $log.status
   seconds=$(($(date +%s) - start))
   echo $seconds > $log.seconds

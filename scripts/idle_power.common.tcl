@@ -1,5 +1,9 @@
 source flow/lib/libraries.tcl
 
+# CHECKED_BUILD names a build folder other than the project's own, with the
+# same rx_dsp and mahlab_rx entries.
+set checked_build [expr {[info exists ::env(CHECKED_BUILD)] && $::env(CHECKED_BUILD) ne "" ? $::env(CHECKED_BUILD) : "build"}]
+
 # FLAT CHIP
 # The SDCs match the top's flattened names with ? for the hierarchy divider,
 # which the database network keeps bare. The Verilog reader keeps it escaped
@@ -39,7 +43,9 @@ proc get_pins_across_divider {args} {
 # Read both final netlists and their SPEF, linked flat under mahlab_rx, with
 # one corner's Liberty. An input that is missing stops the session.
 proc read_flat_chip {corner} {
-  set files [list build/mahlab_rx/finish.v build/mahlab_rx/mahlab_rx_$corner.spef build/rx_dsp/finish.v build/rx_dsp/rx_dsp_$corner.spef]
+  global checked_build
+  set files [list $checked_build/mahlab_rx/finish.v $checked_build/mahlab_rx/mahlab_rx_$corner.spef \
+    $checked_build/rx_dsp/finish.v $checked_build/rx_dsp/rx_dsp_$corner.spef]
   foreach file $files {
     if {![file readable $file]} {
       error "missing input $file"
@@ -51,12 +57,12 @@ proc read_flat_chip {corner} {
   }
 
   # The partition's netlist defines rx_dsp, so the top links flat through it.
-  read_verilog build/rx_dsp/finish.v
-  read_verilog build/mahlab_rx/finish.v
+  read_verilog $checked_build/rx_dsp/finish.v
+  read_verilog $checked_build/mahlab_rx/finish.v
   link_design mahlab_rx
 
-  read_spef build/mahlab_rx/mahlab_rx_$corner.spef
-  read_spef -path u_rx_dsp build/rx_dsp/rx_dsp_$corner.spef
+  read_spef $checked_build/mahlab_rx/mahlab_rx_$corner.spef
+  read_spef -path u_rx_dsp $checked_build/rx_dsp/rx_dsp_$corner.spef
 
   use_divider_patterns
 }

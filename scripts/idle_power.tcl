@@ -6,8 +6,8 @@ set window $::env(WINDOW)
 # DESIGN
 # The level's final netlist with its typical-corner SPEF. The top sees the
 # partition through its timing view, which carries no power.
-set netlist build/$level/finish.v
-set spef build/$level/${level}_typ.spef
+set netlist $checked_build/$level/finish.v
+set spef $checked_build/$level/${level}_typ.spef
 set sdc constraints/$level.func.sdc
 foreach file [list $netlist $spef $sdc $::env(ACTIVITY)] {
   if {![file readable $file]} {
@@ -19,7 +19,7 @@ foreach lib [liberty_files typ $with_pads] {
   read_liberty $lib
 }
 if {$level eq "mahlab_rx"} {
-  read_liberty build/rx_dsp/rx_dsp_typ.lib
+  read_liberty $checked_build/rx_dsp/rx_dsp_typ.lib
 }
 read_verilog $netlist
 link_design $level

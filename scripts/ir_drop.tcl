@@ -8,8 +8,8 @@ file mkdir $work
 set supply(VDD) 1.2
 set supply(VSS) 0.0
 
-set spef build/$level/${level}_typ.spef
-foreach file [list build/$level/finish.odb $spef constraints/$level.func.sdc $::env(ACTIVITY)] {
+set spef $checked_build/$level/${level}_typ.spef
+foreach file [list $checked_build/$level/finish.odb $spef constraints/$level.func.sdc $::env(ACTIVITY)] {
   if {![file readable $file]} {
     error "missing input $file"
   }
@@ -21,9 +21,9 @@ foreach lib [liberty_files typ $with_pads] {
   read_liberty $lib
 }
 if {$level eq "mahlab_rx"} {
-  read_liberty build/rx_dsp/rx_dsp_typ.lib
+  read_liberty $checked_build/rx_dsp/rx_dsp_typ.lib
 }
-read_db build/$level/finish.odb
+read_db $checked_build/$level/finish.odb
 read_spef $spef
 read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
@@ -72,8 +72,9 @@ puts $result [format "%s power_mw %.4f pins %d annotated %d" $level [expr {$leve
 # is fed where the top's TopMetal2 straps join its TopMetal1 supply pins, at
 # the TopVia2 arrays that the top's database places over it.
 proc partition_sources {net_name volts file} {
+  global checked_build
   set top [odb::dbDatabase_create]
-  odb::read_db $top build/mahlab_rx/finish.odb
+  odb::read_db $top $checked_build/mahlab_rx/finish.odb
   set top_block [[$top getChip] getBlock]
   set inst [$top_block findInst u_rx_dsp]
   if {$inst eq "NULL" || [$inst getOrient] ne "R0"} {

@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 set mode $::env(MODE)
-set db_file [expr {[info exists ::env(DB)] ? $::env(DB) : "build/$level/finish.odb"}]
+set checked_build [expr {[info exists ::env(CHECKED_BUILD)] && $::env(CHECKED_BUILD) ne "" ? $::env(CHECKED_BUILD) : "build"}]
+set db_file [expr {[info exists ::env(DB)] ? $::env(DB) : "$checked_build/$level/finish.odb"}]
 set result_file $::env(RESULT)
 set item "$level $mode"
 
@@ -29,6 +30,8 @@ foreach path [list flow/$level/setup.tcl $db_file $sdc_file] {
 }
 
 source flow/$level/setup.tcl
+set extra_lefs [lmap lef $extra_lefs {regsub {^build/} $lef $checked_build/}]
+set extra_libs [lmap lib $extra_libs {regsub {^build/} $lib $checked_build/}]
 read_libraries slow
 read_db $db_file
 read_sdc $sdc_file
