@@ -14,11 +14,11 @@ include mk/checks.mk
 include mk/power.mk
 include mk/scan.mk
 include mk/gate.mk
+include mk/eco.mk
+include mk/eco_checks.mk
 include mk/signoff.mk
 include mk/size.mk
 include mk/proofs.mk
-include mk/eco.mk
-include mk/eco_checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

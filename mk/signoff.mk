@@ -35,8 +35,33 @@ signoff-levels: gds
 	$(MAKE) --no-print-directory signoff-mahlab_rx || failed="$$failed mahlab_rx"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
-signoff:
+signoff-base:
 	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target handoff signoff-levels own-checks \
+	  || { echo "sign-off steps failed"; exit 1; }
+
+# RELEASE 1.3
+# make signoff builds release 1.2, applies the noise alarm ECO to its routed
+# partition and signs off the ECO'd design: both levels, the hand-off views
+# and the own checks. make signoff-base signs off release 1.2 as it was.
+.PHONY: signoff-base signoff-levels-eco signoff-rx_dsp-eco signoff-mahlab_rx-eco handoff-eco
+
+signoff-rx_dsp-eco: eco-gds eco-views $(ECO_DESIGNS)
+	signoff run signoff/rx_dsp_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rx_dsp_eco
+
+signoff-mahlab_rx-eco: eco-gds eco-views $(ECO_DESIGNS)
+	signoff run signoff/mahlab_rx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mahlab_rx_eco
+
+signoff-levels-eco: eco-gds eco-views $(ECO_DESIGNS)
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-rx_dsp-eco || failed="$$failed rx_dsp"; \
+	$(MAKE) --no-print-directory signoff-mahlab_rx-eco || failed="$$failed mahlab_rx"; \
+	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
+
+handoff-eco: eco-gds eco-views
+	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO_DIR)/handoff HANDOFF_PARTITION=$(ECO_BLOCK) HANDOFF_CHIP_GDS=$(ECO_CHIP)/mahlab_rx.gds
+
+signoff:
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target handoff-eco signoff-levels-eco eco-own-checks \
 	  || { echo "sign-off steps failed"; exit 1; }
 
 # HAND-OFF VIEWS
@@ -55,15 +80,20 @@ HANDOFF_MODES = func shift bist
 handoff: gds $(RX_DSP_VIEWS)
 	$(MAKE) --no-print-directory handoff-views
 
+# The partition's folder and the chip's GDS can be another build's, such as
+# the ECO's.
+HANDOFF_PARTITION = $(BUILD)/rx_dsp
+HANDOFF_CHIP_GDS = $(BUILD)/mahlab_rx/mahlab_rx.gds
+
 handoff-views:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rx_dsp $(HANDOFF)/mahlab_rx
-	-cp $(BUILD)/mahlab_rx/mahlab_rx.gds $(HANDOFF)/mahlab_rx/
-	-cp $(BUILD)/rx_dsp/rx_dsp.gds $(BUILD)/rx_dsp/rx_dsp.lef $(HANDOFF)/rx_dsp/
-	-cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/rx_dsp/rx_dsp_$(corner).lib) $(HANDOFF)/rx_dsp/
-	-cp $(BUILD)/rx_dsp/finish.v $(HANDOFF)/rx_dsp/rx_dsp.v
+	-cp $(HANDOFF_CHIP_GDS) $(HANDOFF)/mahlab_rx/
+	-cp $(HANDOFF_PARTITION)/rx_dsp.gds $(HANDOFF_PARTITION)/rx_dsp.lef $(HANDOFF)/rx_dsp/
+	-cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION)/rx_dsp_$(corner).lib) $(HANDOFF)/rx_dsp/
+	-cp $(HANDOFF_PARTITION)/finish.v $(HANDOFF)/rx_dsp/rx_dsp.v
 	-cp $(BUILD)/mahlab_rx/finish.v $(HANDOFF)/mahlab_rx/mahlab_rx.v
-	-cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/rx_dsp/rx_dsp_$(corner).spef) $(HANDOFF)/rx_dsp/
+	-cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION)/rx_dsp_$(corner).spef) $(HANDOFF)/rx_dsp/
 	-cp $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/mahlab_rx/mahlab_rx_$(corner).spef) $(HANDOFF)/mahlab_rx/
 	for level in rx_dsp mahlab_rx; do \
 	  for mode in $(HANDOFF_MODES); do \
@@ -71,8 +101,8 @@ handoff-views:
 	      constraints/$$level.$$mode.sdc > $(HANDOFF)/$$level/$$level.$$mode.sdc; \
 	  done; \
 	done
-	LEVEL=rx_dsp DB=$(BUILD)/rx_dsp/finish.odb OUT=$(HANDOFF)/rx_dsp/rx_dsp.scan_chains \
-	  $(OPENROAD) -log $(BUILD)/rx_dsp/logs/scan_chains.log scripts/handoff_scan_chains.tcl
+	LEVEL=rx_dsp DB=$(HANDOFF_PARTITION)/finish.odb OUT=$(HANDOFF)/rx_dsp/rx_dsp.scan_chains \
+	  $(OPENROAD) -log $(HANDOFF_PARTITION)/logs/scan_chains.log scripts/handoff_scan_chains.tcl
 	LEVEL=mahlab_rx DB=$(BUILD)/mahlab_rx/finish.odb PARTITION_CHAINS=$(HANDOFF)/rx_dsp/rx_dsp.scan_chains \
 	  OUT=$(HANDOFF)/mahlab_rx/mahlab_rx.scan_chains \
 	  $(OPENROAD) -log $(BUILD)/mahlab_rx/logs/scan_chains.log scripts/handoff_scan_chains.tcl

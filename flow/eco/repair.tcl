@@ -1,0 +1,41 @@
+source flow/rx_dsp/setup.tcl
+source flow/lib/backend.tcl
+source flow/lib/eco.tcl
+
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+open_eco $input
+
+# REPAIR
+# Only what the ECO broke is repaired: slew, load and fanout, then setup and
+# hold misses. Setup takes no margin, so that released paths that meet
+# timing keep their cells; the release's passes worked to 0.3 ns, which here
+# would rework most of the block. Buffers follow the release's passes: no
+# buf_1, and delay cells only for hold. The scan enable is left free, so
+# that the new registers' shift paths get hold repair.
+unset_case_analysis [get_ports scan_en]
+set_repair_slew
+set_dont_use {sg13g2_buf_1 sg13g2_dlygate*}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
+unset_dont_use sg13g2_dlygate*
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+global_connect
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+legalize_eco
+lassign [reroute_eco $build/reports/$input.drc.rpt] changed rerouted
+set antenna_violations [route_eco $build/reports/$output.drc.rpt $build/reports/$output.antenna.rpt]
+save_stage $output
+
+# FIGURES
+report_stage $output 0
+set metrics [open $build/reports/$output.metrics a]
+puts $metrics "cells_changed $changed"
+puts $metrics "nets_rerouted $rerouted"
+puts $metrics "drc [count_markers $build/reports/$output.drc.rpt]"
+puts $metrics "antenna_nets $antenna_violations"
+close $metrics
