@@ -101,6 +101,11 @@ $(ECO_BLOCK)/noise_alarm.odb: $(ECO_BLOCK)/noise_alarm.stamp
 	$(call eco_openroad,ECO_OUTPUT=noise_alarm RELEASED_DB=$(abspath $(BUILD))/rx_dsp/finish.odb RELEASED_SPEF=$(abspath $(BUILD))/rx_dsp/rx_dsp.spef) \
 	  -log build/rx_dsp/logs/noise_alarm.log flow/eco/transplant.tcl
 
+# The released partition's cells by name, which the repair passes hold
+$(ECO_BLOCK)/released_cells.txt: $(BUILD)/rx_dsp/finish.odb $(ECO_ROOT)/links.done
+	awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" {print $$2}' $(BUILD)/rx_dsp/finish.def > $@.new
+	test -s $@.new && mv $@.new $@
+
 # REPAIR
 # ECO_REPAIR_PASSES passes, each on the parasitics extracted from the stage
 # before. The release's own pass is not used: it also moves clock pins and
@@ -113,11 +118,11 @@ $(foreach stage,$(ECO_STAGES),$(ECO_BLOCK)/$(stage).spef): $(ECO_BLOCK)/%.spef: 
 	$(call eco_openroad,STAGE=$*) -log build/rx_dsp/logs/$*_spef.log flow/rx_dsp/route_spef.tcl
 
 define eco_repair
-$(ECO_BLOCK)/noise_alarm_repair_$(1).stamp: $(ECO_BLOCK)/$(2).odb $(ECO_BLOCK)/$(2).spef flow/rx_dsp/setup.tcl flow/eco/repair.tcl flow/lib/eco.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
+$(ECO_BLOCK)/noise_alarm_repair_$(1).stamp: $(ECO_BLOCK)/$(2).odb $(ECO_BLOCK)/$(2).spef $(ECO_BLOCK)/released_cells.txt flow/rx_dsp/setup.tcl flow/eco/repair.tcl flow/lib/eco.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
 	$$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(ECO_BLOCK)/noise_alarm_repair_$(1).odb: $(ECO_BLOCK)/noise_alarm_repair_$(1).stamp
-	$$(call eco_openroad,ECO_INPUT=$(2) ECO_OUTPUT=noise_alarm_repair_$(1)) -log build/rx_dsp/logs/noise_alarm_repair_$(1).log flow/eco/repair.tcl
+	$$(call eco_openroad,ECO_INPUT=$(2) ECO_OUTPUT=noise_alarm_repair_$(1) RELEASED_CELLS=build/rx_dsp/released_cells.txt) -log build/rx_dsp/logs/noise_alarm_repair_$(1).log flow/eco/repair.tcl
 endef
 $(eval $(call eco_repair,1,noise_alarm))
 $(eval $(call eco_repair,2,noise_alarm_repair_1))

@@ -43,10 +43,12 @@ eco-checked-build:
 # The bench's files, period and runs come from the patched design.json, read
 # once eco-source has made the copy.
 ECO_BENCH_QUERY = python3 -c 'import json, sys; d = json.load(open(sys.argv[2])); print(eval(sys.argv[1]))'
-ECO_BENCH_RTL = $(addprefix $(ECO_SOURCE)/,$(shell $(ECO_BENCH_QUERY) '" ".join(d["files"])' $(ECO_SOURCE)/design.json))
-ECO_BENCH_TB = $(addprefix $(ECO_SOURCE)/,$(shell $(ECO_BENCH_QUERY) '" ".join(d["bench"]["files"])' $(ECO_SOURCE)/design.json))
-ECO_BENCH_PERIOD = $(shell $(ECO_BENCH_QUERY) 'd["clocks"][0]["period_ns"]' $(ECO_SOURCE)/design.json)
-ECO_BENCH_PLUSARGS = $(shell $(ECO_BENCH_QUERY) '" ".join(a.replace(" ", "@") for a in d["bench"]["plusargs"])' $(ECO_SOURCE)/design.json)
+# Until the copy exists the settings stay empty, and eco-own-checks stops.
+ECO_DESIGN_JSON = $(wildcard $(ECO_SOURCE)/design.json)
+ECO_BENCH_RTL = $(if $(ECO_DESIGN_JSON),$(addprefix $(ECO_SOURCE)/,$(shell $(ECO_BENCH_QUERY) '" ".join(d["files"])' $(ECO_DESIGN_JSON))))
+ECO_BENCH_TB = $(if $(ECO_DESIGN_JSON),$(addprefix $(ECO_SOURCE)/,$(shell $(ECO_BENCH_QUERY) '" ".join(d["bench"]["files"])' $(ECO_DESIGN_JSON))))
+ECO_BENCH_PERIOD = $(if $(ECO_DESIGN_JSON),$(shell $(ECO_BENCH_QUERY) 'd["clocks"][0]["period_ns"]' $(ECO_DESIGN_JSON)))
+ECO_BENCH_PLUSARGS = $(if $(ECO_DESIGN_JSON),$(shell $(ECO_BENCH_QUERY) '" ".join(a.replace(" ", "@") for a in d["bench"]["plusargs"])' $(ECO_DESIGN_JSON)))
 
 ECO_CHECK_SETTINGS = CHECKED_BUILD=$(ECO_CHECKED_BUILD) CHECKED_SOURCE=$(ECO_SOURCE) \
   CHECKS_DIR=$(ECO_CHECKS) POWER_BUILD=$(ECO_CHECKS)/power SCAN_DIR=$(ECO_CHECKS)/scan GATE_DIR=$(ECO_CHECKS)/gate \

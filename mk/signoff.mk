@@ -43,7 +43,7 @@ signoff-base:
 # make signoff builds release 1.2, applies the noise alarm ECO to its routed
 # partition and signs off the ECO'd design: both levels, the hand-off views
 # and the own checks. make signoff-base signs off release 1.2 as it was.
-.PHONY: signoff-base signoff-levels-eco signoff-rx_dsp-eco signoff-mahlab_rx-eco handoff-eco
+.PHONY: signoff-base signoff-levels-eco signoff-rx_dsp-eco signoff-mahlab_rx-eco handoff-eco own-checks-eco
 
 signoff-rx_dsp-eco: eco-gds eco-views $(ECO_DESIGNS)
 	signoff run signoff/rx_dsp_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rx_dsp_eco
@@ -60,8 +60,12 @@ signoff-levels-eco: eco-gds eco-views $(ECO_DESIGNS)
 handoff-eco: eco-gds eco-views
 	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO_DIR)/handoff HANDOFF_PARTITION=$(ECO_BLOCK) HANDOFF_CHIP_GDS=$(ECO_CHIP)/mahlab_rx.gds
 
+# The own checks read the ECO's layouts and views as they stand.
+own-checks-eco: eco-gds eco-views
+	$(MAKE) --no-print-directory eco-own-checks
+
 signoff:
-	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target handoff-eco signoff-levels-eco eco-own-checks \
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target handoff-eco signoff-levels-eco own-checks-eco \
 	  || { echo "sign-off steps failed"; exit 1; }
 
 # HAND-OFF VIEWS

@@ -6,6 +6,26 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 open_eco $input
 
+# RELEASED CELLS
+# Every cell of the released partition is held as it is, so that repair
+# neither resizes, moves nor removes it; the frozen check allows only new
+# cells to be placed. Nets stay free, so a released net can still be
+# buffered.
+set released [dict create]
+set names [open $::env(RELEASED_CELLS)]
+foreach name [split [read $names] \n] {
+  dict set released $name 1
+}
+close $names
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $released [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts "Released cells held: [llength $held]"
+
 # REPAIR
 # Only what the ECO broke is repaired: slew, load and fanout, then setup and
 # hold misses. Setup takes no margin, so that released paths that meet
@@ -26,6 +46,9 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 legalize_eco
 lassign [reroute_eco $build/reports/$input.drc.rpt] changed rerouted
 set antenna_violations [route_eco $build/reports/$output.drc.rpt $build/reports/$output.antenna.rpt]
