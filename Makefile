@@ -19,6 +19,7 @@ include mk/eco_checks.mk
 include mk/signoff.mk
 include mk/size.mk
 include mk/proofs.mk
+include mk/eco_faults.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -118,6 +118,112 @@ coefficients are zero, so the decoder's error is -128 in every symbol, and
 with ``SNR_SHIFT`` = 2 ``SNR_NOISE`` settles at 0x007F within 20 symbols
 (from the reference model).
 
+Faulty RTL
+----------
+
+The checks that expect a bit to stay clear, and the sweep's check that a
+set wins, pass on the release RTL too. We show each of them failing on
+faulty RTL. ``faults/noise_alarm_faults.patch`` applies on top of the
+ECO's copy and adds test-only faults to ``rx_dsp`` and ``dsp_regs``, each
+turned on by a plusarg. With no fault plusarg the logic is the ECO's.
+
+``make eco-bench-faults`` makes that copy in
+``build/eco/noise_alarm/faults/src``, builds its bench once with
+``mk/bench.mk`` as ``eco-bench`` does, and runs the cases of
+``faults/cases.tsv``, each one run with at most one fault plusarg. It
+passes only if every fault run ends BENCH FAIL with its expected mismatch
+and the same runs end BENCH PASS with no fault. A missing log, or one
+without a verdict, fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - fault
+     - run
+     - expected mismatch
+     - result
+   * - none
+     - none
+     - ``softreset``, ``spi``
+     - none
+     - BENCH PASS
+   * - ``fault_compare_ge``
+     - the compare is >=
+     - ``softreset``
+     - NOISE_ALARM with the noise equal to the limit
+     - seen, 3 mismatches
+   * - ``fault_clear_wins``
+     - a write-1 clear wins over a set in one cycle
+     - ``softreset``
+     - clear sweep: irq_n rose in every step, so no set won over a clear in
+       its cycle
+     - seen, 1 mismatch
+   * - ``fault_any_pair``
+     - every pair compared at any update, ``PAIR_EN`` ignored
+     - ``softreset``
+     - NOISE_ALARM after pair 2 was disabled and cleared; NOISE_ALARM of
+       disabled pairs at limit 0
+     - seen, 4 mismatches
+   * - ``fault_clear_ignored``
+     - a write 1 clears nothing
+     - ``softreset``
+     - NOISE_ALARM with the noise equal to the limit; STATUS.DSP_IRQ after
+       the noise alarms were cleared; NOISE_ALARM after pair 2 was disabled
+       and cleared
+     - seen, 7 mismatches
+   * - ``fault_clear_wrong_bit``
+     - a write 1 to pair p's bit clears pair p+1's
+     - ``softreset``
+     - irq_n did not rise and fall again after write 1 to clear pair 0's bit
+     - seen, 1 mismatch
+   * - ``fault_reset_alarm``
+     - the alarm bits keep their value through a reset
+     - ``softreset``
+     - NOISE_ALARM after a soft reset in traffic; NOISE_ALARM after rst_n in
+       traffic
+     - seen, 6 mismatches
+   * - ``fault_reset_limit``
+     - ``NOISE_LIMIT`` keeps its value through a reset
+     - ``softreset``
+     - first partition read after a soft reset in traffic; first read after
+       rst_n in traffic
+     - seen, 23 mismatches
+   * - ``fault_reset_limit``
+     - ``NOISE_LIMIT`` keeps its value through a reset
+     - ``spi``
+     - first read after a soft reset: NOISE_LIMIT; first read after rst_n:
+       NOISE_LIMIT
+     - seen, 3 mismatches
+   * - ``fault_enable_ignored``
+     - the ``PAIR_EN`` term of the set dropped
+     - ``softreset``
+     - none (listed miss)
+     - BENCH PASS
+
+We ran ``make eco-bench-faults`` on the patch of commit f6a4f69 (nice 10,
+two jobs). The build took 54 minutes, most of it one compiler process, and
+the eleven runs 21 seconds.
+
+- Both resets reach the partition as its one ``rst_n``, so each reset fault
+  acts on the soft reset and on ``rst_n`` alike.
+- With ``fault_reset_limit`` the limit starts at zero in simulation, so
+  alarms set in the first cases of ``softreset`` and ``STATUS.DSP_IRQ``
+  fails there first.
+- With ``fault_clear_wins`` the longest high stretch of the sweep was 52
+  cycles, so only the count of steps that kept the bit catches it, not the
+  52-cycle bound.
+- The check at limit 0 can fail through pair 2 only. Pairs 1 and 3 were
+  never enabled, so their ``SNR_NOISE`` is zero, which is not greater
+  than 0.
+
+``fault_enable_ignored`` is a listed miss. Without the ``PAIR_EN`` term
+the alarm differs only for an update in flight when its pair is disabled,
+because ``snr_est`` makes no update for a disabled pair otherwise, and no
+bench check disables a pair with an update in flight. The target fails if
+that run starts to fail, so that the list is brought up to date.
+``fault_any_pair`` stands for a disabled pair that sets its bit.
+
 Results
 =======
 
