@@ -9,13 +9,13 @@ include mk/model.mk
 include mk/bench.mk
 include mk/flow.mk
 include mk/backend.mk
-include mk/ci.mk
 include mk/checks.mk
 include mk/power.mk
 include mk/scan.mk
 include mk/gate.mk
 include mk/eco.mk
 include mk/eco_checks.mk
+include mk/ci.mk
 include mk/signoff.mk
 include mk/size.mk
 include mk/proofs.mk

@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-27 11:18:09.000000000 +0000
-+++ b/doc/interface.rst	2026-12-27 11:18:31.745363521 +0000
+--- a/doc/interface.rst	2026-12-27 12:29:24.000000000 +0000
++++ b/doc/interface.rst	2026-12-27 12:36:21.082550227 +0000
 @@ -147,8 +147,9 @@
     * - 0x02
       - ``STATUS``
@@ -96,8 +96,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - the burst and any traceback already requested complete; symbols
         decoded since the last traceback are dropped
 diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-27 11:18:09.000000000 +0000
-+++ b/doc/plan.rst	2026-12-27 11:18:31.745711196 +0000
+--- a/doc/plan.rst	2026-12-27 12:29:24.000000000 +0000
++++ b/doc/plan.rst	2026-12-27 12:36:21.083203295 +0000
 @@ -23,7 +23,7 @@
  the outside world at its own clock. The hardened partition ``rx_dsp`` holds
  the whole core-clock datapath with all six SRAMs. The partition has one
@@ -124,8 +124,8 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  ================
  
 diff -ruN a/doc/units.rst b/doc/units.rst
---- a/doc/units.rst	2026-12-27 11:18:09.000000000 +0000
-+++ b/doc/units.rst	2026-12-27 11:18:31.745960694 +0000
+--- a/doc/units.rst	2026-12-27 12:29:24.000000000 +0000
++++ b/doc/units.rst	2026-12-27 12:36:21.083504492 +0000
 @@ -97,6 +97,9 @@
     * - ``noise[63:0]``
       - out
@@ -137,8 +137,8 @@ diff -ruN a/doc/units.rst b/doc/units.rst
       - out
       - an update is in flight
 diff -ruN a/rtl/dsp_regs.sv b/rtl/dsp_regs.sv
---- a/rtl/dsp_regs.sv	2026-12-27 11:18:09.000000000 +0000
-+++ b/rtl/dsp_regs.sv	2026-12-27 11:18:31.746193120 +0000
+--- a/rtl/dsp_regs.sv	2026-12-27 12:29:24.000000000 +0000
++++ b/rtl/dsp_regs.sv	2026-12-27 12:36:21.083714190 +0000
 @@ -23,6 +23,9 @@
    input  logic                  slip_sticky,
    output logic                  slip_clear,
@@ -190,8 +190,8 @@ diff -ruN a/rtl/dsp_regs.sv b/rtl/dsp_regs.sv
      read_value |= {16{selected[ADDR_COEF_LO]}}    & coef_lane_value;
      read_value |= {16{selected[ADDR_COEF_HI]}}    & coef_lane_high;
 diff -ruN a/rtl/rx_dsp.sv b/rtl/rx_dsp.sv
---- a/rtl/rx_dsp.sv	2026-12-27 11:18:09.000000000 +0000
-+++ b/rtl/rx_dsp.sv	2026-12-27 11:18:31.746379153 +0000
+--- a/rtl/rx_dsp.sv	2026-12-27 12:29:24.000000000 +0000
++++ b/rtl/rx_dsp.sv	2026-12-27 12:36:21.083939830 +0000
 @@ -99,6 +99,10 @@
    logic [3:0]  snr_shift;
    logic [63:0] pred;
@@ -257,8 +257,8 @@ diff -ruN a/rtl/rx_dsp.sv b/rtl/rx_dsp.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN a/rtl/snr_est.sv b/rtl/snr_est.sv
---- a/rtl/snr_est.sv	2026-12-27 11:18:09.000000000 +0000
-+++ b/rtl/snr_est.sv	2026-12-27 11:18:31.746566461 +0000
+--- a/rtl/snr_est.sv	2026-12-27 12:29:24.000000000 +0000
++++ b/rtl/snr_est.sv	2026-12-27 12:36:21.084689979 +0000
 @@ -8,6 +8,7 @@
    input  logic [3:0]  pair_clear,
    input  logic [3:0]  snr_shift,
@@ -280,8 +280,8 @@ diff -ruN a/rtl/snr_est.sv b/rtl/snr_est.sv
  
  endmodule
 diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
---- a/tb/mahlab_rx_tb.sv	2026-12-27 11:18:09.000000000 +0000
-+++ b/tb/mahlab_rx_tb.sv	2026-12-27 11:18:31.746987621 +0000
+--- a/tb/mahlab_rx_tb.sv	2026-12-27 12:29:24.000000000 +0000
++++ b/tb/mahlab_rx_tb.sv	2026-12-27 12:36:21.092162231 +0000
 @@ -15,6 +15,7 @@
    localparam logic [6:0] SNR_NOISE0  = 7'h28;
    localparam logic [6:0] SLIP_COUNT  = 7'h2C;
@@ -298,7 +298,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
  
    localparam real FE_NOMINAL   = 24.4140625;
    localparam real SPI_HALF     = 20.0;
-@@ -1532,20 +1534,217 @@
+@@ -1532,20 +1534,314 @@
        clear_status();
        run_case("short", 0.0, 0);
      end
@@ -372,6 +372,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 +    reg_expect(SNR_NOISE0 + 7'd2, 16'hFFFF, SETTLED_NOISE, "SNR_NOISE of disabled pair 2");
 +
 +    clear_meets_set();
++    disable_meets_update();
 +    noise_alarm_resets();
 +    fe_stop();
 +  endtask
@@ -458,6 +459,102 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 +    reg_expect(DSP_STATUS, 16'h0001, 16'h0000, "DSP_STATUS.SLIP after the clear sweep");
 +  endtask
 +
++  // Pair 0's power restarts from zero at its enable, so after one update SNR_NOISE reads 0x0020,
++  // which sets the bit at limit 0. A disable is swept in steps of one core cycle up to that first
++  // update's set, timed from the first front-end edge. Where the disable lands with the update in
++  // flight, SNR_NOISE changes and the bit must stay clear. The sweep must also show steps on
++  // either side of that window, with no update and with the bit set.
++  localparam int DISABLE_STEPS = 96;
++
++  realtime irq_fall_delay = 0.0;
++
++  task automatic disable_step(input bit disable_pair, input realtime release_delay, output logic [15:0] noise,
++                              output logic [15:0] alarms);
++    logic [15:0] unused;
++    realtime     first_edge;
++
++    fe_stop();
++    reg_write(PAIR_EN, 16'h0000);
++    reg_write(DSP_STATUS, NOISE_ALARMS);
++    reg_write(PAIR_EN, 16'h0001);
++
++    // The held transfer reaches its last edge before the front end starts
++    fork
++      spi_transfer(1'b0, PAIR_EN, disable_pair ? 16'h0000 : 16'h0001, unused, 0, 1'b0, 24);
++      begin
++        #(1700.0);
++        fe_start(FE_FRAMES, 0.0);
++        @(posedge fe_clk);
++        first_edge = $realtime;
++        if (disable_pair) begin
++          #(release_delay);
++        end else begin
++          while (irq_fall_time <= first_edge && $realtime < first_edge + 20.0 * SYMBOL_NS)
++            @(posedge core_clk);
++        end
++        irq_fall_delay = irq_fall_time - first_edge;
++        spi_release = 1'b1;
++      end
++    join
++
++    #(4.0 * SYMBOL_NS);
++    fe_stop();
++    reg_read(SNR_NOISE0, noise);
++    reg_read(DSP_STATUS, alarms);
++    alarms &= NOISE_ALARMS;
++  endtask
++
++  task automatic disable_meets_update();
++    logic [15:0] noise;
++    logic [15:0] alarms;
++    realtime     settle;
++    realtime     release_delay;
++    int          early;
++    int          in_flight;
++    int          late;
++    string       in_flight_steps;
++
++    // Calibration with the pair left enabled
++    disable_step(1'b0, 0.0, noise, alarms);
++    settle = irq_fall_delay;
++    if (alarms != 16'h0008 || noise == 16'h0000 || settle <= 0.0) begin
++      fail($sformatf("disable sweep calibration: SNR_NOISE 0x%04h, NOISE_ALARM 0x%04h, irq_n fall %0.3f ns",
++                     noise, alarms, settle));
++      return;
++    end
++
++    early = 0;
++    in_flight = 0;
++    late = 0;
++    in_flight_steps = "";
++    for (int k = 0; k < DISABLE_STEPS; k++) begin
++      release_delay = settle - real'(DISABLE_STEPS - k) * core_period;
++      disable_step(1'b1, (release_delay > 0.0) ? release_delay : 0.0, noise, alarms);
++      if (noise == 16'h0000 && alarms != 16'h0000)
++        fail($sformatf("disable sweep step %0d: NOISE_ALARM 0x%04h with no noise update", k, alarms));
++      else if (noise == 16'h0000)
++        early++;
++      else if (alarms == 16'h0000) begin
++        in_flight++;
++        in_flight_steps = {in_flight_steps, $sformatf(" %0d", k)};
++      end else
++        late++;
++    end
++    $display("disable sweep: %0d steps with no update, update in flight in step(s)%s, %0d steps set",
++             early, in_flight_steps, late);
++    if (early == 0 || late == 0)
++      fail($sformatf("disable sweep: %0d steps with no update and %0d set, so the sweep missed the update",
++                     early, late));
++    if (in_flight == 0)
++      fail("disable sweep: no step changed SNR_NOISE with NOISE_ALARM clear, so an update in flight at a disable set its bit");
++
++    // Back to pair 0 above limit 0 in traffic
++    reg_expect(DSP_STATUS, 16'h0001, 16'h0000, "DSP_STATUS.SLIP after the disable sweep");
++    reg_write(PAIR_EN, 16'h0001);
++    fe_start(FE_FRAMES, 0.0);
++    #(3.0 * SYMBOL_NS);
++  endtask
++
 +  // Both resets in traffic clear the bits and return NOISE_LIMIT to 0xFFFF, and the first read
 +  // after each shows it.
 +  task automatic noise_alarm_resets();
@@ -520,7 +617,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
  
      rst_n = 1'b0;
      scan_en = 1'b0;
-@@ -1585,7 +1784,8 @@
+@@ -1585,7 +1881,8 @@
        reg_expect(SNR_NOISE0 + 7'(p), 16'hFFFF, 16'h0000, "SNR_NOISE reset value");
      end
      reg_expect(SLIP_COUNT, 16'hFFFF, 16'h0000, "SLIP_COUNT reset value");
@@ -530,7 +627,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      spare_in = 1'b0;
      #100.0;
      reg_expect(STATUS, 16'h0040, 16'h0000, "STATUS.SPARE_IN with the strap low");
-@@ -1599,10 +1799,10 @@
+@@ -1599,10 +1896,10 @@
      reg_expect(7'h7F, 16'hFFFF, 16'h0000, "unmapped address 0x7F");
  
      // Unassigned partition addresses and read-only registers
@@ -543,7 +640,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      reg_expect(7'h36, 16'hFFFF, 16'h0000, "unassigned partition address 0x36");
      reg_expect(7'h3F, 16'hFFFF, 16'h0000, "unassigned partition address 0x3F");
      reg_write(CHIP_ID, 16'h0000);
-@@ -1616,7 +1816,7 @@
+@@ -1616,7 +1913,7 @@
  
      // Every writable register, with two complementary patterns, all pairs idle
      for (int round = 0; round < 2; round++) begin
@@ -552,7 +649,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
          pattern = (round == 0) ? 16'hA5C3 : 16'h5A3C;
          if (writable[r] == CONTROL)
            pattern = (round == 0) ? 16'h0004 : 16'h0000;
-@@ -1630,6 +1830,11 @@
+@@ -1630,6 +1927,11 @@
        reg_write(PAIR_EN, 16'h0000);
      end
  
@@ -564,7 +661,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      // Staging word lane by lane
      for (int l = 0; l < lanes; l++) begin
        staged[l] = 24'($urandom);
-@@ -1692,10 +1897,12 @@
+@@ -1692,10 +1994,12 @@
  
      // First transfer after a soft reset; chip registers survive it. Every
      // CONTROL write sets IRQ_EN from bit 2, so the soft reset keeps it set.
@@ -577,7 +674,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      reg_write(SNR_SHIFT, 16'h0009);
      reg_expect(SNR_SHIFT, 16'h000F, 16'h0009, "first write after a soft reset");
      reg_expect(LMS_SHIFT, 16'h001F, 16'd16, "LMS_SHIFT cleared by the soft reset");
-@@ -1703,6 +1910,7 @@
+@@ -1703,6 +2007,7 @@
      reg_write(CONTROL, 16'h0000);
  
      // rst_n in the middle of a transfer loses it
@@ -585,7 +682,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      fork
        spi_transfer(1'b0, ADAPT_EN, 16'h000A, data, 0, 1'b0, 0);
        begin
-@@ -1711,6 +1919,7 @@
+@@ -1711,6 +2016,7 @@
          pad_reset(4.0);
        end
      join

@@ -61,11 +61,10 @@ define eco_links
 	ln -sfn $(abspath $(ECO_SRC))/rtl $(1)/rtl
 endef
 
-$(ECO_SYNTH)/synth.stamp: $(ECO_DIR)/source.done $(ECO_RTL) flow/rx_dsp/setup.tcl flow/rx_dsp/synth.tcl flow/lib/synth.tcl flow/lib/libraries.tcl $(SRAM_LIBS) FORCE
+$(ECO_SYNTH)/synth.stamp: $(ECO_DIR)/source.done $(ECO_RTL) flow/rx_dsp/setup.tcl flow/rx_dsp/synth.tcl flow/lib/synth.tcl flow/lib/libraries.tcl $(SRAM_LIBS) FORCE | eco-roots
 	$(call write_stamp)
 
-$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/synth.stamp
-	$(call eco_links,$(ECO_SYNTH_ROOT))
+$(ECO_SYNTH)/synth.v: $(ECO_SYNTH)/synth.stamp | eco-roots
 	cd $(ECO_SYNTH_ROOT) && RTL_FILES="$(RX_DSP_RTL)" $(YOSYS) -l build/rx_dsp/logs/synth.log -c flow/rx_dsp/synth.tcl
 
 # ECO LAYOUT
@@ -78,15 +77,19 @@ eco_openroad = cd $(ECO_ROOT) && $(1) SDC_FILE=$(SDC_rx_dsp) $(OPENROAD_BACKEND)
 RELEASED_SPEFS = $(foreach corner,slow typ fast,$(BUILD)/rx_dsp/rx_dsp_$(corner).spef)
 SRAM_LEFS = $(KIT_LEF)/RM_IHPSG13_1P_64x64_c2_bm_bist.lef $(KIT_LEF)/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 
-$(ECO_ROOT)/links.done: $(SRAM_LIBS)
+# The links are made again at every run, so that a checkout in another
+# folder, with a build folder carried over, runs its own scripts. Stages
+# take them as order-only prerequisites, which never rerun a stage.
+.PHONY: eco-roots
+eco-roots: $(SRAM_LIBS)
+	$(call eco_links,$(ECO_SYNTH_ROOT))
 	$(call eco_links,$(ECO_ROOT))
-	@mkdir -p $(ECO_BLOCK)/logs $(ECO_BLOCK)/reports
-	touch $@
+	@mkdir -p $(ECO_SYNTH)/logs $(ECO_SYNTH)/reports $(ECO_BLOCK)/logs $(ECO_BLOCK)/reports
 
-$(ECO_BLOCK)/synth.v: $(BUILD)/rx_dsp/synth.v $(ECO_SYNTH)/synth.v flow/eco/merge_netlist.py $(ECO_ROOT)/links.done
+$(ECO_BLOCK)/synth.v: $(BUILD)/rx_dsp/synth.v $(ECO_SYNTH)/synth.v flow/eco/merge_netlist.py | eco-roots
 	python3 flow/eco/merge_netlist.py $(BUILD)/rx_dsp/synth.v $(ECO_SYNTH)/synth.v $@ --units $(ECO_UNITS)
 
-$(ECO_BLOCK)/flat.v: $(ECO_BLOCK)/synth.v flow/eco/flatten.tcl flow/lib/libraries.tcl
+$(ECO_BLOCK)/flat.v: $(ECO_BLOCK)/synth.v flow/eco/flatten.tcl flow/lib/libraries.tcl | eco-roots
 	$(call eco_openroad,NETLIST=build/rx_dsp/synth.v FLAT_NETLIST=build/rx_dsp/flat.v) -log build/rx_dsp/logs/flatten.log flow/eco/flatten.tcl
 
 $(ECO_BLOCK)/cones.tcl: $(ECO_BLOCK)/flat.v $(BUILD)/rx_dsp/finish.v flow/eco/cones.py
@@ -94,7 +97,7 @@ $(ECO_BLOCK)/cones.tcl: $(ECO_BLOCK)/flat.v $(BUILD)/rx_dsp/finish.v flow/eco/co
 	  --lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEFS) --liberty $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --inserted 'scan_out*' --tcl $@ --report $(ECO_BLOCK)/reports/cones.rpt
 
-$(ECO_BLOCK)/noise_alarm.stamp: $(ECO_BLOCK)/cones.tcl $(BUILD)/rx_dsp/finish.odb $(RELEASED_SPEFS) flow/eco/transplant.tcl flow/rx_dsp/setup.tcl flow/lib/eco.tcl flow/lib/scan.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
+$(ECO_BLOCK)/noise_alarm.stamp: $(ECO_BLOCK)/cones.tcl $(BUILD)/rx_dsp/finish.odb $(RELEASED_SPEFS) flow/eco/transplant.tcl flow/rx_dsp/setup.tcl flow/lib/eco.tcl flow/lib/scan.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE | eco-roots
 	$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(ECO_BLOCK)/noise_alarm.odb: $(ECO_BLOCK)/noise_alarm.stamp
@@ -102,7 +105,7 @@ $(ECO_BLOCK)/noise_alarm.odb: $(ECO_BLOCK)/noise_alarm.stamp
 	  -log build/rx_dsp/logs/noise_alarm.log flow/eco/transplant.tcl
 
 # The released partition's cells by name, which the repair passes hold
-$(ECO_BLOCK)/released_cells.txt: $(BUILD)/rx_dsp/finish.odb $(ECO_ROOT)/links.done
+$(ECO_BLOCK)/released_cells.txt: $(BUILD)/rx_dsp/finish.odb | eco-roots
 	awk '/^COMPONENTS/ {inside = 1; next} /^END COMPONENTS/ {inside = 0} inside && $$1 == "-" {print $$2}' $(BUILD)/rx_dsp/finish.def > $@.new
 	test -s $@.new && mv $@.new $@
 
@@ -114,11 +117,11 @@ ECO_REPAIR_PASSES = 1
 ECO_STAGES = noise_alarm $(foreach pass,$(shell seq 1 $(ECO_REPAIR_PASSES)),noise_alarm_repair_$(pass))
 ECO_LAST = $(lastword $(ECO_STAGES))
 
-$(foreach stage,$(ECO_STAGES),$(ECO_BLOCK)/$(stage).spef): $(ECO_BLOCK)/%.spef: $(ECO_BLOCK)/%.odb flow/rx_dsp/route_spef.tcl $(BACKEND_LIB)
+$(foreach stage,$(ECO_STAGES),$(ECO_BLOCK)/$(stage).spef): $(ECO_BLOCK)/%.spef: $(ECO_BLOCK)/%.odb flow/rx_dsp/route_spef.tcl $(BACKEND_LIB) | eco-roots
 	$(call eco_openroad,STAGE=$*) -log build/rx_dsp/logs/$*_spef.log flow/rx_dsp/route_spef.tcl
 
 define eco_repair
-$(ECO_BLOCK)/noise_alarm_repair_$(1).stamp: $(ECO_BLOCK)/$(2).odb $(ECO_BLOCK)/$(2).spef $(ECO_BLOCK)/released_cells.txt flow/rx_dsp/setup.tcl flow/eco/repair.tcl flow/lib/eco.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
+$(ECO_BLOCK)/noise_alarm_repair_$(1).stamp: $(ECO_BLOCK)/$(2).odb $(ECO_BLOCK)/$(2).spef $(ECO_BLOCK)/released_cells.txt flow/rx_dsp/setup.tcl flow/eco/repair.tcl flow/lib/eco.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE | eco-roots
 	$$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(ECO_BLOCK)/noise_alarm_repair_$(1).odb: $(ECO_BLOCK)/noise_alarm_repair_$(1).stamp
@@ -128,7 +131,7 @@ $(eval $(call eco_repair,1,noise_alarm))
 $(eval $(call eco_repair,2,noise_alarm_repair_1))
 
 # FINISH AND VIEWS
-$(ECO_BLOCK)/finish.stamp: $(ECO_BLOCK)/$(ECO_LAST).odb flow/rx_dsp/setup.tcl flow/rx_dsp/finish.tcl flow/rx_dsp/fill.tcl flow/rx_dsp/fill.json $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
+$(ECO_BLOCK)/finish.stamp: $(ECO_BLOCK)/$(ECO_LAST).odb flow/rx_dsp/setup.tcl flow/rx_dsp/finish.tcl flow/rx_dsp/fill.tcl flow/rx_dsp/fill.json $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE | eco-roots
 	$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(ECO_BLOCK)/finish.odb: $(ECO_BLOCK)/finish.stamp
@@ -137,12 +140,12 @@ $(ECO_BLOCK)/finish.odb: $(ECO_BLOCK)/finish.stamp
 $(ECO_BLOCK)/rx_dsp.spef $(foreach corner,slow typ fast,$(ECO_BLOCK)/rx_dsp_$(corner).spef) $(ECO_BLOCK)/finish.def $(ECO_BLOCK)/finish.v: $(ECO_BLOCK)/finish.odb
 	test -f $@
 
-$(ECO_BLOCK)/model.sdc: $(BUILD)/rx_dsp/model.sdc
+$(ECO_BLOCK)/model.sdc: $(BUILD)/rx_dsp/model.sdc | eco-roots
 	cp $< $@
 
 # One corner a session, as in the release: with several corners loaded the
 # fast view takes the slow corner's clock-to-output.
-$(ECO_BLOCK)/abstract.stamp: $(ECO_BLOCK)/finish.odb $(ECO_BLOCK)/rx_dsp.spef $(ECO_BLOCK)/model.sdc flow/rx_dsp/setup.tcl flow/rx_dsp/abstract.tcl $(FLOW_LIB) FORCE
+$(ECO_BLOCK)/abstract.stamp: $(ECO_BLOCK)/finish.odb $(ECO_BLOCK)/rx_dsp.spef $(ECO_BLOCK)/model.sdc flow/rx_dsp/setup.tcl flow/rx_dsp/abstract.tcl $(FLOW_LIB) FORCE | eco-roots
 	$(call write_stamp,ABSTRACT_STAGE=finish)
 
 $(ECO_BLOCK)/rx_dsp.lef $(ECO_BLOCK)/rx_dsp_slow.lib &: $(ECO_BLOCK)/abstract.stamp
@@ -160,7 +163,7 @@ eco_stream = GDS_ALLOW_EMPTY='$(SRAM_PLACEHOLDERS)' klayout -zz \
   -rd tech_file=$(3) -rd layer_map=$(KIT_PLATFORM)/sg13g2.map -rd out_file=$@ \
   -r $(FLOW_HOME)/util/def2stream.py
 
-$(ECO_BLOCK)/klayout.lyt: $(KIT_PLATFORM)/sg13g2.lyt $(ECO_ROOT)/links.done
+$(ECO_BLOCK)/klayout.lyt: $(KIT_PLATFORM)/sg13g2.lyt | eco-roots
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEFS) \
 	  --reference-dir $(@D) --map-files $(KIT_PLATFORM)/sg13g2.map

@@ -15,4 +15,4 @@ fault_reset_limit	softreset	first partition read after a soft reset in traffic
 fault_reset_limit	softreset	first read after rst_n in traffic
 fault_reset_limit	spi	first read after a soft reset: NOISE_LIMIT
 fault_reset_limit	spi	first read after rst_n: NOISE_LIMIT
-fault_enable_ignored	softreset	not caught
+fault_enable_ignored	softreset	disable sweep: no step changed SNR_NOISE with NOISE_ALARM clear, so an update in flight at a disable set its bit

@@ -145,6 +145,53 @@ foreach item $eco_cells {
   incr cell_count
 }
 
+# ISOLATION BUFFERS
+# Each released net that the new cells read keeps its released loads and
+# gains one buffer, which drives the new loads from beside the net's driver.
+# The repair passes then size and buffer only new cells and nets, and no
+# released cell or net changes.
+proc net_driver_location {net} {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set isolated {}
+set isolation_count 0
+foreach item [concat $eco_reused $eco_boundary] {
+  set net [dict get $net_map [lindex $item 0]]
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {[llength $new_loads] == 0} continue
+  set master [expr {[llength $new_loads] > 4 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] eco_isolate_$isolation_count]
+  set driven [new_net eco_net_isolate_$isolation_count]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $driven
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  $buffer setLocation {*}[net_driver_location $net]
+  $buffer setPlacementStatus PLACED
+  lappend isolated $buffer
+  incr isolation_count
+}
+puts "Isolation buffers: $isolation_count"
+
 # CHANGED ENDPOINTS
 # A released register's D or an output port's buffer takes the new cone, and
 # the net that it leaves is swept below.
@@ -236,6 +283,7 @@ proc mean_point {points} {
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
+# Isolation buffers stay beside their released drivers.
 set anchor_points {}
 foreach inst $new_insts {
   lappend anchor_points {*}[placed_neighbours $inst]
@@ -318,11 +366,14 @@ set stitched 0
 foreach clock [lsort [dict keys $groups]] {
   set members [dict get $groups $clock]
   set clock_net [$block findNet $clock]
+  # A register whose chain successor hangs behind a hold buffer is passed
+  # over, so that the buffer stays where the release put it.
   set head {}
   set head_distance {}
   foreach iterm [$clock_net getITerms] {
     set peer [$iterm getInst]
     if {$peer in $members || ![string match sg13g2_sdf* [[$peer getMaster] getName]]} continue
+    if {[catch {chain_successor $peer}]} continue
     set gap [distance $peer [lindex $members 0]]
     if {$head eq {} || $gap < $head_distance} {
       set head $peer
@@ -330,7 +381,7 @@ foreach clock [lsort [dict keys $groups]] {
     }
   }
   if {$head eq {}} {
-    error "no released scan register on $clock"
+    error "no released scan register on $clock with a direct chain successor"
   }
   set successor [chain_successor $head]
   set ordered {}
@@ -370,6 +421,7 @@ close $report
 set metrics [open $build/reports/$output.metrics a]
 puts $metrics "registers_added [llength $eco_registers]"
 puts $metrics "gates_added $cell_count"
+puts $metrics "isolation_buffers $isolation_count"
 puts $metrics "cells_removed [llength $removed]"
 puts $metrics "nets_created $eco_new_nets"
 puts $metrics "scan_registers_stitched $stitched"
