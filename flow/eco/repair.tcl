@@ -9,8 +9,10 @@ open_eco $input
 # RELEASED CELLS
 # Every cell of the released partition is held as it is, so that repair
 # neither resizes, moves nor removes it; the frozen check allows only new
-# cells to be placed. Nets stay free, so a released net can still be
-# buffered.
+# cells to be placed. So is every net that a released cell or an input port
+# drives: the resizer stops with RSZ-3006 where it would buffer ahead of a
+# held load, as on u_tcm_dec/_24757_ in the first trial. The transplant's
+# isolation buffers leave the new cells on nets of their own.
 set released [dict create]
 set names [open $::env(RELEASED_CELLS)]
 foreach name [split [read $names] \n] {
@@ -24,7 +26,23 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend held $inst
   }
 }
-puts "Released cells held: [llength $held]"
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set driver [$net getFirstOutput]
+  set released_driver [expr {$driver ne "NULL" && [dict exists $released [[$driver getInst] getName]]}]
+  set port_driver 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set port_driver 1
+    }
+  }
+  if {$released_driver || $port_driver} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "Released cells held: [llength $held]; nets held: [llength $held_nets]"
 
 # REPAIR
 # Only what the ECO broke is repaired: slew, load and fanout, then setup and
@@ -48,6 +66,9 @@ report_worst_slack -min
 
 foreach inst $held {
   $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 legalize_eco
 lassign [reroute_eco $build/reports/$input.drc.rpt] changed rerouted
