@@ -112,6 +112,12 @@ twelve runs that sign-off allows.
      - a write-1 clear swept over a symbol in steps of one core cycle
        against the updates that set the bit; in one step the clear meets a
        set and ``irq_n`` must stay low
+   * - ``softreset``
+     - a ``PAIR_EN`` disable swept in steps of one core cycle up to pair
+       0's first update after its enable, at limit 0; where the disable
+       lands with the update in flight, ``SNR_NOISE`` changes and the bit
+       stays clear, and the sweep must also show steps with no update and
+       steps that set the bit
 
 The noise in these cases needs no case file. After a reset the
 coefficients are zero, so the decoder's error is -128 in every symbol, and

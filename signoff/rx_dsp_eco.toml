@@ -145,3 +145,27 @@ reason = "the chains are stitched after placement; scan_out is tied low and scan
 what = "latch"
 names = ["scan_*_lockup_*"]
 reason = "lockup latches where a scan chain passes from one unit's gated clock to another's; transparent while the clock is low, they hold shift data for half a period"
+
+# ECO GOALS
+# Set from the change before its layout ran: 529 transplanted cells and 305
+# isolation buffers, with room for repair buffers; released cells are held,
+# so none may move or change size, and only the swept cone goes.
+[[goal]]
+figure = "cells_added"
+max = 1200
+
+[[goal]]
+figure = "cells_removed"
+max = 187
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500

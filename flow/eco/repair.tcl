@@ -19,30 +19,55 @@ foreach name [split [read $names] \n] {
   dict set released $name 1
 }
 close $names
+proc released_net {net} {
+  global released
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [dict exists $released [[$driver getInst] getName]]} {
+    return 1
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set held_nets {}
+set new_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  if {[released_net $net]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  } else {
+    lappend new_nets $net
+  }
+}
+
+# A released cell that a new net reaches, such as a read-data register
+# whose D the new cone drives, stays free, since the resizer stops
+# (RSZ-3006 on eco_net_u_dsp_regs__0071_) where it would buffer ahead of a
+# held load. Its master is put back after the repairs, so that it keeps
+# its size and place.
+set free_released [dict create]
+foreach net $new_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $released [$inst getName]]} {
+      dict set free_released [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+}
 set held {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[dict exists $released [$inst getName]] && ![$inst isDoNotTouch]} {
+  set name [$inst getName]
+  if {[dict exists $released $name] && ![dict exists $free_released $name] && ![$inst isDoNotTouch]} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
 }
-set held_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} continue
-  set driver [$net getFirstOutput]
-  set released_driver [expr {$driver ne "NULL" && [dict exists $released [[$driver getInst] getName]]}]
-  set port_driver 0
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      set port_driver 1
-    }
-  }
-  if {$released_driver || $port_driver} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
-puts "Released cells held: [llength $held]; nets held: [llength $held_nets]"
+puts "Released cells held: [llength $held], free on new nets: [dict size $free_released]; nets held: [llength $held_nets]"
 
 # REPAIR
 # Only what the ECO broke is repaired: slew, load and fanout, then setup and
@@ -67,6 +92,18 @@ report_worst_slack -min
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+set restored 0
+dict for {name master} $free_released {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "released cell $name was removed by repair"
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "Released cells given back their size: $restored"
 foreach net $held_nets {
   $net setDoNotTouch 0
 }

@@ -31,6 +31,12 @@ foreach fill $fills {
 puts "Metal fill shapes removed: [llength $fills]"
 start_eco $max_layer
 
+# The incremental global router crashed at its end on this change (signal
+# 11 in updateDirtyRoutes, with the isolation buffers in), so its session is
+# closed before the edits, and every net is routed globally again once they
+# are made; the detailed wires of untouched nets stay.
+global_route -end_incremental
+
 # NET MAP
 # Each net of the patched netlist gets a net of the database: a released net
 # with the same function, a boundary cell's or port's net, or a new one,
@@ -409,7 +415,11 @@ foreach clock [lsort [dict keys $groups]] {
 }
 
 # ROUTING
+# A fresh incremental session, with nothing left to mark, lets route_eco
+# close it as it closes its own.
 lassign [reroute_eco $build/reports/$output.drc.rpt] changed rerouted
+global_route -congestion_iterations 30 -allow_congestion
+global_route -start_incremental
 set antenna_violations [route_eco $build/reports/$output.drc.rpt $build/reports/$output.antenna.rpt]
 save_stage $output
 
