@@ -205,3 +205,37 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/source.done flow/eco/design_json.py
 $(ECO_DIR)/designs/rx_dsp.json: $(ECO_DIR)/source.done flow/eco/design_json.py
 	@mkdir -p $(@D)
 	python3 flow/eco/design_json.py $(ECO_SRC)/designs/rx_dsp.json $@ --root $(ECO_SRC)
+
+# PICTURE
+# The cells that the ECO added (red) and removed (blue) among the released
+# partition's cells, around the changed area
+$(ECO_BLOCK)/eco_area.png: $(BUILD)/rx_dsp/finish.def $(ECO_BLOCK)/finish.def scripts/eco_area_image.py
+	$(PYTHON_EXE) scripts/eco_area_image.py $(BUILD)/rx_dsp/finish.def $(ECO_BLOCK)/finish.def $@ \
+	  --lef $(KIT_LEF)/sg13g2_stdcell.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+.PHONY: eco-images
+eco-images: $(ECO_BLOCK)/eco_area.png
+
+# RELEASED TOP
+# The ECO leaves the top's database as released. Sign-off's frozen check
+# refuses a start equal to the final layout, so this check stands in: the
+# top's database, DEF, netlist and parasitics must equal release 1.2's by
+# hash. The self-test runs it on a copy with one byte added to the netlist.
+ECO_TOP_HASHES = $(abspath eco/released_top.sha256)
+ECO_TOP_BUILD = $(BUILD)
+ECO_RELEASED_TOP = $(shell grep -v '^\#' eco/released_top.sha256 | awk '{print $$2}')
+
+.PHONY: eco-top-unchanged eco-top-unchanged-selftest
+eco-top-unchanged:
+	@cd $(ECO_TOP_BUILD) && grep -v '^#' $(ECO_TOP_HASHES) | sha256sum --check --strict \
+	  && echo "PASS top unchanged: $(words $(ECO_RELEASED_TOP)) files equal release 1.2's" \
+	  || { echo "FAIL top unchanged: $(ECO_TOP_BUILD) differs from release 1.2"; exit 1; }
+
+eco-top-unchanged-selftest:
+	rm -rf $(ECO_DIR)/top_selftest
+	mkdir -p $(ECO_DIR)/top_selftest/mahlab_rx
+	cp $(addprefix $(BUILD)/,$(ECO_RELEASED_TOP)) $(ECO_DIR)/top_selftest/mahlab_rx/
+	printf '\n' >> $(ECO_DIR)/top_selftest/mahlab_rx/finish.v
+	@if $(MAKE) --no-print-directory eco-top-unchanged ECO_TOP_BUILD=$(ECO_DIR)/top_selftest; then \
+	  echo "FAIL top unchanged self-test: a changed netlist passed"; exit 1; \
+	else echo "PASS top unchanged self-test: a changed netlist fails"; fi

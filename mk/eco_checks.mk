@@ -9,7 +9,7 @@ ECO_PARTITION = $(ECO_OUTPUTS)/layout/build/rx_dsp
 ECO_CHIP_GDS = $(ECO_OUTPUTS)/chip/mahlab_rx.gds
 ECO_CHECKS = $(abspath $(ECO_OUTPUTS))/checks
 ECO_SOURCE = $(abspath $(ECO_SRC))
-ECO_OWN_CHECKS = $(OWN_CHECKS)
+ECO_OWN_CHECKS = $(OWN_CHECKS) eco-top-unchanged
 
 .PHONY: eco-own-checks eco-checked-build
 

@@ -10,11 +10,11 @@ synth = "build/mahlab_rx/synth.v"
 odb = "build/mahlab_rx/finish.odb"
 gds = "build/eco/noise_alarm/chip/mahlab_rx.gds"
 
-# FROZEN
-# The top's own database is release 1.2's, untouched by the ECO.
-[frozen]
-start = "build/mahlab_rx/finish.odb"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+# The top's own database is release 1.2's, untouched by the ECO. This file
+# has no frozen table, since sign-off refuses a start equal to the final
+# layout ("frozen.start is the final layout itself"); make
+# eco-top-unchanged holds the database, DEF, netlist and parasitics to
+# release 1.2's hashes instead.
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
