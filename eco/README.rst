@@ -170,14 +170,14 @@ without a verdict, fails it.
      - ``softreset``
      - NOISE_ALARM after pair 2 was disabled and cleared; NOISE_ALARM of
        disabled pairs at limit 0
-     - seen, 4 mismatches
+     - seen, 5 mismatches
    * - ``fault_clear_ignored``
      - a write 1 clears nothing
      - ``softreset``
      - NOISE_ALARM with the noise equal to the limit; STATUS.DSP_IRQ after
        the noise alarms were cleared; NOISE_ALARM after pair 2 was disabled
        and cleared
-     - seen, 7 mismatches
+     - seen, 8 mismatches
    * - ``fault_clear_wrong_bit``
      - a write 1 to pair p's bit clears pair p+1's
      - ``softreset``
@@ -204,12 +204,17 @@ without a verdict, fails it.
    * - ``fault_enable_ignored``
      - the ``PAIR_EN`` term of the set dropped
      - ``softreset``
-     - none (listed miss)
-     - BENCH PASS
+     - disable sweep: no step changed SNR_NOISE with NOISE_ALARM clear, so an
+       update in flight at a disable set its bit
+     - seen, 1 mismatch
 
-We ran ``make eco-bench-faults`` on the patch of commit f6a4f69 (nice 10,
-two jobs). The build took 54 minutes, most of it one compiler process, and
-the eleven runs 21 seconds.
+We ran ``make eco-bench-faults BENCH_JOBS=2`` at nice 10 on the patch of
+commit 98d5905, which adds the disable sweep. The build and runs took 71
+minutes, most of it one compiler process, beside the ECO's layout runs.
+On the patch of commit f6a4f69, without the sweep,
+``fault_enable_ignored`` passed every check: without the ``PAIR_EN`` term
+the alarm differs only for an update in flight when its pair is disabled,
+since ``snr_est`` makes no update for a disabled pair otherwise.
 
 - Both resets reach the partition as its one ``rst_n``, so each reset fault
   acts on the soft reset and on ``rst_n`` alike.
@@ -221,14 +226,10 @@ the eleven runs 21 seconds.
   52-cycle bound.
 - The check at limit 0 can fail through pair 2 only. Pairs 1 and 3 were
   never enabled, so their ``SNR_NOISE`` is zero, which is not greater
-  than 0.
-
-``fault_enable_ignored`` is a listed miss. Without the ``PAIR_EN`` term
-the alarm differs only for an update in flight when its pair is disabled,
-because ``snr_est`` makes no update for a disabled pair otherwise, and no
-bench check disables a pair with an update in flight. The target fails if
-that run starts to fail, so that the list is brought up to date.
-``fault_any_pair`` stands for a disabled pair that sets its bit.
+  than 0. ``fault_any_pair`` stands for a disabled pair that sets its bit.
+- Sign-off's mutants on the patched RTL leave survivor 5: bit 2 of pair
+  3's noise inverted in the compare. No case enables pair 3 with an alarm,
+  so no bench check sees it.
 
 Results
 =======

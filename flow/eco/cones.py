@@ -212,16 +212,34 @@ def signatures(design):
 
 
 # Random simulation: every leaf takes the same random word in both designs,
-# so that nets with the same function read the same word.
-WIDTH = 256
+# so that nets with the same function read the same word. Half the bits are
+# unbiased and the rest lean to 0 or 1 (1/8, 7/8, 1/32, 31/32), since a
+# wide AND or OR reads one value on nearly every unbiased pattern: with 256
+# unbiased bits two read-data terms passed for equal and were not.
+SEGMENT = 1024
+WIDTH = 8 * SEGMENT
 MASK = (1 << WIDTH) - 1
+
+
+def biased_bits(generator, ones):
+    """SEGMENT bits that are 1 with probability ones (1/2, 1/8, 7/8, 1/32, 31/32)."""
+    depth = {0.5: 1, 0.125: 3, 0.875: 3, 0.03125: 5, 0.96875: 5}[ones]
+    words = [generator.getrandbits(SEGMENT) for _ in range(depth)]
+    result = words[0]
+    for word in words[1:]:
+        result = result & word if ones < 0.5 else result | word
+    return result
 
 
 def simulation(design, functions):
     memo = {}
 
     def leaf_word(leaf):
-        return random.Random(leaf).getrandbits(WIDTH)
+        generator = random.Random(leaf)
+        word = 0
+        for index, ones in enumerate([0.5, 0.5, 0.5, 0.5, 0.125, 0.875, 0.03125, 0.96875]):
+            word |= biased_bits(generator, ones) << (index * SEGMENT)
+        return word
 
     def word(net):
         if net in memo:
@@ -330,11 +348,19 @@ def main():
             return 2
         return 1
 
+    # A released net must also read the same leaves as the patched one.
     released_nets = {}
     for net in sorted(set(released.driver), key=lambda net: (rank(net), net)):
         value = released_word(net)
         if value not in (0, MASK):
-            released_nets.setdefault(value, net)
+            released_nets.setdefault(value, []).append(net)
+
+    def released_match(net):
+        for candidate in released_nets.get(patched_word(net), []):
+            if released_support(candidate) == patched_support(net):
+                return candidate
+        return None
+
     cone = {}
     boundary = {}
     reused = {}
@@ -346,8 +372,9 @@ def main():
         if net in seen:
             continue
         seen.add(net)
-        if net not in root_nets and patched_word(net) in released_nets:
-            reused[net] = released_nets[patched_word(net)]
+        match = None if net in root_nets else released_match(net)
+        if match is not None:
+            reused[net] = match
             continue
         name, pin = patched.driver.get(net, (None, None))
         if pin is None:

@@ -6,6 +6,30 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 open_eco $input
 
+# OPEN NETS
+# A net whose parasitics from the stage before miss some of its pins has
+# wires that no longer reach them: after the transplant's full global route,
+# the detailed router kept part of test_mode_port's old wire and left
+# u_gate_dec.u_cell/SCE and two diodes off it. Such nets are routed again
+# in this pass.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set open_drivers {}
+set partial 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ partially unannotated drivers\.$} $line]} {
+    set partial 1
+  } elseif {[regexp {^Found \d+ unannotated drivers\.$} $line]} {
+    set partial 0
+  } elseif {$partial && [regexp {^ (\S+)$} $line -> pin]} {
+    lappend open_drivers $pin
+  }
+}
+set open_nets {}
+foreach pin $open_drivers {
+  lappend open_nets [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+}
+puts "Nets with pins off their wires: [llength $open_nets]"
+
 # RELEASED CELLS
 # Every cell of the released partition is held as it is, so that repair
 # neither resizes, moves nor removes it; the frozen check allows only new
@@ -109,6 +133,10 @@ foreach net $held_nets {
 }
 legalize_eco
 lassign [reroute_eco $build/reports/$input.drc.rpt] changed rerouted
+foreach net $open_nets {
+  reroute_wire $net
+}
+incr rerouted [llength $open_nets]
 set antenna_violations [route_eco $build/reports/$output.drc.rpt $build/reports/$output.antenna.rpt]
 save_stage $output
 
@@ -117,6 +145,7 @@ report_stage $output 0
 set metrics [open $build/reports/$output.metrics a]
 puts $metrics "cells_changed $changed"
 puts $metrics "nets_rerouted $rerouted"
+puts $metrics "open_nets_rerouted [llength $open_nets]"
 puts $metrics "drc [count_markers $build/reports/$output.drc.rpt]"
 puts $metrics "antenna_nets $antenna_violations"
 close $metrics

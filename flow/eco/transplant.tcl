@@ -49,13 +49,15 @@ proc released_inst {name} {
   return $inst
 }
 
-# A name that holds a slash, is a synthesis number or is taken by a net or
-# cell gets a prefix instead: parasitics name nets and cells in one space,
-# and a net called like a released cell loses its parasitics on reading
-# (STA-1652 on u_dsp_regs/_1276_ in the first trial).
+# A name that holds a slash, is a synthesis number or is taken by a net,
+# cell or port gets a prefix instead: parasitics name nets and cells in one
+# space, and a net called like a released cell loses its parasitics on
+# reading (STA-1652 on u_dsp_regs/_1276_ in the first trial). A net named
+# like a port is that port in the netlist: the new reg_irq net shorted the
+# port buffer's output to its input.
 proc name_taken {name} {
   set block [ord::get_db_block]
-  return [expr {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"}]
+  return [expr {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL" || [$block findBTerm $name] ne "NULL"}]
 }
 
 proc new_net {name} {
@@ -413,6 +415,9 @@ foreach clock [lsort [dict keys $groups]] {
   incr stitched [llength $ordered]
   puts "Scan: [llength $ordered] registers on $clock after [$head getName]"
 }
+
+# The placed netlist, for an equivalence check ahead of routing
+write_db $build/$output.placed.odb
 
 # ROUTING
 # A fresh incremental session, with nothing left to mark, lets route_eco
