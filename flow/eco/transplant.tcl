@@ -312,37 +312,115 @@ for {set round 0} {$round < 8} {incr round} {
 
 # REGISTER CLOCKS
 # A new register joins the clock leaf of the nearest released register on
-# its clock whose leaf has room under the fanout limit of 8, and takes that
-# register's reset and scan enable nets.
+# its clock and reset whose leaf has room under the fanout limit of 8, and
+# so in turn the nearest reset and scan enable nets with room: released
+# nets are held in repair, and the first trial's new registers put up to
+# 13 loads on reset tree nets.
 proc distance {first second} {
   lassign [$first getLocation] x1 y1
   lassign [$second getLocation] x2 y2
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-foreach item $eco_registers {
-  set inst [$block findInst [lindex $item 0]]
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc nearest_net_with_room {inst peers pin} {
   set best {}
   set best_distance {}
-  foreach peer [dict get $register_peers [lindex $item 0]] {
-    set peer_inst [released_inst $peer]
-    set clock [[$peer_inst findITerm CLK] getNet]
-    if {[llength [$clock getITerms]] >= 9} continue
-    set reset_driver [[[$peer_inst findITerm RESET_B] getNet] getFirstOutput]
-    if {$reset_driver ne "NULL" && [string match sg13g2_tie* [[[$reset_driver getInst] getMaster] getName]]} continue
-    set gap [distance $inst $peer_inst]
+  foreach peer $peers {
+    set net [[$peer findITerm $pin] getNet]
+    if {$net eq "NULL" || [load_count $net] >= 8} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    set gap [distance $inst $peer]
     if {$best eq {} || $gap < $best_distance} {
-      set best $peer_inst
+      set best $net
       set best_distance $gap
     }
   }
   if {$best eq {}} {
-    error "no clock leaf with room for [$inst getName]"
+    error "no $pin net with room for [$inst getName]"
   }
-  foreach pin {CLK RESET_B SCE} {
-    [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
+  return $best
+}
+
+# The reset and scan enable trees end in nets of exactly 8 loads near the
+# register unit. Where no net within 300 um has room, a new buffer like the
+# nearest net's driver branches from the first net up that tree with room,
+# and takes up to 8 new registers.
+set branches [dict create]
+set branch_count 0
+proc branch_net {inst peers pin} {
+  global branches branch_count
+  set block [ord::get_db_block]
+  set nearest {}
+  foreach peer $peers {
+    if {$nearest eq {} || [distance $inst $peer] < [distance $inst $nearest]} {
+      set nearest $peer
+    }
+  }
+  set driver [[[$nearest findITerm $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    error "no buffer drives [$nearest getName]/$pin"
+  }
+  set master [[$driver getInst] getMaster]
+  while {1} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {[dict exists $branches [$parent getName]]} {
+      set net [dict get $branches [$parent getName]]
+      if {[load_count $net] < 8} {
+        return $net
+      }
+    }
+    if {[load_count $parent] < 8} break
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      error "no room up the tree of [$nearest getName]/$pin for [$inst getName]"
+    }
+  }
+  set buffer [odb::dbInst_create $block $master eco_branch_$branch_count]
+  set net [new_net eco_net_branch_$branch_count]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr branch_count
+  dict set branches [$parent getName] $net
+  return $net
+}
+
+foreach item $eco_registers {
+  set inst [$block findInst [lindex $item 0]]
+  set peers {}
+  foreach peer [dict get $register_peers [lindex $item 0]] {
+    lappend peers [released_inst $peer]
+  }
+  [$inst findITerm CLK] connect [nearest_net_with_room $inst $peers CLK]
+  foreach pin {RESET_B SCE} {
+    set net {}
+    if {![catch {nearest_net_with_room $inst $peers $pin} found]} {
+      set driver [$found getFirstOutput]
+      lassign [$inst getLocation] x y
+      lassign [$driver getAvgXY] ok driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) < [ord::microns_to_dbu 300]} {
+        set net $found
+      }
+    }
+    if {$net eq {}} {
+      set net [branch_net $inst $peers $pin]
+    }
+    [$inst findITerm $pin] connect $net
   }
 }
+puts "Reset and scan enable branches: $branch_count"
 
 legalize_eco
 
@@ -437,6 +515,7 @@ set metrics [open $build/reports/$output.metrics a]
 puts $metrics "registers_added [llength $eco_registers]"
 puts $metrics "gates_added $cell_count"
 puts $metrics "isolation_buffers $isolation_count"
+puts $metrics "tree_branches $branch_count"
 puts $metrics "cells_removed [llength $removed]"
 puts $metrics "nets_created $eco_new_nets"
 puts $metrics "scan_registers_stitched $stitched"
