@@ -86,6 +86,48 @@ The copy gets an empty ``signoff/pending``, so every run must end
 BENCH PASS. The patched files reach the copy by content, so a patch that
 changes only documents leaves the bench's build in place.
 
+Layout
+======
+
+The ECO's layout starts from release 1.2's routed partition
+(``build/rx_dsp/finish.odb`` and its parasitics) and never changes it.
+Its stages run in ``build/eco/noise_alarm``; the run record of r20 gives
+the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target or file
+     - what it does
+   * - ``synth/``
+     - the patched RTL through ``flow/rx_dsp/synth.tcl``, in a root folder
+       whose ``flow`` and ``rtl`` are links
+   * - ``flow/eco/merge_netlist.py``
+     - the patched units' modules (``dsp_regs``, ``snr_est``, ``rx_dsp``)
+       with the released netlist's others: sign-off's ``files.synth``
+   * - ``flow/eco/cones.py``
+     - the changed endpoints and their cones, cut at released nets of
+       the same function and leaves (random simulation over Liberty's
+       functions), written as ``cones.tcl``
+   * - ``flow/eco/transplant.tcl``
+     - the cones copied in, isolation buffers on the released nets that
+       they read, the dead cone swept, new cells placed with every
+       released cell locked, the new registers on released clock leaves,
+       reset and scan enable nets with room and on their leaf's scan
+       chain, and what changed routed
+   * - ``flow/eco/repair.tcl``
+     - one repair pass with every released cell and net held
+   * - finish, views, GDS
+     - the release's scripts in ``layout/``, a root folder of their own
+   * - ``chip/``
+     - the released top's DEF streamed with the ECO partition's GDS and
+       filled
+   * - ``make eco-top-unchanged``
+     - the top's database, DEF, netlist and parasitics against release
+       1.2's hashes in ``released_top.sha256``
+   * - ``make eco-images``
+     - the changed area: added cells red, removed cells blue
+
 Bench cases
 ===========
 
