@@ -2,6 +2,115 @@
 Releases
 ========
 
+Release 1.3 (not released)
+==========================
+
+Release 1.3 adds the noise alarm of the partition's register unit:
+``NOISE_LIMIT`` at 0x2E, the sticky ``NOISE_ALARM`` bits in
+``DSP_STATUS[6:3]`` and their part in ``reg_irq`` (the interface notes
+give the registers). It is made as an ECO on release 1.2's routed
+partition, run r20, and is not yet signed off: its own clock-slew check
+fails at the slow corner.
+
+- The release's RTL, constraints, flow scripts and databases stay as they
+  are, and ``make signoff-base`` still signs off release 1.2. The RTL,
+  bench and document changes are ``eco/noise_alarm.patch``, which
+  ``make eco-source`` applies to a copy.
+- The ECO stage synthesizes the patched RTL, copies the changed
+  registers' cones into release 1.2's routed, extracted partition, places
+  only the new cells with every released cell locked, routes what changed
+  and repairs in one pass that holds every released cell and net. The
+  partition's abstract is byte for byte release 1.2's.
+- The top's database, DEF, netlist and parasitics are release 1.2's, byte
+  for byte (``make eco-top-unchanged``); the top is signed off again on
+  the partition's new timing views and GDS.
+
+ECO figures (r20)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added
+     - 28 registers, 592 gates, 343 isolation buffers, 3 reset and scan
+       enable branches; 1,000 by sign-off's frozen check
+   * - cells removed
+     - 208, the released read-data cone that the new cone replaces
+   * - released cells moved or resized
+     - 0 moved and 0 resized, by sign-off's frozen check
+   * - nets routed
+     - 1,393 by the transplant, 174 by the repair pass (2 of them nets
+       whose wires no longer reached all pins); 2,190 rerouted by
+       sign-off's count
+   * - partition setup, slow, before and after
+     - +0.067 ns and +0.067 ns (flow's figures)
+   * - partition hold, fast, before and after
+     - +0.050 ns and +0.049 ns (flow's figures)
+
+Verdicts
+--------
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12``
+on a fresh clone of dc4da6d, with r20's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks passing
+     - setup, slow
+     - hold
+   * - ``rx_dsp``
+     - SIGNOFF FAIL on ``record`` alone: wire length 3,991,277 um against
+       release 1.2's 3,859,940 um (3.4%, over the 2% bound)
+     - 30 of 31, ``frozen``, ``equiv``, ``rtl``, ``lvs`` and ``drc`` among
+       them
+     - +0.067 ns
+     - +0.049 ns
+   * - ``mahlab_rx``
+     - not ended when the session stopped; its ``levels`` needs the
+       partition's PASS
+     -
+     -
+     -
+
+Own checks of the same run: four-state reset, TopMetal2 spacing, scan
+enable, hand-off views, flat timing (+0.067 ns, +0.049 ns), idle power
+(12.96%), IR drop and scan flush (977 to 998 cycles) pass, and so does
+``eco-top-unchanged``, run on its own; clock slew fails (below); gate
+checks had not ended.
+
+- The record is release 1.2's. The ECO moves the partition's wire length
+  by more than 2%, so the record must be written again with ``--record``
+  in a run of its own, and the release run repeated.
+
+What is open
+------------
+
+- The own clock-slew check fails at the slow corner in every mode: 7 of
+  11,172 tree pins over 150 ps, worst 158 ps, all on the leaf of
+  ``useful_skew_29_2`` (a ``buf_2`` that clocks six ``u_snr_est/noise``
+  registers). Release 1.2 had 141.7 ps there; the transplant's routing
+  raised it to 156 ps and the repair pass to 158 ps. The fix is a stage
+  of the ECO, not yet made: route that leaf again or size its driver in
+  place, and judge it at the transplant.
+- The issue asked for a frozen table at the top. Sign-off refuses a start
+  equal to the final layout ("frozen.start is the final layout itself"),
+  which the top's unchanged database is, so the top's configuration has
+  none and ``make eco-top-unchanged`` holds the top's files to release
+  1.2's hashes instead; its self-test fails on a copy with one byte added
+  to the netlist.
+- Mutant survivor 5 of the patched partition: bit 2 of pair 3's noise
+  inverted in the alarm compare. The bench enables only pairs 0 and 2
+  with an alarm, so no check sees it.
+- One scan chain of the partition is 20 registers longer than the
+  others (845 to 866 cycles; 977 to 998 through the chip), since the new
+  registers join the chain of the clock leaf that they share.
+- Release 1.2's open items stand.
+
 Release 1.2
 ===========
 

@@ -18,7 +18,26 @@ are in `runs/`.
 
 ## Status
 
-This is release 1.2, commit b58bf97. Every figure below comes from run
+Release 1.3, the noise alarm ECO of the partition (`NOISE_LIMIT`,
+`DSP_STATUS[6:3]`, `reg_irq`), is built but not signed off: run r20 made
+it on release 1.2's routed partition with the top's database unchanged,
+and its own clock-slew check fails at the slow corner (see below and the
+run record of r20). `make signoff` now signs off release 1.3;
+`make signoff-base` signs off release 1.2, which the rest of this section
+describes.
+
+| release 1.3 (r20) | figure |
+|---|---|
+| ECO cells | 28 registers, 592 gates, 343 isolation buffers and 3 reset or scan enable branches added; 208 cells of the old read-data cone removed |
+| ECO routing | 1,393 nets routed by the transplant and 174 by one repair pass, 0 router markers, 0 antenna nets |
+| partition setup / hold after the ECO, flow's figures | +0.067 ns / +0.049 ns (release 1.2: +0.067 / +0.050) |
+| partition's abstract | byte for byte release 1.2's |
+| top's database, DEF, netlist, parasitics | byte for byte release 1.2's (`make eco-top-unchanged`) |
+| bench, coverage, mutants on the patched RTL | partition: bench 15 of 15, coverage 3 of 3, mutants 27 of 30 (all modules) and 18 of 20 (control); survivors 5 (new: bit 2 of pair 3's noise in the alarm compare), 11, 28, 96 and 102 (r20 partition sign-off) |
+| own clock-slew check | FAIL at slow: 7 pins over 150 ps, worst 158 ps, on one useful-skew leaf of six `u_snr_est/noise` registers (142 ps in release 1.2) |
+| sign-off, `--release` on a fresh clone | `rx_dsp` SIGNOFF FAIL on `record` alone: wire length 3,991,277 um against release 1.2's recorded 3,859,940 um (3.4%, over the 2% bound); the other 30 checks pass, `frozen` 7 of 7 (1,000 cells added, 208 removed, 0 moved, 0 resized, 2,190 nets rerouted), setup +0.067 ns, hold +0.049 ns. `mahlab_rx` had not ended when the session stopped; its `levels` needs the partition's PASS |
+
+This was release 1.2, commit b58bf97. Every figure below comes from run
 r19, unless the row names another. r19 built commit 66c8e5f, whose flow
 the release commit keeps, from a fresh clone with an empty build folder
 and eight threads in every flow stage; the release commit then adds the
@@ -120,7 +139,8 @@ SG13G2 kit under `$PDK_ROOT` with the OpenROAD flow's platform files under
     make ci
 
 This runs, side by side: `signoff run --only lock,design,bench,coverage,mutants` at
-both levels, the model's self-checks, the partition's flow through global
+both levels of release 1.2 and on the partition's ECO configuration with the
+patched RTL, the model's self-checks, the partition's flow through global
 placement with the floorplan and constraint checks, the self-test that
 shows each of those checks failing on a damaged copy, and `signoff run
 --early` at both levels. `.ci/run` installs what it needs and calls it.
@@ -141,6 +161,14 @@ own checks: `make checks`
 (four-state reset, TopMetal2 spacing, clock slew, and scan enable, which
 shows every scan flop's SCE at `scan_en`'s value in each mode),
 `flat-timing`, `idle-power`, `ir-drop`, `scan-flush` and `gate-checks`.
+`make signoff` now builds release 1.2, applies the noise alarm ECO
+(`eco/README.rst`) and signs off the ECO'd design: `signoff/rx_dsp_eco.toml`
+and `signoff/mahlab_rx_eco.toml`, the hand-off views under
+`build/eco/noise_alarm/handoff` and `make eco-own-checks`, which runs every
+own check above on the ECO's partition and chip GDS with the patched RTL
+and bench, and `eco-top-unchanged`. `make signoff-base` does the same for
+release 1.2 alone. `make eco-bench` and `make eco-bench-faults` run the
+patched bench and its faulty-RTL cases (about an hour each; not in CI).
 A release is `make signoff SIGNOFF_FLAGS=--release`, which compares each
 level's figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes
 that file, in a run of its own, since `signoff` refuses the two together.
