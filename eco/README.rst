@@ -160,11 +160,25 @@ twelve runs that sign-off allows.
        lands with the update in flight, ``SNR_NOISE`` changes and the bit
        stays clear, and the sweep must also show steps with no update and
        steps that set the bit
+   * - ``softreset``
+     - after the soft reset in traffic, all four pairs enabled with their
+       noise settled: each value that a pair's ``SNR_NOISE`` reads is set
+       as the limit (no pair at that value sets its bit) and then one
+       below it (every pair at that value sets its bit), with ``irq_n``
+       following, and every ``SNR_NOISE`` must read the same at the end
 
 The noise in these cases needs no case file. After a reset the
 coefficients are zero, so the decoder's error is -128 in every symbol, and
 with ``SNR_SHIFT`` = 2 ``SNR_NOISE`` settles at 0x007F within 20 symbols
 (from the reference model).
+
+With all four pairs enabled, every pair settles at 0x007F, so the limits
+of the last case are 0x007F and 0x007E. An inverted 1 bit of a pair's
+compared noise drops the value to 0x007E or below, and an inverted 0 bit
+raises it above 0x007F, so either changes that pair's bit at one of the
+two limits. The expected bits are worked out from the values read, which
+stay exact only while the noise holds still. The case reads every
+``SNR_NOISE`` again at its end for that reason.
 
 Faulty RTL
 ----------
@@ -200,7 +214,7 @@ without a verdict, fails it.
      - the compare is >=
      - ``softreset``
      - NOISE_ALARM with the noise equal to the limit
-     - seen, 3 mismatches
+     - seen, 5 mismatches
    * - ``fault_clear_wins``
      - a write-1 clear wins over a set in one cycle
      - ``softreset``
@@ -219,7 +233,7 @@ without a verdict, fails it.
      - NOISE_ALARM with the noise equal to the limit; STATUS.DSP_IRQ after
        the noise alarms were cleared; NOISE_ALARM after pair 2 was disabled
        and cleared
-     - seen, 8 mismatches
+     - seen, 9 mismatches
    * - ``fault_clear_wrong_bit``
      - a write 1 to pair p's bit clears pair p+1's
      - ``softreset``
@@ -258,6 +272,13 @@ On the patch of commit f6a4f69, without the sweep,
 the alarm differs only for an update in flight when its pair is disabled,
 since ``snr_est`` makes no update for a disabled pair otherwise.
 
+The results column is from the run on this patch, which adds the limit
+case of every pair (see the last section). On the patch of commit 98d5905
+``fault_compare_ge`` gave 3 mismatches and ``fault_clear_ignored`` 8. The
+new case adds two mismatches with the compare at >= (the bits of every
+pair at a limit equal to the noise, and ``irq_n``), and one with the clear
+ignored (the bits left set after the case's last clear).
+
 - Both resets reach the partition as its one ``rst_n``, so each reset fault
   acts on the soft reset and on ``rst_n`` alike.
 - With ``fault_reset_limit`` the limit starts at zero in simulation, so
@@ -269,9 +290,10 @@ since ``snr_est`` makes no update for a disabled pair otherwise.
 - The check at limit 0 can fail through pair 2 only. Pairs 1 and 3 were
   never enabled, so their ``SNR_NOISE`` is zero, which is not greater
   than 0. ``fault_any_pair`` stands for a disabled pair that sets its bit.
-- Sign-off's mutants on the patched RTL leave survivor 5: bit 2 of pair
-  3's noise inverted in the compare. No case enables pair 3 with an alarm,
-  so no bench check sees it.
+- Sign-off's mutants on the patched RTL in r20 left survivor 5, bit 2 of
+  pair 3's noise inverted in the compare, because no case enabled pair 3
+  with an alarm. The limit case with all four pairs enabled now catches it
+  in ``softreset`` (see the last section).
 
 Results
 =======
@@ -353,3 +375,46 @@ sweep (the sweep then stops), and the limit's reset value after both resets
 in traffic. The checks that expect a bit to stay clear (equal to the limit,
 after write 1 to clear, after each reset) pass on the release RTL as well,
 so they were not seen to fail.
+
+Limit case of every pair
+------------------------
+
+We ran three checks on this patch at nice 10, beside the ECO's layout
+runs. The two benches were built side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - time
+     - result
+   * - ``make eco-bench BENCH_JOBS=2``
+     - 57 minutes, the runs 0.3 to 2.5 s
+     - BENCH PASS in all 12 runs
+   * - ``make eco-bench-faults BENCH_JOBS=2``
+     - 57 minutes
+     - FAULTS PASS, every fault seen (table above)
+   * - ``signoff run signoff/rx_dsp_eco.toml --only
+       bench,coverage,mutants -j 4``
+     - 46 minutes
+     - bench 15 of 15 items, coverage 3 of 3 (every line and branch by
+       the design's bench alone), mutants below
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants caught
+     - r20
+     - this patch
+   * - all modules
+     - 27 of 30, survivors 5, 11 and 28
+     - 30 of 30 and 1 proved equivalent, 28 of them by the design's bench
+       alone
+   * - control logic
+     - 18 of 20, survivors 96 and 102
+     - 18 of 20, survivors 96 and 102
+
+Mutant 5 is caught by ``softreset``. Mutants 11 and 28 are caught by the
+extra bench of bound checks alone (its ``workload`` run), as in release 1.2.
+Mutants 96 and 102 leave the read word unchanged under the kit's SRAM
+behaviour, as in release 1.2.

@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-27 12:29:24.000000000 +0000
-+++ b/doc/interface.rst	2026-12-27 12:36:21.082550227 +0000
+--- a/doc/interface.rst	2026-12-27 17:23:53.000000000 +0000
++++ b/doc/interface.rst	2026-12-27 18:15:29.747214064 +0000
 @@ -147,8 +147,9 @@
     * - 0x02
       - ``STATUS``
@@ -96,8 +96,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - the burst and any traceback already requested complete; symbols
         decoded since the last traceback are dropped
 diff -ruN a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-27 12:29:24.000000000 +0000
-+++ b/doc/plan.rst	2026-12-27 12:36:21.083203295 +0000
+--- a/doc/plan.rst	2026-12-27 17:23:53.000000000 +0000
++++ b/doc/plan.rst	2026-12-27 18:15:29.747683874 +0000
 @@ -23,7 +23,7 @@
  the outside world at its own clock. The hardened partition ``rx_dsp`` holds
  the whole core-clock datapath with all six SRAMs. The partition has one
@@ -124,8 +124,8 @@ diff -ruN a/doc/plan.rst b/doc/plan.rst
  ================
  
 diff -ruN a/doc/units.rst b/doc/units.rst
---- a/doc/units.rst	2026-12-27 12:29:24.000000000 +0000
-+++ b/doc/units.rst	2026-12-27 12:36:21.083504492 +0000
+--- a/doc/units.rst	2026-12-27 17:23:53.000000000 +0000
++++ b/doc/units.rst	2026-12-27 18:15:29.748005137 +0000
 @@ -97,6 +97,9 @@
     * - ``noise[63:0]``
       - out
@@ -137,8 +137,8 @@ diff -ruN a/doc/units.rst b/doc/units.rst
       - out
       - an update is in flight
 diff -ruN a/rtl/dsp_regs.sv b/rtl/dsp_regs.sv
---- a/rtl/dsp_regs.sv	2026-12-27 12:29:24.000000000 +0000
-+++ b/rtl/dsp_regs.sv	2026-12-27 12:36:21.083714190 +0000
+--- a/rtl/dsp_regs.sv	2026-12-27 17:23:53.000000000 +0000
++++ b/rtl/dsp_regs.sv	2026-12-27 18:15:29.748240286 +0000
 @@ -23,6 +23,9 @@
    input  logic                  slip_sticky,
    output logic                  slip_clear,
@@ -190,8 +190,8 @@ diff -ruN a/rtl/dsp_regs.sv b/rtl/dsp_regs.sv
      read_value |= {16{selected[ADDR_COEF_LO]}}    & coef_lane_value;
      read_value |= {16{selected[ADDR_COEF_HI]}}    & coef_lane_high;
 diff -ruN a/rtl/rx_dsp.sv b/rtl/rx_dsp.sv
---- a/rtl/rx_dsp.sv	2026-12-27 12:29:24.000000000 +0000
-+++ b/rtl/rx_dsp.sv	2026-12-27 12:36:21.083939830 +0000
+--- a/rtl/rx_dsp.sv	2026-12-27 17:23:53.000000000 +0000
++++ b/rtl/rx_dsp.sv	2026-12-27 18:15:29.748491316 +0000
 @@ -99,6 +99,10 @@
    logic [3:0]  snr_shift;
    logic [63:0] pred;
@@ -257,8 +257,8 @@ diff -ruN a/rtl/rx_dsp.sv b/rtl/rx_dsp.sv
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 diff -ruN a/rtl/snr_est.sv b/rtl/snr_est.sv
---- a/rtl/snr_est.sv	2026-12-27 12:29:24.000000000 +0000
-+++ b/rtl/snr_est.sv	2026-12-27 12:36:21.084689979 +0000
+--- a/rtl/snr_est.sv	2026-12-27 17:23:53.000000000 +0000
++++ b/rtl/snr_est.sv	2026-12-27 18:15:29.748763306 +0000
 @@ -8,6 +8,7 @@
    input  logic [3:0]  pair_clear,
    input  logic [3:0]  snr_shift,
@@ -280,8 +280,8 @@ diff -ruN a/rtl/snr_est.sv b/rtl/snr_est.sv
  
  endmodule
 diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
---- a/tb/mahlab_rx_tb.sv	2026-12-27 12:29:24.000000000 +0000
-+++ b/tb/mahlab_rx_tb.sv	2026-12-27 12:36:21.092162231 +0000
+--- a/tb/mahlab_rx_tb.sv	2026-12-27 17:23:53.000000000 +0000
++++ b/tb/mahlab_rx_tb.sv	2026-12-27 18:15:46.652372805 +0000
 @@ -15,6 +15,7 @@
    localparam logic [6:0] SNR_NOISE0  = 7'h28;
    localparam logic [6:0] SLIP_COUNT  = 7'h2C;
@@ -298,7 +298,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
  
    localparam real FE_NOMINAL   = 24.4140625;
    localparam real SPI_HALF     = 20.0;
-@@ -1532,20 +1534,314 @@
+@@ -1532,20 +1534,369 @@
        clear_status();
        run_case("short", 0.0, 0);
      end
@@ -555,6 +555,60 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 +    #(3.0 * SYMBOL_NS);
 +  endtask
 +
++  // Every pair is enabled with its noise settled. Each value that a pair's SNR_NOISE reads is set as
++  // the limit, then one below it, and every pair's bit is judged against both, so an inverted bit of
++  // any pair's compared noise shows. The expected bits come from the values read, so the noise must
++  // hold still, which the last reads check.
++  task automatic limit_at_noise();
++    logic [15:0] noise_read [4];
++    logic [15:0] noise_after;
++    logic [15:0] limit;
++    logic [15:0] expected;
++    bit          repeated;
++
++    for (int p = 0; p < 4; p++)
++      reg_read(SNR_NOISE0 + 7'(p), noise_read[p]);
++
++    for (int p = 0; p < 4; p++) begin
++      repeated = 1'b0;
++      for (int q = 0; q < p; q++)
++        if (noise_read[q] == noise_read[p])
++          repeated = 1'b1;
++      if (repeated)
++        continue;
++
++      for (int below = 0; below < 2; below++) begin
++        if (below == 1 && noise_read[p] == 16'h0000)
++          continue;
++        limit = noise_read[p] - 16'(below);
++        reg_write(NOISE_LIMIT, limit);
++        reg_write(DSP_STATUS, NOISE_ALARMS);
++        #(3.0 * SYMBOL_NS);
++
++        expected = 16'h0000;
++        for (int q = 0; q < 4; q++)
++          expected[3 + q] = noise_read[q] > limit;
++        reg_expect(DSP_STATUS, NOISE_ALARMS, expected,
++                   $sformatf("NOISE_ALARM at limit 0x%04h, %s the SNR_NOISE of pair %0d", limit,
++                             (below == 1) ? "one below" : "equal to", p));
++        expect_irq(expected == 16'h0000, $sformatf("limit 0x%04h with every pair enabled", limit));
++      end
++    end
++
++    for (int p = 0; p < 4; p++) begin
++      reg_read(SNR_NOISE0 + 7'(p), noise_after);
++      if (noise_after !== noise_read[p])
++        fail($sformatf("SNR_NOISE of pair %0d moved from 0x%04h to 0x%04h during the limit checks", p,
++                       noise_read[p], noise_after));
++    end
++
++    // Back to the reset limit and clear, so that the next case sees its own sets
++    reg_write(NOISE_LIMIT, 16'hFFFF);
++    reg_write(DSP_STATUS, NOISE_ALARMS);
++    core_wait(8);
++    reg_expect(DSP_STATUS, NOISE_ALARMS, 16'h0000, "NOISE_ALARM after the limit checks were cleared");
++  endtask
++
 +  // Both resets in traffic clear the bits and return NOISE_LIMIT to 0xFFFF, and the first read
 +  // after each shows it.
 +  task automatic noise_alarm_resets();
@@ -575,6 +629,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
 +    reg_expect(SNR_NOISE0 + 7'd3, 16'hFFFF, SETTLED_NOISE, "settled SNR_NOISE of pair 3 after the soft reset");
 +    reg_expect(DSP_STATUS, NOISE_ALARMS, 16'h0000, "NOISE_ALARM at limit 0xFFFF");
 +    expect_irq(1'b1, "every pair enabled at limit 0xFFFF");
++    limit_at_noise();
 +
 +    reg_write(NOISE_LIMIT, 16'h0000);
 +    #(3.0 * SYMBOL_NS);
@@ -617,7 +672,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
  
      rst_n = 1'b0;
      scan_en = 1'b0;
-@@ -1585,7 +1881,8 @@
+@@ -1585,7 +1936,8 @@
        reg_expect(SNR_NOISE0 + 7'(p), 16'hFFFF, 16'h0000, "SNR_NOISE reset value");
      end
      reg_expect(SLIP_COUNT, 16'hFFFF, 16'h0000, "SLIP_COUNT reset value");
@@ -627,7 +682,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      spare_in = 1'b0;
      #100.0;
      reg_expect(STATUS, 16'h0040, 16'h0000, "STATUS.SPARE_IN with the strap low");
-@@ -1599,10 +1896,10 @@
+@@ -1599,10 +1951,10 @@
      reg_expect(7'h7F, 16'hFFFF, 16'h0000, "unmapped address 0x7F");
  
      // Unassigned partition addresses and read-only registers
@@ -640,7 +695,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      reg_expect(7'h36, 16'hFFFF, 16'h0000, "unassigned partition address 0x36");
      reg_expect(7'h3F, 16'hFFFF, 16'h0000, "unassigned partition address 0x3F");
      reg_write(CHIP_ID, 16'h0000);
-@@ -1616,7 +1913,7 @@
+@@ -1616,7 +1968,7 @@
  
      // Every writable register, with two complementary patterns, all pairs idle
      for (int round = 0; round < 2; round++) begin
@@ -649,7 +704,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
          pattern = (round == 0) ? 16'hA5C3 : 16'h5A3C;
          if (writable[r] == CONTROL)
            pattern = (round == 0) ? 16'h0004 : 16'h0000;
-@@ -1630,6 +1927,11 @@
+@@ -1630,6 +1982,11 @@
        reg_write(PAIR_EN, 16'h0000);
      end
  
@@ -661,7 +716,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      // Staging word lane by lane
      for (int l = 0; l < lanes; l++) begin
        staged[l] = 24'($urandom);
-@@ -1692,10 +1994,12 @@
+@@ -1692,10 +2049,12 @@
  
      // First transfer after a soft reset; chip registers survive it. Every
      // CONTROL write sets IRQ_EN from bit 2, so the soft reset keeps it set.
@@ -674,7 +729,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      reg_write(SNR_SHIFT, 16'h0009);
      reg_expect(SNR_SHIFT, 16'h000F, 16'h0009, "first write after a soft reset");
      reg_expect(LMS_SHIFT, 16'h001F, 16'd16, "LMS_SHIFT cleared by the soft reset");
-@@ -1703,6 +2007,7 @@
+@@ -1703,6 +2062,7 @@
      reg_write(CONTROL, 16'h0000);
  
      // rst_n in the middle of a transfer loses it
@@ -682,7 +737,7 @@ diff -ruN a/tb/mahlab_rx_tb.sv b/tb/mahlab_rx_tb.sv
      fork
        spi_transfer(1'b0, ADAPT_EN, 16'h000A, data, 0, 1'b0, 0);
        begin
-@@ -1711,6 +2016,7 @@
+@@ -1711,6 +2071,7 @@
          pad_reset(4.0);
        end
      join
