@@ -116,7 +116,8 @@ the figures.
        reset and scan enable nets with room and on their leaf's scan
        chain, and what changed routed
    * - ``flow/eco/repair.tcl``
-     - one repair pass with every released cell and net held
+     - one repair pass with every released cell and net held, after the
+       clock leaf step below
    * - finish, views, GDS
      - the release's scripts in ``layout/``, a root folder of their own
    * - ``chip/``
@@ -127,6 +128,31 @@ the figures.
        1.2's hashes in ``released_top.sha256``
    * - ``make eco-images``
      - the changed area: added cells red, removed cells blue
+
+Clock leaf step
+---------------
+
+The transplant's router can lead a released clock wire round new cells
+that sit under it. In r20 this happened to ``useful_skew_29_2_clock``: its
+wire went from 21.4 to 25.6 fF, and its six ``u_snr_est/noise`` registers
+saw 156 ps of clock slew at the slow corner against the SDC's limit of
+150 ps. Before it repairs anything, the repair pass finds every released
+clock leaf whose loads are all released registers and whose worst load
+slew is over 145 ps. It then gives that leaf's buffer the next size in
+place:
+
+- The larger cell stays in its row, at the nearest place by whole sites
+  to the left where it covers no released cell. It is locked there while
+  the legalizer moves new cells out of its way.
+- The later timing repair then sees the leaf's earlier clock.
+- Leaves that took new registers, and buffers above the leaves, are
+  reported and left as they are.
+
+A trial that kept new cells off every released clock wire's Metal2
+instead, by placement blockages during legalization, left the global
+route congested. The detailed router then stopped with DRT-0206 in both
+forms that we tried, one with a 0.48 um halo on Metal1 and Metal2 and one
+with 0.24 um on Metal2 alone.
 
 Bench cases
 ===========

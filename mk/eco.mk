@@ -114,7 +114,8 @@ $(ECO_BLOCK)/released_cells.txt: $(BUILD)/rx_dsp/finish.odb | eco-roots
 # before. The release's own pass is not used: it also moves clock pins and
 # useful-skew stages, which would change released clock leaves.
 ECO_REPAIR_PASSES = 1
-ECO_STAGES = noise_alarm $(foreach pass,$(shell seq 1 $(ECO_REPAIR_PASSES)),noise_alarm_repair_$(pass))
+ECO_REPAIRED = $(lastword noise_alarm $(foreach pass,$(shell seq 1 $(ECO_REPAIR_PASSES)),noise_alarm_repair_$(pass)))
+ECO_STAGES = noise_alarm $(foreach pass,$(shell seq 1 $(ECO_REPAIR_PASSES)),noise_alarm_repair_$(pass)) noise_alarm_antenna
 ECO_LAST = $(lastword $(ECO_STAGES))
 
 $(foreach stage,$(ECO_STAGES),$(ECO_BLOCK)/$(stage).spef): $(ECO_BLOCK)/%.spef: $(ECO_BLOCK)/%.odb flow/rx_dsp/route_spef.tcl $(BACKEND_LIB) | eco-roots
@@ -129,6 +130,14 @@ $(ECO_BLOCK)/noise_alarm_repair_$(1).odb: $(ECO_BLOCK)/noise_alarm_repair_$(1).s
 endef
 $(eval $(call eco_repair,1,noise_alarm))
 $(eval $(call eco_repair,2,noise_alarm_repair_1))
+
+# ANTENNAS
+# A diode beside each gate pin that the check still finds after repair
+$(ECO_BLOCK)/noise_alarm_antenna.stamp: $(ECO_BLOCK)/$(ECO_REPAIRED).odb $(ECO_BLOCK)/$(ECO_REPAIRED).spef flow/rx_dsp/setup.tcl flow/eco/antenna.tcl flow/lib/eco.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE | eco-roots
+	$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
+
+$(ECO_BLOCK)/noise_alarm_antenna.odb: $(ECO_BLOCK)/noise_alarm_antenna.stamp
+	$(call eco_openroad,ECO_INPUT=$(ECO_REPAIRED) ECO_OUTPUT=noise_alarm_antenna) -log build/rx_dsp/logs/noise_alarm_antenna.log flow/eco/antenna.tcl
 
 # FINISH AND VIEWS
 $(ECO_BLOCK)/finish.stamp: $(ECO_BLOCK)/$(ECO_LAST).odb flow/rx_dsp/setup.tcl flow/rx_dsp/finish.tcl flow/rx_dsp/fill.tcl flow/rx_dsp/fill.json $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE | eco-roots

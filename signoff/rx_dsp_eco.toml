@@ -19,7 +19,7 @@ gds = "build/eco/noise_alarm/layout/build/rx_dsp/rx_dsp.gds"
 start = "build/rx_dsp/finish.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "noise_alarm*", "noise_updated*", "u_dsp_regs.noise_limit*", "u_dsp_regs.noise_clear*",
+  "noise_alarm*", "noise_updated*", "u_dsp_regs.noise_limit*", "u_dsp_regs.noise_clear*", "useful_skew_29_2",
   "u_dsp_regs._1398_", "u_dsp_regs._1401_", "u_dsp_regs._1402_", "u_dsp_regs._1406_", "u_dsp_regs._1407_", "u_dsp_regs._1430_",
   "u_dsp_regs._1432_", "u_dsp_regs._1433_", "u_dsp_regs._1445_", "u_dsp_regs._1449_", "u_dsp_regs._1461_", "u_dsp_regs._1462_",
   "u_dsp_regs._1465_", "u_dsp_regs._1466_", "u_dsp_regs._1467_", "u_dsp_regs._1470_", "u_dsp_regs._1471_", "u_dsp_regs._1472_",
@@ -56,7 +56,7 @@ except = [
   "u_dsp_regs.wire25539", "u_dsp_regs.wire25540", "u_dsp_regs.wire25542", "u_dsp_regs.wire25554", "u_dsp_regs.wire26304", "u_dsp_regs.wire26310",
   "u_dsp_regs.wire26341", "u_dsp_regs.wire26342", "u_dsp_regs.wire26951", "u_dsp_regs.wire26962"
 ]
-reason = "the ECO's 28 new registers, which take clock pins on released leaves of clk and of the register unit's gated clock, and the 208 cells of the released read-data cone that the transplant sweeps once the new cone drives reg_rdata, as its report of removed cells lists them"
+reason = "the ECO's 28 new registers, which take clock pins on released leaves of clk and of the register unit's gated clock; useful_skew_29_2, the clock leaf buffer that the repair pass takes from buf_2 to buf_4 one site to the left, since its wire, moved round new cells, raised its six registers' clock slew to 156 ps at the slow corner; and the 208 cells of the released read-data cone that the transplant sweeps once the new cone drives reg_rdata, as its report of removed cells lists them"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -152,8 +152,9 @@ reason = "lockup latches where a scan chain passes from one unit's gated clock t
 # ECO GOALS
 # Set from the change before its layout ran: 28 registers and 592 gates
 # transplanted, 343 isolation buffers and 3 reset and scan enable branches,
-# with room for repair buffers; released cells are held, so none may move
-# or change size, and only the swept cone's 208 cells go.
+# with room for repair buffers; released cells are held, so only the one
+# clock leaf buffer that the repair pass sizes may move or change size,
+# and only the swept cone's 208 cells go.
 [[goal]]
 figure = "cells_added"
 max = 1300
@@ -164,11 +165,11 @@ max = 208
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 1
 
 [[goal]]
 figure = "nets_rerouted"

@@ -6,6 +6,10 @@ source $build/cones.tcl
 
 set output $::env(ECO_OUTPUT)
 
+# The transplant has no pass before it, so a marker report left in a build
+# folder by an earlier run would only send its nets to the router again.
+file delete -force $build/reports/$output.drc.rpt
+
 # RELEASED DATABASE
 # The routed partition of the release with its extracted parasitics. Its
 # metal fill goes, since the router would take it for wiring; the finishing
