@@ -91,8 +91,8 @@ Layout
 
 The ECO's layout starts from release 1.2's routed partition
 (``build/rx_dsp/finish.odb`` and its parasitics) and never changes it.
-Its stages run in ``build/eco/noise_alarm``; the run record of r20 gives
-the figures.
+Its stages run in ``build/eco/noise_alarm``; the run records of r20 and
+r21 give the figures.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +118,9 @@ the figures.
    * - ``flow/eco/repair.tcl``
      - one repair pass with every released cell and net held, after the
        clock leaf step below
+   * - ``flow/eco/antenna.tcl``
+     - a diode beside each gate pin that ``check_antennas`` still finds
+       after repair, and only those nets routed again
    * - finish, views, GDS
      - the release's scripts in ``layout/``, a root folder of their own
    * - ``chip/``

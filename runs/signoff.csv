@@ -25,15 +25,15 @@ rx_dsp,bench_idle_start_ns,693492
 rx_dsp,bench_load_end_ns,137036
 rx_dsp,bench_load_start_ns,62466
 rx_dsp,bench_payload_mbps,51.221
-rx_dsp,cell_area_um2,1.12113e+06
+rx_dsp,cell_area_um2,1.1299e+06
 rx_dsp,core_area_um2,2.3873e+06
 rx_dsp,die_area_um2,2.43463e+06
 rx_dsp,excepted_endpoints,0
 rx_dsp,exceptions,6
-rx_dsp,hold_slack_ns,0.050217
+rx_dsp,hold_slack_ns,0.048852
 rx_dsp,period_ns,7.512
-rx_dsp,power_mw,22.7427
-rx_dsp,setup_slack_ns,0.06742
-rx_dsp,synth_cells,65956
+rx_dsp,power_mw,22.8643
+rx_dsp,setup_slack_ns,0.067229
+rx_dsp,synth_cells,66395
 rx_dsp,timed_endpoints,54924
-rx_dsp,wire_length_um,3.85994e+06
+rx_dsp,wire_length_um,3.99022e+06
