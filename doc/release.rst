@@ -9,23 +9,26 @@ Release 1.3 adds the noise alarm of the partition's register unit:
 ``NOISE_LIMIT`` at 0x2E, the sticky ``NOISE_ALARM`` bits in
 ``DSP_STATUS[6:3]`` and their part in ``reg_irq`` (the interface notes
 give the registers). It is made as an ECO on release 1.2's routed
-partition, run r20, and is not yet signed off: its own clock-slew check
-fails at the slow corner.
+partition. Run r20 built the ECO flow, and run r21 closed its clock-slew
+and record items and ran the release sign-off on commit 8434722. The
+partition then failed one item of ``clocks``, its port skew at the slow
+corner, by 3.7 ps, so release 1.3 is not signed off.
 
 - The release's RTL, constraints, flow scripts and databases stay as they
   are, and ``make signoff-base`` still signs off release 1.2. The RTL,
   bench and document changes are ``eco/noise_alarm.patch``, which
   ``make eco-source`` applies to a copy.
-- The ECO stage synthesizes the patched RTL, copies the changed
-  registers' cones into release 1.2's routed, extracted partition, places
-  only the new cells with every released cell locked, routes what changed
-  and repairs in one pass that holds every released cell and net. The
-  partition's abstract is byte for byte release 1.2's.
+- The ECO stage synthesizes the patched RTL and copies the changed
+  registers' cones into release 1.2's routed, extracted partition. It
+  places only the new cells, with every released cell locked, and routes
+  what changed. One repair pass then holds every released cell and net
+  but one clock leaf buffer, which it sizes in place, and an antenna stage
+  adds one diode. The partition's abstract is byte for byte release 1.2's.
 - The top's database, DEF, netlist and parasitics are release 1.2's, byte
-  for byte (``make eco-top-unchanged``); the top is signed off again on
+  for byte (``make eco-top-unchanged``). The top is signed off again on
   the partition's new timing views and GDS.
 
-ECO figures (r20)
+ECO figures (r21)
 -----------------
 
 .. list-table::
@@ -35,25 +38,31 @@ ECO figures (r20)
      - value
    * - cells added
      - 28 registers, 592 gates, 343 isolation buffers, 3 reset and scan
-       enable branches; 1,000 by sign-off's frozen check
+       enable branches, repair buffers and 1 diode; 1,000 by
+       sign-off's frozen check
    * - cells removed
      - 208, the released read-data cone that the new cone replaces
    * - released cells moved or resized
-     - 0 moved and 0 resized, by sign-off's frozen check
+     - 1 moved and 1 resized by sign-off's frozen
+       check: the clock leaf buffer ``useful_skew_29_2``, from buf_2 to
+       buf_4 and one site to the left
    * - nets routed
-     - 1,393 by the transplant, 174 by the repair pass (2 of them nets
-       whose wires no longer reached all pins); 2,190 rerouted by
-       sign-off's count
+     - 1,393 by the transplant, 179 by the repair pass, 1 by the antenna
+       stage; 2,203 rerouted by sign-off's count
    * - partition setup, slow, before and after
-     - +0.067 ns and +0.067 ns (flow's figures)
+     - +0.067 ns and +0.067 ns (sign-off's slack)
    * - partition hold, fast, before and after
-     - +0.050 ns and +0.049 ns (flow's figures)
+     - +0.050 ns and +0.049 ns (sign-off's slack)
+   * - partition clock slew, worst tree pin at slow
+     - 142 ps before and 149 ps after (own check; limit 150 ps)
+   * - partition port skew at slow (``clocks``)
+     - 0.485 ns before and 0.504 ns after (limit 0.5 ns)
 
 Verdicts
 --------
 
 The release run was ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12``
-on a fresh clone of dc4da6d, with r20's build folder.
+on a fresh clone of 8434722, with r21's build folder.
 
 .. list-table::
    :header-rows: 1
@@ -64,51 +73,86 @@ on a fresh clone of dc4da6d, with r20's build folder.
      - setup, slow
      - hold
    * - ``rx_dsp``
-     - SIGNOFF FAIL on ``record`` alone: wire length 3,991,277 um against
-       release 1.2's 3,859,940 um (3.4%, over the 2% bound)
-     - 30 of 31, ``frozen``, ``equiv``, ``rtl``, ``lvs`` and ``drc`` among
-       them
+     - SIGNOFF FAIL on ``clocks`` alone: port skew at slow, func and bist,
+       0.5037 ns against 0.5 ns
+     - 30, ``frozen``, ``record``, ``equiv``, ``rtl``, ``lvs`` and ``drc``
+       among them
      - +0.067 ns
      - +0.049 ns
    * - ``mahlab_rx``
-     - not ended when the session stopped; its ``levels`` needs the
-       partition's PASS
-     -
-     -
-     -
+     - SIGNOFF FAIL on ``levels`` alone, which reads the partition's FAIL
+     - 30, bench 17 of 17, gatesim 24 of 24, ``lvs``, ``drc`` and
+       ``record`` among them
+     - +0.100 ns
+     - +0.061 ns
 
-Own checks of the same run: four-state reset, TopMetal2 spacing, scan
-enable, hand-off views, flat timing (+0.067 ns, +0.049 ns), idle power
-(12.96%), IR drop and scan flush (977 to 998 cycles) pass, and so does
-``eco-top-unchanged``, run on its own; clock slew fails (below); gate
-checks had not ended.
+Own checks of the same run (``own-checks-eco``):
 
-- The record is release 1.2's. The ECO moves the partition's wire length
-  by more than 2%, so the record must be written again with ``--record``
-  in a run of its own, and the release run repeated.
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock slew, every tree pin
+     - pass, 12 runs: partition worst 149 ps at slow, on the new register
+       ``u_dsp_regs/noise_limit[1]``
+   * - flat timing
+     - pass: setup +0.067 ns, hold +0.049 ns over every mode and corner
+   * - idle power
+     - pass: 12.96% (12.35 of 95.30 mW of standard cells)
+   * - IR drop, both levels added
+     - pass: VDD 0.695%, VSS 0.461%
+   * - scan flush
+     - pass: 977 to 998 cycles through the chip; partition chains 845 to
+       866
+   * - four-state reset, TopMetal2 spacing, scan enable, hand-off views
+     - pass: 24 signals known after release
+   * - gate checks, ``eco-top-unchanged``
+     - pass: gate checks 24 of 24 runs; the top's six files equal release
+       1.2's
 
 What is open
 ------------
 
-- The own clock-slew check fails at the slow corner in every mode: 7 of
-  11,172 tree pins over 150 ps, worst 158 ps, all on the leaf of
-  ``useful_skew_29_2`` (a ``buf_2`` that clocks six ``u_snr_est/noise``
-  registers). Release 1.2 had 141.7 ps there; the transplant's routing
-  raised it to 156 ps and the repair pass to 158 ps. The fix is a stage
-  of the ECO, not yet made: route that leaf again or size its driver in
-  place, and judge it at the transplant.
+- The partition's port skew at the slow corner, in func and bist, is
+  0.5037 ns against the limit of 0.5 ns: 6 of 4,084 port registers are
+  over, the latest ``u_ffe/y_valid`` at 3.772 ns against a mean of 3.268
+  ns (release 1.2: 0.485 ns). The whole FFE clock branch arrives about
+  30 ps later than in release 1.2 at that register. Its wires and pins
+  are release 1.2's, but their extracted load is higher:
+  ``clock_tap_clk_root_gate_1_out`` 36 to 45 fF,
+  ``u_gate_ffe_u_cell_root`` 146 to 153 fF, and the first two
+  ``clock_reach`` nets of leaf ``clknet_5_25`` 51 to 58 fF and 12 to 15
+  fF (OpenSTA's path report from ``u_ffe/y_valid``, slow corner, on
+  each finish database with its extracted parasitics, r21). The wires
+  themselves are unchanged; the extra load is coupling to new nets that
+  the ECO routed beside them. In the slow-corner SPEF the coupling of
+  ``clock_tap_clk_root_gate_1_out`` grows from 4.1 to 13.0 fF, and on
+  ``u_gate_ffe_u_cell_root`` ``eco_net_isolate_112`` alone adds 3.6 fF.
+  The ECO has to keep its new wires off the released clock nets, or make
+  up their delay, before release 1.3 can pass.
 - The issue asked for a frozen table at the top. Sign-off refuses a start
   equal to the final layout ("frozen.start is the final layout itself"),
-  which the top's unchanged database is, so the top's configuration has
-  none and ``make eco-top-unchanged`` holds the top's files to release
-  1.2's hashes instead; its self-test fails on a copy with one byte added
-  to the netlist.
-- Mutant survivor 5 of the patched partition: bit 2 of pair 3's noise
-  inverted in the alarm compare. The bench enables only pairs 0 and 2
-  with an alarm, so no check sees it.
+  which the top's unchanged database is, byte for byte. A copy gives the
+  same refusal, and a database read and written again by OpenROAD is the
+  same file byte for byte (r21, signoff 1.6d). A start given as the
+  released top's DEF fails instead, since sign-off reads it without the
+  bond pad's LEF. So the top's configuration has no frozen table, and
+  ``make eco-top-unchanged`` holds the top's files to release 1.2's
+  hashes; its self-test fails on a copy with one byte added to the
+  netlist.
+- The partition's worst clock pin is 149 ps at the slow corner, against
+  the limit of 150 ps. It is ``u_dsp_regs/noise_limit[1]``, a new register
+  on a leaf that already had a ``buf_16`` and that took new registers up
+  to the fanout limit.
 - One scan chain of the partition is 20 registers longer than the
   others (845 to 866 cycles; 977 to 998 through the chip), since the new
   registers join the chain of the clock leaf that they share.
+- Mutant survivors of the patched partition by the design's bench alone:
+  11 and 28 among all modules, which the extra bench of bound checks
+  catches, and 96 and 102 in the control logic, as in release 1.2.
+  Survivor 5 of r20 is caught by the limit case with all four pairs
+  enabled.
 - Release 1.2's open items stand.
 
 Release 1.2

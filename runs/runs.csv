@@ -132,3 +132,8 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-27,mahlab_rx,r18d,finish,0.100,0.000,0.271,,,159527,"on r18c's partition, the SPI inverter on the mux's root buffer: spi_miso 0.255 ns earlier than in r18b; own clock slew 139 ps at slow"
 2026-12-27,rx_dsp,r19,finish,0.067,0.000,0.050,,,1121129,"release 1.2: fresh clone of 66c8e5f, empty build folder, eight threads; database equal to r18c's; sign-off --release PASS, 30 checks (again on b58bf97 with the record)"
 2026-12-27,mahlab_rx,r19,finish,0.100,0.000,0.271,,,159527,"release 1.2: database equal to r18d's; sign-off --release failed record alone on 66c8e5f (wire length 3.1% under release 1.1's), sign-off --release PASS on b58bf97 with the record, 31 checks; own checks pass, clock slew 139 ps at slow"
+2026-12-27,rx_dsp,r21,noise_alarm,-1.360,,0.050,,0,1129346,"noise alarm ECO transplant on release 1.2's routed partition (r20's): 28 registers, 592 gates, 343 isolation buffers, 3 branches, 208 cells removed; slack on its extracted parasitics"
+2026-12-27,rx_dsp,r21,noise_alarm_repair_1,0.020,,0.050,,0,1129890,"one repair pass on the transplant's parasitics, useful_skew_29_2 from buf_2 to buf_4 in place; slack before routing; 1 antenna net left"
+2026-12-27,rx_dsp,r21,noise_alarm_antenna,,,,,0,1129896,"1 diode on eco_net_isolate_307, 0 antenna nets"
+2026-12-27,rx_dsp,r21,finish,0.067,0.000,0.049,,,1129896,"release 1.3: own clock slew 149 ps at slow (r20: 158 ps)"
+2026-12-27,mahlab_rx,r21,finish,0.100,0.000,0.271,,,159527,"release 1.2's top database on release 1.3's partition views; sign-off --release failed levels alone, on the partition's port-skew FAIL"

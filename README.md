@@ -19,26 +19,32 @@ are in `runs/`.
 ## Status
 
 Release 1.3, the noise alarm ECO of the partition (`NOISE_LIMIT`,
-`DSP_STATUS[6:3]`, `reg_irq`), is built but not signed off: run r20 made
-it on release 1.2's routed partition with the top's database unchanged,
-and its own clock-slew check fails at the slow corner (see below and the
-run record of r20). `make signoff` now signs off release 1.3;
-`make signoff-base` signs off release 1.2, which the rest of this section
-describes.
+`DSP_STATUS[6:3]`, `reg_irq`), is built but not signed off. It is made on
+release 1.2's routed partition, with the top's database unchanged. Run
+r21's release sign-off, on a fresh clone of commit 8434722, failed one
+item at the partition: its port skew at the slow corner, 0.504 ns against
+0.5 ns. The run records of r20 (the ECO flow) and r21 (its release run)
+give the steps, and the release notes list what is open. `make signoff`
+signs off release 1.3, and `make signoff-base` release 1.2, which is the
+released design.
 
-| release 1.3 (r20) | figure |
-|---|---|
-| ECO cells | 28 registers, 592 gates, 343 isolation buffers and 3 reset or scan enable branches added; 208 cells of the old read-data cone removed |
-| ECO routing | 1,393 nets routed by the transplant and 174 by one repair pass, 0 router markers, 0 antenna nets |
-| partition setup / hold after the ECO, flow's figures | +0.067 ns / +0.049 ns (release 1.2: +0.067 / +0.050) |
-| partition's abstract | byte for byte release 1.2's |
-| top's database, DEF, netlist, parasitics | byte for byte release 1.2's (`make eco-top-unchanged`) |
-| bench, coverage, mutants on the patched RTL | partition: bench 15 of 15, coverage 3 of 3, mutants 27 of 30 (all modules) and 18 of 20 (control); survivors 5 (new: bit 2 of pair 3's noise in the alarm compare), 11, 28, 96 and 102 (r20 partition sign-off) |
-| own clock-slew check | FAIL at slow: 7 pins over 150 ps, worst 158 ps, on one useful-skew leaf of six `u_snr_est/noise` registers (142 ps in release 1.2) |
-| sign-off, `--release` on a fresh clone | `rx_dsp` SIGNOFF FAIL on `record` alone: wire length 3,991,277 um against release 1.2's recorded 3,859,940 um (3.4%, over the 2% bound); the other 30 checks pass, `frozen` 7 of 7 (1,000 cells added, 208 removed, 0 moved, 0 resized, 2,190 nets rerouted), setup +0.067 ns, hold +0.049 ns. `mahlab_rx` had not ended when the session stopped; its `levels` needs the partition's PASS |
+| release 1.3 | figure | run |
+|---|---|---|
+| ECO cells | 28 registers, 592 gates, 343 isolation buffers and 3 reset or scan enable branches added, with repair buffers and 1 diode; 208 cells of the old read-data cone removed; one released clock leaf buffer (`useful_skew_29_2`) sized in place, buf_2 to buf_4, one site to the left | r21 stages |
+| sign-off's frozen check | pass, 7 of 7: 1,000 cells added, 208 removed, 1 moved and 1 resized (the clock leaf buffer, listed under `except`), 2,203 nets rerouted; the ECO's goals pass | r21 sign-off |
+| ECO routing | 1,393 nets routed by the transplant, 179 by the repair pass and 1 by the antenna stage; 0 router markers, 0 antenna nets | r21 stages |
+| partition setup / hold | +0.067 ns / +0.049 ns (release 1.2: +0.067 / +0.050) | r21 sign-off |
+| partition's abstract | byte for byte release 1.2's | r20, r21 |
+| top's database, DEF, netlist, parasitics | byte for byte release 1.2's (`make eco-top-unchanged`); the top has no frozen table, since sign-off refuses a start equal to the final layout | r21 own checks |
+| bench, coverage, mutants on the patched RTL | partition: bench 15 of 15, coverage 3 of 3, mutants 28 of 30 among all modules by the design's bench alone (survivors 11 and 28, which the extra bench catches; 1 more proved equivalent) and 18 of 20 in the control logic (96 and 102, as in release 1.2); r20's survivor 5 is caught | r21 sign-off |
+| clock slew, every tree pin | pass: worst 149 ps in the partition at slow (142 ps in release 1.2) | r21 own `clock-slew` |
+| sign-off verdict, `--release` | `rx_dsp` SIGNOFF FAIL on `clocks` alone: port skew at slow 0.5037 ns in func and bist (at most 0.5 ns; 6 of 4,084 port registers, the latest `u_ffe/y_valid`; release 1.2: 0.485 ns), with coupling from new nets on the released FFE clock branch; 30 checks pass, `frozen`, `record`, `equiv`, `rtl`, `lvs` and `drc` among them. `mahlab_rx` SIGNOFF FAIL on `levels` alone; 30 checks pass, setup +0.100 ns, hold +0.061 ns, bench 17 of 17, gatesim 24 of 24 | r21, on a fresh clone of 8434722 |
+| own checks | all pass: four-state reset, TopMetal2 spacing, clock slew, scan enable, flat timing (+0.067 / +0.049 ns), idle power 12.96%, IR drop 0.695% / 0.461%, scan flush 977 to 998 cycles, gate checks 24 of 24, `eco-top-unchanged` | r21 |
+| power on the workload, typical corner | `rx_dsp` 22.86 mW; `mahlab_rx` 38.11 mW with the partition's view (release 1.2: 22.74 and 37.99) | r21 sign-off |
 
-This was release 1.2, commit b58bf97. Every figure below comes from run
-r19, unless the row names another. r19 built commit 66c8e5f, whose flow
+The table below is release 1.2's, commit b58bf97; release 1.3 changes only
+the figures above. Every figure below comes from run r19, unless the row
+names another. r19 built commit 66c8e5f, whose flow
 the release commit keeps, from a fresh clone with an empty build folder
 and eight threads in every flow stage; the release commit then adds the
 record of r19's figures and the order of `make signoff`, and a fresh
