@@ -32,6 +32,36 @@ module spi_slave (
     end
   end
 
+  // TRANSFER START
+  // A transfer is taken only if its first SCLK edge comes after rst_n is
+  // released. transfer_begun marks an edge since the select was last high,
+  // and rst_n leaves it alone, so after a release in the middle of a transfer
+  // the rest of that transfer is ignored. The first edge of the next transfer
+  // sets transfer_taken, which holds until rst_n.
+  logic begun_rst_n;
+  logic transfer_begun;
+  logic transfer_taken;
+  logic transfer_valid;
+
+  assign begun_rst_n = test_mode ? rst_n : !spi_cs_n;
+  assign transfer_valid = transfer_taken || !transfer_begun || test_mode;
+
+  always_ff @(posedge spi_clock or negedge begun_rst_n) begin
+    if (!begun_rst_n) begin
+      transfer_begun <= 1'b0;
+    end else begin
+      transfer_begun <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge spi_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      transfer_taken <= 1'b0;
+    end else begin
+      transfer_taken <= transfer_valid;
+    end
+  end
+
   // BIT COUNTER AND SHIFT CONTROL
   logic [5:0] bit_count;
   logic       read_transfer;
@@ -40,7 +70,7 @@ module spi_slave (
     if (!transfer_rst_n) begin
       bit_count     <= '0;
       read_transfer <= 1'b0;
-    end else begin
+    end else if (transfer_valid) begin
       if (bit_count != 6'd32) begin
         bit_count <= bit_count + 6'd1;
       end

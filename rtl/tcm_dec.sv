@@ -70,6 +70,7 @@ module tcm_dec (
   logic signed [11:0] history1 [4][8];
   logic signed [11:0] history2 [4][8];
   logic [5:0]         step_count [4];
+  logic [1:0]         step_origin [4];
   logic [3:0]         step_primed;
 
   // CONTEXT READ FOR THE PREDICTOR
@@ -138,10 +139,14 @@ module tcm_dec (
   logic [7:0]  survivor_high;
   logic [5:0]  survivor_step;
   logic        survivor_request;
+  logic        acs_first;
 
+  // A pair's first request comes at the end of its third quarter after the
+  // origin, once 48 steps are stored.
   assign acs_pair = stage_pair[ACS_STAGE-1];
   assign acs_step = step_count[acs_pair];
-  assign acs_request = acs_step[3:0] == 4'hf && (step_primed[acs_pair] || acs_step == 6'd47);
+  assign acs_first = acs_step == {step_origin[acs_pair] + 2'd2, 4'hf};
+  assign acs_request = acs_step[3:0] == 4'hf && (step_primed[acs_pair] || acs_first);
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
@@ -175,7 +180,10 @@ module tcm_dec (
 
   // CONTEXT WRITE
   // A clear wins over a write of the same pair in the same cycle, since the
-  // step in flight is dropped anyway.
+  // step in flight is dropped anyway. A cleared pair's steps go on from the
+  // start of the quarter that it was writing, which no requested traceback
+  // reads: the last request read the three quarters before it, and the words
+  // that it reads last are written again only 16 steps after the clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
@@ -185,6 +193,7 @@ module tcm_dec (
           history2[p][s] <= '0;
         end
         step_count[p] <= '0;
+        step_origin[p] <= '0;
       end
       step_primed <= '0;
     end else begin
@@ -192,7 +201,7 @@ module tcm_dec (
         for (int s = 0; s < 8; s++)
           path_metric[acs_pair][s] <= next_metric[s];
         step_count[acs_pair] <= acs_step + 6'd1;
-        if (acs_step == 6'd47)
+        if (acs_first)
           step_primed[acs_pair] <= 1'b1;
       end
 
@@ -210,7 +219,8 @@ module tcm_dec (
             history1[p][s] <= '0;
             history2[p][s] <= '0;
           end
-          step_count[p] <= '0;
+          step_count[p] <= {step_count[p][5:4], 4'h0};
+          step_origin[p] <= step_count[p][5:4];
           step_primed[p] <= 1'b0;
         end
       end
@@ -298,7 +308,6 @@ module tcm_dec (
   tcm_traceback u_traceback (
     .clk             (clk),
     .rst_n           (rst_n),
-    .pair_clear      (pair_clear),
     .write_valid     (stage_live[ACS_STAGE]),
     .write_address   ({history_pair, survivor_step}),
     .write_data      (survivor_word),

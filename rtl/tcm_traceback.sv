@@ -2,7 +2,6 @@
 module tcm_traceback (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [3:0]  pair_clear,
   input  logic        write_valid,
   input  logic [7:0]  write_address,
   input  logic [47:0] write_data,
@@ -27,9 +26,8 @@ module tcm_traceback (
   localparam int SYMBOLS = 16;
 
   // REQUEST QUEUE
-  // A cleared pair's entries stay in place but are skipped when they reach
-  // the head, so the order of the others is kept.
-  logic [DEPTH-1:0] queue_live;
+  // A request runs even when its pair is cleared after it, since the words
+  // that it reads are kept and its burst is owed.
   logic [1:0]       queue_pair [DEPTH];
   logic [2:0]       queue_state [DEPTH];
   logic [1:0]       queue_quarter [DEPTH];
@@ -37,16 +35,13 @@ module tcm_traceback (
   logic [1:0]       queue_tail;
   logic [2:0]       queue_count;
   logic             queue_pop;
-  logic             trace_start;
 
   logic active;
 
   assign queue_pop = !active && queue_count != 3'd0;
-  assign trace_start = queue_pop && queue_live[queue_head];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_live <= '0;
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
@@ -56,13 +51,7 @@ module tcm_traceback (
         queue_quarter[k] <= '0;
       end
     end else begin
-      for (int k = 0; k < DEPTH; k++) begin
-        if (pair_clear[queue_pair[k]])
-          queue_live[k] <= 1'b0;
-      end
-
       if (request_valid) begin
-        queue_live[queue_tail] <= 1'b1;
         queue_pair[queue_tail] <= request_pair;
         queue_state[queue_tail] <= request_state;
         queue_quarter[queue_tail] <= request_quarter;
@@ -133,7 +122,7 @@ module tcm_traceback (
     end else begin
       read_flight <= {read_flight[1], tb_ren};
 
-      if (trace_start) begin
+      if (queue_pop) begin
         active <= 1'b1;
         trace_pair <= queue_pair[queue_head];
         trace_state <= queue_state[queue_head];
