@@ -13,13 +13,10 @@ include mk/checks.mk
 include mk/power.mk
 include mk/scan.mk
 include mk/gate.mk
-include mk/eco.mk
-include mk/eco_checks.mk
 include mk/ci.mk
 include mk/signoff.mk
 include mk/size.mk
 include mk/proofs.mk
-include mk/eco_faults.mk
 
 clean:
 	rm -rf $(BUILD)/*

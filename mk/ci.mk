@@ -1,30 +1,20 @@
 # CONTINUOUS INTEGRATION
-# Function checks at both levels of release 1.2 and at the partition of the
-# noise alarm ECO, early constraint checks, the partition through global placement with
-# the floorplan checks, and the checks' own failure cases. The groups run
-# side by side.
+# Function checks at both levels, early constraint checks, the partition
+# through global placement with the floorplan checks, and the checks' own
+# failure cases. The groups run side by side.
 CI_SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function-top ci-function-dsp ci-function-eco-top ci-function-eco-dsp ci-early ci-model
+.PHONY: ci ci-function-top ci-function-dsp ci-early ci-model
 
 ci:
-	$(MAKE) -j 5 ci-function-top ci-function-dsp ci-function-eco-dsp ci-model ci-early-chain
+	$(MAKE) -j 4 ci-function-top ci-function-dsp ci-model ci-early-chain
 
 ci-function-top:
 	signoff run signoff/mahlab_rx.toml --only $(FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_top
 
 ci-function-dsp:
 	signoff run signoff/rx_dsp.toml --only $(FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_dsp
-
-# Release 1.3: the same checks on the noise alarm ECO's patched RTL and bench.
-# CI runs the partition's; the top's passed its bench but its coverage and
-# mutants have not run whole, so it stands outside ci.
-ci-function-eco-top: $(ECO_DESIGNS)
-	signoff run signoff/mahlab_rx_eco.toml --only $(FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_eco_top
-
-ci-function-eco-dsp: $(ECO_DESIGNS)
-	signoff run signoff/rx_dsp_eco.toml --only $(FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_eco_dsp
 
 ci-model:
 	$(MAKE) model-check

@@ -35,37 +35,8 @@ signoff-levels: gds
 	$(MAKE) --no-print-directory signoff-mahlab_rx || failed="$$failed mahlab_rx"; \
 	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
 
-signoff-base:
-	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target handoff signoff-levels own-checks \
-	  || { echo "sign-off steps failed"; exit 1; }
-
-# RELEASE 1.3
-# make signoff builds release 1.2, applies the noise alarm ECO to its routed
-# partition and signs off the ECO'd design: both levels, the hand-off views
-# and the own checks. make signoff-base signs off release 1.2 as it was.
-.PHONY: signoff-base signoff-levels-eco signoff-rx_dsp-eco signoff-mahlab_rx-eco handoff-eco own-checks-eco
-
-signoff-rx_dsp-eco: eco-gds eco-views $(ECO_DESIGNS)
-	signoff run signoff/rx_dsp_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rx_dsp_eco
-
-signoff-mahlab_rx-eco: eco-gds eco-views $(ECO_DESIGNS)
-	signoff run signoff/mahlab_rx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mahlab_rx_eco
-
-signoff-levels-eco: eco-gds eco-views $(ECO_DESIGNS)
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-rx_dsp-eco || failed="$$failed rx_dsp"; \
-	$(MAKE) --no-print-directory signoff-mahlab_rx-eco || failed="$$failed mahlab_rx"; \
-	if [ -n "$$failed" ]; then echo "sign-off failed:$$failed"; exit 1; fi
-
-handoff-eco: eco-gds eco-views
-	$(MAKE) --no-print-directory handoff-views HANDOFF=$(ECO_DIR)/handoff HANDOFF_PARTITION=$(ECO_BLOCK) HANDOFF_CHIP_GDS=$(ECO_CHIP)/mahlab_rx.gds
-
-# The own checks read the ECO's layouts and views as they stand.
-own-checks-eco: eco-gds eco-views
-	$(MAKE) --no-print-directory eco-own-checks
-
 signoff:
-	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target handoff-eco signoff-levels-eco own-checks-eco \
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target handoff signoff-levels own-checks \
 	  || { echo "sign-off steps failed"; exit 1; }
 
 # HAND-OFF VIEWS

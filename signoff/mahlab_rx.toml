@@ -63,7 +63,15 @@ reason = "both reset synchronizers stay in place in test mode, clocked by core_c
 scheme = "other"
 from = ["rst_n"]
 to = ["u_spi_slave*", "command_*", "spi_miso_to_pad"]
-reason = "the SPI flops take rst_n directly; SCLK is stopped while it rises, so their release needs no synchronizer"
+modes = ["func"]
+reason = "the SPI flops take rst_n directly, and SCLK may run at its release; the bit counter, shift control and MISO flop then stay reset until spi_cs_n has been high and falls again (u_select_seen, which holds 0 while spi_cs_n stays low), a recovery check on spi_cs_n; the holding register loads only at counts 7 and 23 and the read shift register shifts zeros, so both keep their reset value through a cut transfer; the receive shift register takes MOSI, but its bits are overwritten before a count reads them"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_spi_slave*", "command_*", "spi_miso_to_pad"]
+modes = ["shift", "bist"]
+reason = "in test mode the SPI flops run on core_clk and take rst_n directly; rst_n stays high through a scan test, whose first load sets every SPI flop, and rises with core_clk running only to start BIST from the pads, when no host clocks the SPI; a flop that leaves reset a cycle late moves the bit counter's count by one cycle"
 
 [[crossing]]
 scheme = "reset"
