@@ -129,7 +129,10 @@ with the framer data, which changes one core cycle after its rising edge.
 
 ``rst_n`` is asynchronous and must stay low for at least 100 ns with
 ``core_clk`` running. After its release the chip clears its equalizer
-memories in 64 core cycles before it accepts samples.
+memories in 64 core cycles before it accepts samples. The front end takes
+beats from the fourth rising ``fe_clk`` edge after ``rst_n`` rises. The SPI
+takes the first transfer whose ``spi_cs_n`` falls after the release; a
+transfer that ``rst_n`` cuts has no effect, to its end.
 
 Test
 ====
@@ -315,8 +318,10 @@ It starts in one of two ways:
 - from the pads: hold ``test_mode`` high and ``scan_en`` low and release
   ``rst_n`` after at least 100 ns low with ``core_clk`` running;
 - by SPI in functional mode: write ``CONTROL`` with ``BIST_START`` set
-  while every pair is disabled (``PAIR_EN`` = 0). With a pair enabled the
-  request is ignored and ``STATUS.BIST_REFUSED`` is set.
+  and ``SOFT_RESET`` clear while every pair is disabled (``PAIR_EN`` = 0).
+  With a pair enabled the request is ignored and ``STATUS.BIST_REFUSED``
+  is set. Every pair stays disabled from the request until the soft reset
+  that follows the run.
 
 ``bist_done`` and ``bist_fail`` are low from reset and from the start of a
 run. At the end ``bist_done`` rises, and ``bist_fail`` rises in the same

@@ -63,7 +63,8 @@ Chip pins
    * - ``irq_n``
      - north
      - out
-     - interrupt, low while an enabled status bit is set
+     - interrupt, low while ``IRQ_EN`` is set and ``FIFO_OVERFLOW`` or
+       ``SLIP`` is set
    * - ``rst_n``
      - north
      - in
@@ -122,7 +123,8 @@ Registers
 
 Addresses 0x00 to 0x0F are chip registers at the top. Addresses 0x20 to
 0x3F reach the partition over ``reg_``. Other addresses read as zero and
-ignore writes. While a soft reset runs, partition registers read as zero
+ignore writes. Unused bits and ``WINDOW_CMD`` read zero; read-only
+registers and bits ignore writes. While a soft reset runs, partition registers read as zero
 and writes to them are dropped.
 
 .. list-table::
@@ -140,8 +142,10 @@ and writes to them are dropped.
      - ``CONTROL``
      - R/W
      - [0] ``SOFT_RESET`` (write 1 starts a 16-cycle soft reset; reads 1
-       while it runs), [1] ``BIST_START`` (write 1 requests BIST, ignored
-       while a pair is enabled; reads 1 while the request is pending),
+       while it runs), [1] ``BIST_START`` (write 1 requests BIST; ignored
+       while BIST runs, in a write that also sets ``SOFT_RESET``, and
+       while a pair is enabled, which sets ``BIST_REFUSED``; reads 1 while
+       the request is pending),
        [2] ``IRQ_EN`` (every write to ``CONTROL`` sets it from bit 2; the
        soft reset leaves it alone)
    * - 0x02
@@ -207,7 +211,8 @@ and writes to them are dropped.
      - W
      - [0] fetch the selected coefficient word into staging, [1] commit
        staging to the selected coefficient word, [2] fetch the selected
-       sample word
+       sample word; bits set together run in the order fetch, commit,
+       sample fetch
    * - 0x34
      - ``SMP_SEL``
      - R/W
@@ -215,7 +220,8 @@ and writes to them are dropped.
    * - 0x35
      - ``SMP_DATA``
      - R
-     - the selected lane's sample from the last sample fetch
+     - the sample of the lane that ``SMP_SEL`` selects at the read, from
+       the word of the last sample fetch
 
 Coefficient and sample access
 -----------------------------
@@ -331,13 +337,16 @@ sampled by registers at the top, on the partition's clock.
      - gated core clock
    * - ``rst_n``
      - in
-     - synchronized reset, low during pad reset and soft reset
+     - synchronized reset, low during pad reset and soft reset; low for
+       at least 16 ``clk`` cycles; a ``reg_`` request may start in the
+       cycle after its release
    * - ``smp_valid``
      - in
      - a FIFO word is on ``smp_first``, ``smp_pair``, ``smp_data``
    * - ``smp_ready``
      - out
-     - room for at least four more words
+     - room for at least four more words, counting one that arrives in
+       the same cycle
    * - ``smp_first``
      - in
      - the word is the first of a frame
@@ -413,6 +422,8 @@ the access and raises ``reg_ack`` with ``reg_rdata``; the top lowers
 ``reg_req``; the partition lowers ``reg_ack``. The partition raises no
 ``reg_ack`` while it is in reset. The top snoops acknowledged writes to
 ``PAIR_EN`` to keep its own copy for the clock gate and for ``fe_rx``.
+A request that is not held is acknowledged within three ``clk`` cycles,
+and ``bist_busy`` answers ``bist_start`` within three.
 
 ``smp_``: the top sends a word only while its registered copy of
 ``smp_ready`` is high, and the partition stores every word that arrives
@@ -455,6 +466,15 @@ Where requests meet
        are still sent; traffic restarts at the next frame start
    * - soft reset and a register access
      - partition registers read zero and drop writes while it runs
+   * - soft reset and BIST
+     - a request that the partition has not taken is cancelled, and a run
+       in progress stops with its results clear
+   * - ``SLIP`` set and a write 1 to clear it in one cycle
+     - the bit stays set
+   * - a configuration register write and a slot that uses it
+     - the slot takes the old or the new value; an ``LMS_SHIFT`` write can
+       also land between the slot's two write-backs, which then use the old
+       and the new step
    * - a read and a held write ahead of it
      - the read returns zero once it has waited 24 core cycles (Held
        requests)
@@ -465,5 +485,6 @@ Where requests meet
      - the transfer is lost; the first full transfer after release is
        executed
    * - pair disable and a burst in flight
-     - the burst and any traceback already requested complete; symbols
-       decoded since the last traceback are dropped
+     - the burst and any traceback already requested complete, also when
+       the pair is enabled again before they run; symbols decoded since the
+       last traceback are dropped

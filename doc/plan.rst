@@ -230,6 +230,15 @@ partition's ``rst_n`` register, are kept out of the scan chains. With
 In test mode only ``rst_n`` resets anything: the soft reset and the
 ``spi_cs_n`` reset are masked by ``test_mode``.
 
+The SPI domain has no synchronizer. Its bit counter, shift control and
+MISO flop stay reset from ``rst_n`` until ``spi_cs_n`` has been high once:
+``u_select_seen``, the kit's flop with set and reset, is cleared by
+``rst_n`` and set while ``spi_cs_n`` is high. A transfer that ``rst_n``
+cuts runs to its end with no effect, and the first transfer whose select
+falls after the release is taken whole. Released with the select high, the
+flops need no synchronizer, since SCLK is stopped then. In test mode the
+set is masked and ``u_select_seen`` is an ordinary scan flop.
+
 After any reset of the partition it clears the five FFE macros to zero in
 64 cycles (the memory initialization). ``smp_ready`` is low and SRAM window
 commands wait until it ends. Registers of the partition can be accessed
@@ -276,9 +285,12 @@ sample. A word that carries ``smp_first`` discards every half-filled pair
 and restarts every pair's sample order, so a lost word never swaps even and
 odd samples. The frame start takes effect whether or not the word's own
 pair is enabled, and the word is dropped afterwards if its pair is
-disabled. A third word of a pair within one frame, or a half-filled
-pair discarded at a frame start, counts as a slip (per-pair slip counter
-and the sticky status bit ``SLIP`` with the interrupt).
+disabled. Every word of a pair after its second in one frame is dropped
+and counts a slip, as does a half-filled pair discarded at a frame start
+(per-pair slip counter and the sticky status bit ``SLIP`` with the
+interrupt). Words of a disabled pair are dropped before the sample order,
+so a pair enabled between its two words takes the second as its even
+sample and counts one slip at the next frame start.
 
 ``slot_ctrl`` drives ``pair_clear`` to the FFE and to copies of it for the
 decoder and the SNR estimator, and ``slot_pair`` to the FFE with a copy for
@@ -290,7 +302,9 @@ A slot for pair p starts when both of p's samples are held and the previous
 slot has ended. Slots run in the order in which the pairs' second samples
 arrive. A slot takes 13 cycles. When the next slot's samples are already
 held at cycle 11, the slot drops its SRAM window and takes 12 cycles, which
-absorbs a front-end clock up to 1/13 fast.
+absorbs a front-end clock up to 13/12 of 40.96 MHz (period 12/13) without
+losing a word. At that rate no slot keeps its window, so window commands,
+and the commands queued behind a held write, wait for as long as it lasts.
 
 Access order in pair p's slot (cycle 0 is the first cycle of the slot):
 
@@ -432,7 +446,9 @@ Per-pair context
 
 Each pair keeps eight path metrics ``pm[s]`` (20 bits, modulo 2^20) and
 for each state the noise history ``h1[s]`` and ``h2[s]`` (12-bit signed).
-All are zero after reset and when the pair is enabled. The predictor
+All are zero after reset and when the pair is enabled. When a pair is
+enabled, its ``wp`` and P also restart at 0; its delay line and
+coefficients keep their contents. The predictor
 coefficients ``p1`` and ``p2`` of each pair are 8-bit signed with six
 fraction bits (register ``PRED``).
 
@@ -474,7 +490,12 @@ Traceback
 ---------
 
 The decisions of step k of pair p go to ``u_tb`` at address
-``64p + (k mod 64)`` as a 48-bit word, state s in bits 6s+5..6s.
+``64p + ((b + k) mod 64)`` as a 48-bit word, state s in bits 6s+5..6s.
+Steps count from 0 after reset and after each enable of the pair. The base
+b is 0 after reset; an enable moves it to the start of the 16-word quarter
+that the pair was writing. A traceback that the pair requested before the
+enable reads the three quarters before that one, and runs even so; the
+new steps reach the first word that it reads last only at step 16.
 
 After the write of step n, when ``n mod 16 = 15`` and ``n >= 47``, a
 traceback runs from the best state of step n back over 48 steps. At step
@@ -520,8 +541,9 @@ The top gates the partition's clock at its root. The gate is open while a
 pair is enabled, a soft reset runs, the FIFO holds a word or ``smp_valid``
 is high, a BIST start or run is pending, a ``reg_`` or ``bist_`` handshake
 is not idle on both sides, or ``dsp_busy`` is high. ``dsp_busy`` is high
-while the partition has a slot, a decoder step, a traceback, a ``dec_``
-burst or the memory initialization in progress. Inside the partition each
+while the partition has work in flight: queued words, a slot, the FFE and
+decoder pipelines, a traceback, a ``dec_`` burst, an SNR update, a window
+command or the memory initialization. Inside the partition each
 unit's gate opens only for its work, with the same rule for work in
 flight. The test enable of every gate is ``test_mode``.
 

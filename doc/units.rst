@@ -57,8 +57,9 @@ Trellis decoder and SNR estimator
        pair and one per cycle in all
    * - ``pair_clear[3:0]``
      - in
-     - one-cycle pulse per pair: clear its path metrics, noise history,
-       step counter and pending traceback
+     - one-cycle pulse per pair: clear its path metrics and noise history,
+       and restart its step count at the start of the ``u_tb`` quarter
+       that it was writing; tracebacks that it requested still run
    * - ``pred[63:0]``
      - in
      - pair p's ``p1`` in bits 16p+7..16p and ``p2`` in 16p+15..16p+8
