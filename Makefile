@@ -7,6 +7,7 @@ all: place
 
 include mk/model.mk
 include mk/bench.mk
+include mk/bench_partition.mk
 include mk/flow.mk
 include mk/backend.mk
 include mk/checks.mk

@@ -1,14 +1,14 @@
 # CONTINUOUS INTEGRATION
-# Function checks at both levels, early constraint checks, the partition
-# through global placement with the floorplan checks, and the checks' own
-# failure cases. The groups run side by side.
+# Function checks at both levels, the partition bench, early constraint
+# checks, the partition through global placement with the floorplan checks,
+# and the checks' own failure cases. The groups run side by side.
 CI_SIGNOFF_JOBS ?= 4
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function-top ci-function-dsp ci-early ci-model
 
 ci:
-	$(MAKE) -j 4 ci-function-top ci-function-dsp ci-model ci-early-chain
+	$(MAKE) -j 5 ci-function-top ci-function-dsp ci-model ci-early-chain bench-partition
 
 ci-function-top:
 	signoff run signoff/mahlab_rx.toml --only $(FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_top
