@@ -14,10 +14,14 @@ and record items and ran the release sign-off on commit 8434722. The
 partition then failed one item of ``clocks``, its port skew at the slow
 corner, by 3.7 ps, so release 1.3 is not signed off.
 
-- The release's RTL, constraints, flow scripts and databases stay as they
-  are, and ``make signoff-base`` still signs off release 1.2. The RTL,
-  bench and document changes are ``eco/noise_alarm.patch``, which
-  ``make eco-source`` applies to a copy.
+- The RTL, bench and document changes are ``eco/noise_alarm.patch``. The
+  ECO's patch, scripts (``flow/eco``), make files (``mk/eco.mk``,
+  ``mk/eco_checks.mk``, ``mk/eco_faults.mk``) and sign-off configurations
+  (``signoff/rx_dsp_eco.toml``, ``signoff/mahlab_rx_eco.toml``) stay in
+  the tree, outside the build and CI. They run at commit 365fa60, whose
+  ``make signoff`` builds release 1.2, applies the ECO and signs it off;
+  later releases are built from their own RTL and do not carry the
+  alarm.
 - The ECO stage synthesizes the patched RTL and copies the changed
   registers' cones into release 1.2's routed, extracted partition. It
   places only the new cells, with every released cell locked, and routes

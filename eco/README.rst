@@ -7,6 +7,11 @@ Firmware no longer polls ``SNR_NOISE0`` to ``SNR_NOISE3``. It writes a limit
 and takes an interrupt when the noise power of an enabled pair rises above
 it.
 
+The ECO's files run at commit 365fa60, whose ``make signoff`` builds
+release 1.2 and applies the ECO. At later commits they stay in the tree,
+outside the build and CI; there the patch meets the documents with
+offsets and fuzz, which ``make eco-source`` refuses.
+
 The change
 ==========
 
