@@ -46,15 +46,23 @@ $(eval $(call eco_pass,1,route))
 $(eval $(call eco_pass,2,eco_1))
 ECO_LAST = $(BUILD)/rx_dsp/eco_$(ECO_PASSES)
 
-# The last pass's slow drivers on paths still short hand their side loads to
-# a buffer of their own (flow/rx_dsp/split.tcl).
+# The last pass's slow drivers on paths still short hand their loads to a
+# buffer of their own, and the launching registers take an earlier clock
+# (flow/rx_dsp/split.tcl), in two rounds, each on the extraction of the one
+# before.
 $(BUILD)/rx_dsp/eco_split.stamp: $(ECO_LAST).odb $(ECO_LAST).spef flow/rx_dsp/setup.tcl flow/rx_dsp/split.tcl flow/lib/eco.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
 	$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
 
 $(BUILD)/rx_dsp/eco_split.odb: $(BUILD)/rx_dsp/eco_split.stamp
 	ECO_INPUT=eco_$(ECO_PASSES) ECO_OUTPUT=eco_split SDC_FILE=$(SDC_rx_dsp) $(OPENROAD_BACKEND) -log $(@D)/logs/eco_split.log flow/rx_dsp/split.tcl
 
-$(eval $(call backend_stage,rx_dsp,finish,$(BUILD)/rx_dsp/eco_split.odb,$(SDC_FILES_rx_dsp) flow/rx_dsp/fill.tcl flow/rx_dsp/fill.json))
+$(BUILD)/rx_dsp/eco_split_2.stamp: $(BUILD)/rx_dsp/eco_split.odb $(BUILD)/rx_dsp/eco_split.spef flow/rx_dsp/setup.tcl flow/rx_dsp/split.tcl flow/lib/eco.tcl $(BACKEND_LIB) $(SDC_FILES_rx_dsp) FORCE
+	$(call write_stamp,BACKEND_THREADS=$(BACKEND_THREADS))
+
+$(BUILD)/rx_dsp/eco_split_2.odb: $(BUILD)/rx_dsp/eco_split_2.stamp
+	ECO_INPUT=eco_split ECO_OUTPUT=eco_split_2 SDC_FILE=$(SDC_rx_dsp) $(OPENROAD_BACKEND) -log $(@D)/logs/eco_split_2.log flow/rx_dsp/split.tcl
+
+$(eval $(call backend_stage,rx_dsp,finish,$(BUILD)/rx_dsp/eco_split_2.odb,$(SDC_FILES_rx_dsp) flow/rx_dsp/fill.tcl flow/rx_dsp/fill.json))
 
 # TOP
 $(eval $(call backend_stage,mahlab_rx,cts,$(BUILD)/mahlab_rx/place_detail.odb,$(SDC_FILES_mahlab_rx) flow/mahlab_rx/test_clocks.tcl flow/rx_dsp/trunk.tcl $(RX_DSP_VIEWS)))

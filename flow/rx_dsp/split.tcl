@@ -27,7 +27,7 @@ proc side_loads {driver next} {
   set net [get_nets -of_objects $driver]
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    if {[get_full_name $pin] ne [get_full_name $next]} {
+    if {$next eq "" || [get_full_name $pin] ne [get_full_name $next]} {
       lappend loads $pin
     }
   }
@@ -36,45 +36,140 @@ proc side_loads {driver next} {
 
 # The paths are taken down as pin names first, since each slack query that
 # follows can update the timing and leave the found paths dangling (a crash
-# in r22's first trial).
-set stages {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
-    -slack_max $endpoint_margin -sort_by_slack] {
-  set names [lmap pin [lreverse [[$path_end path] pins]] {get_full_name $pin}]
-  for {set i 0} {$i < [llength $names] - 1} {incr i} {
-    lappend stages [list [lindex $names $i] [lindex $names [expr {$i + 1}]] [lindex $names end]]
+# in r22's first trial). Every path into an endpoint under the margin counts,
+# and the search runs again after the splits, on the new nets' pin loads
+# alone, since one slow cone can hold several such drivers.
+proc short_stages {margin} {
+  set stages {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 50 \
+      -slack_max $margin -sort_by_slack] {
+    set names [lmap pin [lreverse [[$path_end path] pins]] {get_full_name $pin}]
+    for {set i 0} {$i < [llength $names] - 1} {incr i} {
+      lappend stages [list [lindex $names $i] [lindex $names [expr {$i + 1}]] [lindex $names end]]
+    }
   }
+  return $stages
 }
 
-# A side load may be on a short path itself, through the same slow driver,
-# which the split makes faster; it need only stand no worse than the path.
+# Only a driver whose next stage stands beside it gains, since the buffer
+# stands there too; in r22's second trial two splits whose next stage was
+# far, or whose side loads were as short as the path, made it 0.15 ns worse.
+# The side loads need room for the buffer's delay.
+set near_distance 20
+set buffer_room 0.15
+
+proc pin_distance {a b} {
+  lassign [pin_location $a] ax ay
+  lassign [pin_location $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Buffers of the smallest size on a short path take the next size but one.
+set upsized 0
+foreach stage [short_stages $endpoint_margin] {
+  set cell [get_cells -quiet -of_objects [get_pins -quiet [lindex $stage 0]]]
+  if {$cell eq "" || [get_property $cell ref_name] ne "sg13g2_buf_1"} continue
+  replace_cell $cell sg13g2_buf_4
+  incr upsized
+}
+puts "Buffers upsized: $upsized"
+
 set split_nets [dict create]
 set splits 0
-foreach stage $stages {
-  lassign $stage driver_name next_name endpoint_name
-  set driver [get_pins -quiet $driver_name]
-  set next [get_pins -quiet $next_name]
-  set endpoint [get_pins -quiet $endpoint_name]
-  if {$driver eq "" || $next eq "" || $endpoint eq ""} continue
-  if {[get_property $driver direction] ne "output"} continue
-  if {[get_property $driver slew_max] <= $slew_limit} continue
-  set net_name [get_full_name [get_nets -of_objects $driver]]
-  if {[dict exists $split_nets $net_name]} continue
-  set side [side_loads $driver $next]
-  if {[llength $side] == 0} continue
-  set path_slack [get_property $endpoint slack_max]
-  set worst_side [tcl::mathfunc::min {*}[lmap pin $side {get_property $pin slack_max}]]
-  if {$worst_side < $path_slack} {
-    puts [format "Load split: %s left, side loads at %.3f ns, path at %.3f ns" $driver_name $worst_side $path_slack]
-    continue
+for {set round 0} {$round < 3} {incr round} {
+  set round_splits $splits
+  foreach stage [short_stages $endpoint_margin] {
+    lassign $stage driver_name next_name endpoint_name
+    set driver [get_pins -quiet $driver_name]
+    set next [get_pins -quiet $next_name]
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {$driver eq "" || $next eq "" || $endpoint eq ""} continue
+    if {[get_property $driver direction] ne "output"} continue
+    if {[get_property $driver slew_max] <= $slew_limit} continue
+    set net_name [get_full_name [get_nets -of_objects $driver]]
+    if {[dict exists $split_nets $net_name]} continue
+    # A driver whose next stage is far takes a repeater for every load.
+    if {[pin_distance $driver $next] > $near_distance} {
+      set loads [side_loads $driver ""]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [pin_location $driver] \
+        -buffer_name ${output}_buffer_$splits -net_name ${output}_net_$splits
+      puts [format "Repeater: %s, %d loads" $driver_name [llength $loads]]
+      dict set split_nets $net_name 1
+      incr splits
+      continue
+    }
+    set side [side_loads $driver $next]
+    if {[llength $side] == 0} continue
+    set path_slack [get_property $endpoint slack_max]
+    set worst_side [tcl::mathfunc::min {*}[lmap pin $side {get_property $pin slack_max}]]
+    if {$worst_side < $path_slack + $buffer_room} {
+      puts [format "Load split: %s left, side loads at %.3f ns, path at %.3f ns" $driver_name $worst_side $path_slack]
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $side -location [pin_location $driver] \
+      -buffer_name ${output}_buffer_$splits -net_name ${output}_net_$splits
+    puts [format "Load split: %s, %d side loads at %.3f ns, path at %.3f ns" $driver_name [llength $side] $worst_side $path_slack]
+    dict set split_nets $net_name 1
+    incr splits
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $side -location [pin_location $driver] \
-    -buffer_name ${output}_buffer_$splits -net_name ${output}_net_$splits
-  puts [format "Load split: %s, %d side loads at %.3f ns, path at %.3f ns" $driver_name [llength $side] $worst_side $path_slack]
-  dict set split_nets $net_name 1
-  incr splits
+  if {$splits == $round_splits} break
 }
 puts "Load splits: $splits"
+
+# EARLIER LAUNCH
+# A register that launches a path under 0.3 ns, and has time to spare at its
+# D pin, takes its clock from the net ahead of its
+# leaf buffer, where that net has room under the fanout limit of 8, or else
+# from the net ahead of that, and the same again in a second round. In r22 the LMS operand registers
+# of pair 3 launched every short path with over 3 ns to spare at D, and one
+# tree stage ahead gave 0.15 ns.
+set launch_margin 0.3
+set launch_d_slack 1.0
+set launches 0
+
+for {set round 0} {$round < 2} {incr round} {
+  set launch_registers [lsort -unique [lmap stage [short_stages $launch_margin] {
+    set name [lindex $stage 0]
+    if {![string match */CLK $name]} continue
+    string range $name 0 end-4
+  }]]
+  foreach register $launch_registers {
+    set d [get_pins -quiet $register/D]
+    set q [get_pins -quiet $register/Q]
+    if {$d eq "" || $q eq ""} continue
+    if {[get_property $d slack_max] < $launch_d_slack} continue
+    set clock_pin [[sta::sta_to_db_inst [get_cells $register]] findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set leaf_driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+    }
+    if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} continue
+    set parent [[$leaf_driver findITerm A] getNet]
+    if {$parent eq "NULL"} continue
+    if {[llength [$parent getITerms]] > 8} {
+      set parent_driver ""
+      foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} { set parent_driver [$iterm getInst] }
+      }
+      if {$parent_driver eq "" || [$parent_driver findITerm A] eq "NULL"} continue
+      set parent [[$parent_driver findITerm A] getNet]
+      if {$parent eq "NULL" || [llength [$parent getITerms]] > 8} continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    puts "Earlier launch: $register from [$leaf getName] to [$parent getName]"
+    incr launches
+  }
+}
+puts "Earlier launches: $launches"
+
+# HOLD
+# An earlier launch shortens hold into other registers: the operand
+# registers had 0.16 to 0.26 ns there in r22. Hold is repaired again, with
+# delay cells, to the ECO passes' margin.
+unset_dont_use sg13g2_dlygate*
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 
 legalize_eco
 lassign [reroute_eco $build/reports/$input.drc.rpt] changed rerouted
@@ -87,6 +182,7 @@ report_stage $output 0
 set markers [count_markers $build/reports/$output.drc.rpt]
 set metrics [open $build/reports/$output.metrics a]
 puts $metrics "load_splits $splits"
+puts $metrics "earlier_launches $launches"
 puts $metrics "cells_changed $changed"
 puts $metrics "nets_rerouted $rerouted"
 puts $metrics "drc $markers"

@@ -145,8 +145,8 @@ SG13G2 kit under `$PDK_ROOT` with the OpenROAD flow's platform files under
     make ci
 
 This runs, side by side: `signoff run --only lock,design,bench,coverage,mutants` at
-both levels of release 1.2 and on the partition's ECO configuration with the
-patched RTL, the model's self-checks, the partition's flow through global
+both levels, the partition bench (`make bench-partition`), the model's
+self-checks, the partition's flow through global
 placement with the floorplan and constraint checks, the self-test that
 shows each of those checks failing on a damaged copy, and `signoff run
 --early` at both levels. `.ci/run` installs what it needs and calls it.
@@ -167,14 +167,14 @@ own checks: `make checks`
 (four-state reset, TopMetal2 spacing, clock slew, and scan enable, which
 shows every scan flop's SCE at `scan_en`'s value in each mode),
 `flat-timing`, `idle-power`, `ir-drop`, `scan-flush` and `gate-checks`.
-`make signoff` now builds release 1.2, applies the noise alarm ECO
-(`eco/README.rst`) and signs off the ECO'd design: `signoff/rx_dsp_eco.toml`
-and `signoff/mahlab_rx_eco.toml`, the hand-off views under
-`build/eco/noise_alarm/handoff` and `make eco-own-checks`, which runs every
-own check above on the ECO's partition and chip GDS with the patched RTL
-and bench, and `eco-top-unchanged`. `make signoff-base` does the same for
-release 1.2 alone. `make eco-bench` and `make eco-bench-faults` run the
-patched bench and its faulty-RTL cases (about an hour each; not in CI).
+`make bench-partition` drives `rx_dsp` at its ports as the top does and
+sweeps a `PAIR_EN` disable and enable of each pair across its traceback
+requests, comparing every burst with a run without the toggle (1,192
+toggles in about 50 s).
+The noise alarm ECO of release 1.3 (`eco/README.rst`, `eco/noise_alarm.patch`,
+`flow/eco`, `mk/eco.mk`, `mk/eco_checks.mk`, `mk/eco_faults.mk`,
+`signoff/rx_dsp_eco.toml`, `signoff/mahlab_rx_eco.toml`) stays in the tree,
+outside the build and CI; it runs at commit 365fa60.
 A release is `make signoff SIGNOFF_FLAGS=--release`, which compares each
 level's figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes
 that file, in a run of its own, since `signoff` refuses the two together.
