@@ -1722,6 +1722,126 @@ module mahlab_rx_tb;
     check_delay_lines();
   endtask
 
+  // SPI CUT BY RST_N
+  // A read whose first rising edges come while rst_n is low. rst_n rises release_delay after rising
+  // edge release_edge, and a nonzero pulse_length drops it that long before, inside the transfer.
+  // MOSI is high after the command byte, as many hosts send 0xFF where the data bits are free.
+  task automatic spi_read_across_reset(input logic [6:0] address, input int release_edge,
+                                       input real release_delay, input real pulse_length);
+    logic [7:0] command;
+    real        release_time;
+
+    command = {1'b1, address};
+    release_time = SPI_HALF + 2.0 * SPI_HALF * real'(release_edge - 1) + release_delay;
+    spi_cs_n = 1'b0;
+    spi_mosi = command[7];
+    fork
+      begin
+        #(SPI_HALF);
+        for (int i = 0; i < 32; i++) begin
+          spi_sclk = 1'b1;
+          if (i == 31)
+            break;
+          #(SPI_HALF) spi_sclk = 1'b0;
+          spi_mosi = (i < 7) ? command[6 - i] : 1'b1;
+          #(SPI_HALF);
+        end
+        #(SPI_HALF) spi_sclk = 1'b0;
+        #10.0 spi_cs_n = 1'b1;
+        spi_mosi = 1'b0;
+      end
+      begin
+        if (pulse_length > 0.0) begin
+          #(release_time - pulse_length) rst_n = 1'b0;
+          #(pulse_length) rst_n = 1'b1;
+        end else begin
+          #(release_time) rst_n = 1'b1;
+        end
+      end
+    join
+    #(core_period * 4.0 + 1.0);
+  endtask
+
+  // The first full transfer reads STATUS, whose BIST bits show a BIST started by the cut transfer's
+  // tail and whose INIT_BUSY shows a soft reset still running. The strap is high, so a transfer that
+  // is not executed cannot pass as the reset value.
+  task automatic check_after_cut(input string what);
+    logic [15:0] pattern;
+
+    reg_expect(STATUS, 16'h00FF, 16'h0040, {what, ": STATUS in the first full transfer"});
+    reg_expect(CHIP_ID, 16'hFFFF, CHIP_ID_VALUE, {what, ": CHIP_ID"});
+    reg_expect(CONTROL, 16'h0007, 16'h0000, {what, ": CONTROL"});
+    reg_expect(BIST_RESULT, 16'h013F, 16'h0000, {what, ": BIST_RESULT"});
+    reg_expect(PAIR_EN, 16'h000F, 16'h0000, {what, ": PAIR_EN"});
+    reg_expect(ADAPT_EN, 16'h000F, 16'h0000, {what, ": ADAPT_EN"});
+    reg_expect(LMS_SHIFT, 16'h001F, 16'd16, {what, ": LMS_SHIFT"});
+    reg_expect(SNR_SHIFT, 16'h000F, 16'd6, {what, ": SNR_SHIFT"});
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(PRED0 + 7'(p), 16'hFFFF, 16'h0000, $sformatf("%s: PRED%0d", what, p));
+      reg_expect(SNR_NOISE0 + 7'(p), 16'hFFFF, 16'h0000, $sformatf("%s: SNR_NOISE%0d", what, p));
+    end
+    reg_expect(SLIP_COUNT, 16'hFFFF, 16'h0000, {what, ": SLIP_COUNT"});
+    reg_expect(DSP_STATUS, 16'h0007, 16'h0000, {what, ": DSP_STATUS"});
+    reg_expect(COEF_SEL, 16'h00FF, 16'h0000, {what, ": COEF_SEL"});
+    reg_expect(COEF_LO, 16'hFFFF, 16'h0000, {what, ": COEF_LO"});
+    reg_expect(COEF_HI, 16'h00FF, 16'h0000, {what, ": COEF_HI"});
+    reg_expect(SMP_SEL, 16'h01FF, 16'h0000, {what, ": SMP_SEL"});
+    reg_expect(SMP_DATA, 16'hFFFF, 16'h0000, {what, ": SMP_DATA"});
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0 || irq_n !== 1'b1)
+      fail($sformatf("%s: bist_done %b bist_fail %b irq_n %b", what, bist_done, bist_fail, irq_n));
+
+    // next full write
+    pattern = 16'($urandom);
+    reg_write(PRED0 + 7'd1, pattern);
+    reg_expect(PRED0 + 7'd1, 16'hFFFF, pattern, {what, ": write after the reset values"});
+  endtask
+
+  // Release points between rising edges 1 and 8, with rst_n held low from before the select and,
+  // from edge 3 on, with a pulse of 100 to 200 ns that falls inside the transfer. The first point
+  // is the power-on reset itself. The release keeps 6 ns from every SCLK edge.
+  task automatic test_spi_cut();
+    logic [6:0] addresses [4];
+    real        delays [4];
+    real        delay;
+    real        pulse;
+    string      what;
+
+    addresses = '{CHIP_ID, PRED0, CONTROL, LMS_SHIFT};
+    delays = '{8.0, 14.0, 26.0, 34.0};
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    spare_in = 1'b1;
+    spi_cs_n = 1'b1;
+    spi_sclk = 1'b0;
+    spi_mosi = 1'b0;
+    #(RESET_LENGTH);
+
+    for (int a = 0; a < 4; a++) begin
+      for (int k = 1; k < 8; k++) begin
+        delay = delays[(k + 2 * a) % 4];
+        what = $sformatf("read of 0x%02h, rst_n low from before the select, released %0.0f ns after edge %0d",
+                         addresses[a], delay, k);
+        if (rst_n) begin
+          core_wait(1);
+          rst_n = 1'b0;
+          #(2.0 * RESET_LENGTH);
+        end
+        spi_read_across_reset(addresses[a], k, delay, 0.0);
+        outputs_judged = 1'b1;
+        check_after_cut(what);
+
+        if (k < 3)
+          continue;
+        delay = delays[(k + 2 * a + 1) % 4];
+        pulse = RESET_LENGTH + 25.0 * real'(k - 3);
+        what = $sformatf("read of 0x%02h, rst_n pulse of %0.0f ns released %0.0f ns after edge %0d",
+                         addresses[a], pulse, delay, k);
+        spi_read_across_reset(addresses[a], k, delay, pulse);
+        check_after_cut(what);
+      end
+    end
+  endtask
+
   // COEFFICIENT RACE
   // Zero samples make every LMS increment exactly zero whatever the error, so a write-back only
   // rewrites the value that its slot read. LMS_SHIFT at its largest alone would still add -1 for
@@ -1933,6 +2053,7 @@ module mahlab_rx_tb;
       "overflow":  test_overflow();
       "softreset": test_softreset();
       "spi":       test_spi();
+      "spi_cut":   test_spi_cut();
       "coef_race": test_coef_race();
       "pairs02":   test_pairs02();
       "disable":   test_disable();
