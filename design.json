@@ -59,7 +59,7 @@
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=bist_pads", "+test=bist_spi", "+test=resets", "+test=ppm_fast", "+test=ppm_slow", "+test=overflow", "+test=softreset", "+test=spi", "+test=spi_cut", "+test=coef_race", "+test=pairs02", "+test=disable"]
+    "plusargs": ["+test=workload", "+test=bist_pads", "+test=bist_spi", "+test=resets", "+test=ppm_fast", "+test=ppm_slow", "+test=overflow", "+test=softreset", "+test=spi", "+test=coef_race", "+test=pairs02", "+test=disable"]
   },
   "spec": "doc/plan.rst",
   "model": "model/mahlab_model.py",

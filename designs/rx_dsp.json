@@ -60,7 +60,6 @@
       "+test=overflow",
       "+test=softreset",
       "+test=spi",
-      "+test=spi_cut",
       "+test=coef_race",
       "+test=pairs02",
       "+test=disable"

@@ -2047,13 +2047,12 @@ module mahlab_rx_tb;
       "workload":  test_workload();
       "bist_pads": test_bist_pads();
       "bist_spi":  test_bist_spi();
-      "resets":    test_resets();
+      "resets":    begin test_resets(); test_spi_cut(); end
       "ppm_fast":  test_ppm(200.0);
       "ppm_slow":  test_ppm(-200.0);
       "overflow":  test_overflow();
       "softreset": test_softreset();
       "spi":       test_spi();
-      "spi_cut":   test_spi_cut();
       "coef_race": test_coef_race();
       "pairs02":   test_pairs02();
       "disable":   test_disable();
