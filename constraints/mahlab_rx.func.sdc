@@ -72,11 +72,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_spi]
 # The chains pass from the front-end domain into the SPI domain and from the SPI domain into
 # the framer domain, through scan data inputs that scan_en = 0 leaves unselected in this
 # mode; no functional path joins these domains. They keep the crossings' bound of one core
-# period.
-set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_spi]
-set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_spi]
-set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_fr_q]
-set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_fr_q]
+# period. The synthesized netlist holds no scan flops yet, so the bounds wait for the chains.
+if {[llength [get_pins -quiet -hierarchical */SCD]] > 0} {
+  set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_fe] -to [get_clocks clk_spi]
+  set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_spi]
+  set_max_delay 7.512 -ignore_clock_latency -from [get_clocks clk_spi] -to [get_clocks clk_fr_q]
+  set_false_path -hold -from [get_clocks clk_spi] -to [get_clocks clk_fr_q]
+}
 
 # PARTITION SCAN INPUTS
 # The chains' hand-over latches drive the partition's scan inputs, whose only loads inside are

@@ -231,13 +231,15 @@ In test mode only ``rst_n`` resets anything: the soft reset and the
 ``spi_cs_n`` reset are masked by ``test_mode``.
 
 The SPI domain has no synchronizer. Its bit counter, shift control and
-MISO flop stay reset from ``rst_n`` until ``spi_cs_n`` has been high once:
-``u_select_seen``, the kit's flop with set and reset, is cleared by
-``rst_n`` and set while ``spi_cs_n`` is high. A transfer that ``rst_n``
-cuts runs to its end with no effect, and the first transfer whose select
-falls after the release is taken whole. Released with the select high, the
-flops need no synchronizer, since SCLK is stopped then. In test mode the
-set is masked and ``u_select_seen`` is an ordinary scan flop.
+MISO flop take a transfer only if its first SCLK edge comes after the
+release of ``rst_n``. ``transfer_begun``, which only ``spi_cs_n`` high
+clears, marks an SCLK edge since the select fell, and ``transfer_taken``,
+which ``rst_n`` clears, is set by the first edge of a transfer that begins
+out of reset. A transfer that ``rst_n`` cuts therefore runs to its end with
+no effect, and the next transfer is taken whole. A release that falls
+within a flop's recovery time of a transfer's first edge, with the select
+already low, can still take that transfer in part. In test mode both flops
+are bypassed.
 
 After any reset of the partition it clears the five FFE macros to zero in
 64 cycles (the memory initialization). ``smp_ready`` is low and SRAM window

@@ -206,7 +206,6 @@ module mahlab_rx (
     .spi_clock       (spi_clock),
     .rst_n           (rst_n_from_pad),
     .test_mode       (test_mode_from_pad),
-    .scan_enable     (scan_en_from_pad),
     .spi_cs_n        (spi_cs_n_from_pad),
     .spi_mosi        (spi_mosi_from_pad),
     .spi_miso        (spi_miso_to_pad),

@@ -3,7 +3,6 @@ module spi_slave (
   input  logic        spi_clock,
   input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        scan_enable,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -16,33 +15,11 @@ module spi_slave (
   input  logic [15:0] read_data
 );
 
-  // SELECT SEEN
-  // Cleared by rst_n and set while the select is high, it holds the transfer
-  // state in reset from rst_n until the select has been high once: a transfer
-  // cut by rst_n runs to its end with no effect, and only the next is taken.
-  // The kit's flop with set and reset is taken by hand, since synthesis cannot
-  // build one; it stays a scan flop, with the set masked in test mode.
-  logic select_set_n;
-  logic select_seen;
-
-  assign select_set_n = !(spi_cs_n && rst_n && !test_mode);
-
-  sg13g2_sdfbbp_1 u_select_seen (
-    .CLK     (spi_clock),
-    .D       (select_seen),
-    .SCD     (1'b0),
-    .SCE     (scan_enable),
-    .SET_B   (select_set_n),
-    .RESET_B (rst_n),
-    .Q       (select_seen),
-    .Q_N     ()
-  );
-
   // Select high clears the transfer state. SCLK is stopped then, so the
   // release needs no synchronizer; test mode masks it for scan shift.
   logic transfer_rst_n;
 
-  assign transfer_rst_n = rst_n && ((select_seen && !spi_cs_n) || test_mode);
+  assign transfer_rst_n = rst_n && (!spi_cs_n || test_mode);
 
   // RECEIVE
   logic [21:0] shift_in;
@@ -55,6 +32,36 @@ module spi_slave (
     end
   end
 
+  // TRANSFER START
+  // A transfer is taken only if its first SCLK edge comes after rst_n is
+  // released. transfer_begun marks an edge since the select was last high,
+  // and rst_n leaves it alone, so after a release in the middle of a transfer
+  // the rest of that transfer is ignored. The first edge of the next transfer
+  // sets transfer_taken, which holds until rst_n.
+  logic begun_rst_n;
+  logic transfer_begun;
+  logic transfer_taken;
+  logic transfer_valid;
+
+  assign begun_rst_n = test_mode ? rst_n : !spi_cs_n;
+  assign transfer_valid = transfer_taken || !transfer_begun || test_mode;
+
+  always_ff @(posedge spi_clock or negedge begun_rst_n) begin
+    if (!begun_rst_n) begin
+      transfer_begun <= 1'b0;
+    end else begin
+      transfer_begun <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge spi_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      transfer_taken <= 1'b0;
+    end else begin
+      transfer_taken <= transfer_valid;
+    end
+  end
+
   // BIT COUNTER AND SHIFT CONTROL
   logic [5:0] bit_count;
   logic       read_transfer;
@@ -63,7 +70,7 @@ module spi_slave (
     if (!transfer_rst_n) begin
       bit_count     <= '0;
       read_transfer <= 1'b0;
-    end else begin
+    end else if (transfer_valid) begin
       if (bit_count != 6'd32) begin
         bit_count <= bit_count + 6'd1;
       end

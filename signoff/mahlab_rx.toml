@@ -64,7 +64,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_spi_slave*", "command_*", "spi_miso_to_pad"]
 modes = ["func"]
-reason = "the SPI flops take rst_n directly, and SCLK may run at its release; the bit counter, shift control and MISO flop then stay reset until spi_cs_n has been high and falls again (u_select_seen, which holds 0 while spi_cs_n stays low), a recovery check on spi_cs_n; the holding register loads only at counts 7 and 23 and the read shift register shifts zeros, so both keep their reset value through a cut transfer; the receive shift register takes MOSI, but its bits are overwritten before a count reads them"
+reason = "the SPI flops take rst_n directly, and SCLK may run at its release; the bit counter, shift control and MISO flop count only a transfer whose first SCLK edge comes after the release (transfer_begun, which only spi_cs_n high clears, marks an edge since the select fell), so after a release inside a transfer they keep their reset value to its end; the holding register loads only at counts 7 and 23 and the read shift register shifts zeros, so both keep theirs too; the receive shift register takes MOSI, but its bits are overwritten before a count reads them; a release within a flop's recovery time of a transfer's first edge, with the select already low, can still take that transfer in part, a weakness that the release notes list"
 
 [[crossing]]
 scheme = "other"
