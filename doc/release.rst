@@ -2,6 +2,41 @@
 Releases
 ========
 
+Release 1.4 (not released)
+==========================
+
+Release 1.4 is release 1.2 with two repairs of the RTL and their tests.
+
+- The SPI slave takes a transfer only if its first SCLK edge comes after
+  the release of ``rst_n``. Before, a read cut by ``rst_n`` ran its tail
+  as a command: with MOSI high after the command byte, a release between
+  the first and the second edge of a read of ``CHIP_ID`` wrote 0xFFFF to
+  ``CONTROL`` (soft reset and ``IRQ_EN``). The bench's ``resets`` run now
+  sweeps such reads.
+- A pair cleared by its enable keeps every traceback that it requested,
+  and its new steps start at the start of the ``u_tb`` quarter that it
+  was writing, which no such traceback reads. Before, a pair disabled and
+  enabled again lost its burst while the request waited and got a wrong
+  first symbol while the traceback ran. ``make bench-partition`` sweeps
+  the toggle across each pair's requests.
+
+Run r22 laid out both levels from synthesis, with a new load-split stage
+after the partition's ECO passes. Setup does not close: the partition
+reads -0.204 ns in the LMS update of pair 3, and the top -0.270 ns into
+the partition's root clock gate (flow reports, slow corner; run r22's
+record gives the path and the trials). No sign-off of the layout has run,
+so release 1.4 is not signed off.
+
+What is open:
+
+- Setup at both levels, as above.
+- A release of ``rst_n`` within a flop's recovery time of a transfer's
+  first SCLK edge, with the select already low, can still take that
+  transfer in part.
+- In test mode the SPI slave counts ``core_clk`` edges from the release
+  of ``rst_n`` and can hand one command to the core from MOSI's level, as
+  in release 1.2; a pad-started BIST takes whatever MOSI carries then.
+
 Release 1.3 (not released)
 ==========================
 

@@ -137,3 +137,7 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-27,rx_dsp,r21,noise_alarm_antenna,,,,,0,1129896,"1 diode on eco_net_isolate_307, 0 antenna nets"
 2026-12-27,rx_dsp,r21,finish,0.067,0.000,0.049,,,1129896,"release 1.3: own clock slew 149 ps at slow (r20: 158 ps)"
 2026-12-27,mahlab_rx,r21,finish,0.100,0.000,0.271,,,159527,"release 1.2's top database on release 1.3's partition views; sign-off --release failed levels alone, on the partition's port-skew FAIL"
+2026-12-28,rx_dsp,r22,route_global,-0.627,-17.902,0.039,0,,1125077,"RTL repairs of issue 28 laid out from synthesis on a new machine"
+2026-12-28,rx_dsp,r22,eco_2,-0.277,-0.277,0.051,,0,1129422,"extracted after the second ECO pass; u_ffe/g_lms[3].part_high[20] behind an xnor2_1 at 0.66 ns of slew"
+2026-12-28,rx_dsp,r22,finish,-0.204,-0.204,0.051,,0,1129524,"after the load-split stage in two rounds (4 splits and 12 earlier launches, then 1 and 2); not signed off"
+2026-12-28,mahlab_rx,r22,finish,-0.270,-0.270,0.317,,,162189,"on an SPI slave variant since replaced; bist_busy_q into the partition's root clock gate; not signed off"

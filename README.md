@@ -18,32 +18,27 @@ are in `runs/`.
 
 ## Status
 
-Release 1.3, the noise alarm ECO of the partition (`NOISE_LIMIT`,
-`DSP_STATUS[6:3]`, `reg_irq`), is built but not signed off. It is made on
-release 1.2's routed partition, with the top's database unchanged. Run
-r21's release sign-off, on a fresh clone of commit 8434722, failed one
-item at the partition: its port skew at the slow corner, 0.504 ns against
-0.5 ns. The run records of r20 (the ECO flow) and r21 (its release run)
-give the steps, and the release notes list what is open. `make signoff`
-signs off release 1.3, and `make signoff-base` release 1.2, which is the
-released design.
+Release 1.2, commit b58bf97, is the released design: both levels SIGNOFF
+PASS with `--release` (run r19). The tree holds release 1.4, not released:
+release 1.2 with two RTL repairs, a transfer cut by `rst_n` that no
+longer runs as an SPI command and a pair enabled again that no longer
+loses or changes a traceback it requested, with their tests. Release 1.3,
+the noise alarm ECO, was never signed off and is not part of release 1.4.
 
-| release 1.3 | figure | run |
+Run r22 laid out release 1.4 from synthesis. Neither level closes setup,
+and no sign-off of the layout has run. `make signoff` builds and signs off
+this design; it is not expected to pass until setup closes.
+
+| release 1.4 | figure | run |
 |---|---|---|
-| ECO cells | 28 registers, 592 gates, 343 isolation buffers and 3 reset or scan enable branches added, with repair buffers and 1 diode; 208 cells of the old read-data cone removed; one released clock leaf buffer (`useful_skew_29_2`) sized in place, buf_2 to buf_4, one site to the left | r21 stages |
-| sign-off's frozen check | pass, 7 of 7: 1,000 cells added, 208 removed, 1 moved and 1 resized (the clock leaf buffer, listed under `except`), 2,203 nets rerouted; the ECO's goals pass | r21 sign-off |
-| ECO routing | 1,393 nets routed by the transplant, 179 by the repair pass and 1 by the antenna stage; 0 router markers, 0 antenna nets | r21 stages |
-| partition setup / hold | +0.067 ns / +0.049 ns (release 1.2: +0.067 / +0.050) | r21 sign-off |
-| partition's abstract | byte for byte release 1.2's | r20, r21 |
-| top's database, DEF, netlist, parasitics | byte for byte release 1.2's (`make eco-top-unchanged`); the top has no frozen table, since sign-off refuses a start equal to the final layout | r21 own checks |
-| bench, coverage, mutants on the patched RTL | partition: bench 15 of 15, coverage 3 of 3, mutants 28 of 30 among all modules by the design's bench alone (survivors 11 and 28, which the extra bench catches; 1 more proved equivalent) and 18 of 20 in the control logic (96 and 102, as in release 1.2); r20's survivor 5 is caught | r21 sign-off |
-| clock slew, every tree pin | pass: worst 149 ps in the partition at slow (142 ps in release 1.2) | r21 own `clock-slew` |
-| sign-off verdict, `--release` | `rx_dsp` SIGNOFF FAIL on `clocks` alone: port skew at slow 0.5037 ns in func and bist (at most 0.5 ns; 6 of 4,084 port registers, the latest `u_ffe/y_valid`; release 1.2: 0.485 ns), with coupling from new nets on the released FFE clock branch; 30 checks pass, `frozen`, `record`, `equiv`, `rtl`, `lvs` and `drc` among them. `mahlab_rx` SIGNOFF FAIL on `levels` alone; 30 checks pass, setup +0.100 ns, hold +0.061 ns, bench 17 of 17, gatesim 24 of 24 | r21, on a fresh clone of 8434722 |
-| own checks | all pass: four-state reset, TopMetal2 spacing, clock slew, scan enable, flat timing (+0.067 / +0.049 ns), idle power 12.96%, IR drop 0.695% / 0.461%, scan flush 977 to 998 cycles, gate checks 24 of 24, `eco-top-unchanged` | r21 |
-| power on the workload, typical corner | `rx_dsp` 22.86 mW; `mahlab_rx` 38.11 mW with the partition's view (release 1.2: 22.74 and 37.99) | r21 sign-off |
+| partition setup, slow, flow's finish report | -0.204 ns, one endpoint: the LMS update of pair 3 (`u_ffe/g_lms[3].part_high[20]`); -0.277 ns before the new load-split stage | r22 |
+| partition hold, flow's finish report | +0.051 ns | r22 |
+| top setup, slow, flow's finish report | -0.270 ns, `u_chip_regs/bist_busy_q` into the partition's root clock gate; the top of r22 was laid out from an SPI slave variant that the tree no longer holds | r22 |
+| SPI cut by `rst_n` | the bench's `resets` run sweeps a read of four registers cut by `rst_n` released after each of edges 1 to 7, from power-up and by a pulse, then checks every register's reset value and a full write; it failed on release 1.2's SPI slave | bench, this tree |
+| pair enabled again under a traceback | `make bench-partition`: 1,192 toggles, 0 wrong; on release 1.2's decoder 66 of the 252 back-to-back step-47 toggles were wrong (51 bursts lost, 15 changed) | bench-partition, this tree |
 
-The table below is release 1.2's, commit b58bf97; release 1.3 changes only
-the figures above. Every figure below comes from run r19, unless the row
+The table below is release 1.2's, commit b58bf97, and none of its figures
+is release 1.4's. Every figure below comes from run r19, unless the row
 names another. r19 built commit 66c8e5f, whose flow
 the release commit keeps, from a fresh clone with an empty build folder
 and eight threads in every flow stage; the release commit then adds the
