@@ -377,6 +377,78 @@ unset_case_analysis [concat [get_ports scan_en] [get_pins u_pad_ring?u_pad_scan_
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
 global_connect
+
+# ROOT GATE ENABLE
+# The partition's root gate takes its clock from the pad's net, ahead of
+# the balance that delays the top's registers to the partition's, so the
+# registers that drive its enable launch about 4 ns after its clock edge.
+# On r23's first top u_chip_regs/bist_busy_q, placed 1.6 mm south of the
+# gate by its other loads, missed the gating check by 0.172 ns once routed.
+# Each such register under the margin and more than 400 um from the gate,
+# where the path is mostly wire that repair cannot shorten, takes its clock
+# from a net further up its tree: the first whose arrival gains the
+# shortfall and which has room under the fanout limit. Hold repair below
+# and in the hold stage then covers its other paths, which launch earlier
+# by as much.
+set enable_margin 0.15
+set enable_reach 400
+set root_gate_enable [get_pins u_dsp_clock_gate.u_cell/GATE]
+set enable_sources {}
+foreach path_end [find_timing_paths -path_delay max -to $root_gate_enable -group_path_count 100 \
+    -endpoint_path_count 100 -unique_paths_to_endpoint -slack_max $enable_margin] {
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {[string match */Q [get_full_name $pin]]} {
+      lappend enable_sources [list [file dirname [get_full_name $pin]] [expr {[$path_end slack] * 1e9}]]
+      break
+    }
+  }
+}
+
+proc clock_arrival_at {pin_name} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  return [expr {[dict get $arrival clk_core slow] * 1e9}]
+}
+
+set earlier_enables 0
+foreach source [lsort -unique -index 0 [lsort -real -decreasing -index 1 $enable_sources]] {
+  lassign $source register slack
+  set inst [$block findInst $register]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+  set gate [$block findInst u_dsp_clock_gate.u_cell]
+  set distance [ord::dbu_to_microns [expr {abs([lindex [$inst getLocation] 0] - [lindex [$gate getLocation] 0])
+    + abs([lindex [$inst getLocation] 1] - [lindex [$gate getLocation] 1])}]]
+  if {$distance <= $enable_reach} continue
+  set clock_pin [$inst findITerm CLK]
+  set own [clock_arrival_at $register/CLK]
+  set target [expr {$own - ($enable_margin - $slack)}]
+  set net [$clock_pin getNet]
+  set chosen ""
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set buffer [$driver getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$buffer getMaster] getName]]} break
+    set net [[$buffer findITerm A] getNet]
+    if {[llength [$net getITerms]] <= 8 && [clock_arrival_at [$buffer getName]/A] <= $target} {
+      set chosen $net
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    puts [format "Root gate enable: %s at %.3f ns, no earlier net with room" $register $slack]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $chosen
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  puts [format "Root gate enable: %s at %.3f ns, clock from %s, %.3f ns earlier" $register $slack \
+    [$chosen getName] [expr {$own - [clock_arrival_at $register/CLK]}]]
+  incr earlier_enables
+}
+puts "Root gate enable registers clocked earlier: $earlier_enables"
+report_worst_slack -max
+
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
 global_connect
 read_sdc $::env(SDC_FILE)

@@ -6,6 +6,81 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 open_eco $input
 
+# PATH SIZING
+# Cells on paths under the margin take a larger size of their own function
+# where the endpoints' slack on the extracted parasitics gains by it, cell by
+# cell along the worst paths, in rounds until no cell gains. The ECO passes'
+# repair judges these paths on estimates, which read +0.003 ns in r22 where
+# the extraction read -0.277 ns. On r22's finish extraction this sizing took
+# -0.204 ns to +0.072 ns with nine cells, before legalization and routing.
+set endpoint_margin 0.1
+set larger_sizes {
+  sg13g2_buf_1 {sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_2 {sg13g2_buf_4 sg13g2_buf_8} sg13g2_buf_4 {sg13g2_buf_8}
+  sg13g2_inv_1 {sg13g2_inv_2 sg13g2_inv_4} sg13g2_inv_2 {sg13g2_inv_4}
+  sg13g2_nand2_1 {sg13g2_nand2_2} sg13g2_nor2_1 {sg13g2_nor2_2} sg13g2_a21oi_1 {sg13g2_a21oi_2}
+  sg13g2_a21o_1 {sg13g2_a21o_2} sg13g2_and2_1 {sg13g2_and2_2} sg13g2_or2_1 {sg13g2_or2_2}
+  sg13g2_nand2b_1 {sg13g2_nand2b_2} sg13g2_nor2b_1 {sg13g2_nor2b_2} sg13g2_nor3_1 {sg13g2_nor3_2}
+  sg13g2_and3_1 {sg13g2_and3_2} sg13g2_or3_1 {sg13g2_or3_2} sg13g2_mux2_1 {sg13g2_mux2_2}
+}
+
+proc short_path_cells {margin} {
+  set endpoints {}
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 20 \
+      -slack_max $margin -sort_by_slack] {
+    set names [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+    lappend endpoints [lindex $names 0]
+    foreach name $names {
+      if {[string match */X $name] || [string match */Y $name]} {
+        lappend cells [file dirname $name]
+      }
+    }
+  }
+  return [list [lsort -unique $endpoints] [lsort -unique $cells]]
+}
+
+# Sum of the endpoints' slack under the margin
+proc shortfall {endpoints margin} {
+  set total 0.0
+  foreach name $endpoints {
+    set slack [get_property [get_pins $name] slack_max]
+    if {$slack < $margin} {
+      set total [expr {$total + $slack - $margin}]
+    }
+  }
+  return $total
+}
+
+set sized 0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [short_path_cells $endpoint_margin] endpoints cells
+  set round_sized $sized
+  foreach name $cells {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} continue
+    set master [get_property $cell ref_name]
+    if {![dict exists $larger_sizes $master]} continue
+    set best $master
+    set best_shortfall [shortfall $endpoints $endpoint_margin]
+    foreach larger [dict get $larger_sizes $master] {
+      replace_cell $cell $larger
+      set trial [shortfall $endpoints $endpoint_margin]
+      if {$trial > $best_shortfall + 0.001} {
+        set best $larger
+        set best_shortfall $trial
+      }
+    }
+    replace_cell $cell $best
+    if {$best ne $master} {
+      puts [format "Sized: %s %s to %s, shortfall %.3f ns" $name $master $best $best_shortfall]
+      incr sized
+    }
+  }
+  if {$sized == $round_sized} break
+}
+puts "Cells sized: $sized"
+report_worst_slack -max
+
 # LOAD SPLITS
 # The ECO passes leave a few paths short where a weak cell with no larger
 # size drives its next stage and far side loads on one net: in r22 an
@@ -14,7 +89,6 @@ open_eco $input
 # resizer's own split fails on extracted parasitics (RSZ-0075). So each
 # driver on a path under the margin whose slew is over the limit hands its
 # side loads to a buffer of its own beside it.
-set endpoint_margin 0.1
 set slew_limit 0.35
 
 proc pin_location {pin} {
@@ -63,16 +137,6 @@ proc pin_distance {a b} {
   lassign [pin_location $b] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
-
-# Buffers of the smallest size on a short path take the next size but one.
-set upsized 0
-foreach stage [short_stages $endpoint_margin] {
-  set cell [get_cells -quiet -of_objects [get_pins -quiet [lindex $stage 0]]]
-  if {$cell eq "" || [get_property $cell ref_name] ne "sg13g2_buf_1"} continue
-  replace_cell $cell sg13g2_buf_4
-  incr upsized
-}
-puts "Buffers upsized: $upsized"
 
 set split_nets [dict create]
 set splits 0
@@ -181,6 +245,7 @@ save_stage $output
 report_stage $output 0
 set markers [count_markers $build/reports/$output.drc.rpt]
 set metrics [open $build/reports/$output.metrics a]
+puts $metrics "cells_sized $sized"
 puts $metrics "load_splits $splits"
 puts $metrics "earlier_launches $launches"
 puts $metrics "cells_changed $changed"
