@@ -162,6 +162,13 @@ foreach inst $clock_cells {
 }
 global_connect
 
+# FANOUT
+# A tree buffer over Liberty's fanout limit hands its loads to new buffers.
+# In r23 the SPI tree's root buffer drove all 16 of its leaf buffers, whose
+# inputs then saw up to 158 ps at the slow corner.
+split_clock_fanout 8 sg13g2_buf_16
+global_connect
+
 # CLOCK INVERTERS
 # Synthesis clocks the SPI's falling-edge flops through an inv_1 on SCLK,
 # which then drove the root of their subtree. On top of the pad's slower

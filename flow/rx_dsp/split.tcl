@@ -6,6 +6,37 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 open_eco $input
 
+# CLOCK PIN SLEW
+# A clock buffer whose net brings any pin over the target at the slow
+# corner, on the extracted parasitics, takes the next size. In r23 the
+# decoder gate's root buffer, a buf_8 driving three trunk branches about
+# 200 um long, gave clock_trunk_u_gate_dec_u_cell_root_6/A 150.1 ps,
+# over the 150 ps clock-path limit.
+set clock_slew_target 0.145
+set larger_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers_sized 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  set master [[$buffer getMaster] getName]
+  if {![dict exists $larger_clock_buffers $master]} continue
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin ne ""} {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst <= $clock_slew_target} continue
+  replace_cell [get_cells [$buffer getName]] [dict get $larger_clock_buffers $master]
+  puts [format "Clock buffer sized: %s %s, worst pin %.1f ps" [$buffer getName] $master [expr {$worst * 1000}]]
+  incr clock_buffers_sized
+}
+puts "Clock buffers sized: $clock_buffers_sized"
+
 # PATH SIZING
 # Cells on paths under the margin take a larger size of their own function
 # where the endpoints' slack on the extracted parasitics gains by it, cell by
@@ -245,6 +276,7 @@ save_stage $output
 report_stage $output 0
 set markers [count_markers $build/reports/$output.drc.rpt]
 set metrics [open $build/reports/$output.metrics a]
+puts $metrics "clock_buffers_sized $clock_buffers_sized"
 puts $metrics "cells_sized $sized"
 puts $metrics "load_splits $splits"
 puts $metrics "earlier_launches $launches"
