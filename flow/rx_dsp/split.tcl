@@ -7,32 +7,90 @@ set output $::env(ECO_OUTPUT)
 open_eco $input
 
 # CLOCK PIN SLEW
-# A clock buffer whose net brings any pin over the target at the slow
-# corner, on the extracted parasitics, takes the next size. In r23 the
-# decoder gate's root buffer, a buf_8 driving three trunk branches about
-# 200 um long, gave clock_trunk_u_gate_dec_u_cell_root_6/A 150.1 ps,
-# over the 150 ps clock-path limit.
+# A clock net that brings any pin over the target at the slow corner, on
+# the extracted parasitics, tries its driver one size up and each buffer
+# that it drives one size down, and keeps the trial that gives the lowest
+# worst slew over its driver's input net, itself and its buffers' output
+# nets, if that is lower than before. In r23 the decoder gate's root buffer,
+# a buf_8 driving three trunk branches about 200 um long, gave
+# clock_trunk_u_gate_dec_u_cell_root_6/A 150.1 ps, over the 150 ps
+# clock-path limit; as a buf_16 it loaded the gate's output to 160 ps.
 set clock_slew_target 0.145
 set larger_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-set clock_buffers_sized 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set buffer [$driver getInst]
-  set master [[$buffer getMaster] getName]
-  if {![dict exists $larger_clock_buffers $master]} continue
-  set worst 0.0
+set smaller_clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+
+proc sink_pins {net} {
+  set pins {}
+  if {$net eq "NULL"} {
+    return $pins
+  }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isInputSignal]} {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
     if {$pin ne ""} {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
   }
-  if {$worst <= $clock_slew_target} continue
-  replace_cell [get_cells [$buffer getName]] [dict get $larger_clock_buffers $master]
-  puts [format "Clock buffer sized: %s %s, worst pin %.1f ps" [$buffer getName] $master [expr {$worst * 1000}]]
+  return $worst
+}
+
+set over_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  if {[worst_slew [sink_pins $net]] > $clock_slew_target} {
+    lappend over_nets [$net getName]
+  }
+}
+
+set clock_buffers_sized 0
+foreach net_name $over_nets {
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver [[$net getFirstOutput] getInst]
+  set pins [sink_pins $net]
+  set trials {}
+  if {[dict exists $larger_clock_buffers [[$driver getMaster] getName]] && [$driver findITerm A] ne "NULL"} {
+    lappend pins {*}[sink_pins [[$driver findITerm A] getNet]]
+    lappend trials [list [$driver getName] [dict get $larger_clock_buffers [[$driver getMaster] getName]]]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {![dict exists $smaller_clock_buffers [[$load getMaster] getName]] || [$load findITerm X] eq "NULL"} continue
+    lappend pins {*}[sink_pins [[$load findITerm X] getNet]]
+    lappend trials [list [$load getName] [dict get $smaller_clock_buffers [[$load getMaster] getName]]]
+  }
+  set before [worst_slew $pins]
+  set best {}
+  set best_slew $before
+  foreach trial $trials {
+    lassign $trial name master
+    set cell [get_cells $name]
+    set original [get_property $cell ref_name]
+    replace_cell $cell $master
+    set slew [worst_slew $pins]
+    replace_cell $cell $original
+    if {$slew < $best_slew - 0.0005} {
+      set best $trial
+      set best_slew $slew
+    }
+  }
+  if {$best eq {}} {
+    puts [format "Clock net %s: %.1f ps, no trial lower" $net_name [expr {$before * 1000}]]
+    continue
+  }
+  lassign $best name master
+  replace_cell [get_cells $name] $master
+  puts [format "Clock net %s: %s to %s, worst pin %.1f ps to %.1f ps" $net_name $name $master \
+    [expr {$before * 1000}] [expr {$best_slew * 1000}]]
   incr clock_buffers_sized
 }
 puts "Clock buffers sized: $clock_buffers_sized"
