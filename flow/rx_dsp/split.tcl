@@ -8,13 +8,16 @@ open_eco $input
 
 # CLOCK PIN SLEW
 # A clock net that brings any pin over the target at the slow corner, on
-# the extracted parasitics, tries its driver one size up and each buffer
-# that it drives one size down, and keeps the trial that gives the lowest
+# the extracted parasitics, tries each buffer that it drives one size down
+# and then its driver one size up. It keeps the first trial that brings the
 # worst slew over its driver's input net, itself and its buffers' output
-# nets, if that is lower than before. In r23 the decoder gate's root buffer,
-# a buf_8 driving three trunk branches about 200 um long, gave
+# nets under the target, or else the lowest, if that is lower than before.
+# A smaller load goes first, since a larger cell can be moved in
+# legalization: in r23 the decoder gate's root buffer, a buf_8 driving
+# three trunk branches about 200 um long, gave
 # clock_trunk_u_gate_dec_u_cell_root_6/A 150.1 ps, over the 150 ps
-# clock-path limit; as a buf_16 it loaded the gate's output to 160 ps.
+# clock-path limit, and as a buf_16 it read 122 ps here but loaded the
+# gate's output to 160 ps once placed and routed.
 set clock_slew_target 0.145
 set larger_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set smaller_clock_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
@@ -57,16 +60,16 @@ foreach net_name $over_nets {
   set driver [[$net getFirstOutput] getInst]
   set pins [sink_pins $net]
   set trials {}
-  if {[dict exists $larger_clock_buffers [[$driver getMaster] getName]] && [$driver findITerm A] ne "NULL"} {
-    lappend pins {*}[sink_pins [[$driver findITerm A] getNet]]
-    lappend trials [list [$driver getName] [dict get $larger_clock_buffers [[$driver getMaster] getName]]]
-  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [$iterm getInst]
     if {![dict exists $smaller_clock_buffers [[$load getMaster] getName]] || [$load findITerm X] eq "NULL"} continue
     lappend pins {*}[sink_pins [[$load findITerm X] getNet]]
     lappend trials [list [$load getName] [dict get $smaller_clock_buffers [[$load getMaster] getName]]]
+  }
+  if {[dict exists $larger_clock_buffers [[$driver getMaster] getName]] && [$driver findITerm A] ne "NULL"} {
+    lappend pins {*}[sink_pins [[$driver findITerm A] getNet]]
+    lappend trials [list [$driver getName] [dict get $larger_clock_buffers [[$driver getMaster] getName]]]
   }
   set before [worst_slew $pins]
   set best {}
@@ -82,6 +85,7 @@ foreach net_name $over_nets {
       set best $trial
       set best_slew $slew
     }
+    if {$best_slew <= $clock_slew_target} break
   }
   if {$best eq {}} {
     puts [format "Clock net %s: %.1f ps, no trial lower" $net_name [expr {$before * 1000}]]
