@@ -143,7 +143,11 @@ sign-off do not hold the trees to it; the check does.
   reset tree's leaves. Each ECO pass moves a register more than 0.45 ns
   after the registers' mean, on the extracted parasitics, one stage up its
   useful-skew chain, since nearly every register is a port register for
-  the 0.5 ns of port skew (``rst_n`` resets it).
+  the 0.5 ns of port skew (``rst_n`` resets it). The load-split stage
+  after the ECO passes resizes the buffers of any clock net that brings a
+  pin over 145 ps at the slow corner on the extracted parasitics: each
+  buffer that the net drives one size down first, then its driver one
+  size up, keeping the first trial under the target.
 - Both levels. After the tree is legalized, every clock load more than
   200 um from its driver is grouped with its neighbours and reached through
   ``sg13g2_buf_8`` repeaters every 200 um, round the macros and the
@@ -160,6 +164,11 @@ sign-off do not hold the trees to it; the check does.
   ``sg13g2_buf_2`` for the rest. The SPI's falling-edge flops take their
   inverted clock from the SPI mux's root buffer, since the pad's falling
   edge is about 0.57 ns slower than its rising one at the slow corner.
+  Any tree buffer with more than eight loads, Liberty's fanout limit,
+  hands them to new ``sg13g2_buf_16`` cells. A register more than 400 um
+  from the partition's root gate whose path into the gate's enable has
+  under 0.15 ns after setup repair takes its clock from a net further up
+  its tree.
 - Top. A ``sg13g2_buf_4`` and a ``sg13g2_buf_16`` stand beside the core
   pin of each clock pad, and a buffer behind each test clock mux. The
   pad's core pin is the trees' source: its edge is the pad's own behind

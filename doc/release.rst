@@ -2,8 +2,8 @@
 Releases
 ========
 
-Release 1.4 (not released)
-==========================
+Release 1.4
+===========
 
 Release 1.4 is release 1.2 with two repairs of the RTL and their tests.
 
@@ -20,22 +20,103 @@ Release 1.4 is release 1.2 with two repairs of the RTL and their tests.
   first symbol while the traceback ran. ``make bench-partition`` sweeps
   the toggle across each pair's requests.
 
-Run r22 laid out both levels from synthesis, with a new load-split stage
-after the partition's ECO passes. Setup does not close: the partition
-reads -0.204 ns in the LMS update of pair 3, and the top -0.270 ns into
-the partition's root clock gate (flow reports, slow corner; run r22's
-record gives the path and the trials). No sign-off of the layout has run,
-so release 1.4 is not signed off.
+Run r24 laid out both levels from synthesis, on commit a002f5a, in an
+empty build folder with eight threads in every flow stage. Against release
+1.2's flow it adds four steps, which runs r22 to r24 found needed on this
+RTL (their run records give the paths and trials):
 
-What is open:
+- the partition's load-split stage after its ECO passes, which sizes
+  cells on paths under 0.1 ns by their endpoints' slack on the extracted
+  parasitics, splits loads and moves launch registers earlier;
+- the same stage's clock pin slew step, which resizes the buffers of a
+  clock net with a pin over 145 ps at the slow corner;
+- the top's fanout split of clock tree buffers over Liberty's limit of 8;
+- the top's clock for a far register into the partition's root gate
+  enable, taken from further up its tree.
 
-- Setup at both levels, as above.
+The release run on the same tree, with r24's build folder, was
+``signoff run --release`` at each level, the top once the partition's had
+passed, with ``--record`` runs of their own beside them, and ``make
+own-checks handoff``.
+
+Both levels are SIGNOFF PASS with ``--release``, and every own check
+passes, the clock slew of every tree pin among them. The chip is signed
+off.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - checks passing
+     - setup, slow
+     - hold
+   * - ``rx_dsp``
+     - SIGNOFF PASS
+     - 30
+     - +0.081 ns
+     - +0.051 ns
+   * - ``mahlab_rx``
+     - SIGNOFF PASS
+     - 31, ``levels`` among them
+     - 0.000 ns, a latch borrowing 0.146 ns (see below)
+     - +0.062 ns
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock slew, every tree pin
+     - pass: 0 of 11,588 pins over 150 ps in the partition (worst 144 ps
+       at slow, 74 ps at fast) and 0 of 2,439 at the top (144 ps, 68 ps)
+   * - idle power
+     - pass: 12.84% (12.45 of 96.94 mW of standard cells); every pin
+       annotated from the bench
+   * - IR drop
+     - pass: VDD 0.718%, VSS 0.463% with both levels added; grid currents
+       at most 19.4% of the LEF's limits
+   * - flat timing
+     - pass: setup 0.000 ns (the latch below), hold +0.051 ns over every
+       mode and corner
+   * - scan flush
+     - pass: eight chains, 977 to 979 cycles through the chip
+   * - gate-level checks
+     - GATE_CHECKS
+   * - four-state reset, TopMetal2 spacing, scan enable, hand-off views
+     - pass: 24 control outputs known after release; worst spacing
+       5.000 um
+
+The top's worst setup endpoint is the lockup latch ``scan_3_handover``,
+whose D comes from ``u_chip_regs/read_data[8]`` 1.7 ns of repeaters away;
+it borrows 0.146 ns of its 2.967 ns allowance, and OpenSTA reports a
+borrowing latch at zero slack. The latch only passes scan data, and the
+time it borrows is counted on its own outgoing path. The top's worst path
+into a flip-flop or gate is the partition's root gate enable, +0.170 ns.
+
+Open items
+----------
+
 - A release of ``rst_n`` within a flop's recovery time of a transfer's
   first SCLK edge, with the select already low, can still take that
   transfer in part.
 - In test mode the SPI slave counts ``core_clk`` edges from the release
   of ``rst_n`` and can hand one command to the core from MOSI's level, as
   in release 1.2; a pad-started BIST takes whatever MOSI carries then.
+- Mutant survivors by the design's bench alone: ``rx_dsp`` 11, 27, 96 and
+  102; ``mahlab_rx`` 14, 23 and 90. r24's ``mutants`` run without
+  ``--release``, where the extra bench of bound checks counts, catches
+  ``rx_dsp`` 11 and 27 and the top's 14; ``rx_dsp`` 96 and 102 are proved
+  to leave the read word unchanged (``make proof-read-issued``); the
+  add-compare-select check cannot reach the top's 23 in sign-off's
+  flattened netlist; and no test from the specification catches the
+  top's 90.
 
 Release 1.3 (not released)
 ==========================

@@ -141,3 +141,10 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-28,rx_dsp,r22,eco_2,-0.277,-0.277,0.051,,0,1129422,"extracted after the second ECO pass; u_ffe/g_lms[3].part_high[20] behind an xnor2_1 at 0.66 ns of slew"
 2026-12-28,rx_dsp,r22,finish,-0.204,-0.204,0.051,,0,1129524,"after the load-split stage in two rounds (4 splits and 12 earlier launches, then 1 and 2); not signed off"
 2026-12-28,mahlab_rx,r22,finish,-0.270,-0.270,0.317,,,162189,"on an SPI slave variant since replaced; bist_busy_q into the partition's root clock gate; not signed off"
+2026-12-28,rx_dsp,r23,finish,0.110,0.000,0.051,,0,,"load-split stage sizes cells by their endpoints' slack on extracted parasitics (r22: -0.204 ns); sign-off whole PASS, 30 checks; own clock slew 150.1 ps at the decoder gate's trunk buffer"
+2026-12-28,mahlab_rx,r23,finish,0.133,0.000,0.420,,,,"u_chip_regs/bist_busy_q clocked 0.441 ns earlier from an ancestor net (r22: -0.270 ns); own clock slew up to 158 ps at 12 SPI leaf pins"
+2026-12-28,rx_dsp,r24,route_global,-0.627,-17.902,0.039,0,,1125077,"commit a002f5a from synthesis in an empty build folder on a new machine"
+2026-12-28,rx_dsp,r24,eco_split,-0.060,,0.050,,0,1129517,"clock pin slew step: 3 clock buffers resized, worst 150.1 ps to 142.9 ps; 9 cells sized, 5 load splits, 12 earlier launches"
+2026-12-28,rx_dsp,r24,finish,0.081,0.000,0.051,,0,1129540,"second load-split round: 6 cells sized, 2 earlier launches; release 1.4, sign-off --release PASS, 30 checks"
+2026-12-28,mahlab_rx,r24,route_global,0.000,0.000,0.316,0,,161228,"on r24's partition views; 0.000 ns is the lockup latch scan_3_handover borrowing"
+2026-12-28,mahlab_rx,r24,finish,0.000,0.000,0.465,,,161255,"release 1.4: sign-off --release PASS, 31 checks; +0.170 ns at the worst flip-flop or gate (the partition's root clock gate)"
