@@ -159,7 +159,8 @@ endpoints`` read 894 against release 1.2's 882, since the first
 endpoints. Runs with ``--only sdc,constrained,exceptions --record`` wrote
 them at both levels, and the top's ``--release`` run then passed. The
 partition's ``--release`` run, which had passed against the older record
-(54,960 timed endpoints against 54,924), ran again on the final record.
+(54,960 timed endpoints against 54,924), ran again on the final record
+and passed again, 30 checks with ``record`` 20 of 20.
 
 Report excerpt, ``mahlab_rx``, second run::
 
