@@ -112,8 +112,8 @@ changed by the ECO passes), so the flow repeats on a new machine.
 The top's worst endpoint moved from the root gate (+0.133 ns in r23) to
 the lockup latch, whose D is fed from ``u_chip_regs/read_data[8]`` through
 1.7 ns of repeaters. OpenSTA reports a borrowing latch at zero slack and
-charges the borrowed time to the latch's outgoing scan path, which has
-more than a period to spare in func and bist.
+charges the borrowed time to the latch's outgoing scan path, which
+sign-off's slack check, with no endpoint under zero, finds met.
 
 Sign-off
 --------
