@@ -142,10 +142,11 @@ and writes to them are dropped.
      - ``CONTROL``
      - R/W
      - [0] ``SOFT_RESET`` (write 1 starts a 16-cycle soft reset; reads 1
-       while it runs), [1] ``BIST_START`` (write 1 requests BIST; ignored
-       while BIST runs, in a write that also sets ``SOFT_RESET``, and
-       while a pair is enabled, which sets ``BIST_REFUSED``; reads 1 while
-       the request is pending),
+       while it runs), [1] ``BIST_START`` (write 1 requests BIST; ignored,
+       without setting ``BIST_REFUSED``, while BIST runs and in a write
+       that also sets ``SOFT_RESET``; otherwise ignored while a pair is
+       enabled, which sets ``BIST_REFUSED``; reads 1 while the request is
+       pending),
        [2] ``IRQ_EN`` (every write to ``CONTROL`` sets it from bit 2; the
        soft reset leaves it alone)
    * - 0x02

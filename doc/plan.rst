@@ -301,7 +301,8 @@ and counts a slip, as does a half-filled pair discarded at a frame start
 (per-pair slip counter and the sticky status bit ``SLIP`` with the
 interrupt). Words of a disabled pair are dropped before the sample order,
 so a pair enabled between its two words takes the second as its even
-sample and counts one slip at the next frame start.
+sample and counts one slip at the next frame start. A disable drops the
+samples that the pair holds, without a slip.
 
 ``slot_ctrl`` drives ``pair_clear`` to the FFE and to copies of it for the
 decoder and the SNR estimator, and ``slot_pair`` to the FFE with a copy for
