@@ -109,6 +109,9 @@ scan-enable:
 
 # SELF-TEST
 # Each check must pass on a sound input and fail on a bad one.
+# clock_slew_pad sets a 160 ps clock-path limit, above every buffer, gate
+# and clock pin of the top's tree and below the clock pads' core pins, which
+# no load brings under about 170 ps at the slow corner: only those are over.
 CHECKS_SELFTEST_DIR = $(CHECKS_DIR)/selftest
 
 # name, expected outcome, command
@@ -142,6 +145,9 @@ checks-selftest:
 	$(call checks_case,clock_slew_1ps,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_1ps.result,1,finish,$(CHECKS_SELFTEST_DIR)/clock_slew_loose.sdc))
 	@grep -q 'limit 1 ps from the limit given to the check' $(CHECKS_SELFTEST_DIR)/clock_slew_1ps.result || { echo "BAD  clock_slew_1ps: the 1 ps limit was not applied"; exit 1; }
 	$(call checks_case,clock_slew_unset,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_unset.result,,finish,$(CHECKS_SELFTEST_DIR)/clock_slew_unset.sdc))
+	@sed 's/^set_max_transition -clock_path .*/set_max_transition -clock_path 0.160 [all_clocks]/' constraints/mahlab_rx.func.sdc > $(CHECKS_SELFTEST_DIR)/clock_slew_pad.sdc
+	$(call checks_case,clock_slew_pad,fail,$(call clock_slew_run,mahlab_rx,slow,func,$(CHECKS_SELFTEST_DIR)/clock_slew_pad.result,,finish,$(CHECKS_SELFTEST_DIR)/clock_slew_pad.sdc))
+	@grep -Eq 'by level: sink 0 of [0-9]+ over[^;]*; leaf 0 of [0-9]+ over[^;]*; upper 0 of [0-9]+ over[^;]*; source [1-9][0-9]* of' $(CHECKS_SELFTEST_DIR)/clock_slew_pad.result || { echo "BAD  clock_slew_pad: pins other than the clock pads' core pins are over 160 ps, or none of those is"; exit 1; }
 	$(call checks_case,scan_enable_final,pass,$(call scan_enable_run,rx_dsp,bist,$(CHECKS_SELFTEST_DIR)/scan_enable_final.result,$(CHECKED_BUILD)/rx_dsp/finish.odb))
 	@LEVEL=rx_dsp DB_IN=$(CHECKED_BUILD)/rx_dsp/finish.odb DB_OUT=$(CHECKS_SELFTEST_DIR)/scan_enable_tied.odb \
 	  openroad -exit -no_init -no_splash -log $(CHECKS_SELFTEST_DIR)/scan_enable_tie.log tests/checks/tie_scan_enable.tcl > /dev/null 2>&1

@@ -124,10 +124,9 @@ result "$item: limit [format %.0f $limit_ps] ps from $limit_source"
 # CLOCK PINS
 # Every leaf pin that the timer counts in a clock network, with its clock
 # muxes and gates set by the mode's case analysis. Ports carry the SDC's
-# board model, and at the chip so do the pad pins on the board's side. A
-# clock pad's core pin is the tree's source: its slew is the pad's own
-# output edge behind the board's, and it drives only the root buffer beside
-# it, so it is reported and not judged.
+# board model, and at the chip so do the pad pins on the board's side, so
+# those are reported and not judged. A clock pad's core pin, the tree's
+# source, is judged like any tree pin and counted on a level of its own.
 proc on_board_net {pin} {
   set net [$pin net]
   if {$net eq "NULL" || $net eq ""} {
@@ -204,7 +203,7 @@ proc slew_ps {pin} {
 }
 
 set slews {}
-foreach pin $tree_pins {
+foreach pin [concat $source_pins $tree_pins] {
   lappend slews [list [get_full_name $pin] [slew_ps $pin]]
 }
 set slews [lsort -real -decreasing -index 1 $slews]
@@ -222,8 +221,8 @@ close $listing
 
 # LEVELS
 # Each pin by its place in the tree: the clock pins of registers, latches
-# and macros; the inputs of leaf cells, which drive such pins; and every
-# other buffer, gate, mux or pad pin above them.
+# and macros; the inputs of leaf cells, which drive such pins; every other
+# buffer, gate or mux pin above them; and the clock pads' core pins.
 proc is_sink {master} {
   return [expr {[$master getType] eq "BLOCK" || [regexp {^sg13g2_(s?df|dl|sdf)} [$master getName]]}]
 }
@@ -247,11 +246,12 @@ proc pin_level {pin} {
   return upper
 }
 
-set levels [dict create sink {0 0 0} leaf {0 0 0} upper {0 0 0}]
-foreach pin $tree_pins {
+set levels [dict create sink {0 0 0} leaf {0 0 0} upper {0 0 0} source {0 0 0}]
+foreach pin [concat $source_pins $tree_pins] {
   set pin_slew [slew_ps $pin]
-  lassign [dict get $levels [pin_level $pin]] level_pins level_over level_worst
-  dict set levels [pin_level $pin] [list [incr level_pins] [expr {$level_over + ($pin_slew > $limit_ps)}] \
+  set level [expr {$pin in $source_pins ? "source" : [pin_level $pin]}]
+  lassign [dict get $levels $level] level_pins level_over level_worst
+  dict set levels $level [list [incr level_pins] [expr {$level_over + ($pin_slew > $limit_ps)}] \
     [expr {max($level_worst, $pin_slew)}]]
 }
 set parts {}
@@ -273,16 +273,6 @@ if {[llength $board_pins] > 0} {
   set count [llength $board_pins]
   result [format "%s: %d %s at ports or on the board's side of a pad not judged, worst %.0f ps at %s" \
     $item $count [expr {$count == 1 ? "pin" : "pins"}] $slew $name]
-}
-
-if {[llength $source_pins] > 0} {
-  set source_slews {}
-  foreach pin $source_pins {
-    lappend source_slews [list [get_full_name $pin] [slew_ps $pin]]
-  }
-  lassign [lindex [lsort -real -decreasing -index 1 $source_slews] 0] name slew
-  result [format "%s: %d clock pad core %s, the trees' sources, not judged, worst %.0f ps at %s" \
-    $item [llength $source_pins] [expr {[llength $source_pins] == 1 ? "pin" : "pins"}] $slew $name]
 }
 
 if {$over > 0} {
