@@ -113,9 +113,10 @@ from ``core_clk`` through ``clk_mux``, and every ``clk_gate`` is open.
 Clock trees
 -----------
 
-Every pin of every clock tree, from the buffer beside a clock's source to
-the clock pins of registers, latches and macros, stays within 150 ps of
-slew at every corner and in every mode. Each mode's SDC states it as
+Every pin of every clock tree, from a clock's source to the clock pins of
+registers, latches and macros, is to stay within 150 ps of slew at every
+corner and in every mode; at the top's slow corner the clock pads' core
+pins do not (Top, below). Each mode's SDC states it as
 ``set_max_transition -clock_path 0.150``. The figure is the specification's
 bar for a register's clock pin at the typical corner; we hold every pin of
 the tree to it at the slow corner too, where the same net is slower, so
@@ -171,9 +172,12 @@ sign-off do not hold the trees to it; the check does.
   its tree.
 - Top. A ``sg13g2_buf_4`` and a ``sg13g2_buf_16`` stand beside the core
   pin of each clock pad, and a buffer behind each test clock mux. The
-  pad's core pin is the trees' source: its edge is the pad's own behind
-  the board's, about 190 ps at the slow corner whatever it drives, and
-  the check reports it without judging it.
+  pad's core pin is the trees' source, and the clock-slew check judges it
+  like any tree pin. At the slow corner it is over the 150 ps clock-path
+  limit whatever it drives: the pad's Liberty measures its falling edge
+  from 10% to 90% of the swing, about 0.17 ns with only a ``buf_4`` input
+  on it, where the cells' Liberty reads the same edge from 20% to 80% at
+  that input. The release notes list it as a known issue.
 
 The partition's insertion delay, from the pin to the registers, is what
 the top's tree matches. Its timing views give, for the banded trees of

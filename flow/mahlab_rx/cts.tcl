@@ -226,7 +226,11 @@ puts "SPI clock inverter [$inverter getName] on u_spi_clock_mux_root"
 # buf_16 now stands beside the core pin of every clock pad, behind a buf_4:
 # behind the pad's own edge of about 190 ps at the slow corner, a buf_4 sees
 # 141 ps at its input, a buf_8 146 ps and a buf_16 157 ps, and a buf_4 alone
-# left the tree's first buffer at 158 ps.
+# left the tree's first buffer at 158 ps. The core pin itself stays over the
+# 150 ps clock-path limit at the slow corner whatever it drives: the pad's
+# Liberty measures its falling edge from 10% to 90% of the swing, 0.17 ns
+# with only a buf_4 input on it, where the cells' Liberty reads the same
+# edge from 20% to 80% at the buf_4's input.
 foreach pad {core_clk fe_clk spi_sclk} {
   set clock_pad_pin ""
   foreach inst [$block getInsts] {
