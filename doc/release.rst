@@ -39,9 +39,11 @@ The release run on the same tree, with r24's build folder, was
 passed, with ``--record`` runs of their own beside them, and ``make
 own-checks handoff``.
 
-Both levels are SIGNOFF PASS with ``--release``, and every own check
-passes, the clock slew of every tree pin among them. The chip is signed
-off.
+Both levels are SIGNOFF PASS with ``--release``. The own clock-slew
+check fails at the top's slow corner on the core pins of the three clock
+pads (known issues, below), so the chip is not signed off while it does;
+every other own check passes. Run r25 rebuilt r24's layouts from the tree
+with that check judging the pads' core pins and gave its figures.
 
 Verdicts
 --------
@@ -73,9 +75,13 @@ Own checks
 
    * - check
      - result
-   * - clock slew, every tree pin
-     - pass: 0 of 11,588 pins over 150 ps in the partition (worst 144 ps
-       at slow, 74 ps at fast) and 0 of 2,439 at the top (144 ps, 68 ps)
+   * - clock slew, every tree pin (r25)
+     - fail at the top's slow corner: the clock pads' core pins, 3 of 2,442
+       pins over 150 ps in func (worst 192.1 ps at
+       ``u_pad_ring/u_pad_core_clk/p2c``) and 1 of 2,404 in shift and in
+       bist; every other pin within (worst 144 ps), and at the fast corner
+       every pin (77 ps); the partition 0 of 11,588 over (144 ps at slow,
+       74 ps at fast)
    * - idle power
      - pass: 12.84% (12.45 of 96.94 mW of standard cells); every pin
        annotated from the bench
@@ -99,6 +105,37 @@ it borrows 0.146 ns of its 2.967 ns allowance, and OpenSTA reports a
 borrowing latch at zero slack. The latch only passes scan data, and the
 time it borrows is counted on its own outgoing path. The top's worst path
 into a flip-flop or gate is the partition's root gate enable, +0.170 ns.
+
+Known issues
+------------
+
+The sign-off command on this machine does not show these misses. Each
+stands by the name of the sign-off item that it breaks, with r25's
+figures from the own clock-slew check at ``slow_1p08V_125C``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - pins over the SDC's 0.150 ns clock-path limit
+   * - ``mahlab_rx:electrical:slew/func/slow_1p08V_125C``
+     - 3: ``u_pad_ring/u_pad_core_clk/p2c`` 0.1921 ns,
+       ``u_pad_ring/u_pad_fe_clk/p2c`` 0.1872 ns,
+       ``u_pad_ring/u_pad_spi_sclk/p2c`` 0.1807 ns
+   * - ``mahlab_rx:electrical:slew/shift/slow_1p08V_125C``
+     - 1: ``u_pad_ring/u_pad_core_clk/p2c`` 0.1921 ns
+   * - ``mahlab_rx:electrical:slew/bist/slow_1p08V_125C``
+     - 1: ``u_pad_ring/u_pad_core_clk/p2c`` 0.1921 ns
+
+Each pin is the core-side output of a clock input pad. Every input pad
+of the kit has the same falling-edge table on it, 0.208 ns at its
+smallest load (24 fF) at the slow corner, measured from 10% to 90% of
+the swing, and OpenSTA gives 0.1735 ns with only a ``sg13g2_buf_4``
+input on the pin, so no buffering meets the limit. The wire across the
+core ring to the ``sg13g2_buf_4`` beside each pad adds the rest. The
+cells' Liberty reads the same edge from 20% to 80%, 144 ps at that
+buffer's input. The limit stays, and ``make signoff`` fails on the
+clock-slew check.
 
 Open items
 ----------
@@ -303,8 +340,9 @@ r18d made at the same flow in build folders of their own. The hand-off
 views under ``build/handoff`` come from the release run.
 
 Both levels are SIGNOFF PASS with ``--release``, and every own check
-passes, the clock slew of every tree pin among them. The chip is signed
-off.
+passed as it then stood. That clock-slew check did not judge the clock
+pads' core pins, which no layout brings under 173 ps at the slow corner
+(release 1.4, known issues), so the chip is not signed off.
 
 Verdicts
 --------
@@ -338,7 +376,8 @@ Own checks
      - result
    * - clock slew, every tree pin
      - pass: 0 of 11,144 pins over 150 ps in the partition (worst 142 ps
-       at slow, 72 ps at fast) and 0 of 2,331 at the top (139 ps, 56 ps)
+       at slow, 72 ps at fast) and 0 of 2,331 at the top (139 ps, 56 ps),
+       the clock pads' core pins not judged
    * - idle power
      - pass: 12.98% (12.35 of 95.12 mW of standard cells); every pin
        annotated from the bench

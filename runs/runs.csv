@@ -148,3 +148,5 @@ date,level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 2026-12-28,rx_dsp,r24,finish,0.081,0.000,0.051,,0,1129540,"second load-split round: 6 cells sized, 2 earlier launches; release 1.4, sign-off --release PASS, 30 checks"
 2026-12-28,mahlab_rx,r24,route_global,0.000,0.000,0.316,0,,161228,"on r24's partition views; 0.000 ns is the lockup latch scan_3_handover borrowing"
 2026-12-28,mahlab_rx,r24,finish,0.000,0.000,0.465,,,161255,"release 1.4: sign-off --release PASS, 31 checks; +0.170 ns at the worst flip-flop or gate (the partition's root clock gate)"
+2026-12-29,rx_dsp,r25,finish,0.081,0.000,0.051,,0,1129540,"release 1.4 rebuilt from synthesis on 83c41c1; r24's figures and routed picture; clock slew 0 of 11,588 pins over, 144 ps"
+2026-12-29,mahlab_rx,r25,finish,0.000,0.000,0.465,,,161255,"release 1.4 rebuilt; r24's figures and routed picture; clock slew with the pads' core pins judged: 3 over at slow func (u_pad_core_clk/p2c 192.1 ps), 1 in shift and bist"

@@ -19,7 +19,10 @@ are in `runs/`.
 ## Status
 
 Release 1.4 is the released design: both levels are SIGNOFF PASS with
-`--release` (run r24), and every own check passes. It is release 1.2 with
+`--release` (run r24), but the own clock-slew check fails at the top's
+slow corner, where the core pins of the three clock pads are over the
+SDC's 150 ps clock-path limit (known issues, below), so the chip is not
+signed off while it does. Every other own check passes. It is release 1.2 with
 two RTL repairs and their tests: a transfer cut by `rst_n` no longer runs
 as an SPI command, and a pair enabled again no longer loses or changes a
 traceback that it requested. Release 1.3, the noise alarm ECO,
@@ -36,8 +39,9 @@ own-checks handoff` beside them. The run record of r23 and r24 gives the
 steps, and the release notes list what is still open.
 
 `rx_dsp` passes 30 checks and `mahlab_rx` 31, `levels` among them. The
-own checks include the clock slew of every tree pin at both levels.
-`signoff/pending` is empty.
+own checks include the clock slew of every tree pin at both levels, the
+clock pads' core pins among them; run r25 rebuilt r24's layouts from this
+tree and ran that check. `signoff/pending` is empty.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -70,11 +74,14 @@ own checks include the clock slew of every tree pin at both levels.
 | scan chains | eight, within 10% | 977 to 979 cycles through the chip | r24 own `scan-flush` |
 | TopMetal2 spacing, four-state reset, scan enable | as specified | pass | r24 own checks |
 | flat timing | clean | pass: setup 0.000 ns (the lockup latch above), hold +0.051 ns over every mode and corner | r24 own `flat-timing` |
-| clock slew, every tree pin | 150 ps | pass: 0 of 11,588 pins over in the partition (worst 144 ps at slow, 74 ps at fast) and 0 of 2,439 at the top (144 ps, 68 ps) | r24 own `clock-slew` |
+| clock slew, every tree pin | 150 ps | fail at the top's slow corner: the clock pads' core pins are over, 3 of 2,442 pins in func (`u_pad_core_clk/p2c` 192.1 ps, `u_pad_fe_clk/p2c` 187.2 ps, `u_pad_spi_sclk/p2c` 180.7 ps) and 1 of 2,404 in shift and in bist (`u_pad_core_clk/p2c` 192.1 ps); every other pin within (worst 144 ps); at the fast corner 0 over (worst 77 ps, `u_pad_core_clk/p2c`); the partition 0 of 11,588 over (144 ps at slow, 74 ps at fast) | r25 own `clock-slew` |
 | die | frozen at RTL freeze | 2,425 um square; `rx_dsp` 1,559.52 x 1,561.14 um | r24 floorplan |
 
 What is open, in short (the release notes give each item's cause):
 
+- The clock pads' core pins are over the 150 ps clock-path limit at the
+  slow corner, by their pads' own falling edge, so the own clock-slew
+  check fails at the top (known issues, under Open items).
 - Mutant survivors by the design's bench alone. At `rx_dsp`, 11 and 27
   among all modules and 96 and 102 in the control logic: the extra bench
   of bound checks catches 11 and 27 (r24's `mutants` run without
@@ -163,8 +170,9 @@ level's figures with `runs/signoff.csv`; `SIGNOFF_FLAGS=--record` writes
 that file, in a run of its own, since `signoff` refuses the two together.
 The clock-slew check takes its bar from each mode's SDC
 (`set_max_transition -clock_path 0.150`), since neither OpenSTA nor
-sign-off's `electrical` check applies a clock-path limit, and counts the
-pins over it by tree level; `make clock-slew CLOCK_SLEW_STAGE=cts` judges
+sign-off's `electrical` check applies a clock-path limit, judges every
+clock-tree pin, the clock pads' core pins among them, and counts the pins
+over it by tree level; `make clock-slew CLOCK_SLEW_STAGE=cts` judges
 the clock tree stage on the placement estimate. Each own check has a self-test that shows it failing on a
 bad input (`checks-selftest`, `power-selftest`, `scan-selftest`,
 `handoff-selftest`, `pad-selftest`, `gate-selftest`); these need the
@@ -201,4 +209,25 @@ coverage. They count for coverage and mutants, but not at a release.
 
 ## Open items
 
-Misses stand in `signoff/pending` with their figures.
+`signoff/pending` is empty. The known issues below are misses that the
+`signoff` command on this machine does not show; each stands by the name
+of the sign-off item that it breaks, with run r25's figures from the own
+`clock-slew` check at the slow corner, `slow_1p08V_125C`:
+
+| item | pins over the SDC's 0.150 ns clock-path limit |
+|---|---|
+| `mahlab_rx:electrical:slew/func/slow_1p08V_125C` | 3: `u_pad_ring/u_pad_core_clk/p2c` 0.1921 ns, `u_pad_ring/u_pad_fe_clk/p2c` 0.1872 ns, `u_pad_ring/u_pad_spi_sclk/p2c` 0.1807 ns |
+| `mahlab_rx:electrical:slew/shift/slow_1p08V_125C` | 1: `u_pad_ring/u_pad_core_clk/p2c` 0.1921 ns |
+| `mahlab_rx:electrical:slew/bist/slow_1p08V_125C` | 1: `u_pad_ring/u_pad_core_clk/p2c` 0.1921 ns |
+
+Each pin is the core-side output of a clock input pad, its tree's source.
+Every input pad of the kit has the same falling-edge table on that pin,
+0.208 ns at its smallest load (24 fF) at the slow corner, measured from
+10% to 90% of the swing; with only a `sg13g2_buf_4` input on the pin,
+OpenSTA gives 0.1735 ns (the run record of r25). No buffering brings the
+pin under 0.150 ns. The rest is the wire across the core ring to the
+`sg13g2_buf_4` beside each pad. The cells' Liberty reads the same edge
+from 20% to 80%: 144 ps at that buffer's input, the tree's worst pin.
+The fast corner is within, 77 ps at worst. The limit stays at 0.150 ns,
+and the own clock-slew check fails on these pins, so `make signoff` fails
+and the chip is not signed off.
